@@ -1,0 +1,504 @@
+.. ===========================================================================
+.. plan.rst : windlass-tc block specification and plan
+.. ===========================================================================
+
+=====================================
+windlass-tc specification and plan
+=====================================
+
+1. Design
+=========
+
+windlass-tc is one tracklet seeding and projection engine of a Level-1 track
+trigger processor. It receives the stubs of two seed layers of one phi sector,
+forms stub pairs (tracklets) whose bend and position agree with a high
+transverse momentum track from the beam line, computes each tracklet's
+curvature, phi0, z0 and dip in fixed point, and projects it to four outer
+layers. The scheme follows "Architecture of a Level-1 Track Trigger for CMS"
+(section on the tracklet method) and "Design for a L1 Tracking Trigger for
+CMS" (section 3, off-detector data processing), where projections are table
+driven and corrected per layer.
+
+The block is one flat hardened level named ``windlass_tc`` in ASAP7. The
+core clock runs at 1.4 GHz (714.3 ps). An event is accepted every 512 core
+cycles, and each lane tests up to 1,024 stub pairs of it. The number of lanes
+is the RTL parameter ``LANES`` (2 to 4). Section 14 gives the chosen value.
+
+The ports and registers are specified in ``doc/interface.rst``. The findings
+of the plan's review are in ``doc/design_review.rst``.
+
+2. Units
+========
+
+The units, their modules and their clocks are listed below.
+
+======================  ==========================  ==========  ===========
+Unit                    Module                      Clock       Slice
+======================  ==========================  ==========  ===========
+AHB-Lite slave          ``ahb_slave``               clk_fabric  west end
+Register bridge         ``reg_bridge_fabric``,      both        west end
+                        ``reg_bridge_core``
+Register file, tables   ``reg_file``                clk_core    west end
+Reset synchronizers     ``reset_sync``              each        west end
+Stub writer             ``stub_writer``             clk_core    centre
+Event sequencer         ``event_sequencer``         clk_core    centre
+Pair engine, one a lane ``pair_engine``             clk_core    lane slices
+Reach masks             ``reach_masks``             clk_core    lane slices
+Tracklet queue          ``tracklet_queue``          clk_core    lane slices
+Outer-bin crossbar      ``outer_crossbar``          clk_core    centre
+Lane arbiter, credits   ``lane_arbiter``            clk_core    centre
+Tag tracker             ``tag_tracker``             clk_core    centre
+Tracklet calculator     ``tracklet_calc``           clk_core    centre
+Output buffers          ``output_buffer``           clk_core    centre
+======================  ==========================  ==========  ===========
+
+Memories, clock gates and synchronizers are used only through the wrappers
+``sram_2p_128x64``, ``sram_1p_256x64``, ``sram_2p_32x46``, ``clock_gate``,
+``sync_bit`` and ``reset_sync``.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The block has two asynchronous clocks and two modes. Clock names in every SDC
+equal the port names.
+
+==========  ========  =======  ==============================================
+Clock       func      shift    Contents
+==========  ========  =======  ==============================================
+clk_core    714.3 ps  10 ns    stub writer, lanes, crossbar, calculator,
+                               output buffers, core side of the bridge
+clk_fabric  2.5 ns    10 ns    AHB-Lite slave, fabric side of the bridge
+==========  ========  =======  ==============================================
+
+Uncertainty is 21 ps for setup and 8 ps for hold in every mode. Mode ``func``
+holds ``scan_en`` at 0. Mode ``shift`` holds it at 1 and runs both clocks at
+100 MHz.
+
+3.2 Resets
+----------
+
+Each reset input is asserted low, asynchronously, and is released through a
+two-flop ``reset_sync`` in its own domain. Its output is the only reset of the
+domain and acts synchronously, because the kit's scan flip-flops have no
+asynchronous reset. Clocks run during reset. Control flip-flops have a
+synchronous reset. Data registers that a valid bit qualifies, the tables held
+in flip-flops and the bridge's holding registers have no reset.
+
+A core reset alone does the following.
+
+* ``stub_inner_ready`` and ``stub_outer_ready`` are low while the core is in
+  reset and rise in the third core cycle after ``rst_core_n`` rises (section
+  5.1).
+* Every output valid is low, and every buffered word, event and window is
+  discarded. Counters, tags, ``run`` and the configuration registers return to
+  their reset values. The bin tables (macros) and the tables held in
+  flip-flops keep their contents.
+* The fabric side reads ``core_ready`` = 0 in ``BRIDGE_STATUS``, and every
+  core-side AHB access ends with ERROR until the bridge has recovered
+  (section 8).
+* Both stub streams must restart at the first word of one common event. The
+  stub router sees ``stub_*_ready`` low for the whole reset and restarts both
+  streams at an event boundary. The block cannot tell two events apart on one
+  stream, so this is a rule of the interface.
+
+A fabric reset alone leaves the core domain running. The AHB slave returns to
+idle with ``ahb_hreadyout`` high. An access that the core side has already
+taken completes there, and its response is dropped. An access not yet taken
+is not performed.
+
+4. Word formats
+===============
+
+4.1 Stub
+--------
+
+A stub word is 32 bits, on ``stub_inner_data`` and ``stub_outer_data``.
+
+=======  ========  ====================================================
+Bits     Field     Meaning
+=======  ========  ====================================================
+31       present   1 for a stub, 0 for an empty event's only word
+30:17    phi       unsigned, within the sector; bits 13:12 give the bin
+16:7     z         two's complement
+6        reserved  ignored
+5:3      roff      unsigned radius offset
+2:0      bend      two's complement
+=======  ========  ====================================================
+
+A word with ``present`` = 0 carries no stub. It is never written to a bin.
+An event with no stubs on a layer is sent as one such word with ``_last`` = 1.
+
+4.2 Projection
+--------------
+
+A projection word is 46 bits, on ``proj0_data`` to ``proj3_data``.
+
+=======  ========  ====================================================
+Bits     Field     Meaning
+=======  ========  ====================================================
+45:43    tag       event tag (section 5.7)
+42:33    index     tracklet index within the event (section 5.7)
+32:19    pphi      projected phi, unsigned
+18:9     pz        projected z, two's complement
+8:4      dphi      phi derivative, two's complement
+3:0      dz        z derivative, two's complement
+=======  ========  ====================================================
+
+4.3 Tracklet parameters
+-----------------------
+
+A parameter word is 64 bits, on ``tpar_data``.
+
+=======  ========  ====================================================
+Bits     Field     Meaning
+=======  ========  ====================================================
+63:61    tag       event tag
+60:51    index     tracklet index within the event
+50:37    rinv      curvature, two's complement
+36:22    phi0      two's complement
+21:11    z0        two's complement
+10:0     t         dip (tangent of lambda), two's complement
+=======  ========  ====================================================
+
+4.4 Bin table entry
+-------------------
+
+Each inner bin ``b`` has its own bin table of 256 entries of 64 bits. The
+entry of inner stub ``I`` is read at address
+``{I.phi[11:10], I.z[9:7], I.bend[2:0]}``.
+
+==========  =======  ===================================================
+Bits        Field    Meaning
+==========  =======  ===================================================
+63:60       mask     bit j set when outer bin j is reachable
+15j+5:15j   zlo      lower z bound for outer bin j, two's complement
+15j+11:15j+6 zhi     upper z bound for outer bin j, two's complement
+15j+14:15j+12 btol   bend tolerance for outer bin j, unsigned
+==========  =======  ===================================================
+
+5. Data flow
+============
+
+5.1 Stub writer
+---------------
+
+Each stream is registered at the port. A stub ``S`` goes to bin
+``S.phi[13:12]`` of its layer, into the half of its event (event ``e`` uses
+half ``e`` mod 2), at the next free stub slot of that bin and half. Slot ``k``
+is the low 32 bits (``k`` even) or the high 32 bits (``k`` odd) of word
+``k / 2``, written with the bit mask. A bin holds 128 stubs of each half; a
+129th stub of a bin in one event is dropped and counted in ``DROP_INNER`` or
+``DROP_OUTER``.
+
+The writer is a fixed pipeline. A word accepted at the port on edge ``A`` is
+in the stage register at ``A+1`` and is written into its macro on edge
+``A+2``. The per-bin stub counts of each half are updated at ``A+1``.
+
+A stream's last word ends its part of the event, and the stream moves to the
+other half. A stream holds ``ready`` low only while the half that its next
+word goes to is still in use by a window that has more than two read cycles
+left. The two streams may be up to one event apart. An event is complete when
+both streams have ended it. On the full-rate workload both streams send an
+event of 512 stubs every 512 cycles and ``ready`` never falls.
+
+After a core reset, ``ready`` rises on the third rising edge of ``clk_core``
+after ``rst_core_n`` rises, once the synchronized reset has been released.
+
+5.2 Event sequencer and window
+------------------------------
+
+Let ``W`` be the edge on which the last stub write of event ``N`` lands
+(``A+2`` for the later of the two last words). The window of event ``N``
+opens on edge ``W+1`` when all of the following hold: the previous window has
+closed, ``run`` = 1, and event ``N``'s tag is free (section 5.7). The window
+holds 512 read cycles, the edges ``W+1`` to ``W+512`` when it opens at once.
+It closes after its 512th read cycle, or earlier once every lane has issued
+its last read. A window that opens late keeps its 512 read cycles, and the
+writer waits for it (section 5.1).
+
+Every lane may issue one outer read in each read cycle of the window. The
+next event is written into the other half meanwhile. A half is released when
+its window closes, and a stub of the event after next is never written there
+before the window's last read. A macro word is never read in the cycle in
+which it is written.
+
+Clearing ``run`` lets an open window finish and opens no new one. ``idle`` is
+1 when no window is open and every lane, queue and the calculator are empty.
+Words in the output buffers do not count.
+
+5.3 Reach masks
+---------------
+
+Each inner bin keeps, for each half, a 4-bit reach mask for each of its
+stubs: the ``mask`` field of the stub's bin table entry. The masks of an event
+are looked up while the event is written, in cycles in which the bin table is
+not needed by the open window. The last stub of the inner stream is looked up
+from the writer's port register, ahead of its write, so that its mask is known
+on edge ``W``.
+
+An inner stub ``k`` is live when ``mask[k] & nonempty`` is not zero, where bit
+``j`` of ``nonempty`` is set when outer bin ``j`` holds a stub of the event.
+A lane spends no read cycle on a stub that is not live. Masks are looked up
+only while ``run`` = 1, and every mask is discarded when ``run`` is cleared.
+A stub whose mask is still unknown when the window opens is looked up then,
+at one stub a cycle.
+
+5.4 Pair engine
+---------------
+
+Inner bin ``b`` is served by lane ``b mod LANES``. A lane serves its bins in
+increasing order, and each bin's stubs in slot order. For each live inner
+stub ``I`` of bin ``b``, the lane reads ``I`` and its bin table entry ``E``,
+and then reads every word of each outer bin ``j`` with ``E.mask[j]`` set and
+``nonempty[j]`` set, in the bin order ``b``, ``b+1``, ``b+2``, ``b+3``
+(mod 4), and within a bin in word order. An outer bin holding ``n`` stubs has
+``ceil(n/2)`` words.
+
+Each word read gives two comparator slots, one for each of its stubs. The
+high slot of the last word of a bin with odd ``n`` is unused. The pair
+``(I, O)`` with ``O`` in outer bin ``j`` passes when all of these hold:
+
+* ``|O.phi - I.phi| <= DPHI_MAX``
+* ``E.zlo[j] <= (O.z - I.z) >>> 4 <= E.zhi[j]``
+* ``|O.bend - I.bend| <= E.btol[j]``
+
+Differences are exact (15, 11 and 4 bits) and ``>>>`` is an arithmetic shift,
+which rounds toward minus infinity. Every passing pair is a tracklet.
+
+A lane's budget is one word read in each read cycle, 512 an event. Up to two
+tracklets a cycle enter the lane's tracklet queue of 8 entries. A lane issues
+a read only when the queue has room for two tracklets for every read in
+flight, so no stage after the read stalls. Word reads that a lane still had
+to issue when the window closed are truncated, and the lane's ``TRUNC``
+counter adds two for each of them (comparator slots).
+
+5.5 Outer-bin crossbar
+----------------------
+
+Each outer bin macro has one read port. An arbiter at each outer bin grants
+one requesting lane a cycle, round-robin starting after the lane granted
+last, and the macro registers the address. The data returns through a 4:1,
+64-bit multiplexer into the lane's outer-word register on the next edge. A
+lane that loses arbitration keeps its request and waits.
+
+5.6 Lane arbiter and credits
+----------------------------
+
+The lane arbiter takes at most one tracklet a cycle from the heads of the
+lane queues, round-robin starting after the lane taken last, and only when
+each of the five output buffers has a credit. A buffer's credit count starts
+at its depth (32 for a projection buffer, 128 for the parameter buffer). It
+falls by one for each tracklet taken, and rises by one for each word that
+leaves the buffer's port, and for each tracklet whose projection to that
+layer is out of range, at the calculator's last stage.
+
+5.7 Event tag and tracklet index
+--------------------------------
+
+Events are numbered from 0 after a core reset, in the order in which they are
+completed, and the tag is the event number mod 8. A tag is in use from its
+window's opening until every tracklet of the event has left the lanes, queues
+and calculator, and every word of the event has left the output buffers. A
+window opens only when its tag is not in use.
+
+The lane arbiter gives the tracklets of each event the indices 0, 1, 2, and
+so on, in the order in which it takes them. An event gives at most
+``512 + 8 * LANES`` tracklets (one a read cycle through the arbiter, and
+eight queued a lane), which 10 bits cover. Indices of one event are distinct.
+The order of tracklets within an event, across lanes, is free.
+
+5.8 Tracklet calculator
+-----------------------
+
+The calculator is a pipeline of 10 stages that never stalls. Its inputs are
+the two stubs ``I`` and ``O``. The programmed values are ``RADIUS_INNER``,
+``RADIUS_OUTER``, ``RADIUS_PROJ[j]`` (12 bits, unsigned), ``RECIP[64]``
+(17 bits, unsigned) and ``CORR[j][32]`` (8 bits, two's complement). The
+results are exact integer arithmetic followed by the shifts and saturation
+shown. ``sat(x, n)`` clamps ``x`` to the range of an ``n``-bit two's
+complement number.
+
+.. code-block:: text
+
+   r_i   = RADIUS_INNER + 4 * I.roff
+   r_o   = RADIUS_OUTER + 4 * O.roff
+   dr    = r_o - r_i
+   inv   = RECIP[(dr >>> 3) mod 64]
+   dphi  = O.phi - I.phi
+   dz    = O.z - I.z
+   rinv  = sat((dphi * inv) >>> 12, 14)
+   t     = sat((dz * inv) >>> 10, 11)
+   phi0  = sat(I.phi + ((rinv * r_i) >>> 14), 15)
+   z0    = sat(I.z - ((t * r_i) >>> 10), 11)
+
+   for each outer layer j = 0 .. 3:
+   pphi  = phi0 - ((rinv * RADIUS_PROJ[j]) >>> 14) + CORR[j][(rinv >>> 9) mod 32]
+   pz    = z0 + ((t * RADIUS_PROJ[j]) >>> 10)
+   in range when 0 <= pphi <= 16383 and -512 <= pz <= 511
+   dphi_der = sat(rinv >>> 9, 5)
+   dz_der   = sat(t >>> 7, 4)
+
+Every product is of two operands of at most 18 bits, signed, and every
+multiplier is pipelined over two stages. A tracklet sends its parameter word
+always, and a projection word on each layer where it is in range.
+
+5.9 Output buffers
+------------------
+
+Each projection stream has a 32-entry FIFO in a 32x46 macro and the parameter
+stream a 128-entry FIFO in a 128x64 macro. Each has an output register at the
+port. A word that reaches an empty buffer whose output register is empty, or
+is being emptied, goes straight into the output register on the next edge.
+Otherwise it is written into the macro and read back in order. A macro word is
+never read in the cycle in which it is written. Each buffer passes one word a
+cycle while its port's ``ready`` is high.
+
+6. Latency
+==========
+
+The latency without contention, from an outer read to the first projection
+out, is allowed as follows. The edge on which the macro registers the read
+address is ``t``.
+
+=========================================  ======  ==========
+Step                                       Cycles  Edge
+=========================================  ======  ==========
+Arbitration and address register           1       ``t``
+Macro read, crossbar, outer-word register  1       ``t+1``
+Alignment with the inner stub and entry    1       ``t+2``
+Pair test                                  1       ``t+3``
+Tracklet queue (bypassed when empty)       1       ``t+4``
+Lane arbiter                               1       ``t+5``
+Calculator                                 10      ``t+15``
+Output register (bypassed buffer)          1       ``t+16``
+Total                                      16
+=========================================  ======  ==========
+
+The requirement's bound is 22 cycles. At the ports, the first outer read of a
+window is on edge ``A+3``, where ``A`` is the edge on which the later of the
+two last stub words was accepted and the window opens at once. A tracklet from
+that read is valid at its ports after edge ``A+19``.
+
+7. Counters
+===========
+
+All counters are 16 bits, saturate at 0xFFFF and return to 0 at a core reset.
+
+==============  ============================================================
+Counter         Counts
+==============  ============================================================
+``DROP_INNER``  inner stubs dropped because their bin held 128
+``DROP_OUTER``  outer stubs dropped because their bin held 128
+``EVENTS``      windows opened
+``TRACKLETS``   tracklets taken by the lane arbiter
+``TRUNC[l]``    comparator slots truncated in lane ``l``, two a word read
+==============  ============================================================
+
+8. Register bridge
+==================
+
+8.1 Handshake
+-------------
+
+Core-side registers and tables are reached through one four-phase handshake.
+The fabric side loads the address, write data and direction into holding
+registers, and then raises ``req``. The core side performs the access, loads
+its read data and error flag into its own holding registers, and raises
+``ack``. The fabric side sees ``ack``, ends the AHB transfer with the core's
+response, and drops ``req``. The core side sees ``req`` low and drops
+``ack``. A new access starts only after the fabric side has seen ``ack`` low.
+Request and acknowledge each cross through a two-flop ``sync_bit``. Address,
+data, direction, read data and error are held stable while they are read
+across, and are qualified by the handshake. The holding registers have no
+reset and are loaded only when no handshake is in progress.
+
+8.2 Abort rule
+--------------
+
+After its reset, a side ignores the other's request or acknowledge until it
+has seen it low in a sample taken after its synchronizer has had two clock
+edges out of reset. The core side shows this with ``core_ready``, a core
+register that reset clears and that is set when the core side has seen
+``req`` low so. ``core_ready`` crosses to the fabric side through a
+``sync_bit`` and is read as ``BRIDGE_STATUS.core_ready``. The fabric side
+likewise keeps ``fabric_ready`` low until it has seen ``ack`` low.
+
+A core reset during an access, cycle by cycle in fabric cycles:
+
+1. The core reset clears ``ack`` and ``core_ready``. The core side ignores
+   ``req`` from now on.
+2. ``core_ready`` = 0 reaches the fabric side two or three fabric edges later.
+   Because the core side waits for ``req`` low, ``core_ready`` stays 0 until
+   the fabric side has seen it, however short the reset.
+3. The fabric side drops ``req`` on the next edge.
+4. The core side sees ``req`` low, two or three core edges later, and sets
+   ``core_ready``.
+5. The fabric side, once it sees ``ack`` low, ends the AHB transfer with
+   ERROR.
+
+A register write that the core side performed before the reset is cleared by
+the reset. A bin table write that it performed stays in the macro, so
+software rewrites the entry after an ERROR. An access that starts while
+``core_ready`` = 0 on the fabric side ends with ERROR without a handshake.
+
+A fabric reset during an access, cycle by cycle:
+
+1. The fabric reset clears ``req`` and ``fabric_ready``. The AHB slave drops
+   the transfer.
+2. If the core side had already taken the request, it completes the access,
+   raises ``ack``, sees ``req`` low and drops ``ack``. Otherwise it never
+   takes it.
+3. The fabric side waits for two fabric edges after its reset and for ``ack``
+   low, and then sets ``fabric_ready``. An AHB access that arrives before that
+   is held with ``ahb_hreadyout`` low and then runs normally.
+
+8.3 Access rules
+----------------
+
+The bin tables, ``RECIP``, ``CORR``, the radii and ``DPHI_MAX`` can be read
+or written only while ``run`` = 0 and ``idle`` = 1. At any other time such an
+access has no effect and ends with ERROR. A bin table is written as a 64-bit
+entry: a write to the low word is held in a staging register, and a write to
+the high word writes the high word and the staged low word together.
+
+8.4 Crossings
+-------------
+
+Every signal that crosses between the two clocks is one of the following.
+
+===================  =============================  ======================
+Signal               Scheme                         Into
+===================  =============================  ======================
+``rst_core_n``       reset synchronizer             clk_core
+``rst_fabric_n``     reset synchronizer             clk_fabric
+``req``              two-flop synchronizer          clk_core
+``ack``              two-flop synchronizer          clk_fabric
+``core_ready``       two-flop synchronizer          clk_fabric
+address, data, dir   qualified by ``req``           clk_core
+read data, error     qualified by ``ack``           clk_fabric
+===================  =============================  ======================
+
+9. Memories
+===========
+
+The block holds 17 macros, at every value of ``LANES``.
+
+===========================  =====  ==================  ============  =======
+Use                          Count  Macro               Size (um)     Wrapper
+===========================  =====  ==================  ============  =======
+Inner stub bins              4      fakeregfile_128x64  8.36 x 33.6   ``sram_2p_128x64``
+Outer stub bins              4      fakeregfile_128x64  8.36 x 33.6   ``sram_2p_128x64``
+Bin tables                   4      fakeram_256x64      16.72 x 42.0  ``sram_1p_256x64``
+Projection buffers           4      fakeregfile_32x46   6.08 x 16.8   ``sram_2p_32x46``
+Tracklet parameter buffer    1      fakeregfile_128x64  8.36 x 33.6   ``sram_2p_128x64``
+===========================  =====  ==================  ============  =======
+
+The register files have one read and one write port and a bit mask, and read
+218 ps after the clock edge. Their Liberty is one view for every corner, so
+timing derates them by 10% and the read counts as 240 ps. The kit ships no
+usable model for them, so the project's own models stand in simulation and
+drive X on a read of a word in the cycle in which it is written. The bin
+tables are single-port. Their contents are undefined after power-up.
