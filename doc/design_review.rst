@@ -1,0 +1,142 @@
+.. ===========================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ===========================================================================
+
+=======================
+windlass-tc plan review
+=======================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work began, by
+readers who had no part in it. Each worked concrete cases through the plan
+and reported only faults it could show. A second reading of the plan found
+six more cases. The table below gives each failing case, its severity, the
+fix taken into the specification and the test or run that covers it. Runs
+are the testbench's ``+test=`` names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back events at full rate leave only edges ``W+1`` to
+       ``W+512`` for reads. Reading the first inner stub and its table entry
+       after the event completed gave 510 reads and truncated 4 tests a lane.
+     - high
+     - The window opens on the edge after the last write and holds 512 read
+       cycles. The writer is a fixed pipeline, and the inner stream's last
+       stub is looked up from the port register, so its reach mask is known
+       on ``W`` (plan 5.1 to 5.3).
+     - ``workload``
+   * - R2
+     - Outer bins of odd counts leave comparator slots idle, so 1,022 pairs
+       need 584 word reads.
+     - high
+     - Pair tests are counted in comparator slots, two a word read. The
+       budget is 512 word reads a lane, and truncation counts two slots for
+       each word read not issued (plan 5.4).
+     - ``truncation``
+   * - R3
+     - Credits taken for out-of-range projections were never returned, so
+       the lane arbiter stopped after 32 such tracklets.
+     - high
+     - Each out-of-range layer returns its credit at the calculator's last
+       stage (plan 5.6).
+     - ``out_of_range``
+   * - R4
+     - A 7-bit index repeats within an event of 200 tracklets, and a 3-bit
+       tag repeats while parameter words of the older event are held.
+     - high
+     - The index is 10 bits. A window opens only when its tag is not in use
+       anywhere in the block (plan 5.7).
+     - ``dense``
+   * - R5
+     - A table written eight cycles after clearing ``run`` meets a lane's
+       read on the single port.
+     - medium
+     - Tables, radii and ``DPHI_MAX`` are reachable only while ``run`` = 0
+       and ``idle`` = 1, and otherwise the access ends with ERROR (plan 8.3).
+     - ``tables``
+   * - R6
+     - A 3 ns core reset during an access lets the core perform a write that
+       the fabric answers with ERROR, and a stale acknowledge completes the
+       next access early.
+     - high
+     - Abort rule: after its reset a side ignores the other's signal until
+       it has seen it low, and the fabric side answers ERROR only after
+       dropping its request and seeing the acknowledge low (plan 8.2).
+     - ``reset_core``
+   * - R7
+     - At ``LANES`` = 3 inner bin 3 was unserved, and at 2 one table served
+       two bins.
+     - medium
+     - Inner bin ``b`` is served by lane ``b mod LANES``, and every bin keeps
+       its own table.
+     - ``smoke`` and ``random`` at ``LANES`` = 2 and 3, recorded in runs/
+   * - R8
+     - The macro orientation rule turned the macros' pins away from their
+       logic.
+     - medium
+     - R0 where the served logic lies to the west, MY where it lies to the
+       east.
+     - the floorplan check
+   * - S1
+     - A core reset in mid-event leaves the two stub streams paired one
+       event apart for good.
+     - high
+     - The stub router restarts both streams at a common event after a core
+       reset. The block cannot tell events apart on one stream, so this is a
+       rule of the interface (plan 3.2).
+     - ``reset_core``
+   * - S2
+     - A table entry fetched ahead of a window goes stale when the tables are
+       reloaded, or blocks ``idle``.
+     - medium
+     - Reach masks are looked up only while ``run`` = 1 and are discarded when
+       it is cleared, and they do not count against ``idle`` (plan 5.3).
+     - ``tables``
+   * - S3
+     - A fabric reset clears the bridge's held address and data while the
+       core side uses them.
+     - high
+     - The holding registers have no reset and are loaded only when no
+       handshake is in progress (plan 8.1).
+     - ``reset_fabric``
+   * - S4
+     - A core reset shorter than a fabric cycle is never seen by the fabric
+       side, and the bus hangs.
+     - high
+     - ``core_ready`` stays 0 after a core reset until the core side has
+       seen the request low in a valid sample (plan 8.2).
+     - ``reset_core``
+   * - S5
+     - A window can produce about 540 tracklets, so a 9-bit index repeats.
+     - high
+     - The index is 10 bits and covers ``512 + 8 * LANES`` tracklets
+       (plan 5.7).
+     - ``dense``
+   * - S6
+     - Inner stubs with nothing to read use window cycles, so a legal event
+       with 1,024 tests is truncated.
+     - high
+     - Reach masks are looked up while the event is written, and a lane
+       spends no read cycle on a stub that is not live (plan 5.3).
+     - ``skip``
+
+2. Budgets checked without a fault
+==================================
+
+Area at 62% gives a strip of about 378 by 76 um, and the macros fit side by
+side in that height. The crossbar path closes with about 100 ps to spare over
+180 to 200 um of buffered wire. Port budgets close with registered ports. The
+latency table sums to 16 cycles against 22. Static IR drop is left to the
+grid design and is checked at sign-off. Hold into the macros needs one to
+three delay cells on each macro input at the fast corner, which the planned
+channels hold.
