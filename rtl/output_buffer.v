@@ -1,0 +1,136 @@
+// ===========================================================================
+// output_buffer.v : output stream FIFO with port register
+// ===========================================================================
+
+module output_buffer #(
+    parameter WIDTH         = 46,
+    parameter DEPTH         = 32,
+    parameter ADDRESS_WIDTH = 5
+) (
+    input                  clk,
+    input                  reset,
+
+    // From the calculator's last stage
+    input                  in_valid,
+    input      [WIDTH-1:0] in_data,
+
+    // Port
+    output reg             out_valid,
+    output reg [WIDTH-1:0] out_data,
+    input                  out_ready,
+
+    // Registered port handshake, for credits and tags
+    output reg             sent,
+    output reg [2:0]       sent_tag
+);
+
+    // The words of the buffer, oldest first, are held in the port register,
+    // the skid register, the macro's read data, and the macro itself.
+    reg                     skid_valid;
+    reg [WIDTH-1:0]         skid_data;
+    reg                     fetched_valid;
+    reg [ADDRESS_WIDTH:0]   stored;
+    reg [ADDRESS_WIDTH-1:0] write_pointer;
+    reg [ADDRESS_WIDTH-1:0] read_pointer;
+
+    wire [WIDTH-1:0] fetched_data;
+
+    // -----------------------------------------------------------------------
+    // Macro side
+    // -----------------------------------------------------------------------
+
+    // Nothing here depends on out_ready. A word goes to the macro unless the
+    // whole buffer behind the port register is empty, and the macro is read
+    // only when the word on its read data is sure to move on at this edge.
+    // The stored count covers words written on earlier edges only, so no
+    // word is read in its write cycle.
+    wire behind_empty = (stored == 0) & ~fetched_valid & ~skid_valid;
+    wire bypass       = in_valid & behind_empty;
+    wire write_macro  = in_valid & ~behind_empty;
+    wire read_macro   = (stored != 0) & (~fetched_valid | ~skid_valid);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            stored        <= 0;
+            write_pointer <= 0;
+            read_pointer  <= 0;
+        end else begin
+            stored        <= stored + write_macro - read_macro;
+            write_pointer <= write_pointer + write_macro;
+            read_pointer  <= read_pointer + read_macro;
+        end
+    end
+
+    generate
+        if (DEPTH == 32) begin : g_ram
+            sram_2p_32x46 u_fifo_ram (
+                .clk           (clk),
+                .read_enable   (read_macro),
+                .read_address  (read_pointer),
+                .read_data     (fetched_data),
+                .write_enable  (write_macro),
+                .write_address (write_pointer),
+                .write_data    (in_data),
+                .write_mask    ({WIDTH{1'b1}})
+            );
+        end else begin : g_ram
+            sram_2p_128x64 u_fifo_ram (
+                .clk           (clk),
+                .read_enable   (read_macro),
+                .read_address  (read_pointer),
+                .read_data     (fetched_data),
+                .write_enable  (write_macro),
+                .write_address (write_pointer),
+                .write_data    (in_data),
+                .write_mask    ({WIDTH{1'b1}})
+            );
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
+    // Port side
+    // -----------------------------------------------------------------------
+
+    // out_ready reaches only the register enables and the choice between two
+    // prepared values, to stay within the port's input budget.
+    wire advance = ~out_valid | out_ready;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            out_valid     <= 1'b0;
+            skid_valid    <= 1'b0;
+            fetched_valid <= 1'b0;
+            sent          <= 1'b0;
+        end else begin
+            if (advance) begin
+                out_valid  <= skid_valid | fetched_valid | bypass;
+                skid_valid <= skid_valid & fetched_valid;
+            end else begin
+                skid_valid <= skid_valid | fetched_valid | bypass;
+            end
+
+            fetched_valid <= read_macro | (fetched_valid & skid_valid & ~advance);
+            sent          <= out_valid & out_ready;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (advance) begin
+            if (skid_valid) begin
+                out_data <= skid_data;
+            end else if (fetched_valid) begin
+                out_data <= fetched_data;
+            end else begin
+                out_data <= in_data;
+            end
+        end
+
+        if (advance ? skid_valid : ~skid_valid) begin
+            skid_data <= fetched_valid ? fetched_data : in_data;
+        end
+
+        // Tag field, the top three bits of both word formats
+        sent_tag <= out_data[WIDTH-1:WIDTH-3];
+    end
+
+endmodule
