@@ -34,7 +34,9 @@ are the testbench's ``+test=`` names.
        cycles. The writer is a fixed pipeline, and the inner stream's last
        stub is looked up from the port register, so its reach mask is known
        on ``W`` (plan 5.1 to 5.3).
-     - ``workload``
+     - ``workload``, with an event in which a lane's only live inner stub
+       is the inner stream's last word, while the other lanes read 512 words
+       each
    * - R2
      - Outer bins of odd counts leave comparator slots idle, so 1,022 pairs
        need 584 word reads.

@@ -128,8 +128,9 @@ Bits     Field     Meaning
 2:0      bend      two's complement
 =======  ========  ====================================================
 
-A word with ``present`` = 0 carries no stub. It is never written to a bin.
-An event with no stubs on a layer is sent as one such word with ``_last`` = 1.
+A word with ``present`` = 0 carries no stub, is never written to a bin or
+looked up, and may appear only as an empty layer's only word, with ``_last``
+= 1.
 
 4.2 Projection
 --------------
@@ -268,10 +269,14 @@ high slot of the last word of a bin with odd ``n`` is unused. The pair
 Differences are exact (15, 11 and 4 bits) and ``>>>`` is an arithmetic shift,
 which rounds toward minus infinity. Every passing pair is a tracklet.
 
-A lane's budget is one word read in each read cycle, 512 an event. Up to two
-tracklets a cycle enter the lane's tracklet queue of 8 entries. A lane issues
-a read only when the queue has room for two tracklets for every read in
-flight, so no stage after the read stalls. Word reads that a lane still had
+A lane's budget is one word read in each read cycle, 512 an event. Moving to
+the next live inner stub, or to the lane's next bin, costs no read cycle. The
+pair-test results are written straight into the lane's tracklet queue of 8
+entries, up to two a cycle. A read is in flight from its issue until its pair
+test, so at most three reads are in flight, the new one included. A lane
+issues a read only when the queue has room for two tracklets for every read
+in flight, so no stage after the read stalls, and a lane with up to two
+tracklets queued still reads in every cycle. Word reads that a lane still had
 to issue when the window closed are truncated, and the lane's ``TRUNC``
 counter adds two for each of them (comparator slots).
 
@@ -369,8 +374,8 @@ Step                                       Cycles  Edge
 Arbitration and address register           1       ``t``
 Macro read, crossbar, outer-word register  1       ``t+1``
 Alignment with the inner stub and entry    1       ``t+2``
-Pair test                                  1       ``t+3``
-Tracklet queue (bypassed when empty)       1       ``t+4``
+Pair test, written into the queue          1       ``t+3``
+Queue head (bypassed when empty)           1       ``t+4``
 Lane arbiter                               1       ``t+5``
 Calculator                                 10      ``t+15``
 Output register (bypassed buffer)          1       ``t+16``
