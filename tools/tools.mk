@@ -1,0 +1,18 @@
+# ===========================================================================
+# tools.mk : the tools that run each flow stage
+# ===========================================================================
+
+# Synthesis
+SYNTH_TOOL    := gatesyn
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# Layout stages, one Tcl script each
+LAYOUT_TOOL    := laypnr
+LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
+
+# run_synth LOG
+run_synth = $(SYNTH_TOOL) $(SYNTH_SCRIPT) 2>&1 | tee $(1)
+
+# run_layout LOG SCRIPT
+run_layout = $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit $(2) 2>&1 | tee $(1)
