@@ -1,0 +1,272 @@
+# ===========================================================================
+# floorplan.tcl : die, macros, pins, taps and power grid
+# ===========================================================================
+
+source $env(SETUP_TCL)
+set top     $env(TOP)
+set out_dir $env(OUT_DIR)
+
+read_lef $::tech_lef
+foreach file [concat $::cell_lefs $::macro_lefs] {
+    read_lef $file
+}
+foreach file [concat $::liberty(SS) $::macro_liberty] {
+    read_liberty $file
+}
+read_verilog $env(NETLIST)
+link_design $top
+read_sdc $env(SDC_FILE)
+source $env(LAYER_RC_TCL)
+set_dont_use $::dont_use
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc master_area {master} {
+    expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}
+}
+
+# ===========================================================================
+# Die size
+# ===========================================================================
+
+# Cells and macros of the synthesized netlist
+set cell_area  0.0
+set macro_area 0.0
+set flops      0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+        continue
+    }
+    set cell_area [expr {$cell_area + [master_area $master]}]
+    if {[string match DFFHQN* [$master getName]]} {
+        incr flops
+    }
+}
+
+# Every flop becomes a scan flop, and repair, the clock tree and hold
+# buffers add about a tenth. Taps take one cell every 25 um of each row.
+set db        [ord::get_db]
+set plain     [$db findMaster DFFHQNx1_ASAP7_75t_L]
+set scan      [$db findMaster SDFHx1_ASAP7_75t_L]
+set tap       [$db findMaster $::tap_cell]
+set scan_area [expr {$flops * ([master_area $scan] - [master_area $plain])}]
+set growth    0.10
+set placed    [expr {$cell_area * (1 + $growth) + $scan_area}]
+
+# Core at 62% of cells, taps and macros, on a 5:1 die. The core edge keeps
+# one track of margin on each side for the pins.
+set utilization 0.62
+set margin      1.08
+set tap_share   [expr {[master_area $tap] / ($::tap_distance * $::row_height)}]
+set core_area   [expr {($placed + $macro_area) / ($utilization - $tap_share)}]
+
+# Solve (5h - 2m)(h - 2m) = core area for the die height h.
+set a 5.0
+set b [expr {-12.0 * $margin}]
+set c [expr {4.0 * $margin * $margin - $core_area}]
+set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+
+# The core height is a whole number of rows and of M4 tracks (2.16 um), so
+# that macros flush with either edge keep their pins on track.
+set step        2.16
+set core_height [expr {ceil(($die_height - 2 * $margin) / $step) * $step}]
+set die_height  [expr {$core_height + 2 * $margin}]
+set die_width   [expr {5.0 * $die_height}]
+set site_width  0.054
+set core_width  [expr {floor(($die_width - 2 * $margin) / $site_width) * $site_width}]
+set die_width   [expr {$core_width + 2 * $margin}]
+
+initialize_floorplan -site $::site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::tracks_tcl
+
+set sizing [open $out_dir/sizing.txt w]
+puts $sizing [format "%-22s %10.1f" "cell area (um2)"        $cell_area]
+puts $sizing [format "%-22s %10d"   "flops"                  $flops]
+puts $sizing [format "%-22s %10.1f" "scan growth (um2)"      $scan_area]
+puts $sizing [format "%-22s %10.1f" "repair growth (um2)"    [expr {$cell_area * $growth}]]
+puts $sizing [format "%-22s %10.1f" "macro area (um2)"       $macro_area]
+puts $sizing [format "%-22s %10.3f" "tap share"              $tap_share]
+puts $sizing [format "%-22s %10.1f" "core area (um2)"        [expr {$core_width * $core_height}]]
+puts $sizing [format "%-22s %10.3f x %.3f" "die (um)"        $die_width $die_height]
+puts $sizing [format "%-22s %10.3f x %.3f" "core (um)"       $core_width $core_height]
+close $sizing
+
+# ===========================================================================
+# Slices
+# ===========================================================================
+
+# West to east: west end, lane 0, lane 1, centre, lane 2, lane 3. Shares of
+# the core width follow each slice's cells and macros at 62%.
+set slice_share {west 0.060 lane0 0.110 lane1 0.110 centre 0.500 lane2 0.110 lane3 0.110}
+set x $margin
+dict for {slice share} $slice_share {
+    set width [expr {$share * $core_width}]
+    dict set slice_left  $slice $x
+    dict set slice_right $slice [expr {$x + $width}]
+    set x [expr {$x + $width}]
+}
+set core_bottom $margin
+set core_top    [expr {$margin + $core_height}]
+set centre_x    [expr {$margin + $core_width / 2.0}]
+
+# ===========================================================================
+# Macros
+# ===========================================================================
+
+# Macro signal pins lie on the west edge at R0. Each macro faces the logic
+# that reads it: R0 where that logic lies to the west, MY where to the east.
+# No macro is rotated.
+set channel 8.0
+
+proc find_macro {pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: [llength $found] macros match $pattern"
+    }
+    return [lindex $found 0]
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]
+}
+
+# x values go to the site grid, rounded away from the macro's neighbour, and
+# y values are already on the 2.16 um step.
+proc snap_up {x} {
+    expr {ceil($x / $::site_width - 1e-6) * $::site_width}
+}
+
+proc snap_down {x} {
+    expr {floor($x / $::site_width + 1e-6) * $::site_width}
+}
+
+proc put {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# Lanes: the bin table flush with the north edge and the inner bin flush
+# with the south edge, each at one end of the slice with its pins facing
+# the lane's logic in between.
+foreach lane {0 1 2 3} {
+    set table [find_macro "^u_bin_table${lane}\[./\]"]
+    set inner [find_macro "^u_inner_bin${lane}\[./\]"]
+    lassign [macro_size $table] table_width table_height
+    lassign [macro_size $inner] inner_width inner_height
+    set left  [dict get $slice_left  lane$lane]
+    set right [dict get $slice_right lane$lane]
+    if {$lane < 2} {
+        put $table [snap_up $left] [expr {$core_top - $table_height}] MY
+        put $inner [snap_down [expr {$right - $inner_width}]] $core_bottom R0
+    } else {
+        put $table [snap_down [expr {$right - $table_width}]] [expr {$core_top - $table_height}] R0
+        put $inner [snap_up $left] $core_bottom MY
+    }
+}
+
+# Centre, north edge: the outer bins in two back-to-back pairs either side
+# of the stub writer, which sits under the stub pins.
+set writer_gap 24.0
+set outer [find_macro "^u_outer_bin0\[./\]"]
+lassign [macro_size $outer] outer_width outer_height
+set outer_y [expr {$core_top - $outer_height}]
+set west_pair [snap_down [expr {$centre_x - $writer_gap / 2 - 2 * $outer_width}]]
+set east_pair [snap_up [expr {$centre_x + $writer_gap / 2}]]
+put [find_macro "^u_outer_bin0\[./\]"] $west_pair                                   $outer_y R0
+put [find_macro "^u_outer_bin1\[./\]"] [snap_up [expr {$west_pair + $outer_width}]] $outer_y MY
+put [find_macro "^u_outer_bin2\[./\]"] $east_pair                                   $outer_y R0
+put [find_macro "^u_outer_bin3\[./\]"] [snap_up [expr {$east_pair + $outer_width}]] $outer_y MY
+
+# Centre, south edge: projection buffers in back-to-back pairs either side
+# of the parameter buffer, under the output pins.
+set tpar [find_macro "^u_tpar_buffer\[./\].*u_fifo_ram"]
+lassign [macro_size $tpar] tpar_width tpar_height
+set proj [find_macro "^u_proj_buffer0\[./\].*u_fifo_ram"]
+lassign [macro_size $proj] proj_width proj_height
+set tpar_x    [snap_down [expr {$centre_x - $tpar_width / 2}]]
+set west_pair [snap_down [expr {$tpar_x - 2 * $channel - 2 * $proj_width}]]
+set east_pair [snap_up [expr {$tpar_x + $tpar_width + 2 * $channel}]]
+put $tpar $tpar_x $core_bottom MY
+put [find_macro "^u_proj_buffer0\[./\].*u_fifo_ram"] $west_pair                                  $core_bottom R0
+put [find_macro "^u_proj_buffer1\[./\].*u_fifo_ram"] [snap_up [expr {$west_pair + $proj_width}]] $core_bottom MY
+put [find_macro "^u_proj_buffer2\[./\].*u_fifo_ram"] $east_pair                                  $core_bottom R0
+put [find_macro "^u_proj_buffer3\[./\].*u_fifo_ram"] [snap_up [expr {$east_pair + $proj_width}]] $core_bottom MY
+
+# ===========================================================================
+# Channels
+# ===========================================================================
+
+# The strip in front of each macro's pins is kept free in global placement,
+# so that pin escapes and the hold buffers of its inputs find room there.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    if {[$inst getOrient] eq "R0"} {
+        set region [list [expr {max($margin, $x0 - $channel)}] $y0 $x0 $y1]
+    } else {
+        set region [list $x1 $y0 [expr {min($margin + $core_width, $x1 + $channel)}] $y1]
+    }
+    create_blockage -region $region -soft
+}
+
+# ===========================================================================
+# Taps
+# ===========================================================================
+
+tapcell -distance $::tap_distance -tapcell_master $::tap_cell -endcap_master $::tap_cell \
+    -halo_width_x 0.54 -halo_width_y 0.54
+
+# ===========================================================================
+# Power grid
+# ===========================================================================
+
+source $env(PDN_TCL)
+
+# ===========================================================================
+# Pins
+# ===========================================================================
+
+# Stub streams at the centre of the north edge, outputs at the centre of the
+# south edge, and AHB-Lite, clocks, resets and scan on the west edge.
+set stub_ports {}
+set south_ports {}
+set west_ports {}
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] in {POWER GROUND}} continue
+    switch -glob -- $name {
+        stub_*  { lappend stub_ports $name }
+        proj*   -
+        tpar_*  { lappend south_ports $name }
+        default { lappend west_ports $name }
+    }
+}
+set north_span [list [expr {$centre_x - 40}] [expr {$centre_x + 40}]]
+set south_span [list [expr {$centre_x - 90}] [expr {$centre_x + 90}]]
+set_io_pin_constraint -pin_names $stub_ports  -region "top:[join $north_span -]"
+set_io_pin_constraint -pin_names $south_ports -region "bottom:[join $south_span -]"
+set_io_pin_constraint -pin_names $west_ports  -region "left:*"
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# ===========================================================================
+# Checkpoint
+# ===========================================================================
+
+report_design_area
+write_db  $out_dir/$top.odb
+write_def $out_dir/$top.def

@@ -1,0 +1,66 @@
+# ===========================================================================
+# place.tcl : placement, scan stitching and timing repair at SS
+# ===========================================================================
+
+source $env(SETUP_TCL)
+set top     $env(TOP)
+set out_dir $env(OUT_DIR)
+
+foreach file [concat $::liberty(SS) $::macro_liberty] {
+    read_liberty $file
+}
+read_db $env(SCAN_ODB)
+read_sdc $env(SDC_FILE)
+source $env(LAYER_RC_TCL)
+
+# Shift paths need hold repair as much as functional ones, so the flow
+# leaves scan_en free. Sign-off holds it in each mode by case analysis.
+unset_case_analysis [get_ports scan_en]
+
+# scan_en settles before a capture at the shift period, so its setup is
+# not timed against the functional clocks.
+set_false_path -setup -from [get_ports scan_en]
+
+set_dont_use $::dont_use
+set_routing_layers -signal $::signal_layer_min-$::signal_layer_max \
+    -clock $::clock_layer_min-$::clock_layer_max
+
+# ---------------------------------------------------------------------------
+# Global placement and scan chains
+# ---------------------------------------------------------------------------
+
+set density 0.68
+global_placement -timing_driven -density $density
+
+source $env(STITCH_TCL)
+
+# ---------------------------------------------------------------------------
+# Repair and legalisation
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max > $out_dir/wns.txt
+report_tns              >> $out_dir/wns.txt
+report_wns              >> $out_dir/wns.txt
+report_checks -path_delay max -group_path_count 20 -format end > $out_dir/endpoints.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out_dir/paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.txt
+report_design_area > $out_dir/area.txt
+report_cell_usage  > $out_dir/cells.txt
+
+write_db  $out_dir/$top.odb
+write_def $out_dir/$top.def
