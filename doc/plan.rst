@@ -346,7 +346,9 @@ complement number.
    dphi_der = sat(rinv >>> 9, 5)
    dz_der   = sat(t >>> 7, 4)
 
-Every product is of two operands of at most 18 bits, signed, and every
+``mod`` gives the non-negative remainder, so the ``RECIP`` index is bits 8:3
+of ``dr`` in two's complement and the ``CORR`` index is bits 13:9 of
+``rinv``. Every product is of two operands of at most 18 bits, signed, and every
 multiplier is pipelined over two stages. A tracklet sends its parameter word
 always, and a projection word on each layer where it is in range.
 
