@@ -14,5 +14,8 @@ LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 # run_synth LOG
 run_synth = $(SYNTH_TOOL) $(SYNTH_SCRIPT) 2>&1 | tee $(1)
 
+# run_unit_counts LOG
+run_unit_counts = $(SYNTH_TOOL) tools/unit_counts.tcl 2>&1 | tee $(1)
+
 # run_layout LOG SCRIPT
 run_layout = $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit $(2) 2>&1 | tee $(1)
