@@ -35,7 +35,7 @@ export TOP THREADS SETUP_TCL
 export LAYER_RC_TCL := $(LAYER_RC)
 export SDC_FILE     := $(FUNC_SDC)
 
-.PHONY: all setup synth floorplan scan place clean FORCE
+.PHONY: all setup synth units floorplan scan place clean FORCE
 all: place
 
 setup:     $(SETUP_TCL)
@@ -75,15 +75,30 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	OUT_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" $(call run_synth,$(SYNTH_DIR)/synth.log)
 	python3 flow/vt_share.py $(SETUP_TCL) $@ | tee $(SYNTH_DIR)/vt_share.txt
 
+# Cells of each top-level unit, from a build that keeps the units apart
+UNITS_DIR := $(BUILD)/units
+UNITS     := ahb_slave reg_bridge_fabric reg_bridge_core reg_file reset_sync \
+             stub_writer event_sequencer pair_engine outer_crossbar lane_arbiter \
+             tag_tracker tracklet_calc output_buffer
+
+units: $(UNITS_DIR)/cells.txt
+
+$(UNITS_DIR)/inputs.sha256: $(SETUP_TCL) FORCE
+	$(call stamp,$(SETUP_TCL) $(RTL_FILES) $(FUNC_SDC) $(LAYER_RC) tools/unit_counts.tcl,$(SYNTH_VERSION))
+
+$(UNITS_DIR)/cells.txt: $(UNITS_DIR)/inputs.sha256
+	OUT_DIR=$(@D) RTL_FILES="$(RTL_FILES)" UNITS="$(UNITS)" \
+	    $(call run_unit_counts,$(@D)/units.log)
+
 # ===========================================================================
 # Floorplan: die, macros, taps, power grid and pins
 # ===========================================================================
 
-$(FLOORPLAN_DIR)/inputs.sha256: $(NETLIST) FORCE
-	$(call stamp,$(SETUP_TCL) $(NETLIST) $(FUNC_SDC) $(LAYER_RC) flow/floorplan.tcl flow/pdn.tcl,$(LAYOUT_VERSION))
+$(FLOORPLAN_DIR)/inputs.sha256: $(NETLIST) $(UNITS_DIR)/cells.txt FORCE
+	$(call stamp,$(SETUP_TCL) $(NETLIST) $(UNITS_DIR)/units.tsv $(FUNC_SDC) $(LAYER_RC) flow/floorplan.tcl flow/pdn.tcl,$(LAYOUT_VERSION))
 
 $(FLOORPLAN_ODB): $(FLOORPLAN_DIR)/inputs.sha256
-	OUT_DIR=$(@D) NETLIST=$(NETLIST) PDN_TCL=flow/pdn.tcl \
+	OUT_DIR=$(@D) NETLIST=$(NETLIST) UNITS_TSV=$(UNITS_DIR)/units.tsv PDN_TCL=flow/pdn.tcl \
 	    $(call run_layout,$(@D)/floorplan.log,flow/floorplan.tcl)
 
 # ===========================================================================
@@ -116,4 +131,4 @@ $(PLACE_ODB): $(PLACE_DIR)/inputs.sha256
 # ===========================================================================
 
 clean:
-	rm -rf $(BUILD)/setup $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR)
+	rm -rf $(BUILD)/setup $(SYNTH_DIR) $(UNITS_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR)

@@ -100,16 +100,67 @@ close $sizing
 # Slices
 # ===========================================================================
 
-# West to east: west end, lane 0, lane 1, centre, lane 2, lane 3. Shares of
-# the core width follow each slice's cells and macros at 62%.
-set slice_share {west 0.060 lane0 0.110 lane1 0.110 centre 0.500 lane2 0.110 lane3 0.110}
+# West to east: west end, lane 0, lane 1, centre, lane 2, lane 3. Each
+# slice's share of the core width is that of its logic and macros, with the
+# logic taken from the unit counts of synthesis. The pair engines share the
+# lane slices evenly, and the west end keeps room for two pin channels.
+set west_units {ahb_slave reg_bridge_fabric reg_bridge_core reg_file reset_sync}
+set lane_units {pair_engine}
+set logic {west 0.0 lane 0.0 centre 0.0}
+set units [open $env(UNITS_TSV)]
+gets $units
+while {[gets $units line] >= 0} {
+    lassign [split $line "\t"] module cells area
+    if {$module eq $top} continue
+    if {$module in $west_units} {
+        dict set logic west [expr {[dict get $logic west] + $area}]
+    } elseif {$module in $lane_units} {
+        dict set logic lane [expr {[dict get $logic lane] + $area / 4.0}]
+    } else {
+        dict set logic centre [expr {[dict get $logic centre] + $area}]
+    }
+}
+close $units
+
+proc macro_master_area {name} {
+    master_area [$::db findMaster $name]
+}
+set lane_macros   [expr {[macro_master_area fakeram_256x64] + [macro_master_area fakeregfile_128x64]}]
+set centre_macros [expr {5 * [macro_master_area fakeregfile_128x64] + 4 * [macro_master_area fakeregfile_32x46]}]
+set slice_area [dict create \
+    west   [dict get $logic west] \
+    lane0  [expr {[dict get $logic lane] + $lane_macros}] \
+    lane1  [expr {[dict get $logic lane] + $lane_macros}] \
+    centre [expr {[dict get $logic centre] + $centre_macros}] \
+    lane2  [expr {[dict get $logic lane] + $lane_macros}] \
+    lane3  [expr {[dict get $logic lane] + $lane_macros}]]
+set total_area [tcl::mathop::+ {*}[dict values $slice_area]]
+
+set channel    8.0
+set west_least [expr {2 * $channel}]
+set west_width [expr {max($west_least, $core_width * [dict get $slice_area west] / $total_area)}]
+set rest_width [expr {$core_width - $west_width}]
+set rest_area  [expr {$total_area - [dict get $slice_area west]}]
+
 set x $margin
-dict for {slice share} $slice_share {
-    set width [expr {$share * $core_width}]
+dict for {slice area} $slice_area {
+    if {$slice eq "west"} {
+        set width $west_width
+    } else {
+        set width [expr {$rest_width * $area / $rest_area}]
+    }
     dict set slice_left  $slice $x
     dict set slice_right $slice [expr {$x + $width}]
     set x [expr {$x + $width}]
 }
+
+set slices [open $out_dir/slices.txt w]
+dict for {slice area} $slice_area {
+    puts $slices [format "%-8s %8.1f um2  %7.2f to %7.2f um" $slice $area \
+        [dict get $slice_left $slice] [dict get $slice_right $slice]]
+}
+close $slices
+
 set core_bottom $margin
 set core_top    [expr {$margin + $core_height}]
 set centre_x    [expr {$margin + $core_width / 2.0}]
@@ -121,7 +172,6 @@ set centre_x    [expr {$margin + $core_width / 2.0}]
 # Macro signal pins lie on the west edge at R0. Each macro faces the logic
 # that reads it: R0 where that logic lies to the west, MY where to the east.
 # No macro is rotated.
-set channel 8.0
 
 proc find_macro {pattern} {
     set found {}
