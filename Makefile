@@ -35,7 +35,7 @@ export TOP THREADS SETUP_TCL
 export LAYER_RC_TCL := $(LAYER_RC)
 export SDC_FILE     := $(FUNC_SDC)
 
-.PHONY: all setup synth units floorplan scan place clean FORCE
+.PHONY: all setup synth units floorplan scan place ir clean FORCE
 all: place
 
 setup:     $(SETUP_TCL)
@@ -127,8 +127,24 @@ $(PLACE_ODB): $(PLACE_DIR)/inputs.sha256
 	    openroad -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 
 # ===========================================================================
+# Static drop of the placed grid
+# ===========================================================================
+
+IR_DIR := $(BUILD)/ir
+LIMITS := signoff/$(TOP).limits.toml
+
+ir: $(IR_DIR)/ir_drop.txt
+
+$(IR_DIR)/inputs.sha256: $(PLACE_ODB) FORCE
+	$(call stamp,$(SETUP_TCL) $(PLACE_ODB) $(LIMITS) flow/ir_drop.tcl,$(LAYOUT_VERSION))
+
+$(IR_DIR)/ir_drop.txt: $(IR_DIR)/inputs.sha256
+	OUT_DIR=$(@D) PLACE_ODB=$(PLACE_ODB) LIMITS_TOML=$(LIMITS) \
+	    $(call run_layout,$(@D)/ir.log,flow/ir_drop.tcl)
+
+# ===========================================================================
 # Housekeeping
 # ===========================================================================
 
 clean:
-	rm -rf $(BUILD)/setup $(SYNTH_DIR) $(UNITS_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR)
+	rm -rf $(BUILD)/setup $(SYNTH_DIR) $(UNITS_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(IR_DIR)
