@@ -8,6 +8,7 @@ module reg_bridge_core (
 
     // Handshake with the fabric side
     input             req,
+    input             core_ready_seen,
     input      [15:2] hold_address,
     input             hold_write,
     input      [31:0] hold_write_data,
@@ -30,11 +31,18 @@ module reg_bridge_core (
     reg       busy;
 
     wire req_sync;
+    wire seen_sync;
 
     sync_bit u_req_sync (
         .clk      (clk),
         .data_in  (req),
         .data_out (req_sync)
+    );
+
+    sync_bit u_seen_sync (
+        .clk      (clk),
+        .data_in  (core_ready_seen),
+        .data_out (seen_sync)
     );
 
     wire take = core_ready & req_sync & ~ack & ~busy;
@@ -43,9 +51,11 @@ module reg_bridge_core (
     // Handshake
     // -----------------------------------------------------------------------
 
-    // core_ready stays low after a core reset until a trusted sample shows
-    // the request low. A request that was high across the reset is never
-    // taken, and the fabric side sees core_ready low before it can rise.
+    // core_ready stays low after a core reset until trusted samples show the
+    // request low and the fabric side's own copy of core_ready low. Waiting
+    // for that copy makes sure the fabric side has seen the reset, so that it
+    // aborts a request that it raised before it knew, even when no access was
+    // in flight during the reset.
     always @(posedge clk) begin
         if (reset) begin
             settle_count <= 2'd0;
@@ -58,7 +68,7 @@ module reg_bridge_core (
                 settle_count <= settle_count + 2'd1;
             end
 
-            if (settle_count == 2'd2 && !req_sync) begin
+            if (settle_count == 2'd2 && !req_sync && !seen_sync) begin
                 core_ready <= 1'b1;
             end
 
