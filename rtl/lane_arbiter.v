@@ -121,6 +121,18 @@ module lane_arbiter #(
 
     reg [9:0] next_index [0:7];
 
+    // Each lane's index is looked up while the round robin decides, so that
+    // only the final choice follows the arbitration.
+    reg [9:0] lane_index [0:LANES-1];
+
+    integer head;
+
+    always @(*) begin
+        for (head = 0; head < LANES; head = head + 1) begin
+            lane_index[head] = next_index[head_data[67*head+64 +: 3]];
+        end
+    end
+
     integer tag;
 
     // A window opens only when its tag is free, so no tracklet of the tag's
@@ -152,7 +164,7 @@ module lane_arbiter #(
             calc_tag   <= chosen_tag;
             calc_inner <= chosen_data[63:32];
             calc_outer <= chosen_data[31:0];
-            calc_index <= next_index[chosen_tag];
+            calc_index <= lane_index[chosen_lane];
         end
     end
 

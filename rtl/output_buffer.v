@@ -9,6 +9,7 @@ module output_buffer #(
 ) (
     input                  clk,
     input                  reset,
+    input                  test_enable,
 
     // From the calculator's last stage
     input                  in_valid,
@@ -49,15 +50,28 @@ module output_buffer #(
     wire write_macro  = in_valid & ~behind_empty;
     wire read_macro   = (stored != 0) & (~fetched_valid | ~skid_valid);
 
+    wire [ADDRESS_WIDTH:0] stored_up   = stored + 1'b1;
+    wire [ADDRESS_WIDTH:0] stored_down = stored - 1'b1;
+
     always @(posedge clk) begin
         if (reset) begin
             stored        <= 0;
             write_pointer <= 0;
             read_pointer  <= 0;
         end else begin
-            stored        <= stored + write_macro - read_macro;
-            write_pointer <= write_pointer + write_macro;
-            read_pointer  <= read_pointer + read_macro;
+            if (write_macro && !read_macro) begin
+                stored <= stored_up;
+            end else if (read_macro && !write_macro) begin
+                stored <= stored_down;
+            end
+
+            if (write_macro) begin
+                write_pointer <= write_pointer + 1'b1;
+            end
+
+            if (read_macro) begin
+                read_pointer <= read_pointer + 1'b1;
+            end
         end
     end
 
@@ -91,9 +105,11 @@ module output_buffer #(
     // Port side
     // -----------------------------------------------------------------------
 
-    // out_ready reaches only the register enables and the choice between two
-    // prepared values, to stay within the port's input budget.
-    wire advance = ~out_valid | out_ready;
+    // out_ready reaches only the valid bits and the clock gates of the two
+    // data registers, to stay within the port's input budget. The choice of
+    // the word to load never depends on it.
+    wire advance   = ~out_valid | out_ready;
+    wire skid_load = ~out_valid | ~skid_valid | out_ready;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -114,22 +130,41 @@ module output_buffer #(
         end
     end
 
+    wire out_clk;
+    wire skid_clk;
+
+    clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (test_enable),
+        .gated_clk   (out_clk)
+    );
+
+    clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (skid_load),
+        .test_enable (test_enable),
+        .gated_clk   (skid_clk)
+    );
+
+    always @(posedge out_clk) begin
+        if (skid_valid) begin
+            out_data <= skid_data;
+        end else if (fetched_valid) begin
+            out_data <= fetched_data;
+        end else begin
+            out_data <= in_data;
+        end
+    end
+
+    // An empty skid register loads whatever is on offer. Its valid bit
+    // decides whether that word counts.
+    always @(posedge skid_clk) begin
+        skid_data <= fetched_valid ? fetched_data : in_data;
+    end
+
+    // Tag field, the top three bits of both word formats
     always @(posedge clk) begin
-        if (advance) begin
-            if (skid_valid) begin
-                out_data <= skid_data;
-            end else if (fetched_valid) begin
-                out_data <= fetched_data;
-            end else begin
-                out_data <= in_data;
-            end
-        end
-
-        if (advance ? skid_valid : ~skid_valid) begin
-            skid_data <= fetched_valid ? fetched_data : in_data;
-        end
-
-        // Tag field, the top three bits of both word formats
         sent_tag <= out_data[WIDTH-1:WIDTH-3];
     end
 
