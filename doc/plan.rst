@@ -104,8 +104,9 @@ A core reset alone does the following.
   streams at an event boundary. The block cannot tell two events apart on one
   stream, so this is a rule of the interface.
 
-A fabric reset alone leaves the core domain running. The AHB slave returns to
-idle with ``ahb_hreadyout`` high. An access that the core side has already
+A fabric reset alone leaves the core domain running. The AHB slave holds
+``ahb_hreadyout`` low during the reset and returns to idle with it high on
+the first edge after the synchronized reset ends. An access that the core side has already
 taken completes there, and its response is dropped. An access not yet taken
 is not performed.
 
@@ -428,8 +429,10 @@ reset and are loaded only when no handshake is in progress.
 After its reset, a side ignores the other's request or acknowledge until it
 has seen it low in a sample taken after its synchronizer has had two clock
 edges out of reset. The core side shows this with ``core_ready``, a core
-register that reset clears and that is set when the core side has seen
-``req`` low so. ``core_ready`` crosses to the fabric side through a
+register that reset clears. It is set only when the core side has seen both
+``req`` and the fabric side's copy of ``core_ready`` low, so the fabric side
+always sees a core reset before the core side takes a request again, however
+short the reset and whether or not an access was in flight. ``core_ready`` crosses to the fabric side through a
 ``sync_bit`` and is read as ``BRIDGE_STATUS.core_ready``. The fabric side
 likewise keeps ``fabric_ready`` low until it has seen ``ack`` low.
 
@@ -438,8 +441,9 @@ A core reset during an access, cycle by cycle in fabric cycles:
 1. The core reset clears ``ack`` and ``core_ready``. The core side ignores
    ``req`` from now on.
 2. ``core_ready`` = 0 reaches the fabric side two or three fabric edges later.
-   Because the core side waits for ``req`` low, ``core_ready`` stays 0 until
-   the fabric side has seen it, however short the reset.
+   Because the core side waits for the fabric side's copy of ``core_ready``
+   to come back low, ``core_ready`` stays 0 until the fabric side has seen
+   it.
 3. The fabric side drops ``req`` on the next edge.
 4. The core side sees ``req`` low, two or three core edges later, and sets
    ``core_ready``.
@@ -454,13 +458,16 @@ software rewrites the entry after an ERROR. An access that starts while
 A fabric reset during an access, cycle by cycle:
 
 1. The fabric reset clears ``req`` and ``fabric_ready``. The AHB slave drops
-   the transfer.
+   the transfer and holds ``ahb_hreadyout`` low while the fabric side is in
+   reset, so that no transfer is taken then.
 2. If the core side had already taken the request, it completes the access,
    raises ``ack``, sees ``req`` low and drops ``ack``. Otherwise it never
    takes it.
 3. The fabric side waits for two fabric edges after its reset and for ``ack``
-   low, and then sets ``fabric_ready``. An AHB access that arrives before that
-   is held with ``ahb_hreadyout`` low and then runs normally.
+   low, and then sets ``fabric_ready``. A core-side AHB access that arrives
+   before that is held with ``ahb_hreadyout`` low and then runs normally.
+   ``ID`` and ``BRIDGE_STATUS`` answer with no wait state at any time outside
+   reset.
 
 8.3 Access rules
 ----------------
@@ -484,6 +491,7 @@ Signal               Scheme                         Into
 ``req``              two-flop synchronizer          clk_core
 ``ack``              two-flop synchronizer          clk_fabric
 ``core_ready``       two-flop synchronizer          clk_fabric
+``core_ready`` copy  two-flop synchronizer          clk_core
 address, data, dir   qualified by ``req``           clk_core
 read data, error     qualified by ``ack``           clk_fabric
 ===================  =============================  ======================
