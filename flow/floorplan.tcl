@@ -101,26 +101,25 @@ close $sizing
 # ===========================================================================
 
 # West to east: west end, lane 0, lane 1, centre, lane 2, lane 3. Each
-# slice's share of the core width is that of its logic and macros, with the
-# logic taken from the unit counts of synthesis. The pair engines share the
-# lane slices evenly, and the west end keeps room for two pin channels.
+# slice's share of the core width is that of its logic and macros. The west
+# end and lane logic come from the unit counts of synthesis, and the centre
+# takes the rest of the netlist's cells. The pair engines share the lane
+# slices evenly, and the west end keeps room for two pin channels.
 set west_units {ahb_slave reg_bridge_fabric reg_bridge_core reg_file reset_sync}
 set lane_units {pair_engine}
-set logic {west 0.0 lane 0.0 centre 0.0}
+set logic {west 0.0 lane 0.0}
 set units [open $env(UNITS_TSV)]
 gets $units
 while {[gets $units line] >= 0} {
     lassign [split $line "\t"] module cells area
-    if {$module eq $top} continue
     if {$module in $west_units} {
         dict set logic west [expr {[dict get $logic west] + $area}]
     } elseif {$module in $lane_units} {
         dict set logic lane [expr {[dict get $logic lane] + $area / 4.0}]
-    } else {
-        dict set logic centre [expr {[dict get $logic centre] + $area}]
     }
 }
 close $units
+dict set logic centre [expr {max(0.0, $cell_area - [dict get $logic west] - 4 * [dict get $logic lane])}]
 
 proc macro_master_area {name} {
     master_area [$::db findMaster $name]

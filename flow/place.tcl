@@ -56,6 +56,7 @@ estimate_parasitics -placement
 report_worst_slack -max > $out_dir/wns.txt
 report_tns              >> $out_dir/wns.txt
 report_wns              >> $out_dir/wns.txt
+report_worst_slack -min >> $out_dir/wns.txt
 report_checks -path_delay max -group_path_count 20 -format end > $out_dir/endpoints.txt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out_dir/paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.txt
