@@ -1,0 +1,142 @@
+// ===========================================================================
+// outer_crossbar.v : outer-bin arbiters and read-data multiplexers
+// ===========================================================================
+
+module outer_crossbar #(
+    parameter LANES = 4
+) (
+    input                     clk,
+    input                     reset,
+    input                     window_half,
+
+    // Lane requests
+    input      [LANES-1:0]    request_valid,
+    input      [2*LANES-1:0]  request_bin,
+    input      [6*LANES-1:0]  request_word,
+    output     [LANES-1:0]    grant,
+
+    // Outer bin macros, read port
+    output     [3:0]          outer_read_enable,
+    output     [27:0]         outer_read_address,
+    input      [255:0]        outer_read_data,
+
+    // To the lanes' outer-word registers
+    output     [64*LANES-1:0] lane_outer_data
+);
+
+    localparam LANE_BITS = (LANES > 2) ? 2 : 1;
+
+    // -----------------------------------------------------------------------
+    // Requests by bin
+    // -----------------------------------------------------------------------
+
+    reg [LANES-1:0] wants [0:3];
+
+    integer bin;
+    integer lane;
+
+    always @(*) begin
+        for (bin = 0; bin < 4; bin = bin + 1) begin
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                wants[bin][lane] = request_valid[lane] & (request_bin[2*lane +: 2] == bin);
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Round robin at each bin
+    // -----------------------------------------------------------------------
+
+    reg [LANE_BITS-1:0] last_lane   [0:3];
+    reg [LANE_BITS-1:0] chosen_lane [0:3];
+    reg [3:0]           chosen;
+
+    integer offset;
+    integer candidate;
+
+    always @(*) begin
+        for (bin = 0; bin < 4; bin = bin + 1) begin
+            chosen_lane[bin] = last_lane[bin];
+            chosen[bin]      = 1'b0;
+            for (offset = 1; offset <= LANES; offset = offset + 1) begin
+                candidate = last_lane[bin] + offset;
+                if (candidate >= LANES) begin
+                    candidate = candidate - LANES;
+                end
+                if (!chosen[bin] && wants[bin][candidate]) begin
+                    chosen_lane[bin] = candidate[LANE_BITS-1:0];
+                    chosen[bin]      = 1'b1;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (bin = 0; bin < 4; bin = bin + 1) begin
+            if (reset) begin
+                last_lane[bin] <= LANES - 1;
+            end else if (chosen[bin]) begin
+                last_lane[bin] <= chosen_lane[bin];
+            end
+        end
+    end
+
+    reg [LANES-1:0] granted_bin [0:3];
+
+    always @(*) begin
+        for (bin = 0; bin < 4; bin = bin + 1) begin
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                granted_bin[bin][lane] = chosen[bin] & (chosen_lane[bin] == lane);
+            end
+        end
+    end
+
+    genvar index;
+    generate
+        for (index = 0; index < LANES; index = index + 1) begin : grants
+            assign grant[index] = granted_bin[0][index] | granted_bin[1][index]
+                                | granted_bin[2][index] | granted_bin[3][index];
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
+    // Read address at each macro
+    // -----------------------------------------------------------------------
+
+    generate
+        for (index = 0; index < 4; index = index + 1) begin : address
+            assign outer_read_enable[index]          = chosen[index];
+            assign outer_read_address[7*index +: 7]  = {window_half, request_word[6*chosen_lane[index] +: 6]};
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
+    // Data select
+    // -----------------------------------------------------------------------
+
+    // The select is a register per lane, one-hot by bin, so that the path
+    // from the macro output to the lane's outer-word register holds nothing
+    // but the 4:1 multiplexer and the wire.
+    reg [3:0] select [0:LANES-1];
+
+    always @(posedge clk) begin
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            if (reset) begin
+                select[lane] <= 4'd0;
+            end else begin
+                select[lane] <= {granted_bin[3][lane], granted_bin[2][lane],
+                                 granted_bin[1][lane], granted_bin[0][lane]};
+            end
+        end
+    end
+
+    generate
+        for (index = 0; index < LANES; index = index + 1) begin : data
+            assign lane_outer_data[64*index +: 64] = ({64{select[index][0]}} & outer_read_data[63:0])
+                                                   | ({64{select[index][1]}} & outer_read_data[127:64])
+                                                   | ({64{select[index][2]}} & outer_read_data[191:128])
+                                                   | ({64{select[index][3]}} & outer_read_data[255:192]);
+        end
+    endgenerate
+
+endmodule
