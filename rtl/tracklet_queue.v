@@ -1,0 +1,111 @@
+// ===========================================================================
+// tracklet_queue.v : lane tracklet queue with a registered head
+// ===========================================================================
+
+module tracklet_queue #(
+    parameter DEPTH = 8
+) (
+    input             clk,
+    input             reset,
+
+    // Pair-test results, up to two a cycle
+    input             push_low,
+    input             push_high,
+    input      [2:0]  push_tag,
+    input      [31:0] push_inner,
+    input      [63:0] push_outer,
+
+    // Head, {tag, inner stub, outer stub}
+    output reg        head_valid,
+    output reg [66:0] head_data,
+    input             head_pop,
+
+    // Tracklets held, head included
+    output     [4:0]  occupancy
+);
+
+    // The head register is one of the DEPTH entries (at most 16). It takes
+    // the oldest stored entry on the edge after its write, and the rest wait
+    // in a ring.
+    localparam STORE = DEPTH - 1;
+
+    reg [66:0] store [0:STORE-1];
+    reg [3:0]  write_pointer;
+    reg [3:0]  read_pointer;
+    reg [4:0]  stored;
+
+    function [3:0] step;
+        input [3:0] pointer;
+        begin
+            step = (pointer == STORE - 1) ? 4'd0 : pointer + 4'd1;
+        end
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Writes
+    // -----------------------------------------------------------------------
+
+    wire [66:0] low_entry  = {push_tag, push_inner, push_outer[31:0]};
+    wire [66:0] high_entry = {push_tag, push_inner, push_outer[63:32]};
+    wire [3:0]  second     = step(write_pointer);
+    wire [1:0]  pushes     = {1'b0, push_low} + {1'b0, push_high};
+
+    always @(posedge clk) begin
+        if (push_low) begin
+            store[write_pointer] <= low_entry;
+        end else if (push_high) begin
+            store[write_pointer] <= high_entry;
+        end
+        if (push_low && push_high) begin
+            store[second] <= high_entry;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Head
+    // -----------------------------------------------------------------------
+
+    // The pop arrives late in the cycle, so both counts are formed ahead of it.
+    wire       advance     = (~head_valid | head_pop) & (stored != 5'd0);
+    wire [4:0] stored_more = stored + {3'd0, pushes};
+    wire [4:0] stored_less = stored_more - 5'd1;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            head_valid <= 1'b0;
+        end else if (~head_valid | head_pop) begin
+            head_valid <= (stored != 5'd0);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (advance) begin
+            head_data <= store[read_pointer];
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Pointers
+    // -----------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (reset) begin
+            write_pointer <= 4'd0;
+            read_pointer  <= 4'd0;
+            stored        <= 5'd0;
+        end else begin
+            if (pushes == 2'd2) begin
+                write_pointer <= step(second);
+            end else if (pushes == 2'd1) begin
+                write_pointer <= second;
+            end
+            if (advance) begin
+                read_pointer <= step(read_pointer);
+            end
+            stored <= advance ? stored_less : stored_more;
+        end
+    end
+
+    assign occupancy = stored + {4'd0, head_valid};
+
+endmodule
