@@ -69,10 +69,10 @@ set b [expr {-12.0 * $margin}]
 set c [expr {4.0 * $margin * $margin - $core_area}]
 set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 
-# The core height is a whole number of rows and of M4 tracks (2.16 um), so
-# that macros flush with either edge keep their pins on track.
+# The core height is the nearest whole number of rows and of M4 tracks
+# (2.16 um), so that macros flush with either edge keep their pins on track.
 set step        2.16
-set core_height [expr {ceil(($die_height - 2 * $margin) / $step) * $step}]
+set core_height [expr {round(($die_height - 2 * $margin) / $step) * $step}]
 set die_height  [expr {$core_height + 2 * $margin}]
 set die_width   [expr {5.0 * $die_height}]
 set site_width  0.054

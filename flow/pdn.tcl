@@ -21,7 +21,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # Mesh. M5 reaches the rails and the macros' M4 pins, and M6 and M7 carry it
 # up to the main straps.
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4   -offset 2.0
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 17.28 -offset 4.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64  -offset 4.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6  -offset 6.0
 
 # Main straps
