@@ -64,9 +64,24 @@
       "tb/windlass_tc_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": []
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 15,
+    "plusargs": [
+      "+test=smoke",
+      "+test=random",
+      "+test=backpressure",
+      "+test=contention",
+      "+test=truncation",
+      "+test=tables",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=workload",
+      "+test=dense",
+      "+test=out_of_range",
+      "+test=skip"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/windlass_model.py",
