@@ -1,0 +1,157 @@
+.. ===========================================================================
+.. floorplan.rst : die size, slices, macros, pins and power grid
+.. ===========================================================================
+
+=====================
+windlass-tc floorplan
+=====================
+
+1. Die
+======
+
+The die is a 5:1 strip. Its core is sized from the synthesized netlist so
+that standard cells, taps and macros fill 62% of it once scan, timing
+repair, the clock tree and hold buffers have been added. The floorplan
+script computes the size at each run, and the figures below are those of
+the netlist of placement 03.
+
+======================================  ======================================  ==========
+Quantity                                Rule                                    Value
+======================================  ======================================  ==========
+Cells of the synthesized netlist        A                                       9,471 um2
+Flops                                   F                                       14,215
+Scan growth, SDFHx1 over DFFHQNx1       0.0729 um2 x F                          1,036 um2
+Repair, clock tree and hold buffers     0.10 x A                                947 um2
+Macros, 17 of three kinds               M                                       5,746 um2
+Taps, one cell each 25 um of row        t                                       0.4%
+Core area                               (1.10 A + 0.0729 F + M) / (0.62 - t)    27,602 um2
+======================================  ======================================  ==========
+
+The die height h follows from (5h - 2m)(h - 2m) = core area, with a margin
+m of 1.08 um round the core for the pins. The core height is rounded to the
+nearest multiple of 2.16 um, which is a whole number of both rows (0.27 um)
+and M4 tracks (0.048 um), so that a macro flush with either core edge keeps
+its pins on track. The die width is five times its height.
+
+The resulting outline is given below. The plan's estimate of 12,000 um2 of
+cells and 5,746 um2 of macros gave about 380 by 76 um.
+
+==============================  ====================
+Outline                         Size
+==============================  ====================
+Die                             378.00 x 75.60 um
+Core                            375.84 x 73.44 um
+Placed, before the clock tree   61% of the core
+==============================  ====================
+
+2. Slices
+=========
+
+The strip is cut into slices from west to east in the order of the data
+flow. A slice's share of the core width is that of its logic and macros.
+The logic of the west end and of the lanes comes from the unit counts of
+synthesis (``make units``), the four pair engines share the lane slices
+evenly, and the centre takes the rest of the netlist's cells. The west end
+is at least two pin channels (16 um) wide.
+
+===========  ==========================================  ==========  ================
+Slice        Contents                                    Area        x (um)
+===========  ==========================================  ==========  ================
+West end     AHB slave, bridge, reset synchronizers,     203 um2     1.08 to 17.08
+             register file
+Lane 0       pair engine, inner bin 0, bin table 0       2,551 um2   17.08 to 78.22
+Lane 1       pair engine, inner bin 1, bin table 1       2,551 um2   78.22 to 139.36
+Centre       stub writer, sequencer, outer bins,         4,810 um2   139.36 to 254.64
+             crossbar, arbiter, tag tracker,
+             calculator, output buffers
+Lane 2       pair engine, inner bin 2, bin table 2       2,551 um2   254.64 to 315.78
+Lane 3       pair engine, inner bin 3, bin table 3       2,551 um2   315.78 to 376.92
+===========  ==========================================  ==========  ================
+
+Only the macros are placed by slice. The placer spreads each unit's logic
+by its connections, and the lanes' logic settles between their macros.
+
+3. Macros
+=========
+
+Every macro's signal pins lie on its west edge on M4 at R0. A macro faces
+the logic that reads it: R0 where that logic lies to its west and MY where
+it lies to its east. No macro is rotated. A macro that touches a core edge
+is flush with it, so that no short row is left between them. The macros are
+found by instance name and placed as follows.
+
+============================  ===============================  =======  ==============
+Macros                        Place                            Edge     Orientation
+============================  ===============================  =======  ==============
+``u_bin_table0``, ``1``       west end of lanes 0 and 1        north    MY
+``u_inner_bin0``, ``1``       east end of lanes 0 and 1        south    R0
+``u_bin_table2``, ``3``       east end of lanes 2 and 3        north    R0
+``u_inner_bin2``, ``3``       west end of lanes 2 and 3        south    MY
+``u_outer_bin0`` to ``3``     two back-to-back pairs either    north    R0, MY, R0, MY
+                              side of a 24 um gap at the
+                              centre
+``u_proj_buffer0`` to ``3``   two back-to-back pairs either    south    R0, MY, R0, MY
+                              side of the parameter buffer
+``u_tpar_buffer``             centre of the strip              south    MY
+============================  ===============================  =======  ==============
+
+In each lane the bin table and the inner bin stand at opposite ends of the
+slice and face each other across the lane's logic. The table (42.0 um) and
+the inner bin (33.6 um) are together taller than the core, so they cannot
+share a column. The 24 um gap between the outer bin pairs holds the stub
+writer under the stub pins.
+
+4. Channels and taps
+====================
+
+An 8 um channel lies in front of each macro's pin edge under a soft
+placement blockage, which keeps global placement out and lets later repair
+place buffers there. A register file has 144 inputs over 33.6 um and a bin
+table 76 inputs over 42.0 um. At five hold buffers an input, a register
+file needs about 150 um2 of its 269 um2 channel.
+
+Taps (``TAPCELL_ASAP7_75t_L``) stand every 25 um of each row and at both
+ends of every row piece, and rows are cut 0.54 um round the macros. Row
+pieces that get no tap are dropped, so every cell lies within the kit's
+30 um of a tap.
+
+5. Pins
+=======
+
+The pins are placed on M4 on the west edge and on M5 on the north and south
+edges, as follows.
+
+=======================================  =======  =============================
+Ports                                    Edge     Span
+=======================================  =======  =============================
+``stub_*``                               north    80 um round the centre
+``proj*``, ``tpar_*``                    south    180 um round the centre
+AHB-Lite, clocks, resets, scan           west     whole edge
+=======================================  =======  =============================
+
+6. Power grid
+=============
+
+The grid is a mesh from the M1 and M2 rails to the main straps on M8 and
+M9, whose M9 straps are the block's supply pins. Its layers are listed
+below, each as a VDD and VSS pair every pitch.
+
+=======  ==========  ===========  =============================================
+Layer    Width       Pitch        Role
+=======  ==========  ===========  =============================================
+M1, M2   0.018 um    row          rails on every row
+M5       0.120 um    5.4 um       straps to the rails; 2.16 um over macros,
+                                  where they cross the macros' M4 supply pins
+M6       0.288 um    8.64 um      mesh, four pairs over each register file
+M7       0.544 um    21.6 um      mesh
+M8       1.600 um    17.28 um     main straps
+M9       1.600 um    21.6 um      main straps and supply pins
+=======  ==========  ===========  =============================================
+
+Vias from M6 to M7 are cut at a 0.078 um pitch and from M8 to M9 at 0.114 um,
+because the default arrays break the kit's spacing rules there. ``make ir``
+estimates the static drop on the placed design with each macro at the
+specification's power and the logic toggling at a tenth of the clock. It
+gives 1.20% on VDD and 1.03% on VSS against the specification's 3%. The
+figure rests on the macros' single Liberty view and on that activity, so it
+is an estimate until sign-off runs the workload.
