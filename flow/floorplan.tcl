@@ -56,8 +56,8 @@ set scan_area [expr {$flops * ([master_area $scan] - [master_area $plain])}]
 set growth    0.10
 set placed    [expr {$cell_area * (1 + $growth) + $scan_area}]
 
-# Core at 62% of cells, taps and macros, on a 5:1 die. The core edge keeps
-# one track of margin on each side for the pins.
+# Core at 62% of cells, taps and macros, on a 5:1 die, with 1.08 um of
+# margin round the core for the pins.
 set utilization 0.62
 set margin      1.08
 set tap_share   [expr {[master_area $tap] / ($::tap_distance * $::row_height)}]

@@ -1,9 +1,6 @@
 # ===========================================================================
 # setup.tcl : run-time technology set-up from the installed ASAP7 kit
 # ===========================================================================
-#
-# tclsh flow/setup.tcl OUT_DIR writes OUT_DIR/tech.tcl. Every later stage
-# sources that file. It names the kit's own views and adds restrictions only.
 
 if {[llength $argv] != 1} {
     puts stderr "usage: tclsh flow/setup.tcl OUT_DIR"
