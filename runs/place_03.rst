@@ -40,3 +40,11 @@ M6 at 8.64 um                          1.20%       1.03%
 Setup WNS at SS is +20.9 ps with no failing endpoint. The worst hold slack,
 -8.6 ps, is a shift path from one scan flop to the next in the calculator's
 correction table, which hold repair after the clock tree is to mend.
+
+4. Constraints
+==============
+
+The early sign-off run on this placement's DEF passed the lock, taps,
+constraints, exceptions and SDC limits in both modes, with 61,404 timed
+endpoints and 22 exceptions covering 360 of them. Its verdict is partial, as
+an early run's always is.
