@@ -517,3 +517,92 @@ timing derates them by 10% and the read counts as 240 ps. The kit ships no
 usable model for them, so the project's own models stand in simulation and
 drive X on a read of a word in the cycle in which it is written. The bin
 tables are single-port. Their contents are undefined after power-up.
+
+10. Floorplan
+=============
+
+The die is a 5:1 strip sized for 62% utilization of standard cells, taps and
+macros over the core. ``doc/floorplan.rst`` derives its size from the
+synthesized netlist and gives the slices, macro places, channels, pins and
+power grid. The outline is fixed at RTL freeze (section 14).
+
+The outer-stub read, crossbar and lane register are the block's one-cycle
+risk, so the outer bins sit at the centre of the strip with the lanes on
+either side. No crossbar wire is longer than about 200 um. Stub pins sit at
+the centre of the north edge and output pins at the centre of the south
+edge, and the AHB-Lite slave, clocks, resets and scan sit on the west edge.
+
+11. Clocking
+============
+
+``clk_core`` and ``clk_fabric`` each have a tree of buffers and inverters of
+x4 and up, with wires estimated on M5. The macros' clock pins are balanced
+with the flip-flops, and core-domain skew across flip-flops and macro clock
+pins must stay within 60 ps at every corner. Clock gates stand only in the
+``clock_gate`` wrapper, with their test enable on ``scan_en``. They gate the
+calculator's table entries, the configuration registers and the output
+buffers' port registers.
+
+12. Scan
+========
+
+Every flip-flop except those of the synchronizers is a scan flip-flop. The
+flow swaps the flip-flops for scan flip-flops after the floorplan and
+stitches the chains by location after a first global placement. Chains never
+mix clocks and hold at most 2,000 flip-flops each. Chains 0 to 14 are in
+``clk_core`` and chain 15 in ``clk_fabric``, on ``scan_in`` and ``scan_out``
+of the same index. No chain ends on a synchronizer's first stage.
+
+13. Power
+=========
+
+The grid runs from the M1 and M2 rails to straps on M8 and M9, and the M9
+straps are the block's supply pins. Signals and clocks route on M1 to M7.
+The static IR drop is at most 3% on each rail with the macros at 1.5 mW per
+256x64, 1.0 mW per 128x64 and 0.4 mW per 32x46 macro. The block is one
+level, so the whole 3% is its own.
+
+14. Size
+========
+
+The first synthesis of the full RTL is counted by unit below against the
+plan's estimate. ``LANES`` = 4 comes nearest the planned 80,000 cells, so it
+is the chosen value.
+
+==========================================  =========  ==========
+Unit                                        Estimate   Synthesis
+==========================================  =========  ==========
+AHB slave, bridge, registers                6,000      1,409
+Stub writer and event sequencer             5,000      2,181
+Pair engine and queue, each lane            6,500      11,748
+Crossbar and arbiters                       3,000      2,938
+Tracklet calculator                         32,000     12,374
+Output buffers and stream control           5,000      2,159
+Total at ``LANES`` = 4                      77,000     68,159
+==========================================  =========  ==========
+
+The lanes are larger than planned because each holds 1,024 reach-mask bits
+for every inner bin it serves. The calculator is smaller because its
+multipliers and tables are small. The planned size of the block is therefore
+about 70,000 cells, and the limit of the specification (160,000 cells) holds.
+
+15. Verification
+================
+
+The reference model (``model/windlass_model.py``) computes each event's
+tracklets, projections and counters from this specification.
+``model/make_cases.py`` generates each run's stimulus and expected results
+into ``tests/cases/``. The self-checking testbench (``tb/``) compares the
+block's outputs with them as per-event sets, because the order of tracklets
+within an event is free. Its runs are listed in ``design.json``, and each
+review finding has a run (``doc/design_review.rst``).
+
+The workload run offers events back to back at the full stream rate, each
+giving every lane 1,024 contention-free comparator slots. It prints
+``FIGURE cycles_per_event``, ``FIGURE lane_pair_tests`` and
+``FIGURE latency_cycles``. Sign-off is the installed ``signoff`` command on
+the one level, in modes ``func`` and ``shift``, at the SS, TT and FF
+corners. The block is one flat level, so sign-off's timing is its flat
+timing. The project's own checks cover scan shift through every chain, a
+four-state simulation, core-domain skew, utilization and pin sides, the SLVT
+share, and the correlation of estimated to extracted delay.
