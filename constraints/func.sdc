@@ -114,13 +114,15 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 # Register bridge crossings
 # ---------------------------------------------------------------------------
 
-set request      [get_cells u_bridge_fabric.req*]
-set request_sync [get_pins u_bridge_core.u_req_sync.first_stage*/D]
-set answer       [get_cells {u_bridge_core.ack* u_bridge_core.core_ready*}]
-set answer_sync  [get_pins {u_bridge_fabric.u_ack_sync.first_stage*/D
-                            u_bridge_fabric.u_core_ready_sync.first_stage*/D}]
-set command      [get_cells u_bridge_fabric.hold_*]
-set response     [get_cells {u_bridge_core.read_data_hold* u_bridge_core.error_hold*}]
+set request         [get_cells u_bridge_fabric.req*]
+set request_sync    [get_pins u_bridge_core.u_req_sync.first_stage*/D]
+set answer          [get_cells {u_bridge_core.ack* u_bridge_core.core_ready*}]
+set answer_sync     [get_pins {u_bridge_fabric.u_ack_sync.first_stage*/D
+                               u_bridge_fabric.u_core_ready_sync.first_stage*/D}]
+set ready_copy      [get_cells u_bridge_fabric.u_core_ready_sync.second_stage*]
+set ready_copy_sync [get_pins u_bridge_core.u_seen_sync.first_stage*/D]
+set command         [get_cells u_bridge_fabric.hold_*]
+set response        [get_cells {u_bridge_core.read_data_hold* u_bridge_core.error_hold*}]
 
 # req enters the core side through a two-flop synchronizer.
 set_max_delay 700 -ignore_clock_latency -from $request -to $request_sync
@@ -131,6 +133,12 @@ set_false_path -hold -from $request -to $request_sync
 set_max_delay 700 -ignore_clock_latency -from $answer -to $answer_sync
 # The synchronizers take any phase of ack and core_ready.
 set_false_path -hold -from $answer -to $answer_sync
+
+# The fabric side's copy of core_ready returns to the core side through a
+# two-flop synchronizer.
+set_max_delay 700 -ignore_clock_latency -from $ready_copy -to $ready_copy_sync
+# The synchronizer takes any phase of the copy.
+set_false_path -hold -from $ready_copy -to $ready_copy_sync
 
 # Address, direction and write data stay stable from before req rises until
 # after ack is seen, so the core side reads them two edges late at least.
