@@ -107,8 +107,10 @@ set hold_cells    {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* H
 set no_scan_twin  {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 set dont_use      [concat $kit_dont_use HB* $no_scan_twin DHL* DLL*]
 
-# Synthesis also leaves scan flops and clock gates to the flow.
-set synth_dont_use [concat $dont_use SDF* ICG*]
+# Synthesis also leaves scan flops to the flow. ICG cells stay allowed,
+# because the clock_gate wrapper instantiates ICGx2_ASAP7_75t_R and
+# synthesis infers no clock gates of its own.
+set synth_dont_use [concat $dont_use SDF*]
 
 # Clock nets take buffers and inverters of x4 and up only.
 set clock_buffers {}
