@@ -244,7 +244,9 @@ on edge ``W``.
 An inner stub ``k`` is live when ``mask[k] & nonempty`` is not zero, where bit
 ``j`` of ``nonempty`` is set when outer bin ``j`` holds a stub of the event.
 A lane spends no read cycle on a stub that is not live. Masks are looked up
-only while ``run`` = 1, and every mask is discarded when ``run`` is cleared.
+only while ``run`` = 1. Clearing ``run`` discards the masks of every event
+whose window has not opened, and an open window keeps its masks and
+finishes.
 A stub whose mask is still unknown when the window opens is looked up then,
 at one stub a cycle.
 
@@ -385,7 +387,10 @@ Output register (bypassed buffer)          1       ``t+16``
 Total                                      16
 =========================================  ======  ==========
 
-The requirement's bound is 22 cycles. At the ports, the first outer read of a
+The requirement's bound is 22 cycles. The latency of a tracklet is counted
+from the edge ``A+3+k`` of its lane's ``k``-th read, in the order of section
+5.4, to the edge after which its first projection is valid, and the workload
+figure is the least over its tracklets. At the ports, the first outer read of a
 window is on edge ``A+3``, where ``A`` is the edge on which the later of the
 two last stub words was accepted and the window opens at once. A tracklet from
 that read is valid at its ports after edge ``A+19``.
@@ -394,6 +399,8 @@ that read is valid at its ports after edge ``A+19``.
 ===========
 
 All counters are 16 bits, saturate at 0xFFFF and return to 0 at a core reset.
+``TRUNCl`` is updated after its window closes, so every counter is final once
+``STATUS.idle`` is set.
 
 ==============  ============================================================
 Counter         Counts
@@ -429,8 +436,8 @@ reset and are loaded only when no handshake is in progress.
 After its reset, a side ignores the other's request or acknowledge until it
 has seen it low in a sample taken after its synchronizer has had two clock
 edges out of reset. The core side shows this with ``core_ready``, a core
-register that reset clears. It is set only when the core side has seen both
-``req`` and the fabric side's copy of ``core_ready`` low, so the fabric side
+register that reset clears. It is set only on an edge at which the core side's synchronized ``req``
+and its synchronized copy of ``core_ready`` are both low, so the fabric side
 always sees a core reset before the core side takes a request again, however
 short the reset and whether or not an access was in flight. ``core_ready`` crosses to the fabric side through a
 ``sync_bit`` and is read as ``BRIDGE_STATUS.core_ready``. The fabric side
@@ -476,7 +483,9 @@ The bin tables, ``RECIP``, ``CORR``, the radii and ``DPHI_MAX`` can be read
 or written only while ``run`` = 0 and ``idle`` = 1. At any other time such an
 access has no effect and ends with ERROR. A bin table is written as a 64-bit
 entry: a write to the low word is held in a staging register, and a write to
-the high word writes the high word and the staged low word together.
+the high word writes the high word and the staged low word together. One
+staging register serves the four tables, it has no reset, and a refused
+low-word write does not change it.
 
 8.4 Crossings
 -------------
@@ -598,7 +607,10 @@ within an event is free. Its runs are listed in ``design.json``, and each
 review finding has a run (``doc/design_review.rst``).
 
 The workload run offers events back to back at the full stream rate, each
-giving every lane 1,024 contention-free comparator slots. It prints
+giving every lane 1,024 contention-free comparator slots, except the event of
+finding R1, in which one lane's only live stub is the inner stream's last
+word. ``lane_pair_tests`` is the least, over lanes and over the events that
+offer a lane its full 512 reads, of the comparator slots tested. It prints
 ``FIGURE cycles_per_event``, ``FIGURE lane_pair_tests`` and
 ``FIGURE latency_cycles``. Sign-off is the installed ``signoff`` command on
 the one level, in modes ``func`` and ``shift``, at the SS, TT and FF
