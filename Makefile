@@ -148,3 +148,5 @@ $(IR_DIR)/ir_drop.txt: $(IR_DIR)/inputs.sha256
 
 clean:
 	rm -rf $(BUILD)/setup $(SYNTH_DIR) $(UNITS_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(IR_DIR)
+
+include checks/checks.mk

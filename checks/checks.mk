@@ -1,0 +1,154 @@
+# ===========================================================================
+# checks.mk : project checks beyond sign-off, and the CI sequence
+# ===========================================================================
+
+include tools/verify.mk
+
+CHECKS_DIR := $(BUILD)/checks
+
+# The layout that the checks judge: place now, the routed stage later
+LAYOUT_STAGE ?= place
+LAYOUT_DIR   := $(BUILD)/$(LAYOUT_STAGE)
+LAYOUT_ODB   := $(LAYOUT_DIR)/$(TOP).odb
+LAYOUT_DEF   := $(LAYOUT_DIR)/$(TOP).def
+
+.PHONY: check-floorplan check-floorplan-fails equiv equiv-fails four-state four-state-fails \
+        check-vt check-vt-fails ci
+
+# ===========================================================================
+# Floorplan and scan targets
+# ===========================================================================
+
+FLOORPLAN_CHECK = python3 checks/floorplan_check.py --setup $(SETUP_TCL) \
+    --floorplan $(FLOORPLAN_DIR)/$(TOP).def --flow $(sort $(wildcard flow/*.tcl))
+
+check-floorplan: $(LAYOUT_STAGE)
+	@mkdir -p $(CHECKS_DIR)
+	$(FLOORPLAN_CHECK) --layout $(LAYOUT_DEF) | tee $(CHECKS_DIR)/floorplan.txt
+
+# A copy of the layout with one macro flipped and one stub pin on the south
+# edge must fail on both, whatever the pending list holds.
+check-floorplan-fails: $(LAYOUT_STAGE)
+	@mkdir -p $(CHECKS_DIR)/floorplan_bad
+	python3 checks/make_bad_layout.py $(LAYOUT_DEF) $(CHECKS_DIR)/floorplan_bad/$(TOP).def \
+	    --macro u_bin_table0.u_macro --pin stub_inner_valid
+	status=0; $(FLOORPLAN_CHECK) --layout $(CHECKS_DIR)/floorplan_bad/$(TOP).def --pending /dev/null \
+	    > $(CHECKS_DIR)/floorplan_bad/check.txt || status=$$?; \
+	grep -E '^(macro orientation|pin sides) |fault: (u_bin_table0\.u_macro|stub_inner_valid) ' \
+	    $(CHECKS_DIR)/floorplan_bad/check.txt; \
+	test $$status -eq 1 && \
+	grep -q '^    fault: u_bin_table0\.u_macro: R0, pins west' $(CHECKS_DIR)/floorplan_bad/check.txt && \
+	grep -q '^    fault: stub_inner_valid .* on the south edge' $(CHECKS_DIR)/floorplan_bad/check.txt
+	@echo "check-floorplan-fails: the flipped macro and the moved pin were found"
+
+# ===========================================================================
+# Equivalence of the layout's netlist with the RTL
+# ===========================================================================
+
+EQUIV_DIR    := $(CHECKS_DIR)/equiv
+EQUIV_CLOCKS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+EQUIV_BUDGET ?= 1800
+
+# Scan is compared in functional mode, so scan_out is left out of both sides.
+equiv_environment = TOP=$(TOP) RTL_FILES="$(RTL_FILES)" STAGES_DIR=$(SYNTH_DIR)/stages \
+    LIBERTY="$$(tclsh checks/liberty.tcl $(SETUP_TCL))" CLOCKS="$(EQUIV_CLOCKS)" \
+    REMOVED_PORTS=scan_out CONSTANTS=scan_en=0 THREADS=$(CHECK_THREADS) BUDGET_S=$(EQUIV_BUDGET)
+
+CHECK_THREADS ?= 4
+
+$(EQUIV_DIR)/layout.v: $(LAYOUT_STAGE) FORCE
+	@mkdir -p $(@D)
+	LAYOUT_ODB=$(LAYOUT_ODB) NETLIST_FILE=$(@D)/layout_full.v \
+	    $(call run_layout,$(@D)/write_netlist.log,checks/write_netlist.tcl)
+	python3 checks/remove_ports.py $(@D)/layout_full.v $@ scan_out
+
+equiv: $(EQUIV_DIR)/layout.v $(NETLIST)
+	$(equiv_environment) WORK_DIR=$(EQUIV_DIR)/run NETLIST=$(EQUIV_DIR)/layout.v \
+	    $(call run_equiv,$(EQUIV_DIR)/equiv.log)
+
+# The same proof on a copy whose ahb_hresp driver is inverted must not pass.
+# It takes about five minutes.
+equiv-fails: $(EQUIV_DIR)/layout.v $(NETLIST)
+	python3 checks/make_bad_netlist.py $(EQUIV_DIR)/layout.v $(EQUIV_DIR)/layout_bad.v ahb_hresp
+	status=0; $(equiv_environment) WORK_DIR=$(EQUIV_DIR)/run_bad NETLIST=$(EQUIV_DIR)/layout_bad.v \
+	    $(call run_equiv,$(EQUIV_DIR)/equiv_bad.log) || status=$$?; \
+	test $$status -eq 1 -o $$status -eq 2
+	@echo "equiv-fails: the inverted driver was not proved equal"
+
+# ===========================================================================
+# Four-state simulation
+# ===========================================================================
+
+FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
+FOUR_STATE_RUN := +test=smoke
+BENCH_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+MACRO_MODELS   := $(sort $(wildcard tb/models/*.v))
+KIT_MODELS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# four_state RTL_FILES FOLDER
+define four_state
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	printf '%s\n' $(1) $(MACRO_MODELS) $(KIT_MODELS) $(BENCH_FILES) tb/four_state_tb.sv > $(2)/files.f
+	status=0; $(call run_sim,$(2)/files.f,four_state_tb,$(FOUR_STATE_RUN),$(2)/sim.log) || status=$$?; \
+	grep -E '^(BENCH|FOUR-STATE) (PASS|FAIL)$$|^four-state:' $(2)/sim.log > $(2)/result.txt || true; \
+	echo "simulator exit $$status" >> $(2)/result.txt
+endef
+
+four-state:
+	$(call four_state,$(RTL_FILES),$(FOUR_STATE_DIR))
+	@cat $(FOUR_STATE_DIR)/result.txt
+	grep -qx 'simulator exit 0' $(FOUR_STATE_DIR)/result.txt
+	grep -qx 'BENCH PASS' $(FOUR_STATE_DIR)/result.txt
+	grep -qx 'FOUR-STATE PASS' $(FOUR_STATE_DIR)/result.txt
+
+# A copy of the RTL whose output buffers' out_valid has no reset must fail.
+FOUR_STATE_BAD := $(CHECKS_DIR)/four_state_bad
+
+four-state-fails:
+	@rm -rf $(FOUR_STATE_BAD)/rtl
+	@mkdir -p $(FOUR_STATE_BAD)/rtl
+	cp $(RTL_FILES) $(FOUR_STATE_BAD)/rtl/
+	sed -i "/^ *out_valid *<= 1'b0;/d" $(FOUR_STATE_BAD)/rtl/output_buffer.v
+	test $$(diff rtl/output_buffer.v $(FOUR_STATE_BAD)/rtl/output_buffer.v | grep -c '^<') -eq 1
+	$(call four_state,$(addprefix $(FOUR_STATE_BAD)/,$(RTL_FILES)),$(FOUR_STATE_BAD)/sim)
+	@cat $(FOUR_STATE_BAD)/sim/result.txt
+	! grep -qx 'simulator exit 0' $(FOUR_STATE_BAD)/sim/result.txt
+	grep -qx 'FOUR-STATE FAIL' $(FOUR_STATE_BAD)/sim/result.txt
+	@echo "four-state-fails: the unreset out_valid was found"
+
+# ===========================================================================
+# SLVT share
+# ===========================================================================
+
+check-vt: $(LAYOUT_STAGE)
+	@mkdir -p $(CHECKS_DIR)
+	python3 flow/vt_share.py $(SETUP_TCL) $(LAYOUT_DEF) | tee $(CHECKS_DIR)/vt_share.txt
+
+# A copy of the layout with every LVT cell made SLVT must fail.
+check-vt-fails: $(LAYOUT_STAGE)
+	@mkdir -p $(CHECKS_DIR)/vt_bad
+	sed -E '/^COMPONENTS /,/^END COMPONENTS/ s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(LAYOUT_DEF) \
+	    > $(CHECKS_DIR)/vt_bad/$(TOP).def
+	status=0; python3 flow/vt_share.py $(SETUP_TCL) $(CHECKS_DIR)/vt_bad/$(TOP).def \
+	    > $(CHECKS_DIR)/vt_bad/vt_share.txt || status=$$?; \
+	cat $(CHECKS_DIR)/vt_bad/vt_share.txt; \
+	test $$status -eq 1 && grep -q '^FAIL: SLVT' $(CHECKS_DIR)/vt_bad/vt_share.txt
+	@echo "check-vt-fails: the raised SLVT share was found"
+
+# ===========================================================================
+# Continuous integration
+# ===========================================================================
+
+# The flow's own CI target, which routes, once the Makefile has one, and
+# placement until then
+ifneq ($(shell grep -lsE '^ci-flow *:' Makefile $(wildcard *.mk */*.mk)),)
+CI_FLOW_TARGET   := ci-flow
+CI_LAYOUT_STAGE  := route
+else
+CI_FLOW_TARGET   := place
+CI_LAYOUT_STAGE  := place
+endif
+
+ci:
+	CI_FLOW_TARGET=$(CI_FLOW_TARGET) CI_LAYOUT_STAGE=$(CI_LAYOUT_STAGE) MAKE="$(MAKE)" bash checks/ci.sh
