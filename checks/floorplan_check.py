@@ -892,7 +892,7 @@ def check_layers(report, design, setup, layers, lef_vias, flow_scripts):
             if high <= 20:
                 faults.append(f"net {name} is wired on {', '.join(above)}")
     wiring = f"{wired} wired signal nets, {high} above {SIGNAL_TOP}" if wired else \
-        "no signal wiring yet (placed layout)"
+        "no signal wiring yet (unrouted layout)"
     report.add("routing layers", not faults,
                f"signals to {setup['signal_layer_max']}, supply {' '.join(setup['supply_layers'])}; {wiring}",
                faults)
