@@ -843,11 +843,17 @@ def check_layers(report, design, setup, layers, lef_vias, flow_scripts):
                  ("signal_layer_min", "signal_layer_max", "clock_layer_min", "clock_layer_max")}
     for path in flow_scripts:
         try:
-            text = open(path).read().replace("\\\n", " ")
+            physical = open(path).read().splitlines()
         except OSError as error:
             raise CannotRun(f"cannot read {path}: {error}")
-        for number, line in enumerate(text.splitlines(), 1):
-            if not re.match(r"\s*(set_routing_layers|detailed_route)\b", line):
+        commands = []
+        for number, line in enumerate(physical, 1):
+            if commands and commands[-1][1].endswith("\\"):
+                commands[-1] = (commands[-1][0], commands[-1][1][:-1] + " " + line)
+            else:
+                commands.append((number, line))
+        for number, line in commands:
+            if not re.search(r"\b(set_routing_layers|detailed_route)\b", line):
                 continue
             for value in re.findall(r"(?:-signal|-clock|-top_routing_layer)\s+(\S+)", line):
                 for layer in value.split("-"):
