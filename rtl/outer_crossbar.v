@@ -24,8 +24,6 @@ module outer_crossbar #(
     output     [64*LANES-1:0] lane_outer_data
 );
 
-    localparam LANE_BITS = (LANES > 2) ? 2 : 1;
-
     // -----------------------------------------------------------------------
     // Requests by bin
     // -----------------------------------------------------------------------
@@ -47,25 +45,45 @@ module outer_crossbar #(
     // Round robin at each bin
     // -----------------------------------------------------------------------
 
-    reg [LANE_BITS-1:0] last_lane   [0:3];
-    reg [LANE_BITS-1:0] chosen_lane [0:3];
-    reg [3:0]           chosen;
+    // Each bin keeps, as a mask, the lanes after the one it granted last.
+    // The first requesting lane under the mask wins, else the first
+    // requesting lane, so the grant is two short priority chains.
+    reg [LANES-1:0] after_last [0:3];
+    reg [LANES-1:0] granted_bin [0:3];
+    reg [3:0]       chosen;
 
-    integer offset;
-    integer candidate;
+    function [LANES-1:0] first_set;
+        input [LANES-1:0] bits;
+        integer position;
+        reg     seen;
+        begin
+            first_set = {LANES{1'b0}};
+            seen      = 1'b0;
+            for (position = 0; position < LANES; position = position + 1) begin
+                first_set[position] = bits[position] & ~seen;
+                seen                = seen | bits[position];
+            end
+        end
+    endfunction
 
     always @(*) begin
         for (bin = 0; bin < 4; bin = bin + 1) begin
-            chosen_lane[bin] = last_lane[bin];
-            chosen[bin]      = 1'b0;
-            for (offset = 1; offset <= LANES; offset = offset + 1) begin
-                candidate = last_lane[bin] + offset;
-                if (candidate >= LANES) begin
-                    candidate = candidate - LANES;
-                end
-                if (!chosen[bin] && wants[bin][candidate]) begin
-                    chosen_lane[bin] = candidate[LANE_BITS-1:0];
-                    chosen[bin]      = 1'b1;
+            chosen[bin]      = |wants[bin];
+            granted_bin[bin] = (|(wants[bin] & after_last[bin])) ? first_set(wants[bin] & after_last[bin])
+                                                                  : first_set(wants[bin]);
+        end
+    end
+
+    reg [LANES-1:0] after_next [0:3];
+
+    integer lower;
+
+    always @(*) begin
+        for (bin = 0; bin < 4; bin = bin + 1) begin
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                after_next[bin][lane] = 1'b0;
+                for (lower = 0; lower < lane; lower = lower + 1) begin
+                    after_next[bin][lane] = after_next[bin][lane] | granted_bin[bin][lower];
                 end
             end
         end
@@ -74,19 +92,9 @@ module outer_crossbar #(
     always @(posedge clk) begin
         for (bin = 0; bin < 4; bin = bin + 1) begin
             if (reset) begin
-                last_lane[bin] <= LANES - 1;
+                after_last[bin] <= {LANES{1'b1}};
             end else if (chosen[bin]) begin
-                last_lane[bin] <= chosen_lane[bin];
-            end
-        end
-    end
-
-    reg [LANES-1:0] granted_bin [0:3];
-
-    always @(*) begin
-        for (bin = 0; bin < 4; bin = bin + 1) begin
-            for (lane = 0; lane < LANES; lane = lane + 1) begin
-                granted_bin[bin][lane] = chosen[bin] & (chosen_lane[bin] == lane);
+                after_last[bin] <= after_next[bin];
             end
         end
     end
@@ -103,10 +111,21 @@ module outer_crossbar #(
     // Read address at each macro
     // -----------------------------------------------------------------------
 
+    reg [5:0] chosen_word [0:3];
+
+    always @(*) begin
+        for (bin = 0; bin < 4; bin = bin + 1) begin
+            chosen_word[bin] = 6'd0;
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                chosen_word[bin] = chosen_word[bin] | ({6{granted_bin[bin][lane]}} & request_word[6*lane +: 6]);
+            end
+        end
+    end
+
     generate
         for (index = 0; index < 4; index = index + 1) begin : address
-            assign outer_read_enable[index]          = chosen[index];
-            assign outer_read_address[7*index +: 7]  = {window_half, request_word[6*chosen_lane[index] +: 6]};
+            assign outer_read_enable[index]         = chosen[index];
+            assign outer_read_address[7*index +: 7] = {window_half, chosen_word[index]};
         end
     endgenerate
 
