@@ -23,10 +23,11 @@ module pair_test (
     wire [5:0] z_high = window[11:6];
     wire [2:0] bend_tolerance = window[14:12];
 
-    // Phi
-    wire signed [15:0] phi_difference = {2'b00, outer_phi} - {2'b00, inner_phi};
-    wire signed [15:0] phi_limit      = {2'b00, dphi_max};
-    wire               phi_pass       = (phi_difference <= phi_limit) & (phi_difference >= -phi_limit);
+    // Phi, both differences against the limit so that the limit is not negated
+    wire signed [15:0] phi_up    = {2'b00, outer_phi} - {2'b00, inner_phi};
+    wire signed [15:0] phi_down  = {2'b00, inner_phi} - {2'b00, outer_phi};
+    wire signed [15:0] phi_limit = {2'b00, dphi_max};
+    wire               phi_pass  = (phi_up <= phi_limit) & (phi_down <= phi_limit);
 
     // Z, shifted right by four with the sign
     wire signed [10:0] z_difference = {outer_z[9], outer_z} - {inner_z[9], inner_z};
@@ -36,9 +37,10 @@ module pair_test (
     wire               z_pass       = (z_scaled >= z_lower) & (z_scaled <= z_upper);
 
     // Bend
-    wire signed [4:0] bend_difference = {{2{outer_bend[2]}}, outer_bend} - {{2{inner_bend[2]}}, inner_bend};
-    wire signed [4:0] bend_limit      = {2'b00, bend_tolerance};
-    wire              bend_pass       = (bend_difference <= bend_limit) & (bend_difference >= -bend_limit);
+    wire signed [4:0] bend_up    = {{2{outer_bend[2]}}, outer_bend} - {{2{inner_bend[2]}}, inner_bend};
+    wire signed [4:0] bend_down  = {{2{inner_bend[2]}}, inner_bend} - {{2{outer_bend[2]}}, outer_bend};
+    wire signed [4:0] bend_limit = {2'b00, bend_tolerance};
+    wire              bend_pass  = (bend_up <= bend_limit) & (bend_down <= bend_limit);
 
     assign pass = phi_pass & z_pass & bend_pass;
 
