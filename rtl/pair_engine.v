@@ -63,8 +63,6 @@ module pair_engine #(
     output reg [15:0]  trunc_count
 );
 
-    localparam BINS = (LANE + LANES < 4) ? 2 : 1;
-
     localparam [1:0] BIN_FIRST  = LANE;
     localparam [1:0] BIN_SECOND = (LANE + LANES) % 4;
 
@@ -113,11 +111,11 @@ module pair_engine #(
 
     reg [1:0] mode [0:1];
 
-    wire [1:0] found;
-    wire [1:0] found_bin;
+    wire [1:0]  found;
+    wire [1:0]  found_bin;
     wire [13:0] found_slot;
-    wire [7:0] found_reach;
-    wire [1:0] exhausted;
+    wire [7:0]  found_reach;
+    wire [1:0]  exhausted;
 
     wire [1:0] window_now;
     wire [1:0] walking;
@@ -153,19 +151,21 @@ module pair_engine #(
     endgenerate
 
     // -----------------------------------------------------------------------
-    // Next stub and cursor
+    // Stub queue and cursor
     // -----------------------------------------------------------------------
 
-    // The next stub holds the live stub that the finder gave last, ready for
-    // its first word. The cursor holds the stub whose later words are being
-    // read. A read comes from the cursor while it is valid, otherwise from
-    // the next stub, so the finder's result only ever goes into a register.
-    reg       next_valid;
-    reg       next_half;
-    reg       next_bin_second;
-    reg [6:0] next_slot;
-    reg [3:0] next_reach;
-    reg [1:0] next_outer;
+    // Live stubs found by the search wait in a two-entry queue for their
+    // first word. The cursor holds the stub whose later words are being read.
+    // A read comes from the cursor while it is valid, otherwise from the
+    // head of the queue. The queue takes a stub whenever it has room at the
+    // start of the cycle, so taking a stub out of the search never waits
+    // for the grant, and one stub a cycle still flows.
+    reg [1:0] stubs;
+    reg       stub_half       [0:1];
+    reg       stub_bin_second [0:1];
+    reg [6:0] stub_slot       [0:1];
+    reg [3:0] stub_reach      [0:1];
+    reg [1:0] stub_outer      [0:1];
 
     reg       cursor_valid;
     reg       cursor_half;
@@ -174,94 +174,133 @@ module pair_engine #(
     reg [1:0] cursor_outer;
     reg [5:0] cursor_word;
 
+    // The source of the cycle's read, the cursor or else the queue head. It
+    // is kept in its own flip-flops, loaded with what the cursor and the head
+    // will hold after each edge, so that the request leaves straight from
+    // flip-flops towards the crossbar.
+    reg       source_half;
+    reg       source_bin_second;
+    reg [3:0] source_reach;
+    reg [1:0] source_outer;
+    reg [5:0] source_word;
+
     wire from_cursor = cursor_valid;
+    wire head_ready  = (stubs != 2'd0);
 
-    wire       read_half_select = from_cursor ? cursor_half : next_half;
-    wire       read_bin_select  = from_cursor ? cursor_bin_second : next_bin_second;
-    wire [3:0] read_reach       = from_cursor ? cursor_reach : next_reach;
-    wire [1:0] read_outer_bin   = from_cursor ? cursor_outer : next_outer;
-    wire [5:0] read_word        = from_cursor ? cursor_word : 6'd0;
-    wire [2:0] read_entry       = {read_half_select, read_outer_bin};
-
-    wire [1:0] read_inner_bin = read_bin_select ? BIN_SECOND : BIN_FIRST;
-    wire       at_last_word   = (read_word == last_word[read_entry]);
-    wire       high_valid     = ~(at_last_word & odd[read_entry]);
-    wire [3:0] reach_rest     = read_reach & ~(4'd1 << read_outer_bin);
-    wire [1:0] rest_outer     = first_outer(reach_rest, read_inner_bin);
-    wire       stub_finished  = at_last_word & (reach_rest == 4'd0);
+    wire [2:0] source_entry     = {source_half, source_outer};
+    wire [1:0] source_inner_bin = source_bin_second ? BIN_SECOND : BIN_FIRST;
+    wire       at_last_word     = (source_word == last_word[source_entry]);
+    wire       high_valid       = ~(at_last_word & odd[source_entry]);
+    wire [3:0] reach_rest       = source_reach & ~(4'd1 << source_outer);
+    wire [1:0] rest_outer       = first_outer(reach_rest, source_inner_bin);
+    wire       stub_finished    = at_last_word & (reach_rest == 4'd0);
 
     // Once its window's work is over, or in the window's last read cycle, the
-    // next stub follows the first live stub of the next window's half, so
-    // that it holds that stub on the edge on which the window opens.
+    // queue follows the first live stub of the next window's half, so that it
+    // holds that stub on the edge on which the window opens.
     wire pending   = ~window_now[window_half] | window_final | lane_done;
     wire load_half = pending ? opening_half : window_half;
-    wire next_take = ~from_cursor & grant;
-    wire next_load = pending | ~next_valid | next_take;
+    wire take      = ~from_cursor & grant;
+    wire insert    = ~pending & (stubs != 2'd2) & found[window_half];
 
     wire       load_found = found[load_half];
     wire       load_bin   = found_bin[load_half];
     wire [6:0] load_slot  = found_slot[7*load_half +: 7];
     wire [3:0] load_reach = found_reach[4*load_half +: 4];
+    wire [1:0] load_outer = first_outer(load_reach, load_bin ? BIN_SECOND : BIN_FIRST);
+    wire [1:0] stubs_next = pending ? {1'b0, load_found} : stubs - {1'b0, take} + {1'b0, insert};
+
+    // Head entry: refilled from the search, moved up, or kept
+    wire head_from_search = pending | (take ? (stubs == 2'd1) : (stubs == 2'd0));
+    wire head_from_second = take & (stubs == 2'd2);
+    wire second_load      = ~pending & ~take & (stubs == 2'd1);
+
+    wire       head_half_next  = head_from_search ? load_half  : head_from_second ? stub_half[1]       : stub_half[0];
+    wire       head_bin_next   = head_from_search ? load_bin   : head_from_second ? stub_bin_second[1] : stub_bin_second[0];
+    wire [6:0] head_slot_next  = head_from_search ? load_slot  : head_from_second ? stub_slot[1]       : stub_slot[0];
+    wire [3:0] head_reach_next = head_from_search ? load_reach : head_from_second ? stub_reach[1]      : stub_reach[0];
+    wire [1:0] head_outer_next = head_from_search ? load_outer : head_from_second ? stub_outer[1]      : stub_outer[0];
 
     always @(posedge clk) begin
         if (reset) begin
-            next_valid <= 1'b0;
-        end else if (next_load) begin
-            next_valid <= load_found;
+            stubs <= 2'd0;
+        end else begin
+            stubs <= stubs_next;
         end
     end
 
     always @(posedge clk) begin
-        if (next_load) begin
-            next_half       <= load_half;
-            next_bin_second <= load_bin;
-            next_slot       <= load_slot;
-            next_reach      <= load_reach;
-            next_outer      <= first_outer(load_reach, load_bin ? BIN_SECOND : BIN_FIRST);
+        stub_half[0]       <= head_half_next;
+        stub_bin_second[0] <= head_bin_next;
+        stub_slot[0]       <= head_slot_next;
+        stub_reach[0]      <= head_reach_next;
+        stub_outer[0]      <= head_outer_next;
+        if (second_load) begin
+            stub_half[1]       <= load_half;
+            stub_bin_second[1] <= load_bin;
+            stub_slot[1]       <= load_slot;
+            stub_reach[1]      <= load_reach;
+            stub_outer[1]      <= load_outer;
         end
     end
 
-    // A granted word moves the cursor on. A next stub whose first word is
+    // A granted word moves the cursor on. A queued stub whose first word is
     // granted becomes the cursor unless that was its only word.
+    wire       cursor_valid_next = ~pending & (grant ? ~stub_finished : cursor_valid);
+    wire       cursor_half_next  = grant ? source_half       : cursor_half;
+    wire       cursor_bin_next   = grant ? source_bin_second : cursor_bin_second;
+    wire [3:0] cursor_reach_next = ~grant ? cursor_reach : at_last_word ? reach_rest : source_reach;
+    wire [1:0] cursor_outer_next = ~grant ? cursor_outer : at_last_word ? rest_outer : source_outer;
+    wire [5:0] cursor_word_next  = ~grant ? cursor_word : at_last_word ? 6'd0 : source_word + 6'd1;
+
     always @(posedge clk) begin
         if (reset) begin
             cursor_valid <= 1'b0;
-        end else if (pending) begin
-            cursor_valid <= 1'b0;
-        end else if (grant) begin
-            cursor_valid <= ~stub_finished;
+        end else begin
+            cursor_valid <= cursor_valid_next;
         end
     end
 
     always @(posedge clk) begin
-        if (grant) begin
-            cursor_half       <= read_half_select;
-            cursor_bin_second <= read_bin_select;
-            if (at_last_word) begin
-                cursor_reach <= reach_rest;
-                cursor_outer <= rest_outer;
-                cursor_word  <= 6'd0;
-            end else begin
-                cursor_reach <= read_reach;
-                cursor_outer <= read_outer_bin;
-                cursor_word  <= read_word + 6'd1;
-            end
+        cursor_half       <= cursor_half_next;
+        cursor_bin_second <= cursor_bin_next;
+        cursor_reach      <= cursor_reach_next;
+        cursor_outer      <= cursor_outer_next;
+        cursor_word       <= cursor_word_next;
+    end
+
+    // Whether the read of the coming cycle belongs to that cycle's window,
+    // ahead in a flip-flop for the same reason.
+    wire source_half_next = cursor_valid_next ? cursor_half_next : head_half_next;
+    wire half_ahead       = window_opening ? opening_half : window_half;
+
+    reg source_ready;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            source_ready <= 1'b0;
+        end else begin
+            source_ready <= (cursor_valid_next | (stubs_next != 2'd0)) & (source_half_next == half_ahead);
         end
+    end
+
+    always @(posedge clk) begin
+        source_half       <= source_half_next;
+        source_bin_second <= cursor_valid_next ? cursor_bin_next   : head_bin_next;
+        source_reach      <= cursor_valid_next ? cursor_reach_next : head_reach_next;
+        source_outer      <= cursor_valid_next ? cursor_outer_next : head_outer_next;
+        source_word       <= cursor_valid_next ? cursor_word_next  : 6'd0;
     end
 
     wire [1:0] consume;
 
     generate
         for (half = 0; half < 2; half = half + 1) begin : steps
-            assign consume[half] = found[half]
-                                 & ((window_opening & (opening_half == half))
-                                   | (~pending & next_load & (window_half == half))
-                                   | walking[half]);
+            assign consume[half] = (window_opening & (opening_half == half))
+                                 | (~pending & (stubs != 2'd2) & (window_half == half))
+                                 | walking[half];
         end
     endgenerate
-
-    wire next_valid_after   = next_load ? load_found : next_valid;
-    wire cursor_valid_after = grant ? ~stub_finished : cursor_valid;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -271,7 +310,7 @@ module pair_engine #(
         end else if (pending) begin
             lane_done <= 1'b1;
         end else begin
-            lane_done <= ~next_valid_after & ~cursor_valid_after & exhausted[window_half];
+            lane_done <= (stubs_next == 2'd0) & ~cursor_valid_next & exhausted[window_half];
         end
     end
 
@@ -307,8 +346,8 @@ module pair_engine #(
         .found_reach           (found_reach),
         .exhausted             (exhausted),
         .compare_inner_enable  (request_valid & ~from_cursor),
-        .compare_inner_bin     (next_bin_second),
-        .compare_inner_address ({next_half, next_slot[6:1]}),
+        .compare_inner_bin     (stub_bin_second[0]),
+        .compare_inner_address ({stub_half[0], stub_slot[0][6:1]}),
         .compare_table_enable  (read_valid & read_first),
         .compare_table_bin     (read_bin_second),
         .compare_table_parity  (read_parity),
@@ -348,14 +387,42 @@ module pair_engine #(
 
     // A read is in flight from its grant until its pair test, so the queue
     // must hold two tracklets for each of those reads and the new one, as
-    // well as the results waiting to be written.
-    wire [5:0] reserved = {1'b0, occupancy} + {5'd0, aligned_low} + {5'd0, aligned_high}
-                        + {3'd0, read_valid, 1'b0} + {3'd0, test_valid, 1'b0} + 6'd2;
-    wire       room     = (reserved <= QUEUE_DEPTH);
+    // well as the results being written. The check is made a cycle ahead
+    // into a flip-flop, with the grant, the pop and the test results of the
+    // cycle chosen last, so that the request leaves from flip-flops.
+    reg room;
 
-    assign request_valid = (from_cursor | next_valid) & window_read & (read_half_select == window_half) & room;
-    assign request_bin   = read_outer_bin;
-    assign request_word  = read_word;
+    wire pass_low;
+    wire pass_high;
+
+    wire [1:0] tested = {1'b0, test_valid & pass_low} + {1'b0, test_valid & test_high & pass_high};
+    wire       popped = head_pop & head_valid;
+    wire [6:0] early  = {2'd0, occupancy} + {6'd0, aligned_low} + {6'd0, aligned_high}
+                      + {5'd0, read_valid, 1'b0} + 7'd2;
+
+    // fits[n]: a reservation of early + n - 1 fits, for n = 0 to 5
+    wire [5:0] fits;
+
+    genvar step;
+    generate
+        for (step = 0; step < 6; step = step + 1) begin : fit
+            assign fits[step] = (early + step <= QUEUE_DEPTH + 1);
+        end
+    endgenerate
+
+    wire [2:0] late = {1'b0, tested} + {grant, 1'b0} + {2'd0, ~popped};
+
+    always @(posedge clk) begin
+        if (reset) begin
+            room <= 1'b1;
+        end else begin
+            room <= fits[late];
+        end
+    end
+
+    assign request_valid = source_ready & window_read & room;
+    assign request_bin   = source_outer;
+    assign request_word  = source_word;
 
     // -----------------------------------------------------------------------
     // Read pipeline
@@ -373,9 +440,9 @@ module pair_engine #(
     always @(posedge clk) begin
         if (grant) begin
             read_first      <= ~from_cursor;
-            read_bin_second <= read_bin_select;
-            read_parity     <= next_slot[0];
-            read_outer      <= read_outer_bin;
+            read_bin_second <= source_bin_second;
+            read_parity     <= stub_slot[0][0];
+            read_outer      <= source_outer;
             read_high       <= high_valid;
             read_tag        <= window_tag;
         end
@@ -433,9 +500,6 @@ module pair_engine #(
 
     wire [59:0] test_entry = test_first ? table_word[59:0] : stub_entry;
     wire [14:0] field = test_entry[15*test_outer +: 15];
-
-    wire pass_low;
-    wire pass_high;
 
     pair_test u_test_low (
         .inner     (inner_stub),
@@ -506,70 +570,105 @@ module pair_engine #(
 
     // Words still to read when the window closed after its last read cycle:
     // the rest of the current stub, the current word included unless granted
-    // then, and the next stub if it belongs to the window. The state is taken
-    // on the closing edge and summed in the next cycle, while the counts are
-    // still held.
+    // then, and the queued stubs of the window. The state is taken on the
+    // closing edge and summed in the next cycle, while the counts are still
+    // held.
     reg       cut_current;
-    reg       cut_next;
     reg       cut_granted;
     reg       cut_half;
     reg [1:0] cut_outer;
     reg [5:0] cut_word;
     reg [3:0] cut_rest;
-    reg       cut_next_half;
-    reg [3:0] cut_next_reach;
+    reg [3:0] cut_first_reach;
+    reg [3:0] cut_second_reach;
+    reg       cut_first_half;
+    reg       cut_second_half;
+
+    wire queued_first  = from_cursor & (stubs != 2'd0) & (stub_half[0] == window_half);
+    wire queued_second = (stubs == 2'd2) & (stub_half[1] == window_half);
 
     always @(posedge clk) begin
         if (reset) begin
-            cut_current <= 1'b0;
-            cut_next    <= 1'b0;
-            cut_granted <= 1'b0;
+            cut_current      <= 1'b0;
+            cut_granted      <= 1'b0;
+            cut_first_reach  <= 4'd0;
+            cut_second_reach <= 4'd0;
         end else begin
-            cut_current <= window_final & (from_cursor | next_valid) & (read_half_select == window_half);
-            cut_next    <= window_final & from_cursor & next_valid & (next_half == window_half);
-            cut_granted <= window_final & grant;
+            cut_current      <= window_final & (from_cursor | head_ready) & (source_half == window_half);
+            cut_granted      <= window_final & grant;
+            cut_first_reach  <= (window_final & queued_first) ? stub_reach[0] : 4'd0;
+            cut_second_reach <= (window_final & queued_second) ? stub_reach[1] : 4'd0;
         end
     end
 
     always @(posedge clk) begin
         if (window_final) begin
-            cut_half       <= read_half_select;
-            cut_outer      <= read_outer_bin;
-            cut_word       <= read_word;
-            cut_rest       <= reach_rest;
-            cut_next_half  <= next_half;
-            cut_next_reach <= next_reach;
+            cut_half        <= source_half;
+            cut_outer       <= source_outer;
+            cut_word        <= source_word;
+            cut_rest        <= reach_rest;
+            cut_first_half  <= stub_half[0];
+            cut_second_half <= stub_half[1];
         end
     end
 
     reg [7:0] rest_words;
-    reg [8:0] next_words;
+    reg [8:0] first_words;
+    reg [8:0] second_words;
 
     integer bin;
 
     always @(*) begin
-        rest_words = 8'd0;
-        next_words = 9'd0;
+        rest_words   = 8'd0;
+        first_words  = 9'd0;
+        second_words = 9'd0;
         for (bin = 0; bin < 4; bin = bin + 1) begin
             if (cut_rest[bin]) begin
                 rest_words = rest_words + {1'b0, words[{cut_half, bin[1:0]}]};
             end
-            if (cut_next_reach[bin]) begin
-                next_words = next_words + {2'b00, words[{cut_next_half, bin[1:0]}]};
+            if (cut_first_reach[bin]) begin
+                first_words = first_words + {2'b00, words[{cut_first_half, bin[1:0]}]};
+            end
+            if (cut_second_reach[bin]) begin
+                second_words = second_words + {2'b00, words[{cut_second_half, bin[1:0]}]};
             end
         end
     end
 
     wire [6:0] current_words = {1'b0, last_word[{cut_half, cut_outer}]} - {1'b0, cut_word} + 7'd1;
 
-    reg [9:0] cut_words;
+    reg [6:0] cut_current_words;
+    reg [7:0] cut_rest_words;
+    reg [8:0] cut_first_words;
+    reg [8:0] cut_second_words;
+    reg       cut_less;
 
     always @(posedge clk) begin
         if (reset) begin
-            cut_words <= 10'd0;
+            cut_current_words <= 7'd0;
+            cut_rest_words    <= 8'd0;
+            cut_first_words   <= 9'd0;
+            cut_second_words  <= 9'd0;
+            cut_less          <= 1'b0;
         end else begin
-            cut_words <= (cut_current ? {3'd0, current_words} + {2'd0, rest_words} - {9'd0, cut_granted} : 10'd0)
-                       + (cut_next ? {1'd0, next_words} : 10'd0);
+            cut_current_words <= cut_current ? current_words : 7'd0;
+            cut_rest_words    <= cut_current ? rest_words : 8'd0;
+            cut_first_words   <= first_words;
+            cut_second_words  <= second_words;
+            cut_less          <= cut_current & cut_granted;
+        end
+    end
+
+    reg [8:0] cut_stub_words;
+    reg [9:0] cut_queue_words;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            cut_stub_words  <= 9'd0;
+            cut_queue_words <= 10'd0;
+        end else begin
+            cut_stub_words  <= {2'd0, cut_current_words} + {1'd0, cut_rest_words} - {8'd0, cut_less};
+            cut_queue_words <= {1'd0, cut_first_words} + {1'd0, cut_second_words};
         end
     end
 
@@ -589,26 +688,36 @@ module pair_engine #(
         end
     endgenerate
 
-    reg [9:0] walk_words;
+    reg [8:0] walk_words [0:1];
 
     integer walked;
 
     always @(*) begin
-        walk_words = 10'd0;
-        for (walked = 0; walked < 8; walked = walked + 1) begin
-            if (walk_reach[walked / 4][walked % 4]) begin
-                walk_words = walk_words + {3'd0, words[walked]};
+        for (walked = 0; walked < 2; walked = walked + 1) begin
+            walk_words[walked] = 9'd0;
+            for (bin = 0; bin < 4; bin = bin + 1) begin
+                if (walk_reach[walked][bin]) begin
+                    walk_words[walked] = walk_words[walked] + {2'd0, words[{walked[0], bin[1:0]}]};
+                end
             end
         end
     end
 
+    reg [8:0]  walk_half_words [0:1];
+    reg [9:0]  walk_sum;
     reg [10:0] trunc_words;
 
     always @(posedge clk) begin
         if (reset) begin
-            trunc_words <= 11'd0;
+            walk_half_words[0] <= 9'd0;
+            walk_half_words[1] <= 9'd0;
+            walk_sum           <= 10'd0;
+            trunc_words        <= 11'd0;
         end else begin
-            trunc_words <= {1'd0, cut_words} + {1'd0, walk_words};
+            walk_half_words[0] <= walk_words[0];
+            walk_half_words[1] <= walk_words[1];
+            walk_sum           <= {1'd0, walk_half_words[0]} + {1'd0, walk_half_words[1]};
+            trunc_words        <= {2'd0, cut_stub_words} + {1'd0, cut_queue_words} + {1'd0, walk_sum};
         end
     end
 
@@ -630,7 +739,11 @@ module pair_engine #(
 
     assign lane_idle = filling[0] & filling[1] & ~read_valid & ~test_valid & ~aligned_low & ~aligned_high
                      & (occupancy == 5'd0) & ~masks_busy
-                     & ~cut_current & ~cut_next & (cut_words == 10'd0) & (walk_reach[0] == 4'd0) & (walk_reach[1] == 4'd0)
+                     & ~cut_current & (cut_first_reach == 4'd0) & (cut_second_reach == 4'd0) & ~cut_less
+                     & (cut_current_words == 7'd0) & (cut_rest_words == 8'd0)
+                     & (cut_first_words == 9'd0) & (cut_second_words == 9'd0)
+                     & (cut_stub_words == 9'd0) & (cut_queue_words == 10'd0) & (walk_reach[0] == 4'd0) & (walk_reach[1] == 4'd0)
+                     & (walk_half_words[0] == 9'd0) & (walk_half_words[1] == 9'd0) & (walk_sum == 10'd0)
                      & (trunc_words == 11'd0);
 
 endmodule

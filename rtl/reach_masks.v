@@ -69,6 +69,7 @@ module reach_masks #(
     genvar bin;
     genvar number;
     genvar slot;
+    genvar group;
 
     generate
         for (half = 0; half < 2; half = half + 1) begin : halves
@@ -103,6 +104,7 @@ module reach_masks #(
     wire [7:0]   count [0:2*BINS-1];
 
     wire [BINS-1:0] forward [0:1];
+    wire [BINS-1:0] taking  [0:1];
     wire [3:0]      table_mask [0:BINS-1];
     wire [BINS-1:0] bin_busy;
 
@@ -143,10 +145,16 @@ module reach_masks #(
             wire compare_table = compare_table_enable & (compare_table_bin == bin);
             wire table_busy    = compare_table | reread_valid;
 
-            // Straight from the writer's port register
-            wire [7:0] lookup_next = issue[lookup_half * BINS + bin];
-            wire       direct      = lookup_valid & (lookup_bin == NUMBER) & fill_ok[lookup_half]
-                                   & ({1'b0, lookup_slot} == lookup_next) & ~table_busy;
+            // Straight from the writer's port register, worked out for each
+            // half so that the writer's half only picks the result
+            wire [1:0] direct_half;
+
+            for (half = 0; half < 2; half = half + 1) begin : directs
+                assign direct_half[half] = lookup_valid & (lookup_bin == NUMBER) & (lookup_half == half)
+                                         & fill_ok[half] & ({1'b0, lookup_slot} == issue[half * BINS + bin]);
+            end
+
+            wire direct = (|direct_half) & ~table_busy;
 
             // Re-read of a written stub, the open window's half first
             wire [1:0] wanted;
@@ -157,7 +165,7 @@ module reach_masks #(
                                      & (inner_write_address == {(half == 1), next_slot[6:1]});
                 wire       pending   = next_slot < count[half * BINS + bin];
                 assign wanted[half] = pending & ((half_window[half] & ~half_clear[half])
-                                    | (fill_ok[half] & ~hazard & ~(direct & (lookup_half == half))));
+                                    | (fill_ok[half] & ~hazard & ~(direct_half[half] & ~table_busy)));
             end
 
             wire       window_wants = (half_window[0] & wanted[0]) | (half_window[1] & wanted[1]);
@@ -227,7 +235,7 @@ module reach_masks #(
                 reg [7:0]   issue_count;
                 reg [7:0]   known_count;
 
-                wire issued = (direct & (lookup_half == half)) | (reread & (reread_pick == half));
+                wire issued = (direct_half[half] & ~table_busy) | (reread & (reread_pick == half));
                 wire done   = completing & (table_half == half);
 
                 assign mask[half * BINS + bin]  = mask_bits;
@@ -265,16 +273,40 @@ module reach_masks #(
                 // look-ups and removed as stubs are taken.
                 wire [127:0] live_next;
                 wire [3:0]   nonempty_after = outer_nonempty_next[4*half +: 4];
-                wire         taking         = consume[half] & (found_bin[half] == bin);
-                wire [6:0]   taken_slot     = found_slot[7*half +: 7];
+                wire         here_reaching  = |(table_mask[bin] & nonempty_after);
+
+                // Taking a stub clears the first live bit, which needs only
+                // the bits ahead of each slot and not the search result.
+                wire [15:0]  group_any;
+                wire [127:0] ahead;
+
+                for (group = 0; group < 16; group = group + 1) begin : groups
+                    assign group_any[group] = |live_bits[8*group +: 8];
+                end
 
                 for (slot = 0; slot < 128; slot = slot + 1) begin : slots
-                    wire       here       = done & (table_slot == slot);
-                    wire [3:0] mask_after = here ? table_mask[bin] : mask_bits[4*slot +: 4];
-                    wire       reaching   = |(mask_after & nonempty_after);
-                    wire       gained     = half_filling[half] ? ((slot < known_count) | here) & reaching
-                                                               : here & reaching;
-                    assign live_next[slot] = ~(taking & (taken_slot == slot)) & (live_bits[slot] | gained);
+                    wire earlier_groups;
+                    wire earlier_slots;
+
+                    if (slot < 8) begin : first_group
+                        assign earlier_groups = 1'b0;
+                    end else begin : later_group
+                        assign earlier_groups = |group_any[slot / 8 - 1:0];
+                    end
+
+                    if (slot % 8 == 0) begin : group_start
+                        assign earlier_slots = 1'b0;
+                    end else begin : group_rest
+                        assign earlier_slots = |live_bits[slot - 1:8 * (slot / 8)];
+                    end
+
+                    assign ahead[slot] = earlier_groups | earlier_slots;
+
+                    wire here     = done & (table_slot == slot);
+                    wire reaching = |(mask_bits[4*slot +: 4] & nonempty_after);
+                    wire gained   = (here & here_reaching)
+                                  | (half_filling[half] & (slot < known_count) & reaching);
+                    assign live_next[slot] = (live_bits[slot] | gained) & (ahead[slot] | ~taking[half][bin]);
                 end
 
                 always @(posedge clk) begin
@@ -307,6 +339,28 @@ module reach_masks #(
                 assign half_known[8*bin +: 8]          = known[half * BINS + bin];
                 assign half_count[8*bin +: 8]          = count[half * BINS + bin];
                 assign half_forward_mask[4*bin +: 4]   = table_mask[bin];
+            end
+
+            // The stub taken is in the first bin when that bin has a live
+            // stub, counting one whose look-up completes now, and otherwise
+            // in the second once the first is fully known.
+            wire [BINS-1:0] bin_live;
+            wire [BINS-1:0] bin_known;
+
+            for (bin = 0; bin < BINS; bin = bin + 1) begin : takes
+                assign bin_live[bin]  = (|live[half * BINS + bin])
+                                      | (forward[half][bin] & (|(table_mask[bin] & nonempty[half])));
+                assign bin_known[bin] = (known[half * BINS + bin] == count[half * BINS + bin])
+                                      | (forward[half][bin] & (known[half * BINS + bin] + 8'd1 == count[half * BINS + bin]));
+            end
+
+            // With one bin, clearing the first live bit is harmless when the
+            // search found nothing, so the look-up data stays off this path.
+            if (BINS == 1) begin : single
+                assign taking[half][0] = consume[half];
+            end else begin : pair
+                assign taking[half][0] = consume[half] & bin_live[0];
+                assign taking[half][1] = consume[half] & ~bin_live[0] & bin_known[0];
             end
 
             stub_finder #(
