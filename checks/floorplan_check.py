@@ -692,17 +692,26 @@ def check_macro_orientation(report, masters, design, pins_of):
             continue
         centroid = sum(offsets) / len(offsets)
         edge = facing(pin_edge_at_r0(master), component.orient)
-        toward = "west" if centroid < 0 else "east"
         name = "R0" if component.orient == "N" else "MY"
-        loads = sum(load_offsets) / len(load_offsets) if load_offsets else 0.0
+        loads = sum(load_offsets) / len(load_offsets) if load_offsets else centroid
         line = (f"{component.name}: {name}, pins {edge}, {len(offsets)} cells centre "
                 f"{centroid:+.1f} um, loads of its outputs {loads:+.1f} um")
-        if edge == toward:
+
+        # The logic a macro serves is the logic that reads it, since the read
+        # path carries the access time and the write side starts from
+        # registers. Readers within the macro's own width, above or below
+        # it, favour neither edge.
+        half_width = (box[2] - box[0]) / 2
+        if edge == "west":
+            faces = loads < half_width
+        else:
+            faces = loads > -half_width
+        if faces:
             figures.append(line)
         else:
             faults.append(line)
     report.add("macro orientation", not faults,
-               f"{len(figures)} of {len(macros)} macros face the centroid of their logic",
+               f"{len(figures)} of {len(macros)} macros face the logic that reads them",
                faults, figures)
 
 
