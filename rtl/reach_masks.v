@@ -379,7 +379,6 @@ module reach_masks #(
                 .found_reach    (found_reach[4*half +: 4]),
                 .exhausted      (exhausted[half])
             );
-
         end
     endgenerate
 

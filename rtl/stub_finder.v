@@ -56,7 +56,7 @@ module stub_finder #(
 
             // A heap-ordered tree, root at node 1 and slot k at node 128 + k,
             // so the search is seven multiplexer levels deep.
-            wire [255:0]   node_any;
+            wire [255:0]     node_any;
             wire [7*256-1:0] node_slot;
             wire [4*256-1:0] node_reach;
 
@@ -73,9 +73,9 @@ module stub_finder #(
                 assign node_reach[4*node +: 4]   = left ? node_reach[4*(2*node) +: 4] : node_reach[4*(2*node + 1) +: 4];
             end
 
-            assign node_any[0]       = 1'b0;
-            assign node_slot[6:0]    = 7'd0;
-            assign node_reach[3:0]   = 4'd0;
+            assign node_any[0]     = 1'b0;
+            assign node_slot[6:0]  = 7'd0;
+            assign node_reach[3:0] = 4'd0;
 
             // ---------------------------------------------------------------
             // Look-up completing this cycle
