@@ -207,7 +207,8 @@ both streams have ended it. On the full-rate workload both streams send an
 event of 512 stubs every 512 cycles and ``ready`` never falls.
 
 After a core reset, ``ready`` rises on the third rising edge of ``clk_core``
-after ``rst_core_n`` rises, once the synchronized reset has been released.
+after ``rst_core_n`` rises at least a setup time before an edge, once the
+synchronized reset has been released.
 
 5.2 Event sequencer and window
 ------------------------------
@@ -217,8 +218,10 @@ Let ``W`` be the edge on which the last stub write of event ``N`` lands
 opens on edge ``W+1`` when all of the following hold: the previous window has
 closed, ``run`` = 1, and event ``N``'s tag is free (section 5.7). The window
 holds 512 read cycles, the edges ``W+1`` to ``W+512`` when it opens at once.
-It closes after its 512th read cycle, or earlier once every lane has issued
-its last read. A window that opens late keeps its 512 read cycles, and the
+It closes after its 512th read cycle, or one cycle after every lane has
+issued its last read. A closed window's tag stays in use for seven more
+edges, because the last tracklets reach the tag tracker three edges after the
+close. A window that opens late keeps its 512 read cycles, and the
 writer waits for it (section 5.1).
 
 Every lane may issue one outer read in each read cycle of the window. The
@@ -236,17 +239,22 @@ Words in the output buffers do not count.
 
 Each inner bin keeps, for each half, a 4-bit reach mask for each of its
 stubs: the ``mask`` field of the stub's bin table entry. The masks of an event
-are looked up while the event is written, in cycles in which the bin table is
-not needed by the open window. The last stub of the inner stream is looked up
-from the writer's port register, ahead of its write, so that its mask is known
-on edge ``W``.
+are looked up while the event is written. Every inner stub is looked up from
+the writer's port register on the edge after it is taken, unless its bin
+table is read by the open window on that edge, and is otherwise read back
+from its bin after its write. A look-up whose table data arrives in the cycle
+before an edge counts as known on that edge. The last stub of the inner
+stream is therefore known on ``W``, unless the previous window's lane started
+a stub of the same bin on ``W-2``, in which case its first read is late by
+up to two cycles.
 
 An inner stub ``k`` is live when ``mask[k] & nonempty`` is not zero, where bit
 ``j`` of ``nonempty`` is set when outer bin ``j`` holds a stub of the event.
 A lane spends no read cycle on a stub that is not live. Masks are looked up
-only while ``run`` = 1. Clearing ``run`` discards the masks of every event
-whose window has not opened, and an open window keeps its masks and
-finishes.
+while ``run`` = 1, and for the open window whatever ``run`` is. Clearing
+``run`` discards the masks of every event whose window has not opened, and an
+open window keeps its masks and finishes. This is safe because the tables can
+be written only once ``idle`` = 1.
 A stub whose mask is still unknown when the window opens is looked up then,
 at one stub a cycle.
 
@@ -279,9 +287,14 @@ entries, up to two a cycle. A read is in flight from its issue until its pair
 test, so at most three reads are in flight, the new one included. A lane
 issues a read only when the queue has room for two tracklets for every read
 in flight, so no stage after the read stalls, and a lane with up to two
-tracklets queued still reads in every cycle. Word reads that a lane still had
-to issue when the window closed are truncated, and the lane's ``TRUNC``
-counter adds two for each of them (comparator slots).
+tracklets queued still reads in every cycle. When a window closes after its 512th read cycle, ``TRUNCl`` adds two
+(comparator slots) for each word read that lane ``l`` still had to issue: the
+rest of the stub being read, including the word of the last read cycle unless
+it was granted, and every word of each later live stub of the window whose
+mask was known when the window closed. The lane walks those stubs at one a
+cycle before the half is refilled. A window that closes early adds nothing.
+Masks still unknown at the close occur only under contention and are not
+counted.
 
 5.5 Outer-bin crossbar
 ----------------------
