@@ -13,7 +13,7 @@ LAYOUT_ODB   := $(LAYOUT_DIR)/$(TOP).odb
 LAYOUT_DEF   := $(LAYOUT_DIR)/$(TOP).def
 
 .PHONY: check-floorplan check-floorplan-fails equiv equiv-fails four-state four-state-fails \
-        check-vt check-vt-fails ci
+        check-vt check-vt-fails check-scan check-scan-fails ci
 
 # ===========================================================================
 # Floorplan and scan targets
@@ -135,6 +135,67 @@ check-vt-fails: $(LAYOUT_STAGE)
 	cat $(CHECKS_DIR)/vt_bad/vt_share.txt; \
 	test $$status -eq 1 && grep -q '^FAIL: SLVT' $(CHECKS_DIR)/vt_bad/vt_share.txt
 	@echo "check-vt-fails: the raised SLVT share was found"
+
+# ===========================================================================
+# Scan shift through every chain
+# ===========================================================================
+
+SCAN_CHECK_DIR := $(BUILD)/scan-check
+SCAN_TIMEOUT   ?= 900
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS    := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(CELL_MODEL_DIR)/empty.v
+
+$(SCAN_CHECK_DIR)/layout.v: $(LAYOUT_STAGE) FORCE
+	@mkdir -p $(@D)
+	LAYOUT_ODB=$(LAYOUT_ODB) NETLIST_FILE=$@ \
+	    $(call run_layout,$(@D)/write_netlist.log,checks/write_netlist.tcl)
+
+$(SCAN_CHECK_DIR)/chains.hex: $(LAYOUT_STAGE) FORCE
+	@mkdir -p $(@D)
+	python3 checks/scan_chains.py $(LAYOUT_DEF) --hex $@ --order $(@D)/chains_order.txt | tee $(@D)/chains.txt
+
+# The kit has Verilog models of its RVT cells only, so the LVT and SLVT
+# cells are generated as shells around them.
+$(SCAN_CHECK_DIR)/cell_flavours.v: FORCE
+	@mkdir -p $(@D)
+	python3 checks/cell_flavours.py $(CELL_MODELS) --out $@
+
+SCAN_INPUTS    := $(SCAN_CHECK_DIR)/layout.v $(SCAN_CHECK_DIR)/chains.hex $(SCAN_CHECK_DIR)/cell_flavours.v
+SCAN_PLUSARGS  := +chains=$(SCAN_CHECK_DIR)/chains.hex
+
+# scan_shift NETLIST FOLDER
+define scan_shift
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	printf '%s\n' $(CELL_MODELS) $(SCAN_CHECK_DIR)/cell_flavours.v $(MACRO_MODELS) $(1) \
+	    tb/scan_shift_tb.sv > $(2)/files.f
+	start=$$SECONDS; status=0; \
+	timeout $(SCAN_TIMEOUT) $(call run_gate_sim,$(2)/files.f,scan_shift_tb,$(SCAN_PLUSARGS),$(2)/sim.log) \
+	    || status=$$?; \
+	grep -E '^(scan:|SCAN (PASS|FAIL)$$)' $(2)/sim.log > $(2)/result.txt || true; \
+	echo "simulator exit $$status after $$((SECONDS - start)) s" >> $(2)/result.txt
+endef
+
+check-scan: $(SCAN_INPUTS)
+	$(call scan_shift,$(SCAN_CHECK_DIR)/layout.v,$(SCAN_CHECK_DIR)/sim)
+	@cat $(SCAN_CHECK_DIR)/sim/result.txt
+	grep -qE '^simulator exit 0 ' $(SCAN_CHECK_DIR)/sim/result.txt
+	grep -qx 'SCAN PASS' $(SCAN_CHECK_DIR)/sim/result.txt
+
+# A copy of the netlist with chain 3 cut and a flop of chain 8 swapped with
+# one of chain 9 must fail on those three chains and no other.
+SCAN_BAD := $(SCAN_CHECK_DIR)/bad
+
+check-scan-fails: $(SCAN_INPUTS)
+	@mkdir -p $(SCAN_BAD)
+	python3 checks/make_bad_chains.py $(SCAN_CHECK_DIR)/layout.v $(SCAN_CHECK_DIR)/chains_order.txt \
+	    $(SCAN_BAD)/layout.v --cut 3:480 --swap 8:200,9:600
+	$(call scan_shift,$(SCAN_BAD)/layout.v,$(SCAN_BAD)/sim)
+	@cat $(SCAN_BAD)/sim/result.txt
+	! grep -qE '^simulator exit 0 ' $(SCAN_BAD)/sim/result.txt
+	grep -qx 'SCAN FAIL' $(SCAN_BAD)/sim/result.txt
+	test "$$(grep -E '^scan: chain +[0-9]+ .*FAIL$$' $(SCAN_BAD)/sim/result.txt | awk '{print $$3}' | xargs)" = "3 8 9"
+	@echo "check-scan-fails: the cut chain and the swapped flops were found"
 
 # ===========================================================================
 # Continuous integration
