@@ -9,7 +9,6 @@ module output_buffer #(
 ) (
     input                  clk,
     input                  reset,
-    input                  test_enable,
 
     // From the calculator's last stage
     input                  in_valid,
@@ -105,7 +104,7 @@ module output_buffer #(
     // Port side
     // -----------------------------------------------------------------------
 
-    // out_ready reaches only the valid bits and the clock gates of the two
+    // out_ready reaches only the valid bits and the load enables of the two
     // data registers, to stay within the port's input budget. The choice of
     // the word to load never depends on it.
     wire advance   = ~out_valid | out_ready;
@@ -130,37 +129,25 @@ module output_buffer #(
         end
     end
 
-    wire out_clk;
-    wire skid_clk;
-
-    clock_gate u_out_gate (
-        .clk         (clk),
-        .enable      (advance),
-        .test_enable (test_enable),
-        .gated_clk   (out_clk)
-    );
-
-    clock_gate u_skid_gate (
-        .clk         (clk),
-        .enable      (skid_load),
-        .test_enable (test_enable),
-        .gated_clk   (skid_clk)
-    );
-
-    always @(posedge out_clk) begin
-        if (skid_valid) begin
-            out_data <= skid_data;
-        end else if (fetched_valid) begin
-            out_data <= fetched_data;
-        end else begin
-            out_data <= in_data;
+    // Port register
+    always @(posedge clk) begin
+        if (advance) begin
+            if (skid_valid) begin
+                out_data <= skid_data;
+            end else if (fetched_valid) begin
+                out_data <= fetched_data;
+            end else begin
+                out_data <= in_data;
+            end
         end
     end
 
     // An empty skid register loads whatever is on offer. Its valid bit
     // decides whether that word counts.
-    always @(posedge skid_clk) begin
-        skid_data <= fetched_valid ? fetched_data : in_data;
+    always @(posedge clk) begin
+        if (skid_load) begin
+            skid_data <= fetched_valid ? fetched_data : in_data;
+        end
     end
 
     // Tag field, the top three bits of both word formats

@@ -695,7 +695,6 @@ module windlass_tc #(
     ) u_proj_buffer0 (
         .clk         (clk_core),
         .reset       (reset_core),
-        .test_enable (scan_en),
         .in_valid    (calc_out_valid & calc_out_proj_valid[0]),
         .in_data     (calc_out_proj[45:0]),
         .out_valid   (proj0_valid),
@@ -712,7 +711,6 @@ module windlass_tc #(
     ) u_proj_buffer1 (
         .clk         (clk_core),
         .reset       (reset_core),
-        .test_enable (scan_en),
         .in_valid    (calc_out_valid & calc_out_proj_valid[1]),
         .in_data     (calc_out_proj[91:46]),
         .out_valid   (proj1_valid),
@@ -729,7 +727,6 @@ module windlass_tc #(
     ) u_proj_buffer2 (
         .clk         (clk_core),
         .reset       (reset_core),
-        .test_enable (scan_en),
         .in_valid    (calc_out_valid & calc_out_proj_valid[2]),
         .in_data     (calc_out_proj[137:92]),
         .out_valid   (proj2_valid),
@@ -746,7 +743,6 @@ module windlass_tc #(
     ) u_proj_buffer3 (
         .clk         (clk_core),
         .reset       (reset_core),
-        .test_enable (scan_en),
         .in_valid    (calc_out_valid & calc_out_proj_valid[3]),
         .in_data     (calc_out_proj[183:138]),
         .out_valid   (proj3_valid),
@@ -763,7 +759,6 @@ module windlass_tc #(
     ) u_tpar_buffer (
         .clk         (clk_core),
         .reset       (reset_core),
-        .test_enable (scan_en),
         .in_valid    (calc_out_valid),
         .in_data     (calc_out_tpar),
         .out_valid   (tpar_valid),
