@@ -30,8 +30,9 @@ Core area                               (1.10 A + 0.0729 F + M) / (0.62 - t)    
 The die height h follows from (5h - 2m)(h - 2m) = core area, with a margin
 m of 1.08 um round the core for the pins. The core height is rounded to the
 nearest multiple of 2.16 um, which is a whole number of both rows (0.27 um)
-and M4 tracks (0.048 um), so that a macro flush with either core edge keeps
-its pins on track. The die width is five times its height.
+and M4 tracks (0.048 um). The core's edges lie half an M4 pitch off the
+track grid, so a macro at either edge stands 0.024 um inside it, where its
+pins are on track. The die width is five times its height.
 
 The resulting outline is given below. The plan's estimate of 12,000 um2 of
 cells and 5,746 um2 of macros gave about 380 by 76 um.
@@ -100,6 +101,18 @@ slice and face each other across the lane's logic. The table (42.0 um) and
 the inner bin (33.6 um) are together taller than the core, so they cannot
 share a column. The 24 um gap between the outer bin pairs holds the stub
 writer under the stub pins.
+
+Lane 0's inner bin stands back to back with lane 1's bin table, and lane
+2's table with lane 3's inner bin. Flush, each such pair would close the
+strip on M1 to M4, since the macros block those layers, and left the router
+only M6 to cross it. Each macro therefore stands 2 um back from that slice
+edge, and the 4 um column between them lets wires change layers there.
+
+Where an M5 track, or at R0 an M3 track, crosses a macro's pin strip, the
+router drops vias on the pins whose M4 enclosure reaches the macro's own
+supply rails 0.048 um inside its edge. Each macro is therefore moved by up
+to seven sites into its own pin channel until no such track crosses its
+pins.
 
 4. Channels and taps
 ====================

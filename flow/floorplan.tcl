@@ -70,7 +70,7 @@ set c [expr {4.0 * $margin * $margin - $core_area}]
 set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 
 # The core height is the nearest whole number of rows and of M4 tracks
-# (2.16 um), so that macros flush with either edge keep their pins on track.
+# (2.16 um).
 set step        2.16
 set core_height [expr {round(($die_height - 2 * $margin) / $step) * $step}]
 set die_height  [expr {$core_height + 2 * $margin}]
@@ -190,8 +190,7 @@ proc macro_size {inst} {
     list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]
 }
 
-# x values go to the site grid, rounded away from the macro's neighbour, and
-# y values are already on the 2.16 um step.
+# x values go to the site grid, rounded away from the macro's neighbour.
 proc snap_up {x} {
     expr {ceil($x / $::site_width - 1e-6) * $::site_width}
 }
@@ -200,7 +199,45 @@ proc snap_down {x} {
     expr {floor($x / $::site_width + 1e-6) * $::site_width}
 }
 
+# True when a track of the kit's grid (offset, pitch) crosses the 0.024 um
+# wide pin strip that starts at x.
+proc track_on_pins {x offset pitch} {
+    set track [expr {$offset + ceil(($x - $offset) / $pitch - 1e-6) * $pitch}]
+    expr {$track <= $x + 0.024 + 1e-6}
+}
+
+# The macros' M4 pins are on track only when the macro's y is a whole number
+# of M4 pitches (0.048 um). The core edges need not be, so a macro at the
+# south edge is raised to the next such value and one at the north edge is
+# lowered to it.
+#
+# Where an M5 track crosses the pin strip, the router drops vias on the pins
+# whose M4 enclosure reaches the macro's supply rails 0.048 um inside its
+# edge, and at R0 an M3 track does the same (each such macro left 100 to 500
+# shorts and spacing faults). A macro therefore moves into its own pin
+# channel, a site at a time, until no such track crosses its pins. Mirrored
+# macros routed clean with M3 tracks on their pins, and the 32x46 ones have
+# no place clear of them.
 proc put {inst x y orientation} {
+    set pitch 0.048
+    if {$y < $::core_bottom + 1.0} {
+        set y [expr {ceil($y / $pitch - 1e-6) * $pitch}]
+    } else {
+        set y [expr {floor($y / $pitch + 1e-6) * $pitch}]
+    }
+    lassign [macro_size $inst] width height
+    for {set sites 0} {$sites < 8} {incr sites} {
+        if {$orientation eq "R0"} {
+            if {![track_on_pins $x 0.012 0.048] && ![track_on_pins $x 0.009 0.036]} break
+            set x [expr {$x - $::site_width}]
+        } else {
+            if {![track_on_pins [expr {$x + $width - 0.024}] 0.012 0.048]} break
+            set x [expr {$x + $::site_width}]
+        }
+    }
+    if {$sites == 8} {
+        error "floorplan: no place clear of via tracks for [$inst getName]"
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
@@ -208,6 +245,13 @@ proc put {inst x y orientation} {
 # Lanes: the bin table flush with the north edge and the inner bin flush
 # with the south edge, each at one end of the slice with its pins facing
 # the lane's logic in between.
+#
+# Lanes 0 and 1, and lanes 2 and 3, meet where one lane's inner bin stands
+# back to back with the next lane's bin table. The two are taller together
+# than the core, so flush they would close the strip on M1 to M4 and leave
+# only M6 to cross it. Each stands back from that slice edge by half of
+# lane_gap, which gives the router a column to change layers in.
+set lane_gap 4.0
 foreach lane {0 1 2 3} {
     set table [find_macro "^u_bin_table${lane}\[./\]"]
     set inner [find_macro "^u_inner_bin${lane}\[./\]"]
@@ -215,6 +259,11 @@ foreach lane {0 1 2 3} {
     lassign [macro_size $inner] inner_width inner_height
     set left  [dict get $slice_left  lane$lane]
     set right [dict get $slice_right lane$lane]
+    if {$lane in {1 3}} {
+        set left [expr {$left + $lane_gap / 2}]
+    } else {
+        set right [expr {$right - $lane_gap / 2}]
+    }
     if {$lane < 2} {
         put $table [snap_up $left] [expr {$core_top - $table_height}] MY
         put $inner [snap_down [expr {$right - $inner_width}]] $core_bottom R0
