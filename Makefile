@@ -25,24 +25,43 @@ SYNTH_DIR     := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 SCAN_DIR      := $(BUILD)/scan
 PLACE_DIR     := $(BUILD)/place
+CTS_DIR       := $(BUILD)/cts
+GRT_DIR       := $(BUILD)/grt
+ROUTE_DIR     := $(BUILD)/route
+ECO_DIR       := $(BUILD)/eco
+FINAL_DIR     := $(BUILD)/final
+VIEWS_DIR     := $(BUILD)/views
 
 NETLIST       := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN_ODB := $(FLOORPLAN_DIR)/$(TOP).odb
 SCAN_ODB      := $(SCAN_DIR)/$(TOP).odb
 PLACE_ODB     := $(PLACE_DIR)/$(TOP).odb
+CTS_ODB       := $(CTS_DIR)/$(TOP).odb
+GRT_ODB       := $(GRT_DIR)/$(TOP).odb
+ROUTE_ODB     := $(ROUTE_DIR)/$(TOP).odb
+ECO_ODB       := $(ECO_DIR)/$(TOP).odb
+FINAL_ODB     := $(FINAL_DIR)/$(TOP).odb
+FINAL_GDS     := $(FINAL_DIR)/$(TOP).gds
 
 export TOP THREADS SETUP_TCL
 export LAYER_RC_TCL := $(LAYER_RC)
 export SDC_FILE     := $(FUNC_SDC)
 
-.PHONY: all setup synth units floorplan scan place ir clean FORCE
-all: place
+.PHONY: all setup synth units floorplan scan place cts grt route eco gds views signoff \
+        signoff-timing ci-flow ir clean FORCE
+all: views
 
 setup:     $(SETUP_TCL)
 synth:     $(NETLIST)
 floorplan: $(FLOORPLAN_ODB)
 scan:      $(SCAN_ODB)
 place:     $(PLACE_ODB)
+cts:       $(CTS_ODB)
+grt:       $(GRT_ODB)
+route:     $(ROUTE_ODB)
+eco:       $(ECO_ODB)
+gds:       $(FINAL_GDS) doc/layout.png
+views:     $(VIEWS_DIR)/views.done
 
 # A stage reruns when the content of its inputs or the tool changes. Its
 # stamp holds their hashes and is rewritten only when they differ.
@@ -127,6 +146,134 @@ $(PLACE_ODB): $(PLACE_DIR)/inputs.sha256
 	    openroad -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 
 # ===========================================================================
+# Clock trees, hold repair and legalisation
+# ===========================================================================
+
+$(CTS_DIR)/inputs.sha256: $(PLACE_ODB) FORCE
+	$(call stamp,$(SETUP_TCL) $(PLACE_ODB) $(FUNC_SDC) $(LAYER_RC) flow/cts.tcl flow/skew.tcl flow/port_hold.tcl,$(LAYOUT_VERSION))
+
+$(CTS_ODB): $(CTS_DIR)/inputs.sha256
+	OUT_DIR=$(@D) PLACE_ODB=$(PLACE_ODB) SKEW_TCL=flow/skew.tcl PORT_HOLD_TCL=flow/port_hold.tcl \
+	    $(call run_layout,$(@D)/cts.log,flow/cts.tcl)
+
+# ===========================================================================
+# Global route and repair
+# ===========================================================================
+
+$(GRT_DIR)/inputs.sha256: $(CTS_ODB) FORCE
+	$(call stamp,$(SETUP_TCL) $(CTS_ODB) $(FUNC_SDC) $(LAYER_RC) flow/grt.tcl flow/port_hold.tcl,$(LAYOUT_VERSION))
+
+$(GRT_ODB): $(GRT_DIR)/inputs.sha256
+	OUT_DIR=$(@D) CTS_ODB=$(CTS_ODB) PORT_HOLD_TCL=flow/port_hold.tcl \
+	    $(call run_layout,$(@D)/grt.log,flow/grt.tcl)
+
+# ===========================================================================
+# Detailed route
+# ===========================================================================
+
+$(ROUTE_DIR)/inputs.sha256: $(GRT_ODB) FORCE
+	$(call stamp,$(SETUP_TCL) $(GRT_ODB) $(FUNC_SDC) $(LAYER_RC) flow/drt.tcl flow/skew.tcl,$(LAYOUT_VERSION))
+
+$(ROUTE_ODB): $(ROUTE_DIR)/inputs.sha256
+	OUT_DIR=$(@D) GRT_ODB=$(GRT_ODB) SKEW_TCL=flow/skew.tcl \
+	    $(call run_layout,$(@D)/drt.log,flow/drt.tcl)
+
+# ===========================================================================
+# ECO on the routed block
+# ===========================================================================
+
+$(ECO_DIR)/inputs.sha256: $(ROUTE_ODB) FORCE
+	$(call stamp,$(SETUP_TCL) $(ROUTE_ODB) $(FUNC_SDC) $(LAYER_RC) flow/eco.tcl,$(LAYOUT_VERSION))
+
+# One pass a corner, each on the last one's database, with the slow corner
+# last so that its setup slack is the one reported.
+ECO_CORNERS := FF TT SS
+
+$(ECO_ODB): $(ECO_DIR)/inputs.sha256
+	input=$(ROUTE_ODB); \
+	for corner in $(ECO_CORNERS); do \
+	    mkdir -p $(@D)/$$corner; \
+	    OUT_DIR=$(@D)/$$corner INPUT_ODB=$$input CORNER=$$corner \
+	        $(call run_layout,$(@D)/$$corner/eco.log,flow/eco.tcl); \
+	    input=$(@D)/$$corner/$(TOP).odb; \
+	done; \
+	cp $$input $@; cp $(@D)/SS/$(TOP).def $(@D)/$(TOP).def
+
+# ===========================================================================
+# Fill, final database and GDS
+# ===========================================================================
+
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_LYT := $(PLATFORM)/KLayout/asap7.lyt
+
+$(FINAL_DIR)/inputs.sha256: $(ECO_ODB) FORCE
+	$(call stamp,$(SETUP_TCL) $(ECO_ODB) flow/finish.tcl flow/gds_merge.py,$(LAYOUT_VERSION) $(shell klayout -v))
+
+$(FINAL_ODB): $(FINAL_DIR)/inputs.sha256
+	OUT_DIR=$(@D) ECO_ODB=$(ECO_ODB) \
+	    $(call run_layout,$(@D)/finish.log,flow/finish.tcl)
+
+# kit_files NAMES gives the set-up's files of those names.
+kit_files = $(shell echo 'source $(SETUP_TCL); puts [concat $(1)]' | tclsh)
+
+# The kit ships no GDS of the macros, so their cells stay empty.
+$(FINAL_GDS): $(FINAL_ODB)
+	klayout -zz -rd def_file=$(FINAL_DIR)/$(TOP).def \
+	    -rd lef_files="$(call kit_files,$$::tech_lef $$::cell_lefs $$::macro_lefs)" \
+	    -rd gds_files="$(call kit_files,$$::cell_gds)" -rd tech_file=$(KLAYOUT_LYT) \
+	    -rd allow_empty='fake.*' -rd top=$(TOP) -rd out_file=$@ -r flow/gds_merge.py \
+	    2>&1 | tee $(@D)/gds.log
+
+# Picture of the routed block for the README, written from its DEF
+doc/layout.png: $(FINAL_ODB)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DIR)/$(TOP).def IMAGE_FILE=$@ IMAGE_WIDTH=900 \
+	    openroad -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+
+# ===========================================================================
+# Hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC
+# ===========================================================================
+
+VIEW_CORNERS := SS TT FF
+
+# The views' SDC leaves out set_driving_cell, which the timing models would
+# otherwise count into every arc.
+$(VIEWS_DIR)/views.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/views.done: $(FINAL_ODB) $(FINAL_GDS) $(VIEWS_DIR)/views.sdc flow/views.tcl flow/skew.tcl
+	for corner in $(VIEW_CORNERS); do \
+	    OUT_DIR=$(@D) FINAL_ODB=$(FINAL_ODB) VIEW_SDC=$(VIEWS_DIR)/views.sdc SKEW_TCL=flow/skew.tcl \
+	        CORNER=$$corner $(call run_layout,$(@D)/views_$$corner.log,flow/views.tcl); \
+	done
+	cp $(FINAL_GDS) $(@D)/$(TOP).gds
+	touch $@
+
+# ===========================================================================
+# Sign-off
+# ===========================================================================
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+signoff: $(VIEWS_DIR)/views.done $(NETLIST)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+
+# Timing and electrical checks alone, between layouts
+signoff-timing: $(FINAL_GDS) $(NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(BUILD)/signoff-timing
+
+# ===========================================================================
+# Continuous integration: the flow through detailed route
+# ===========================================================================
+
+ci-flow: $(ROUTE_ODB)
+	OUT_DIR=$(ROUTE_DIR) ROUTE_ODB=$(ROUTE_ODB) DRC_REPORT=$(ROUTE_DIR)/drc.rpt \
+	    ROUTE_FIGURES=$(ROUTE_DIR)/figures.txt \
+	    $(call run_layout,$(ROUTE_DIR)/route_check.log,flow/route_check.tcl)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff-early
+
+# ===========================================================================
 # Static drop of the placed grid
 # ===========================================================================
 
@@ -147,6 +294,7 @@ $(IR_DIR)/ir_drop.txt: $(IR_DIR)/inputs.sha256
 # ===========================================================================
 
 clean:
-	rm -rf $(BUILD)/setup $(SYNTH_DIR) $(UNITS_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(IR_DIR)
+	rm -rf $(BUILD)/setup $(SYNTH_DIR) $(UNITS_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(IR_DIR) \
+	    $(CTS_DIR) $(GRT_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR)
 
 include checks/checks.mk

@@ -10,6 +10,7 @@ foreach file [concat $::cell_lefs $::macro_lefs] {
 read_def $env(DEF_FILE)
 
 # Supply straps would hide the cells, so only signal nets are drawn.
-save_image -width 3000 \
+set width [expr {[info exists env(IMAGE_WIDTH)] ? $env(IMAGE_WIDTH) : 3000}]
+save_image -width $width \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $env(IMAGE_FILE)

@@ -1,0 +1,202 @@
+# ===========================================================================
+# cts.tcl : clock trees, hold repair and legalisation
+# ===========================================================================
+
+source $env(SETUP_TCL)
+set top     $env(TOP)
+set out_dir $env(OUT_DIR)
+
+# Hold is repaired at both corners in one session, setup at the slow one.
+define_corners slow fast
+foreach file [concat $::liberty(SS) $::macro_liberty] {
+    read_liberty -corner slow $file
+}
+foreach file [concat $::liberty(FF) $::macro_liberty] {
+    read_liberty -corner fast $file
+}
+read_db $env(PLACE_ODB)
+read_sdc $env(SDC_FILE)
+source $env(LAYER_RC_TCL)
+
+set_dont_use $::dont_use
+set_routing_layers -signal $::signal_layer_min-$::signal_layer_max \
+    -clock $::clock_layer_min-$::clock_layer_max
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ===========================================================================
+# Clock trees
+# ===========================================================================
+
+# Clock wires are estimated on M5, where the router puts most of the tree.
+set_wire_rc -clock -layer M5
+
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of the flops. Their clock pins leave the root net here and are
+# clocked from the flops' tree once it stands.
+set clock_roots {}
+foreach port {clk_core clk_fabric} {
+    lappend clock_roots [[$block findBTerm $port] getNet]
+}
+set macro_clock_pins {}
+set plain_sinks {}
+foreach root $clock_roots {
+    foreach pin [$root getITerms] {
+        set inst [$pin getInst]
+        if {[[$inst getMaster] isBlock]} {
+            lappend macro_clock_pins [list $pin $root]
+            $pin disconnect
+        } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+            dict lappend plain_sinks [$root getName] $inst
+        }
+    }
+}
+
+# A gated clock of a few flops can be left with no buffer below its gate,
+# which sign-off counts as a clock without a tree. Every gate gets one
+# buffer before the tree is built, so that the tree balances it.
+proc buffer_gated_clocks {} {
+    set added 0
+    foreach inst [$::block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        set buffered 0
+        foreach pin [$net getITerms] {
+            if {[$pin isInputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+                set buffered 1
+            }
+        }
+        if {$buffered} continue
+        insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+            -buffer_name gated_clock_buffer -net_name gated_clock
+        incr added
+    }
+    return $added
+}
+puts "cts: [buffer_gated_clocks] gated clocks took a buffer before the tree"
+
+set tree_buffers [lsearch -all -inline -glob $::clock_buffers *_L]
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L \
+    -no_inverters -max_skew 20
+
+puts "cts: [buffer_gated_clocks] gated clocks took a buffer after the tree"
+
+# Each macro gets a leaf buffer of its own, driven from the same net as the
+# leaf buffer of the nearest ungated flop of its clock and placed at the
+# macro's clock pins, so that the macro sees the flops' insertion delay.
+# Two macro clock pins load a leaf buffer far more than a cluster of flops,
+# so the macro's buffer is a large one.
+proc pin_centre {pin} {
+    set box [$pin getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set macro_roots {}
+foreach entry $macro_clock_pins {
+    lassign $entry pin root
+    dict lappend macro_roots [$pin getInst] [list $pin $root]
+}
+
+set macro_leaf [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set copies 0
+dict for {macro entries} $macro_roots {
+    lassign [lindex $entries 0] first root
+    lassign [pin_centre $first] x y
+    set nearest ""
+    foreach flop [dict get $plain_sinks [$root getName]] {
+        lassign [pin_centre [$flop findITerm CLK]] flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $flop
+            set nearest_distance $distance
+        }
+    }
+    set leaf [[$nearest findITerm CLK] getNet]
+    set leaf_buffer [[$leaf getFirstOutput] getInst]
+    set feed [[$leaf_buffer findITerm A] getNet]
+
+    set buffer [odb::dbInst_create $block $macro_leaf macro_clock_buffer_$copies]
+    set net [odb::dbNet_create $block macro_clock_$copies]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach entry $entries {
+        [lindex $entry 0] connect $net
+    }
+
+    # Pins face west at R0 and east at MY, and the buffer stands just outside.
+    set box [$macro getBBox]
+    if {[$macro getOrient] eq "R0"} {
+        set x [expr {[$box xMin] - 2 * $dbu}]
+    } else {
+        set x [expr {[$box xMax] + $dbu}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr copies
+}
+global_connect
+puts "cts: $copies macros took a leaf buffer of their own"
+
+# ===========================================================================
+# Port budgets and repair
+# ===========================================================================
+
+# The port budgets count from the mean clock arrival, which only now exists.
+set ::clock_tree_built 1
+read_sdc $env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $env(LAYER_RC_TCL)
+set_wire_rc -clock -layer M5
+
+# Shift paths need hold repair as much as functional ones, so the flow
+# leaves scan_en free. Sign-off holds it in each mode by case analysis.
+unset_case_analysis [get_ports scan_en]
+# scan_en settles before a capture at the shift period, so its setup is
+# not timed against the functional clocks.
+set_false_path -setup -from [get_ports scan_en]
+
+source $env(PORT_HOLD_TCL)
+add_input_hold_allowance 28
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10
+
+unset_dont_use $::hold_cells
+repair_timing -hold -hold_margin 2
+set_dont_use $::hold_cells
+
+# Hold buffers in front of the macros can drive several pins each and break
+# the slew limit, and mending that can cost hold again.
+repair_design
+unset_dont_use $::hold_cells
+repair_timing -hold -hold_margin 2
+set_dont_use $::hold_cells
+
+detailed_placement
+check_placement -verbose
+
+# ===========================================================================
+# Reports
+# ===========================================================================
+
+estimate_parasitics -placement
+report_cts > $out_dir/cts.txt
+report_clock_latency > $out_dir/latency.txt
+source $env(SKEW_TCL)
+write_clock_spread clk_core {slow fast} $out_dir/skew.txt
+report_worst_slack -max > $out_dir/wns.txt
+report_tns             >> $out_dir/wns.txt
+report_worst_slack -min >> $out_dir/wns.txt
+report_tns -min         >> $out_dir/wns.txt
+report_checks -path_delay max -group_path_count 20 -format end > $out_dir/endpoints.txt
+report_checks -path_delay min -group_path_count 20 -format end > $out_dir/hold_endpoints.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.txt
+report_design_area > $out_dir/area.txt
+report_cell_usage  > $out_dir/cells.txt
+
+write_db  $out_dir/$top.odb
+write_def $out_dir/$top.def

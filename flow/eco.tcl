@@ -1,0 +1,146 @@
+# ===========================================================================
+# eco.tcl : hold, slew and load repair on the routed block
+# ===========================================================================
+
+source $env(SETUP_TCL)
+set top     $env(TOP)
+set out_dir $env(OUT_DIR)
+set corner  $env(CORNER)
+
+# One corner a session, as sign-off times it. With both loaded, the port
+# budgets took one reference register for both corners, and input paths
+# that miss hold at FF by 10 ps alone met it.
+foreach file [concat $::liberty($corner) $::macro_liberty] {
+    read_liberty $file
+}
+read_db $env(INPUT_ODB)
+set ::clock_tree_built 1
+read_sdc $env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $env(LAYER_RC_TCL)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_dont_use $::dont_use
+set_routing_layers -signal $::signal_layer_min-$::signal_layer_max \
+    -clock $::clock_layer_min-$::clock_layer_max
+
+set block [ord::get_db_block]
+
+proc extract {name} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $::out_dir/$name.spef
+    read_spef $::out_dir/$name.spef
+}
+
+# Misses that an ECO repairs: hold, slew, load and fanout at this corner.
+# Setup slack is reported beside them.
+proc count_misses {file} {
+    with_output_to_variable worst {report_worst_slack -min -digits 2}
+    set hold [lindex $worst end]
+    with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators
+    }
+    set electrical [regexp -all {\(VIOLATED\)} $text]
+    with_output_to_variable worst {report_worst_slack -max -digits 2}
+    set setup [lindex $worst end]
+    set out [open $file w]
+    puts $out [format "%-24s %10.2f" "worst setup slack (ps)" $setup]
+    puts $out [format "%-24s %10.2f" "worst hold slack (ps)" $hold]
+    puts $out [format "%-24s %10d" "slew, load, fanout" $electrical]
+    puts $out $text
+    close $out
+    return [list $hold $electrical]
+}
+
+# ===========================================================================
+# Misses on the routed block
+# ===========================================================================
+
+# Hold is kept 2 ps clear of zero, as in the earlier stages, because
+# sign-off extracts the block afresh.
+set hold_margin 2.0
+
+extract routed
+lassign [count_misses $out_dir/before.txt] hold electrical
+
+if {$hold >= $hold_margin && $electrical == 0} {
+    puts "eco: $corner has nothing to repair (worst hold [format %.2f $hold] ps, no slew or load miss)"
+    write_db  $out_dir/$top.odb
+    write_def $out_dir/$top.def
+    exit
+}
+puts "eco: $corner repairs worst hold [format %.2f $hold] ps and $electrical slew or load misses"
+
+# ===========================================================================
+# Repair
+# ===========================================================================
+
+# Cells that stand now stay where they are; only new and resized cells move.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+global_route -start_incremental
+repair_design
+unset_dont_use $::hold_cells
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set_dont_use $::hold_cells
+detailed_placement
+
+# Every net on a new, resized or moved cell loses its wires and is routed
+# again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# A detailed route on a routed block can stop on a pin without an access
+# point (DRT-1231) on a net that was not touched. Those nets lose their
+# wires too, and the route runs once more.
+set route {detailed_route -bottom_routing_layer $::signal_layer_min \
+    -top_routing_layer $::signal_layer_max -output_drc $out_dir/drc.rpt -verbose 1}
+if {[catch $route message]} {
+    if {![regexp {DRT-1231} $message]} {
+        error $message
+    }
+    foreach {match name} [regexp -all -inline {net (\S+)} $message] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    eval $route
+}
+
+write_db  $out_dir/$top.odb
+write_def $out_dir/$top.def
+
+extract repaired
+count_misses $out_dir/after.txt

@@ -1,0 +1,21 @@
+# ===========================================================================
+# port_hold.tcl : hold allowance behind the inputs in two-corner sessions
+# ===========================================================================
+
+# Sign-off times each corner in a session of its own, and the port budgets
+# then count from the register nearest that corner's mean arrival. With both
+# corners loaded, one register serves both, and input paths that met hold at
+# FF by 5 ps missed it by 10 ps in a session of FF alone. The registers that
+# the inputs reach therefore carry extra hold uncertainty in the flow's
+# two-corner sessions, so that hold repair covers the difference.
+proc add_input_hold_allowance {uncertainty} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] in {clk_core clk_fabric scan_en rst_core_n rst_fabric_n}} continue
+        lappend inputs $port
+    }
+    set ends [get_fanout -from $inputs -endpoints_only -flat]
+    set clock_pins [get_pins -of_objects [get_cells -of_objects $ends] -filter is_clock]
+    set_clock_uncertainty -hold $uncertainty $clock_pins
+    puts "port_hold: [llength $clock_pins] register clock pins take $uncertainty ps of hold uncertainty"
+}
