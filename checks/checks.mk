@@ -13,7 +13,7 @@ LAYOUT_ODB   := $(LAYOUT_DIR)/$(TOP).odb
 LAYOUT_DEF   := $(LAYOUT_DIR)/$(TOP).def
 
 .PHONY: check-floorplan check-floorplan-fails equiv equiv-fails four-state four-state-fails \
-        check-vt check-vt-fails check-scan check-scan-fails ci
+        check-vt check-vt-fails check-scan check-scan-fails lanes-variants ci
 
 # ===========================================================================
 # Floorplan and scan targets
@@ -196,6 +196,14 @@ check-scan-fails: $(SCAN_INPUTS)
 	grep -qx 'SCAN FAIL' $(SCAN_BAD)/sim/result.txt
 	test "$$(grep -E '^scan: chain +[0-9]+ .*FAIL$$' $(SCAN_BAD)/sim/result.txt | awk '{print $$3}' | xargs)" = "3 8 9"
 	@echo "check-scan-fails: the cut chain and the swapped flops were found"
+
+# ===========================================================================
+# Testbench at other LANES values
+# ===========================================================================
+
+# The smoke and random runs on RTL copies built at LANES = 2 and 3
+lanes-variants:
+	OUT_DIR=$(BUILD)/lanes-variants THREADS=$(CHECK_THREADS) bash checks/lanes_variants.sh
 
 # ===========================================================================
 # Continuous integration
