@@ -21,6 +21,8 @@ steps=(
     "check-floorplan-fails  $make_command check-floorplan-fails"
     "check-vt               $make_command check-vt"
     "four-state             $make_command four-state"
+    "check-scan             $make_command check-scan"
+    "check-scan-fails       $make_command check-scan-fails"
 )
 
 # Every step runs, whatever the ones before it gave.
