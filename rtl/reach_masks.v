@@ -258,12 +258,6 @@ module reach_masks #(
                     end
                 end
 
-                always @(posedge clk) begin
-                    if (done) begin
-                        mask_bits[4*table_slot +: 4] <= table_mask[bin];
-                    end
-                end
-
                 // A stub is live when its mask is known and reaches a bin
                 // that holds stubs, and it has not been taken yet. Keeping
                 // this in flip-flops leaves the search a plain priority
@@ -307,6 +301,16 @@ module reach_masks #(
                     wire gained   = (here & here_reaching)
                                   | (half_filling[half] & (slot < known_count) & reaching);
                     assign live_next[slot] = (live_bits[slot] | gained) & (ahead[slot] | ~taking[half][bin]);
+
+                    // Each slot writes its own mask bits, because a write at
+                    // a variable place becomes a negative-base part-select in
+                    // Yosys's output, which Verilator reads as zero for every
+                    // slot but the first.
+                    always @(posedge clk) begin
+                        if (here) begin
+                            mask_bits[4*slot +: 4] <= table_mask[bin];
+                        end
+                    end
                 end
 
                 always @(posedge clk) begin
