@@ -21,9 +21,11 @@ proc fail {message} {
 
 # A signal net with two or more pins and no wire is unrouted.
 set unrouted {}
+set signal_nets 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    incr signal_nets
     if {$pins >= 2 && [$net getWire] eq "NULL"} {
         lappend unrouted [$net getName]
     }
@@ -70,7 +72,7 @@ foreach net [$block getNets] {
 
 # Each macro lies inside the core on the manufacturing grid, is fixed,
 # is not rotated and overlaps no other macro.
-set grid  [expr {round([[ord::get_db] getTech] getManufacturingGrid)}]
+set grid  [[[ord::get_db] getTech] getManufacturingGrid]
 set core  [$block getCoreArea]
 set boxes {}
 foreach inst [$block getInsts] {
@@ -143,4 +145,5 @@ if {[llength $failures]} {
     puts "route_check: [llength $failures] failures"
     exit 1
 }
-puts "route_check: PASS (no unrouted net, DRC violation, floating supply or illegal macro; slack listed or met)"
+puts "route_check: PASS ($signal_nets signal nets routed, no router violation, every supply pin\
+    connected, [expr {[llength $boxes] / 5}] macros legal, slack met or listed)"
