@@ -451,12 +451,15 @@ def run_contention(rng):
 def run_truncation(rng):
     phase = physics_phase(rng, dphi_max=40)
 
-    # phi[11:10] = 0: own and next bin, never passing; 1: own bin, passing only in bins 2 and 3
+    # phi[11:10] = 0: own and next bin, never passing; 1: own bin, passing only in bins 2 and 3;
+    # 2: every bin but the one that z[8:7] names, never passing
     def mask_of(inner_bin, address):
         if address >> 6 == 0:
             return 1 << inner_bin | 1 << ((inner_bin + 1) % 4)
         if address >> 6 == 1:
             return 1 << inner_bin
+        if address >> 6 == 2:
+            return 0xF & ~(1 << (address >> 3 & 3))
         return 0
 
     def window_of(inner_bin, address, outer_bin):
@@ -497,6 +500,16 @@ def run_truncation(rng):
     rng.shuffle(inner)
     rng.shuffle(outer)
     events.append(Event(inner, outer))
+
+    # One full inner bin in each half, read by its lane alone: slot k misses outer bin k mod 4,
+    # and the window closes near slot 48, so TRUNC counts the reach of the slots walked after it
+    for full_bin, sizes in ((1, (9, 7, 5, 3)), (2, (3, 5, 7, 9))):
+        inner = [model.stub_word(full_bin << 12 | 2 << 10 | rng.randrange(1024), 128 * (k % 4) + rng.randrange(128),
+                                 rng.randrange(8), 0) for k in range(128)]
+        outer = [outer_stub(outer_bin, rng.randrange(4096)) for outer_bin, size in enumerate(sizes)
+                 for _ in range(size)]
+        rng.shuffle(outer)
+        events.append(Event(inner, outer).random_gaps(rng, 0.9))
     return [phase], events
 
 
@@ -524,7 +537,7 @@ def run_workload(rng):
 
     # Partners pass only with live stubs 0 to 6, so no tracklet comes from a lane's last 64 reads
     events = []
-    for number in range(7):
+    for number in range(8):
         rotating = number == 5
         inner_bins, outer_bins = [], []
         for stub_bin in range(4):
@@ -601,12 +614,21 @@ def run_out_of_range(rng):
     phase = Phase(24, radius_inner, 1536, (1100, 1250, 1400, 4095),
                   recip_table(1 << 19, rng, 0.02), [[rng.randrange(-8, 9) for _ in range(32)] for _ in range(4)])
 
-    # phi[11:10] = 1: own bin, z shift 12 to 18; everything else no reach
+    # phi[11:10] = 1: own bin, z shift 12 to 18; 2: own bin, the steepest pairs whose z0
+    # saturates, downward from z[9:7] = 3 and upward from 4; everything else no reach
+    steep = {3: (-32, -28, 0), 4: (28, 31, 0)}
+
     def mask_of(inner_bin, address):
-        return 1 << inner_bin if address >> 6 == 1 else 0
+        if address >> 6 == 1 or (address >> 6 == 2 and address >> 3 & 7 in steep):
+            return 1 << inner_bin
+        return 0
 
     def window_of(inner_bin, address, outer_bin):
-        return (12, 18, 1) if address >> 6 == 1 else closed_window()
+        if address >> 6 == 1:
+            return (12, 18, 1)
+        if address >> 6 == 2:
+            return steep.get(address >> 3 & 7, closed_window())
+        return closed_window()
     fill_tables(phase, rng, mask_of, window_of)
 
     events = []
@@ -623,6 +645,25 @@ def run_out_of_range(rng):
                                              bend + rng.randrange(-1, 2)))
             outer += [model.stub_word(stub_bin << 12 | 3 << 10 | rng.randrange(1024), rng.randrange(-300, 301),
                                       rng.randrange(8), rng.randrange(-4, 4)) for _ in range(4)]
+
+        # Two pairs whose z0 clamps at +1023 and at -1024
+        config = phase.config()
+        for stub_bin, sign in ((len(events), 1), (len(events) + 2, -1)):
+            while True:
+                phi = stub_bin << 12 | 2 << 10 | rng.randrange(100, 200)
+                z = sign * rng.randrange(500, 512) - (1 if sign < 0 else 0)
+                bend = rng.randrange(-4, 4)
+                inner_word = model.stub_word(phi, z, rng.randrange(6, 8), bend)
+                outer_word = model.stub_word(phi + rng.randrange(-6, 7), z - sign * rng.randrange(500, 512),
+                                             rng.randrange(2), bend)
+                inner_stub, outer_stub = model.Stub(inner_word), model.Stub(outer_word)
+                entry = model.Entry(config.tables[stub_bin][model.table_address(inner_stub)])
+                tracklet = model.calculate(config, inner_stub, outer_stub)
+                if (model.pair_passes(config, entry, stub_bin, inner_stub, outer_stub)
+                        and tracklet.z0 == sign * 1023 - (1 if sign < 0 else 0)):
+                    break
+            inner.append(inner_word)
+            outer.append(outer_word)
         rng.shuffle(inner)
         rng.shuffle(outer)
         events.append(Event(inner, outer).random_gaps(rng, 0.9))
