@@ -608,6 +608,12 @@ for every inner bin it serves. The calculator is smaller because its
 multipliers and tables are small. The planned size of the block is therefore
 about 70,000 cells, and the limit of the specification (160,000 cells) holds.
 
+The RTL is frozen at commit ``9a53f5a``. Its synthesized netlist has
+70,363 cells and 14,655 registers, and the outline derived from it is a die of
+388.80 by 77.76 um (30,233 um2), which the floorplan script keeps fixed. A
+later change of the RTL needs a reason from a report, a review or a failing
+test.
+
 15. Verification
 ================
 
