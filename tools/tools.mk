@@ -19,3 +19,7 @@ run_unit_counts = $(SYNTH_TOOL) tools/unit_counts.tcl 2>&1 | tee $(1)
 
 # run_layout LOG SCRIPT
 run_layout = $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit $(2) 2>&1 | tee $(1)
+
+# synth_wns FOLDER gives the worst setup slack of the synthesis estimate, in
+# ps, from the paths that its estimate report lists.
+synth_wns = $(shell grep -o 'slack -\?[0-9.]*' $(1)/estimate.txt 2>/dev/null | awk '{print $$2}' | sort -g | head -1)
