@@ -206,6 +206,12 @@ lanes-variants:
 	OUT_DIR=$(BUILD)/lanes-variants THREADS=$(CHECK_THREADS) bash checks/lanes_variants.sh
 
 # ===========================================================================
+# Layer RC fit and correlation
+# ===========================================================================
+
+include checks/correlation.mk
+
+# ===========================================================================
 # Continuous integration
 # ===========================================================================
 

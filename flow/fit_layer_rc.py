@@ -1,0 +1,417 @@
+# ===========================================================================
+# fit_layer_rc.py : fit wire resistance and capacitance to extraction
+# ===========================================================================
+
+import argparse
+import os
+import re
+import sys
+
+import numpy
+
+LAYERS = ['M1', 'M2', 'M3', 'M4', 'M5', 'M6', 'M7']
+CLOCK_LAYER = 'M5'
+
+# Nets shorter than this carry little but pin access and are left out.
+FIT_LENGTH_UM = 1.0
+RESIDUAL_LENGTH_UM = 10.0
+
+
+# ===========================================================================
+# Layout and parasitics
+# ===========================================================================
+
+def read_routes(path):
+    """Routed length by layer (um), vias by cut layer and use of each net."""
+    via_cut = re.compile(r'(?i)^via_?(\d)')
+    nets = {}
+    dbu = 1000.0
+    with open(path) as def_file:
+        for line in def_file:
+            if line.startswith('UNITS DISTANCE MICRONS'):
+                dbu = float(line.split()[3])
+            if line.startswith('NETS'):
+                break
+        net = None
+        for line in def_file:
+            if line.startswith('END NETS'):
+                break
+            tokens = line.split()
+            if not tokens:
+                continue
+            if tokens[0] == '-':
+                net = {'use': 'SIGNAL', 'length': {}, 'vias': {}}
+                nets[tokens[1].replace('\\', '')] = net
+            index = 0
+            while index < len(tokens):
+                token = tokens[index]
+                if token == 'USE':
+                    net['use'] = tokens[index + 1]
+                    index += 2
+                    continue
+                if token not in ('ROUTED', 'NEW', 'FIXED', 'COVER'):
+                    index += 1
+                    continue
+                layer = tokens[index + 1]
+                index += 2
+                last = None
+                while index < len(tokens) and tokens[index] not in ('NEW', '+', ';'):
+                    token = tokens[index]
+                    if token == '(':
+                        close = tokens.index(')', index)
+                        x = last[0] if tokens[index + 1] == '*' else int(tokens[index + 1])
+                        y = last[1] if tokens[index + 2] == '*' else int(tokens[index + 2])
+                        if last is not None:
+                            step = (abs(x - last[0]) + abs(y - last[1])) / dbu
+                            net['length'][layer] = net['length'].get(layer, 0.0) + step
+                        last = (x, y)
+                        index = close + 1
+                    elif token == 'RECT':
+                        index += 6
+                    elif token == 'VIRTUAL':
+                        index += 5
+                    elif token in ('STYLE', 'MASK', 'TAPERRULE'):
+                        index += 2
+                    else:
+                        match = via_cut.match(token)
+                        if match:
+                            cut = 'V' + match.group(1)
+                            net['vias'][cut] = net['vias'].get(cut, 0) + 1
+                        index += 1
+    return nets
+
+
+def read_spef(path):
+    """Total capacitance (fF) and summed resistance (kilohm) of each net."""
+    names = {}
+    nets = {}
+    c_scale = {'PF': 1e3, 'FF': 1.0}
+    r_scale = {'OHM': 1e-3, 'KOHM': 1.0}
+    c_unit = 1e3
+    r_unit = 1e-3
+    with open(path) as spef:
+        line = spef.readline()
+        while line and not line.startswith('*D_NET'):
+            if line.startswith('*C_UNIT'):
+                value, unit = line.split()[1:3]
+                c_unit = float(value) * c_scale[unit.upper()]
+            elif line.startswith('*R_UNIT'):
+                value, unit = line.split()[1:3]
+                r_unit = float(value) * r_scale[unit.upper()]
+            elif re.match(r'^\*\d+\s', line):
+                key, name = line.split(None, 1)
+                names[key] = name.strip().replace('\\', '')
+            line = spef.readline()
+        net = None
+        in_resistors = False
+        while line:
+            if line.startswith('*D_NET'):
+                key, total = line.split()[1:3]
+                net = [float(total) * c_unit, 0.0]
+                nets[names.get(key, key).replace('\\', '')] = net
+                in_resistors = False
+            elif line.startswith('*RES'):
+                in_resistors = True
+            elif line.startswith('*'):
+                in_resistors = False
+            elif in_resistors:
+                fields = line.split()
+                if len(fields) == 4:
+                    net[1] += float(fields[3]) * r_unit
+            line = spef.readline()
+    return nets
+
+
+def read_layer_rc(path):
+    """Options of each set_layer_rc and set_wire_rc line of a layer RC file."""
+    values = {}
+    with open(path) as tcl:
+        text = tcl.read().replace('\\\n', ' ')
+    for line in text.splitlines():
+        fields = line.split()
+        if not fields or fields[0] not in ('set_layer_rc', 'set_wire_rc'):
+            continue
+        options = {}
+        index = 1
+        while index < len(fields):
+            if index + 1 < len(fields) and not fields[index + 1].startswith('-'):
+                options[fields[index]] = fields[index + 1]
+                index += 2
+            else:
+                options[fields[index]] = ''
+                index += 1
+        if fields[0] == 'set_layer_rc':
+            name = options.get('-layer') or options.get('-via')
+        else:
+            name = 'clock' if '-clock' in options else 'signal'
+        values[name] = options
+    return values
+
+
+# ===========================================================================
+# Fits
+# ===========================================================================
+
+def least_squares(matrix, target):
+    solution, _, _, _ = numpy.linalg.lstsq(matrix, target, rcond=None)
+    return solution
+
+
+def residuals(predicted, measured, lengths):
+    """Median and 95th percentile of the relative error, and the sum ratio."""
+    long_nets = lengths >= RESIDUAL_LENGTH_UM
+    error = (predicted[long_nets] - measured[long_nets]) / measured[long_nets]
+    return {
+        'nets': int(long_nets.sum()),
+        'median': float(numpy.median(error)),
+        'p95': float(numpy.percentile(numpy.abs(error), 95)),
+        'sum': float(predicted.sum() / measured.sum()),
+    }
+
+
+def value(options, key):
+    return float(options[key]) if key in options else float('nan')
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--def', dest='def_file', required=True)
+    parser.add_argument('--extracted', required=True)
+    parser.add_argument('--estimates', required=True)
+    parser.add_argument('--current', required=True)
+    parser.add_argument('--out', required=True)
+    parser.add_argument('--report', required=True)
+    parser.add_argument('--verify', help='folder of estimates made with the written values')
+    arguments = parser.parse_args()
+    if arguments.verify:
+        return verify(arguments)
+
+    routes = read_routes(arguments.def_file)
+    extracted = read_spef(arguments.extracted)
+    steiner = read_spef(os.path.join(arguments.estimates, 'steiner.spef'))
+    guide_vias = read_spef(os.path.join(arguments.estimates, 'guide_vias.spef'))
+    guide_layers = [layer for layer in LAYERS
+                    if os.path.exists(os.path.join(arguments.estimates, 'guide_%s.spef' % layer))]
+    guides = {layer: read_spef(os.path.join(arguments.estimates, 'guide_%s.spef' % layer))
+              for layer in guide_layers}
+    current = read_layer_rc(arguments.current)
+
+    names = [name for name, net in routes.items()
+             if net['use'] == 'SIGNAL' and name in extracted and name in steiner
+             and name in guide_vias and sum(net['length'].values()) >= FIT_LENGTH_UM]
+    capacitance = numpy.array([extracted[name][0] for name in names])
+    resistance = numpy.array([extracted[name][1] for name in names])
+    routed = numpy.array([[routes[name]['length'].get(layer, 0.0) for layer in LAYERS]
+                          for name in names])
+    net_length = routed.sum(axis=1)
+
+    # -----------------------------------------------------------------------
+    # Routed wire, per layer
+    # -----------------------------------------------------------------------
+
+    # What each um of routed wire carries, with the kit's vias taken out of
+    # the resistance. Layers without wire keep no value here.
+    via_resistance = {name: value(options, '-resistance')
+                      for name, options in current.items() if '-via' in options}
+    via_part = numpy.array([sum(count * via_resistance.get(cut, 0.0)
+                                for cut, count in routes[name]['vias'].items())
+                            for name in names])
+    with_wire = [index for index in range(len(LAYERS)) if routed[:, index].sum() > 0]
+    routed_c = numpy.full(len(LAYERS), numpy.nan)
+    routed_r = numpy.full(len(LAYERS), numpy.nan)
+    routed_c[with_wire] = least_squares(routed[:, with_wire], capacitance)
+    routed_r[with_wire] = least_squares(routed[:, with_wire], resistance - via_part)
+
+    # -----------------------------------------------------------------------
+    # Global-route estimate, per layer
+    # -----------------------------------------------------------------------
+
+    # The layer values serve the estimates from the guides, which are laid
+    # on other layers and lengths than the route and carry fewer vias. They
+    # are therefore fitted to each net's guide length on each layer, with
+    # the vias of the guides at the kit's values.
+    guide_via_r = numpy.array([guide_vias[name][1] for name in names])
+    guide_c = numpy.array([[guides[layer][name][0] for layer in guide_layers] for name in names])
+    guide_r = numpy.array([[guides[layer][name][1] for layer in guide_layers]
+                           for name in names]) - guide_via_r[:, None]
+    fitted_c = least_squares(guide_c, capacitance)
+    fitted_r = least_squares(guide_r, resistance - guide_via_r)
+
+    layer_values = {}
+    for index, layer in enumerate(LAYERS):
+        before = current.get(layer, {})
+        entry = {
+            'routed_um': float(routed[:, index].sum()),
+            'guide_um': float(guide_c[:, guide_layers.index(layer)].sum()) if layer in guide_layers else 0.0,
+            'routed_r': float(routed_r[index]),
+            'routed_c': float(routed_c[index]),
+            'r_before': value(before, '-resistance'),
+            'c_before': value(before, '-capacitance'),
+            'fitted': layer in guide_layers,
+        }
+        if entry['fitted']:
+            entry['r'] = float(fitted_r[guide_layers.index(layer)])
+            entry['c'] = float(fitted_c[guide_layers.index(layer)])
+        else:
+            entry['r'] = entry['r_before']
+            entry['c'] = entry['c_before']
+        layer_values[layer] = entry
+
+    old_c = numpy.array([layer_values[layer]['c_before'] for layer in guide_layers])
+    old_r = numpy.array([layer_values[layer]['r_before'] for layer in guide_layers])
+    guide_fit = {
+        'c_before': residuals(guide_c @ old_c, capacitance, net_length),
+        'c_after': residuals(guide_c @ fitted_c, capacitance, net_length),
+        'r_before': residuals(guide_r @ old_r + guide_via_r, resistance, net_length),
+        'r_after': residuals(guide_r @ fitted_r + guide_via_r, resistance, net_length),
+    }
+
+    # -----------------------------------------------------------------------
+    # Placement estimate
+    # -----------------------------------------------------------------------
+
+    # Steiner trees are shorter than the route and carry no vias, so the
+    # placement values are fitted to them directly, by direction.
+    horizontal = numpy.array([steiner[name][0] for name in names])
+    vertical = numpy.maximum(numpy.array([steiner[name][1] for name in names]) - horizontal, 0.0)
+    tree = numpy.column_stack([horizontal, vertical])
+    signal_c = least_squares(tree, capacitance)
+    signal_r = least_squares(tree, resistance)
+
+    old_signal = current.get('signal', {})
+    tree_length = tree.sum(axis=1)
+    signal_fit = {
+        'c_before': residuals(tree_length * value(old_signal, '-capacitance'), capacitance, net_length),
+        'c_after': residuals(tree @ signal_c, capacitance, net_length),
+        'r_before': residuals(tree_length * value(old_signal, '-resistance'), resistance, net_length),
+        'r_after': residuals(tree @ signal_r, resistance, net_length),
+        'detour': float(net_length.sum() / tree_length.sum()),
+        'r_before_value': value(old_signal, '-resistance'),
+        'c_before_value': value(old_signal, '-capacitance'),
+    }
+
+    write_layer_rc(arguments, current, layer_values, signal_c, signal_r)
+    write_report(arguments, len(names), layer_values, guide_fit, signal_c, signal_r, signal_fit)
+    return 0
+
+
+# ===========================================================================
+# Outputs
+# ===========================================================================
+
+def write_layer_rc(arguments, current, layer_values, signal_c, signal_r):
+    rule = '# ' + '-' * 75
+    lines = [
+        '# ' + '=' * 75,
+        '# layer_rc.tcl : wire resistance and capacitance for pre-route estimates',
+        '# ' + '=' * 75,
+        '',
+        '# Generated by flow/fit_layer_rc.py (make rc-fit) from the extraction of',
+        '# %s.' % arguments.def_file,
+        '# Do not edit: run make rc-fit again.',
+        '',
+        '# Units are those of the first Liberty: kilohm and fF per um.',
+        '',
+        rule,
+        '# Signal layers',
+        rule,
+        '',
+        '# Fitted to the guide length of each net on each layer, for the',
+        '# estimates from global routes.',
+        '',
+    ]
+    for layer in LAYERS:
+        entry = layer_values[layer]
+        if not entry['fitted']:
+            lines.append('# %s carries no signal route, so it keeps its former values.' % layer)
+        lines.append('set_layer_rc -layer %s -resistance %.5e -capacitance %.5e'
+                     % (layer, entry['r'], entry['c']))
+    lines += ['', rule, '# Supply layers', rule, '',
+              '# The technology LEF gives M8 and M9 no resistance, which stops drop',
+              "# analysis. These are the extraction rules' sheet values."]
+    for layer in ('M8', 'M9'):
+        lines.append('set_layer_rc -layer %s -resistance %s' % (layer, current[layer]['-resistance']))
+    lines += ['', rule, '# Vias', rule, '']
+    for name in sorted(name for name, options in current.items() if '-via' in options):
+        lines.append('set_layer_rc -via %s -resistance %s' % (name, current[name]['-resistance']))
+    lines += ['', rule, '# Placement estimates', rule, '',
+              '# Fitted to the Steiner length of each net by direction. The vertical',
+              '# resistance also carries the vias of the route.']
+    lines.append('set_wire_rc -signal -h_resistance %.5e -h_capacitance %.5e \\'
+                 % (signal_r[0], signal_c[0]))
+    lines.append('    -v_resistance %.5e -v_capacitance %.5e' % (signal_r[1], signal_c[1]))
+    lines.append('set_wire_rc -clock -layer %s' % CLOCK_LAYER)
+    with open(arguments.out + '.new', 'w') as out:
+        out.write('\n'.join(lines) + '\n')
+    os.replace(arguments.out + '.new', arguments.out)
+
+
+def write_report(arguments, net_count, layer_values, guide_fit, signal_c, signal_r, signal_fit):
+    def fit_rows(label, fit):
+        return ['%-22s %-7s %7d %+9.1f%% %9.1f%% %8.3f'
+                % (label, stage, fit[key]['nets'], 100 * fit[key]['median'],
+                   100 * fit[key]['p95'], fit[key]['sum'])
+                for stage, key in (('before', label.split()[-1].lower() + '_before'),
+                                   ('after', label.split()[-1].lower() + '_after'))]
+
+    rows = ['layer RC fit of %s' % arguments.def_file,
+            'extraction %s, %d signal nets of %.0f um and more'
+            % (arguments.extracted, net_count, FIT_LENGTH_UM),
+            '',
+            'per layer (kilohm/um, fF/um): routed wire from extraction, former and fitted values',
+            '%-6s %9s %9s %10s %10s %10s %10s %10s %10s'
+            % ('layer', 'routed', 'guides', 'r_routed', 'r_before', 'r_fitted',
+               'c_routed', 'c_before', 'c_fitted')]
+    for layer in LAYERS:
+        entry = layer_values[layer]
+        rows.append('%-6s %9.0f %9.0f %10.4e %10.4e %10.4e %10.4e %10.4e %10.4e'
+                    % (layer, entry['routed_um'], entry['guide_um'], entry['routed_r'],
+                       entry['r_before'], entry['r'], entry['routed_c'], entry['c_before'],
+                       entry['c']))
+    rows += ['',
+             'placement values: before r %.4e c %.4e; fitted horizontal r %.4e c %.4e, '
+             'vertical r %.4e c %.4e; route over Steiner length %.3f'
+             % (signal_fit['r_before_value'], signal_fit['c_before_value'], signal_r[0],
+                signal_c[0], signal_r[1], signal_c[1], signal_fit['detour']),
+             '',
+             'residuals, estimated against extracted, nets of %.0f um and more'
+             % RESIDUAL_LENGTH_UM,
+             '%-22s %-7s %7s %10s %10s %8s' % ('estimate', 'values', 'nets', 'median', 'p95 abs', 'sum')]
+    rows += fit_rows('global route C', guide_fit)
+    rows += fit_rows('global route R', guide_fit)
+    rows += fit_rows('placement C', signal_fit)
+    rows += fit_rows('placement R', signal_fit)
+    text = '\n'.join(rows) + '\n'
+    with open(arguments.report, 'w') as report:
+        report.write(text)
+    sys.stdout.write(text)
+
+
+def verify(arguments):
+    """Nets of the estimates that the written values give, against extraction."""
+    routes = read_routes(arguments.def_file)
+    extracted = read_spef(arguments.extracted)
+    rows = ['', 'estimates with %s, against extracted, nets of %.0f um and more'
+            % (arguments.out, RESIDUAL_LENGTH_UM),
+            '%-22s %-7s %7s %10s %10s %8s' % ('estimate', 'wires', 'nets', 'median', 'p95 abs', 'sum')]
+    for label, file_name in (('placement', 'placement.spef'), ('global route', 'global_route.spef')):
+        estimate = read_spef(os.path.join(arguments.verify, file_name))
+        for use in ('SIGNAL', 'CLOCK'):
+            names = [name for name, net in routes.items()
+                     if net['use'] == use and name in extracted and name in estimate]
+            length = numpy.array([sum(routes[name]['length'].values()) for name in names])
+            for index, quantity in ((0, 'C'), (1, 'R')):
+                fit = residuals(numpy.array([estimate[name][index] for name in names]),
+                                numpy.array([extracted[name][index] for name in names]), length)
+                rows.append('%-22s %-7s %7d %+9.1f%% %9.1f%% %8.3f'
+                            % ('%s %s' % (label, quantity), use.lower(), fit['nets'],
+                               100 * fit['median'], 100 * fit['p95'], fit['sum']))
+    text = '\n'.join(rows) + '\n'
+    with open(arguments.report, 'a') as report:
+        report.write(text)
+    sys.stdout.write(text)
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
