@@ -21,6 +21,7 @@ steps=(
     "check-floorplan-fails  $make_command check-floorplan-fails"
     "check-vt               $make_command check-vt"
     "four-state             $make_command four-state"
+    "ir                     $make_command ir"
     "check-scan             $make_command check-scan"
     "check-scan-fails       $make_command check-scan-fails"
 )
