@@ -3,18 +3,22 @@
 # ===========================================================================
 
 RC_FIT_DIR      := $(BUILD)/rc-fit
+CORRELATION_DIR := $(BUILD)/correlation
 
 # The stage folders that the fit and the check read. A copy of a whole run
 # can stand in for build.
 LAYOUT_BUILD ?= $(BUILD)
 FIT_DEF      := $(LAYOUT_BUILD)/final/$(TOP).def
 FIT_ODB      := $(LAYOUT_BUILD)/final/$(TOP).odb
+MARGINS_TCL  ?= flow/margins.tcl
 
+PATH_COUNT     ?= 1000
+MARGIN_STAGES  := place cts grt route eco
 EXTRACT_SCRIPT := openroad -no_splash -threads $(CHECK_THREADS) -exit
 
-.PHONY: rc-fit
+.PHONY: rc-fit check-correlation check-correlation-fails
 
-rc-fit: THREADS := $(CHECK_THREADS)
+rc-fit check-correlation check-correlation-fails: THREADS := $(CHECK_THREADS)
 
 # ===========================================================================
 # Layer RC fit
@@ -37,3 +41,73 @@ rc-fit:
 	python3 flow/fit_layer_rc.py --def $(FIT_DEF) --extracted $(RC_FIT_DIR)/$(TOP).spef \
 	    --estimates $(RC_FIT_DIR) --current $(LAYER_RC) --out $(LAYER_RC) \
 	    --report $(RC_FIT_DIR)/fit.txt --verify $(RC_FIT_DIR)
+
+# ===========================================================================
+# Estimated against extracted delay
+# ===========================================================================
+
+# correlation_paths PARASITICS LAYER_RC FILE
+define correlation_paths
+	LAYOUT_ODB=$(FIT_ODB) PARASITICS=$(1) LAYER_RC_TCL=$(2) PATHS_FILE=$(3) \
+	    EXTRACTED_PATHS=$(CORRELATION_DIR)/extracted.tsv \
+	    $(call run_layout,$(basename $(3)).log,checks/correlation.tcl) | tail -1
+endef
+
+$(CORRELATION_DIR)/extracted.tsv: $(FIT_DEF) $(FIT_ODB)
+	@mkdir -p $(@D)
+	SETUP_TCL=$(SETUP_TCL) LAYOUT_DEF=$(FIT_DEF) SPEF_FILE=$(@D)/$(TOP).spef \
+	    $(EXTRACT_SCRIPT) flow/extract.tcl > $(@D)/extract.log 2>&1
+	LAYOUT_ODB=$(FIT_ODB) PARASITICS=extracted SPEF_FILE=$(@D)/$(TOP).spef PATH_COUNT=$(PATH_COUNT) \
+	    PATHS_FILE=$@ $(call run_layout,$(@D)/extracted.log,checks/correlation.tcl) | tail -1
+
+# Sign-off's own timing counts when it is newer than the layout that it
+# read; a copy of a run, or a layout that changed since, is timed here in
+# the same way.
+SIGNOFF_FACTS := $(if $(filter $(BUILD),$(LAYOUT_BUILD)),$(firstword $(foreach dir, \
+    $(BUILD)/signoff-timing $(BUILD)/signoff/$(TOP), \
+    $(shell find $(dir)/timing/func/SS/sta.tsv -newer $(FIT_DEF) 2>/dev/null))))
+
+$(CORRELATION_DIR)/signoff_slack.tsv: $(CORRELATION_DIR)/extracted.tsv
+	SETUP_TCL=$(SETUP_TCL) LAYOUT_DEF=$(FIT_DEF) SPEF_FILE=$(@D)/$(TOP).spef SLACK_FILE=$@ \
+	    openroad -no_splash -threads 1 -exit checks/extracted_slack.tcl > $(@D)/signoff_slack.log 2>&1
+
+SIGNOFF_SLACK := $(or $(SIGNOFF_FACTS),$(CORRELATION_DIR)/signoff_slack.tsv)
+
+# Each stage's endpoints, timed from its own database as the stage times it
+stage_endpoints = $(foreach stage,$(MARGIN_STAGES),--stage-endpoints $(stage)=$(CORRELATION_DIR)/stages/$(stage).tsv)
+stage_reports   = --stage place=$(LAYOUT_BUILD)/place/wns.txt --stage cts=$(LAYOUT_BUILD)/cts/wns.txt \
+    --stage grt=$(LAYOUT_BUILD)/grt/wns.txt --stage route=$(LAYOUT_BUILD)/route/wns.txt \
+    --stage eco=$(LAYOUT_BUILD)/eco
+
+check-correlation: $(CORRELATION_DIR)/extracted.tsv $(SIGNOFF_SLACK)
+	@mkdir -p $(CORRELATION_DIR)/stages
+	$(call correlation_paths,placement,$(LAYER_RC),$(CORRELATION_DIR)/placement.tsv)
+	$(call correlation_paths,global_route,$(LAYER_RC),$(CORRELATION_DIR)/global_route.tsv)
+	for stage in $(MARGIN_STAGES); do \
+	    STAGE=$$stage STAGE_ODB=$(LAYOUT_BUILD)/$$stage/$(TOP).odb OUT_DIR=$(CORRELATION_DIR)/stages \
+	        $(call run_layout,$(CORRELATION_DIR)/stages/$$stage.log,checks/stage_slack.tcl) | tail -1; \
+	done
+	python3 checks/correlation.py --extracted $(CORRELATION_DIR)/extracted.tsv \
+	    --estimate placement=$(CORRELATION_DIR)/placement.tsv \
+	    --estimate global_route=$(CORRELATION_DIR)/global_route.tsv \
+	    --signoff $(SIGNOFF_SLACK) --margins $(MARGINS_TCL) \
+	    --stage-wns synth=$(call synth_wns,$(LAYOUT_BUILD)/synth) $(stage_reports) $(stage_endpoints) \
+	    --report $(CORRELATION_DIR)/correlation.txt
+
+# A copy of the layer values at half their resistance and capacitance must
+# fail, with a median error beyond the limit that the fitted values meet.
+CORRELATION_BAD := $(CORRELATION_DIR)/half_rc
+
+check-correlation-fails: $(CORRELATION_DIR)/extracted.tsv
+	@mkdir -p $(CORRELATION_BAD)
+	python3 checks/scale_layer_rc.py $(LAYER_RC) $(CORRELATION_BAD)/layer_rc.tcl 0.5
+	$(call correlation_paths,placement,$(CORRELATION_BAD)/layer_rc.tcl,$(CORRELATION_BAD)/placement.tsv)
+	$(call correlation_paths,global_route,$(CORRELATION_BAD)/layer_rc.tcl,$(CORRELATION_BAD)/global_route.tsv)
+	status=0; python3 checks/correlation.py --extracted $(CORRELATION_DIR)/extracted.tsv \
+	    --estimate placement=$(CORRELATION_BAD)/placement.tsv \
+	    --estimate global_route=$(CORRELATION_BAD)/global_route.tsv \
+	    --report $(CORRELATION_BAD)/correlation.txt || status=$$?; \
+	test $$status -eq 1 && \
+	awk '$$1 ~ /^(placement|global_route)$$/ && $$NF == "FAIL" && ($$5 + 0) > 5 { n++ } END { exit n != 2 }' \
+	    $(CORRELATION_BAD)/correlation.txt
+	@echo "check-correlation-fails: the halved layer values were found"
