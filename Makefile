@@ -19,6 +19,7 @@ include tools/tools.mk
 RTL_FILES  := $(sort $(wildcard rtl/*.v))
 FUNC_SDC   := constraints/func.sdc
 LAYER_RC   := flow/layer_rc.tcl
+MARGINS    := flow/margins.tcl
 SETUP_TCL  := $(BUILD)/setup/tech.tcl
 
 SYNTH_DIR     := $(BUILD)/synth
@@ -45,6 +46,7 @@ FINAL_GDS     := $(FINAL_DIR)/$(TOP).gds
 
 export TOP THREADS SETUP_TCL
 export LAYER_RC_TCL := $(LAYER_RC)
+export MARGINS_TCL  := $(MARGINS)
 export SDC_FILE     := $(FUNC_SDC)
 
 .PHONY: all setup synth units floorplan scan place cts grt route eco gds views signoff \
@@ -136,7 +138,7 @@ $(SCAN_ODB): $(SCAN_DIR)/inputs.sha256
 # ===========================================================================
 
 $(PLACE_DIR)/inputs.sha256: $(SCAN_ODB) FORCE
-	$(call stamp,$(SETUP_TCL) $(SCAN_ODB) $(FUNC_SDC) $(LAYER_RC) flow/place.tcl flow/stitch.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(SETUP_TCL) $(SCAN_ODB) $(FUNC_SDC) $(LAYER_RC) $(MARGINS) flow/place.tcl flow/stitch.tcl,$(LAYOUT_VERSION))
 
 $(PLACE_ODB): $(PLACE_DIR)/inputs.sha256
 	OUT_DIR=$(@D) SCAN_ODB=$(SCAN_ODB) STITCH_TCL=flow/stitch.tcl \
@@ -150,7 +152,7 @@ $(PLACE_ODB): $(PLACE_DIR)/inputs.sha256
 # ===========================================================================
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_ODB) FORCE
-	$(call stamp,$(SETUP_TCL) $(PLACE_ODB) $(FUNC_SDC) $(LAYER_RC) flow/cts.tcl flow/skew.tcl flow/port_hold.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(SETUP_TCL) $(PLACE_ODB) $(FUNC_SDC) $(LAYER_RC) $(MARGINS) flow/cts.tcl flow/skew.tcl flow/port_hold.tcl,$(LAYOUT_VERSION))
 
 $(CTS_ODB): $(CTS_DIR)/inputs.sha256
 	OUT_DIR=$(@D) PLACE_ODB=$(PLACE_ODB) SKEW_TCL=flow/skew.tcl PORT_HOLD_TCL=flow/port_hold.tcl \
@@ -161,7 +163,7 @@ $(CTS_ODB): $(CTS_DIR)/inputs.sha256
 # ===========================================================================
 
 $(GRT_DIR)/inputs.sha256: $(CTS_ODB) FORCE
-	$(call stamp,$(SETUP_TCL) $(CTS_ODB) $(FUNC_SDC) $(LAYER_RC) flow/grt.tcl flow/port_hold.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(SETUP_TCL) $(CTS_ODB) $(FUNC_SDC) $(LAYER_RC) $(MARGINS) flow/grt.tcl flow/port_hold.tcl,$(LAYOUT_VERSION))
 
 $(GRT_ODB): $(GRT_DIR)/inputs.sha256
 	OUT_DIR=$(@D) CTS_ODB=$(CTS_ODB) PORT_HOLD_TCL=flow/port_hold.tcl \
