@@ -17,6 +17,7 @@ foreach file [concat $::liberty(FF) $::macro_liberty] {
 read_db $env(PLACE_ODB)
 read_sdc $env(SDC_FILE)
 source $env(LAYER_RC_TCL)
+source $env(MARGINS_TCL)
 
 set_dont_use $::dont_use
 set_routing_layers -signal $::signal_layer_min-$::signal_layer_max \
@@ -162,7 +163,7 @@ add_input_hold_allowance 28
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $::setup_margin(cts)
 
 unset_dont_use $::hold_cells
 repair_timing -hold -hold_margin 2
