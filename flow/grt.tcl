@@ -18,6 +18,7 @@ set ::clock_tree_built 1
 read_sdc $env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $env(LAYER_RC_TCL)
+source $env(MARGINS_TCL)
 
 # Shift paths need hold repair as much as functional ones, so the flow
 # leaves scan_en free. Sign-off holds it in each mode by case analysis.
@@ -82,7 +83,7 @@ report_worst_slack -min >> $out_dir/routed_wns.txt
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $::setup_margin(grt)
 unset_dont_use $::hold_cells
 repair_timing -hold -hold_margin 2 -hold_missed_only
 set_dont_use $::hold_cells
