@@ -12,6 +12,7 @@ foreach file [concat $::liberty(SS) $::macro_liberty] {
 read_db $env(SCAN_ODB)
 read_sdc $env(SDC_FILE)
 source $env(LAYER_RC_TCL)
+source $env(MARGINS_TCL)
 
 # Shift paths need hold repair as much as functional ones, so the flow
 # leaves scan_en free. Sign-off holds it in each mode by case analysis.
@@ -44,7 +45,7 @@ detailed_placement
 improve_placement
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $::setup_margin(place)
 detailed_placement
 check_placement -verbose
 
