@@ -53,12 +53,20 @@ define correlation_paths
 	    $(call run_layout,$(basename $(3)).log,checks/correlation.tcl) | tail -1
 endef
 
-$(CORRELATION_DIR)/extracted.tsv: $(FIT_DEF) $(FIT_ODB)
-	@mkdir -p $(@D)
-	SETUP_TCL=$(SETUP_TCL) LAYOUT_DEF=$(FIT_DEF) SPEF_FILE=$(@D)/$(TOP).spef \
-	    $(EXTRACT_SCRIPT) flow/extract.tcl > $(@D)/extract.log 2>&1
-	LAYOUT_ODB=$(FIT_ODB) PARASITICS=extracted SPEF_FILE=$(@D)/$(TOP).spef PATH_COUNT=$(PATH_COUNT) \
-	    PATHS_FILE=$@ $(call run_layout,$(@D)/extracted.log,checks/correlation.tcl) | tail -1
+# The layout is read as it stands and never named as a prerequisite, since
+# its rules would run the flow. Extraction is made again once the layout is
+# newer than it.
+define correlation_extract
+	@mkdir -p $(CORRELATION_DIR)
+	test -f $(FIT_DEF) -a -f $(FIT_ODB)
+	if [ ! -f $(CORRELATION_DIR)/extracted.tsv -o $(FIT_DEF) -nt $(CORRELATION_DIR)/extracted.tsv ]; then \
+	    SETUP_TCL=$(SETUP_TCL) LAYOUT_DEF=$(FIT_DEF) SPEF_FILE=$(CORRELATION_DIR)/$(TOP).spef \
+	        $(EXTRACT_SCRIPT) flow/extract.tcl > $(CORRELATION_DIR)/extract.log 2>&1; \
+	    LAYOUT_ODB=$(FIT_ODB) PARASITICS=extracted SPEF_FILE=$(CORRELATION_DIR)/$(TOP).spef \
+	        PATH_COUNT=$(PATH_COUNT) PATHS_FILE=$(CORRELATION_DIR)/extracted.tsv \
+	        $(call run_layout,$(CORRELATION_DIR)/extracted.log,checks/correlation.tcl) | tail -1; \
+	fi
+endef
 
 # Sign-off's own timing counts when it is newer than the layout that it
 # read; a copy of a run, or a layout that changed since, is timed here in
@@ -66,12 +74,15 @@ $(CORRELATION_DIR)/extracted.tsv: $(FIT_DEF) $(FIT_ODB)
 SIGNOFF_FACTS := $(if $(filter $(BUILD),$(LAYOUT_BUILD)),$(firstword $(foreach dir, \
     $(BUILD)/signoff-timing $(BUILD)/signoff/$(TOP), \
     $(shell find $(dir)/timing/func/SS/sta.tsv -newer $(FIT_DEF) 2>/dev/null))))
-
-$(CORRELATION_DIR)/signoff_slack.tsv: $(CORRELATION_DIR)/extracted.tsv
-	SETUP_TCL=$(SETUP_TCL) LAYOUT_DEF=$(FIT_DEF) SPEF_FILE=$(@D)/$(TOP).spef SLACK_FILE=$@ \
-	    openroad -no_splash -threads 1 -exit checks/extracted_slack.tcl > $(@D)/signoff_slack.log 2>&1
-
 SIGNOFF_SLACK := $(or $(SIGNOFF_FACTS),$(CORRELATION_DIR)/signoff_slack.tsv)
+
+define signoff_slack
+	if [ -z "$(SIGNOFF_FACTS)" ] && [ ! -f $(SIGNOFF_SLACK) -o $(FIT_DEF) -nt $(SIGNOFF_SLACK) ]; then \
+	    SETUP_TCL=$(SETUP_TCL) LAYOUT_DEF=$(FIT_DEF) SPEF_FILE=$(CORRELATION_DIR)/$(TOP).spef \
+	        SLACK_FILE=$(SIGNOFF_SLACK) openroad -no_splash -threads 1 -exit checks/extracted_slack.tcl \
+	        > $(CORRELATION_DIR)/signoff_slack.log 2>&1; \
+	fi
+endef
 
 # Each stage's endpoints, timed from its own database as the stage times it
 stage_endpoints = $(foreach stage,$(MARGIN_STAGES),--stage-endpoints $(stage)=$(CORRELATION_DIR)/stages/$(stage).tsv)
@@ -79,7 +90,9 @@ stage_reports   = --stage place=$(LAYOUT_BUILD)/place/wns.txt --stage cts=$(LAYO
     --stage grt=$(LAYOUT_BUILD)/grt/wns.txt --stage route=$(LAYOUT_BUILD)/route/wns.txt \
     --stage eco=$(LAYOUT_BUILD)/eco
 
-check-correlation: $(CORRELATION_DIR)/extracted.tsv $(SIGNOFF_SLACK)
+check-correlation:
+	$(correlation_extract)
+	$(signoff_slack)
 	@mkdir -p $(CORRELATION_DIR)/stages
 	$(call correlation_paths,placement,$(LAYER_RC),$(CORRELATION_DIR)/placement.tsv)
 	$(call correlation_paths,global_route,$(LAYER_RC),$(CORRELATION_DIR)/global_route.tsv)
@@ -98,7 +111,8 @@ check-correlation: $(CORRELATION_DIR)/extracted.tsv $(SIGNOFF_SLACK)
 # fail, with a median error beyond the limit that the fitted values meet.
 CORRELATION_BAD := $(CORRELATION_DIR)/half_rc
 
-check-correlation-fails: $(CORRELATION_DIR)/extracted.tsv
+check-correlation-fails:
+	$(correlation_extract)
 	@mkdir -p $(CORRELATION_BAD)
 	python3 checks/scale_layer_rc.py $(LAYER_RC) $(CORRELATION_BAD)/layer_rc.tcl 0.5
 	$(call correlation_paths,placement,$(CORRELATION_BAD)/layer_rc.tcl,$(CORRELATION_BAD)/placement.tsv)
