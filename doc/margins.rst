@@ -95,7 +95,7 @@ Placement       40 ps   ``repair_timing -setup_margin`` in the placement script
 Clock tree      25 ps   ``repair_timing -setup_margin`` in the clock tree script
 Global route    20 ps   ``repair_timing -setup_margin`` in the global route script
 Detailed route  5 ps    checked only; detailed route repairs nothing
-ECO             5 ps    checked; the ECO script keeps a margin of its own
+ECO             5 ps    checked only; a setup repair in the ECO should take it
 ==============  ======  ==========================================================
 
 ``make check-correlation`` checks that every loss of the current layout
