@@ -227,3 +227,24 @@ endif
 
 ci:
 	CI_FLOW_TARGET=$(CI_FLOW_TARGET) CI_LAYOUT_STAGE=$(CI_LAYOUT_STAGE) MAKE="$(MAKE)" bash checks/ci.sh
+
+# ===========================================================================
+# Core clock skew at every corner
+# ===========================================================================
+
+SKEW_DIR := $(BUILD)/views
+
+check-skew:
+	python3 checks/skew_check.py $(SKEW_DIR)
+
+# A spread of 61 ps at one corner must fail.
+check-skew-fails:
+	@mkdir -p $(CHECKS_DIR)/skew_bad
+	for corner in SS TT FF; do \
+	    printf 'corner sinks     early     late   spread\n%s     flops     100.0    150.0     50.0\n%s     all       100.0    150.0     50.0\n' \
+	        $$corner $$corner > $(CHECKS_DIR)/skew_bad/skew_$$corner.txt; \
+	done
+	sed -i 's/150.0     50.0$$/161.0     61.0/' $(CHECKS_DIR)/skew_bad/skew_TT.txt
+	if python3 checks/skew_check.py $(CHECKS_DIR)/skew_bad; then \
+	    echo "check-skew-fails: the check passed a 61 ps spread"; exit 1; \
+	fi
