@@ -445,6 +445,50 @@ def run_contention(rng):
                 outer.append(match)
         rng.shuffle(outer)
         events.append(Event(inner + others, outer).random_gaps(rng, 0.9))
+
+    # A chain of events, one for each tag, in which one lane ends the window with 16 tracklets
+    # and the other lanes pass on their first reads, so the lane arbiter takes two events at once
+    def own_bin_only(stub_bin):
+        while True:
+            word = random_stub(rng, stub_bin)
+            entry = model.Entry(config.tables[stub_bin][model.table_address(model.Stub(word))])
+            if model.Stub(word).phi >> 10 & 3 and entry.mask == 1 << stub_bin:
+                return word
+
+    def far_from(word, others):
+        return all(abs(model.Stub(word).phi - model.Stub(other).phi) > 2 * config.dphi_max for other in others)
+
+    def partners_of(word, count):
+        found = []
+        while len(found) < count:
+            match = partner(rng, config, word, prefer_own=1.0)
+            if match is not None:
+                found.append(match)
+        return found
+
+    for number in range(8):
+        inner, outer = [], []
+        for stub_bin in range(4):
+            if stub_bin == number % 4:
+                burst = own_bin_only(stub_bin)
+                partners = partners_of(burst, 16)
+                fillers = []
+                while len(fillers) < 5:
+                    word = own_bin_only(stub_bin)
+                    if far_from(word, partners + [burst]):
+                        fillers.append(word)
+                inner += fillers + [burst]
+                outer += partners
+            else:
+                word = own_bin_only(stub_bin)
+                noise = []
+                while len(noise) < 3:
+                    candidate = random_stub(rng, stub_bin)
+                    if far_from(candidate, [word]):
+                        noise.append(candidate)
+                inner.append(word)
+                outer += partners_of(word, 1) + noise
+        events.append(Event(inner, outer))
     return [phase], events
 
 
