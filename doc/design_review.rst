@@ -142,3 +142,23 @@ latency table sums to 16 cycles against 22. Static IR drop is left to the
 grid design and is checked at sign-off. Hold into the macros needs one to
 three delay cells on each macro input at the fast corner, which the planned
 channels hold.
+
+3. Known weaknesses
+===================
+
+The following weaknesses were found while the block was built and checked.
+None of them fails a run, and each is stated in the specification or the
+pending list.
+
+* The inner stream's last stub is looked up from the writer's port register
+  only when the open window does not read that bin table on the same edge.
+  When the previous window's lane starts a stub of the same bin two edges
+  before ``W``, the first read of the new window can be late by up to two
+  cycles (plan 5.3).
+* Two stub streams paired one event apart cannot be detected by the block,
+  so the restart rule of plan 3.2 rests on the stub router.
+* Reach masks still unknown when a window opens, which occurs only under
+  contention, are looked up at one stub a cycle, and their words are not
+  counted as truncated if the window closes first (plan 5.4).
+* A bin-table write that the core side performed just before a core reset
+  is answered with ERROR but stays in the macro (plan 8.2).
