@@ -7,9 +7,11 @@ SYNTH_TOOL    := gatesyn
 SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
-# Layout stages, one Tcl script each
+# Layout stages, one Tcl script each, and the tool's own options that they
+# pass on
 LAYOUT_TOOL    := laypnr
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
+export LAYOUT_OPTIONS_TCL := tools/layout_options.tcl
 
 # run_synth LOG
 run_synth = $(SYNTH_TOOL) $(SYNTH_SCRIPT) 2>&1 | tee $(1)
