@@ -152,7 +152,7 @@ $(PLACE_ODB): $(PLACE_DIR)/inputs.sha256
 # ===========================================================================
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_ODB) FORCE
-	$(call stamp,$(SETUP_TCL) $(PLACE_ODB) $(FUNC_SDC) $(LAYER_RC) $(MARGINS) flow/cts.tcl flow/skew.tcl flow/port_hold.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(SETUP_TCL) $(PLACE_ODB) $(FUNC_SDC) $(LAYER_RC) $(MARGINS) flow/cts.tcl flow/skew.tcl flow/port_hold.tcl $(LAYOUT_OPTIONS_TCL),$(LAYOUT_VERSION))
 
 $(CTS_ODB): $(CTS_DIR)/inputs.sha256
 	OUT_DIR=$(@D) PLACE_ODB=$(PLACE_ODB) SKEW_TCL=flow/skew.tcl PORT_HOLD_TCL=flow/port_hold.tcl \
@@ -163,7 +163,7 @@ $(CTS_ODB): $(CTS_DIR)/inputs.sha256
 # ===========================================================================
 
 $(GRT_DIR)/inputs.sha256: $(CTS_ODB) FORCE
-	$(call stamp,$(SETUP_TCL) $(CTS_ODB) $(FUNC_SDC) $(LAYER_RC) $(MARGINS) flow/grt.tcl flow/port_hold.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(SETUP_TCL) $(CTS_ODB) $(FUNC_SDC) $(LAYER_RC) $(MARGINS) flow/grt.tcl flow/port_hold.tcl $(LAYOUT_OPTIONS_TCL),$(LAYOUT_VERSION))
 
 $(GRT_ODB): $(GRT_DIR)/inputs.sha256
 	OUT_DIR=$(@D) CTS_ODB=$(CTS_ODB) PORT_HOLD_TCL=flow/port_hold.tcl \
@@ -185,21 +185,21 @@ $(ROUTE_ODB): $(ROUTE_DIR)/inputs.sha256
 # ===========================================================================
 
 $(ECO_DIR)/inputs.sha256: $(ROUTE_ODB) FORCE
-	$(call stamp,$(SETUP_TCL) $(ROUTE_ODB) $(FUNC_SDC) $(LAYER_RC) flow/eco.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(SETUP_TCL) $(ROUTE_ODB) $(FUNC_SDC) $(LAYER_RC) $(MARGINS_TCL) $(LAYOUT_OPTIONS_TCL) flow/eco.tcl,$(LAYOUT_VERSION))
 
-# One pass a corner, each on the last one's database, with the slow corner
-# last so that its setup slack is the one reported.
-ECO_CORNERS := FF TT SS
+# One pass a corner, each on the last one's database. FF comes again last,
+# because setup repair at SS can take back some of the hold that FF needs.
+ECO_PASSES := 1_FF 2_TT 3_SS 4_FF
 
 $(ECO_ODB): $(ECO_DIR)/inputs.sha256
 	input=$(ROUTE_ODB); \
-	for corner in $(ECO_CORNERS); do \
-	    mkdir -p $(@D)/$$corner; \
-	    OUT_DIR=$(@D)/$$corner INPUT_ODB=$$input CORNER=$$corner \
-	        $(call run_layout,$(@D)/$$corner/eco.log,flow/eco.tcl); \
-	    input=$(@D)/$$corner/$(TOP).odb; \
+	for pass in $(ECO_PASSES); do \
+	    rm -rf $(@D)/$$pass; mkdir -p $(@D)/$$pass; \
+	    OUT_DIR=$(@D)/$$pass INPUT_ODB=$$input CORNER=$${pass#*_} \
+	        $(call run_layout,$(@D)/$$pass/eco.log,flow/eco.tcl); \
+	    input=$(@D)/$$pass/$(TOP).odb; \
 	done; \
-	cp $$input $@; cp $(@D)/SS/$(TOP).def $(@D)/$(TOP).def
+	cp $$input $@; cp $${input%.odb}.def $(@D)/$(TOP).def
 
 # ===========================================================================
 # Fill, final database and GDS

@@ -77,9 +77,9 @@ proc buffer_gated_clocks {} {
 }
 puts "cts: [buffer_gated_clocks] gated clocks took a buffer before the tree"
 
+source $env(LAYOUT_OPTIONS_TCL)
 set tree_buffers [lsearch -all -inline -glob $::clock_buffers *_L]
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L \
-    -no_inverters -max_skew 20
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L {*}$::tree_options
 
 puts "cts: [buffer_gated_clocks] gated clocks took a buffer after the tree"
 

@@ -32,8 +32,8 @@ proc extract {name} {
     read_spef $::out_dir/$name.spef
 }
 
-# Misses that an ECO repairs: hold, slew, load and fanout at this corner.
-# Setup slack is reported beside them.
+# Misses that an ECO repairs at this corner: setup, hold, slew, load and
+# fanout.
 proc count_misses {file} {
     with_output_to_variable worst {report_worst_slack -min -digits 2}
     set hold [lindex $worst end]
@@ -49,7 +49,7 @@ proc count_misses {file} {
     puts $out [format "%-24s %10d" "slew, load, fanout" $electrical]
     puts $out $text
     close $out
-    return [list $hold $electrical]
+    return [list $setup $hold $electrical]
 }
 
 # ===========================================================================
@@ -57,29 +57,53 @@ proc count_misses {file} {
 # ===========================================================================
 
 # Hold is kept 2 ps clear of zero, as in the earlier stages, because
-# sign-off extracts the block afresh.
+# sign-off extracts the block afresh. Setup keeps the ECO's stage margin.
+source $env(MARGINS_TCL)
+source $env(LAYOUT_OPTIONS_TCL)
 set hold_margin 2.0
 
 extract routed
-lassign [count_misses $out_dir/before.txt] hold electrical
+lassign [count_misses $out_dir/before.txt] setup hold electrical
 
-if {$hold >= $hold_margin && $electrical == 0} {
-    puts "eco: $corner has nothing to repair (worst hold [format %.2f $hold] ps, no slew or load miss)"
+if {$setup >= $::setup_margin(eco) && $hold >= $hold_margin && $electrical == 0} {
+    puts "eco: $corner has nothing to repair (setup [format %.2f $setup] ps,\
+        hold [format %.2f $hold] ps, no slew or load miss)"
     write_db  $out_dir/$top.odb
     write_def $out_dir/$top.def
     exit
 }
-puts "eco: $corner repairs worst hold [format %.2f $hold] ps and $electrical slew or load misses"
+puts "eco: $corner repairs setup [format %.2f $setup] ps, hold [format %.2f $hold] ps\
+    and $electrical slew or load misses"
 
 # ===========================================================================
 # Repair
 # ===========================================================================
 
-# Cells that stand now stay where they are; only new and resized cells move.
+# A cell's footprint: its master less the threshold flavour, and its place.
+# The three flavours of a cell share its layout, so a threshold swap keeps
+# the footprint and needs no new wires.
+proc footprint {inst} {
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] "" base
+    list $base [$inst getLocation] [$inst getOrient]
+}
+
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set before [$inst getName] [footprint $inst]
+}
+
+# Setup is mended by threshold swaps and sizing, on the paths that miss
+# the margin alone.
+if {$setup < $::setup_margin(eco)} {
+    repair_timing -setup -setup_margin $::setup_margin(eco) {*}$::eco_setup_moves
+}
+
+# Cells that keep their footprint stay where they are, so that only new and
+# resized cells move.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [dict get $before $name] eq [footprint $inst]} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -87,17 +111,16 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 unset_dont_use $::hold_cells
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 set_dont_use $::hold_cells
 detailed_placement
 
 # Every net on a new, resized or moved cell loses its wires and is routed
-# again.
+# again; a threshold swap keeps them.
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
         continue
     }
     foreach pin [$inst getITerms] {

@@ -27,6 +27,7 @@ unset_case_analysis [get_ports scan_en]
 # not timed against the functional clocks.
 set_false_path -setup -from [get_ports scan_en]
 
+source $env(LAYOUT_OPTIONS_TCL)
 source $env(PORT_HOLD_TCL)
 add_input_hold_allowance 28
 
@@ -85,7 +86,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::setup_margin(grt)
 unset_dont_use $::hold_cells
-repair_timing -hold -hold_margin 2 -hold_missed_only
+repair_timing -hold -hold_margin 2 {*}$::hold_repair_options
 set_dont_use $::hold_cells
 repair_design
 detailed_placement

@@ -39,7 +39,9 @@ source $env(STITCH_TCL)
 # Repair and legalisation
 # ---------------------------------------------------------------------------
 
+# Every port that switches meets a buffer of its own before any logic.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 improve_placement
