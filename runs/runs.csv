@@ -4,3 +4,16 @@ place_01,f7f86bb with the lane units of the working tree,place,13.3,0,6.2,0.099,
 place_02,d619951 with the lane units of the working tree,place,8.5,0,5.7,0.099,,16893,58,centre slice from the netlist's remaining cells
 place_03,980cbf6 with the working tree,place,20.9,0,-8.6,0.100,,16890,61,die at 62% and M6 at 8.64 um (place_03.rst)
 place_04,9b84994 with pair_engine of the working tree,place,1.7,0,-8.0,0.100,,16952,61,lane RTL grew to 14379 registers; calculator multipliers worst
+cts_01,e7624e2 with pair_engine of the working tree,cts,1.9,0,2.2,,,17279,63,macros clocked by leaf buffers of their own; 20 ps skew at SS (cts_01.rst)
+route_01a,39533e1 with the lane units of the working tree,route,,,,4,,,,router stopped: no macro pin on an M4 track (route_01.rst)
+route_01b,39533e1 with the lane units of the working tree,route,,,,4,883,,,via tracks cross the pins of three R0 macros (route_01.rst)
+route_01c,39533e1 with the lane units of the working tree,route,,,,,1057,,,M5 tracks cross the pins of two MY macros (route_01.rst)
+route_02a,39533e1 with the lane units of the working tree,route,,,,,67,,,lane seams closed below M5 (route_02.rst)
+route_02b,39533e1 with the lane units of the working tree,route,,,,6,9,17547,60,4 um lane seams; faults at two pin edges (route_02.rst)
+route_02c,39533e1 with the lane units of the working tree,route,13.5,0,0.5,4,0,17547,60,half of M5 held back at pin edges (route_02.rst)
+eco_01a,cb89704,eco,-26.2,,2.2,8,0,17563,60,FF pass breaks SS setup on the stub inputs (eco_01.rst)
+eco_01b,cb89704,eco,3.7,0,2.6,8,0,17563,60,28 ps hold allowance behind the inputs (eco_01.rst)
+signoff_01,cb89704,signoff,8.9,0,3.4,8,0,17563,60,first whole sign-off: ir and port buffers fail in the layout's checks (signoff_01.rst)
+signoff_02a,9a53f5a,signoff,-3.8,-3.8,3.5,,0,,,every port buffered in placement (signoff_02.rst)
+signoff_02b,9a53f5a,signoff,-7.4,-7.4,3.3,,0,,,ECO repairs setup at SS to 10 ps (signoff_02.rst)
+signoff_02c,9a53f5a,signoff,-1.6,-1.6,2.4,11,0,17591,60,fitted layer values and stage margins; bin table 3 read to lane 3 room (signoff_02.rst)
