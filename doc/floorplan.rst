@@ -12,8 +12,9 @@ windlass-tc floorplan
 The die is a 5:1 strip. Its core is sized from the synthesized netlist so
 that standard cells, taps and macros fill 62% of it once scan, timing
 repair, the clock tree and hold buffers have been added. The floorplan
-script computes the size at each run, and the figures below are those of
-the netlist of placement 03.
+script derived the size from the netlist of the RTL freeze (commit
+``9a53f5a``) and now keeps that outline, 388.80 by 77.76 um, whatever the
+netlist. It still reports the size that the rule would give.
 
 ======================================  ======================================  ==========
 Quantity                                Rule                                    Value

@@ -74,6 +74,17 @@ set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 set step        2.16
 set core_height [expr {round(($die_height - 2 * $margin) / $step) * $step}]
 set die_height  [expr {$core_height + 2 * $margin}]
+
+# The outline is fixed at RTL freeze (commit 9a53f5a), where the rule above
+# gave a core of 35 M4 steps. A netlist that the rule would size otherwise
+# is only reported, so that the die stays that of the frozen design.
+set frozen_core_height [expr {35 * $step}]
+if {abs($core_height - $frozen_core_height) > 0.001} {
+    puts [format "floorplan: this netlist would take a core %.2f um high, the frozen outline keeps %.2f um" \
+        $core_height $frozen_core_height]
+}
+set core_height $frozen_core_height
+set die_height  [expr {$core_height + 2 * $margin}]
 set die_width   [expr {5.0 * $die_height}]
 set site_width  0.054
 set core_width  [expr {floor(($die_width - 2 * $margin) / $site_width) * $site_width}]
