@@ -19,13 +19,13 @@ netlist. It still reports the size that the rule would give.
 ======================================  ======================================  ==========
 Quantity                                Rule                                    Value
 ======================================  ======================================  ==========
-Cells of the synthesized netlist        A                                       9,471 um2
-Flops                                   F                                       14,215
-Scan growth, SDFHx1 over DFFHQNx1       0.0729 um2 x F                          1,036 um2
-Repair, clock tree and hold buffers     0.10 x A                                947 um2
+Cells of the synthesized netlist        A                                       9,873 um2
+Flops                                   F                                       14,651
+Scan growth, SDFHx1 over DFFHQNx1       0.0729 um2 x F                          1,068 um2
+Repair, clock tree and hold buffers     0.10 x A                                987 um2
 Macros, 17 of three kinds               M                                       5,746 um2
 Taps, one cell each 25 um of row        t                                       0.4%
-Core area                               (1.10 A + 0.0729 F + M) / (0.62 - t)    27,602 um2
+Core area                               (1.10 A + 0.0729 F + M) / (0.62 - t)    28,691 um2
 ======================================  ======================================  ==========
 
 The die height h follows from (5h - 2m)(h - 2m) = core area, with a margin
@@ -35,15 +35,16 @@ and M4 tracks (0.048 um). The core's edges lie half an M4 pitch off the
 track grid, so a macro at either edge stands 0.024 um inside it, where its
 pins are on track. The die width is five times its height.
 
-The resulting outline is given below. The plan's estimate of 12,000 um2 of
+The rounding takes the core to 29,230 um2. The resulting outline is given
+below. The plan's estimate of 12,000 um2 of
 cells and 5,746 um2 of macros gave about 380 by 76 um.
 
 ==============================  ====================
 Outline                         Size
 ==============================  ====================
-Die                             378.00 x 75.60 um
-Core                            375.84 x 73.44 um
-Placed, before the clock tree   61% of the core
+Die                             388.80 x 77.76 um
+Core                            386.64 x 75.60 um
+Placed, before the clock tree   60% of the core
 ==============================  ====================
 
 2. Slices
