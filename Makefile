@@ -258,8 +258,17 @@ $(VIEWS_DIR)/views.done: $(FINAL_ODB) $(FINAL_GDS) $(VIEWS_DIR)/views.sdc flow/v
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The project's own checks of the final layout follow the sign-off command,
+# and each runs whatever the others gave.
+PROJECT_CHECKS := equiv check-floorplan check-scan check-vt check-skew four-state ir check-correlation
+
 signoff: $(VIEWS_DIR)/views.done $(NETLIST)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	    $(MAKE) LAYOUT_STAGE=final $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Timing and electrical checks alone, between layouts
 signoff-timing: $(FINAL_GDS) $(NETLIST)
