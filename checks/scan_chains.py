@@ -10,7 +10,7 @@ import sys
 # In shift mode a scan flop's QN is the complement of SI.
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER    = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
-INVERTER  = re.compile(r"^INV\w*_ASAP7_75t_")
+INVERTER  = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_")
 PORT_BIT  = re.compile(r"^(scan_in|scan_out)\[(\d+)\]$")
 
 
