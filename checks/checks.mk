@@ -237,7 +237,8 @@ SKEW_DIR := $(BUILD)/views
 check-skew:
 	python3 checks/skew_check.py $(SKEW_DIR)
 
-# A spread of 61 ps at one corner must fail.
+# A spread of 61 ps at one corner must fail, and so must a sink whose
+# arrival could not be read.
 check-skew-fails:
 	@mkdir -p $(CHECKS_DIR)/skew_bad
 	for corner in SS TT FF; do \
@@ -248,3 +249,9 @@ check-skew-fails:
 	if python3 checks/skew_check.py $(CHECKS_DIR)/skew_bad; then \
 	    echo "check-skew-fails: the check passed a 61 ps spread"; exit 1; \
 	fi
+	sed -i 's/161.0     61.0$$/150.0     50.0/' $(CHECKS_DIR)/skew_bad/skew_TT.txt
+	echo 'FF     unparsed 1 sinks, first u_example/CLK' >> $(CHECKS_DIR)/skew_bad/skew_FF.txt
+	if python3 checks/skew_check.py $(CHECKS_DIR)/skew_bad; then \
+	    echo "check-skew-fails: the check passed a sink without an arrival"; exit 1; \
+	fi
+	@echo "check-skew-fails: the 61 ps spread and the sink without an arrival were both caught"

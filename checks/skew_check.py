@@ -24,6 +24,8 @@ def read_spread(path, corner):
             words = line.split()
             if not words:
                 continue
+            if len(words) > 1 and words[1] == "unparsed":
+                raise SystemExit(f"skew check: {path} has sinks without an arrival: {line.strip()}")
             if len(words) != 5 or words[0] != corner:
                 raise SystemExit(f"skew check: cannot parse '{line.strip()}' in {path}")
             spreads[words[1]] = (float(words[2]), float(words[3]), float(words[4]))

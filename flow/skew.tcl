@@ -16,11 +16,20 @@ proc write_clock_spread {clock corners file} {
     puts $out [format "%-6s %-6s %8s %8s %8s" corner sinks early late spread]
     foreach corner $corners {
         set spread {flops {} macros {}}
+        set unparsed {}
         foreach pin $pins {
             with_output_to_variable text {report_arrival -scene $corner -digits 2 $pin}
-            if {![regexp $pattern $text -> early late]} continue
+            if {![regexp $pattern $text -> early late]} {
+                lappend unparsed [get_full_name $pin]
+                continue
+            }
             set kind [expr {[get_property [get_property $pin instance] is_memory] ? "macros" : "flops"}]
             dict lappend spread $kind [expr {($early + $late) / 2.0}]
+        }
+        # A sink without a readable arrival is written out, so that the skew
+        # check fails on this file rather than judging the other sinks alone.
+        if {[llength $unparsed]} {
+            puts $out [format "%-6s unparsed %d sinks, first %s" $corner [llength $unparsed] [lindex $unparsed 0]]
         }
         set all [concat [dict get $spread flops] [dict get $spread macros]]
         foreach kind {flops macros all} {
