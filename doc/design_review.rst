@@ -162,8 +162,8 @@ pending list.
   counted as truncated if the window closes first (plan 5.4).
 * A bin-table write that the core side performed just before a core reset
   is answered with ERROR but stays in the macro (plan 8.2).
-* An output buffer can miss one cycle of a high ``ready`` when its port and
-  skid registers empty just after a word went into the macro, against plan
-  5.9. One or two such cycles a run were seen in ``backpressure`` at some
-  seeds, with the data correct, and the testbench tolerates one such cycle
-  per catch-up. The RTL or the specification must still be settled.
+* An output buffer shows one idle cycle with ``ready`` high when its output
+  and skid registers empty just after a word went into the macro. One or two
+  such cycles a run were seen in ``backpressure`` at some seeds, with the
+  data correct. The specification now states this case (plan 5.9), because
+  removing it would put ``ready`` on the macro's write enable.
