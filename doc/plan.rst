@@ -621,7 +621,19 @@ The RTL is frozen at commit ``9a53f5a``. Its synthesized netlist has
 70,363 cells and 14,655 registers, and the outline derived from it is a die of
 388.80 by 77.76 um (30,233 um2), which the floorplan script keeps fixed. A
 later change of the RTL needs a reason from a report, a review or a failing
-test.
+test. The changes made since are listed below.
+
+=================================  =============================================
+Change                             Reason
+=================================  =============================================
+``room`` in the pair engine takes  Sign-off timing of the frozen layout: setup
+the test results last, as the      at SS missed by 1.6 ps from bin table 3's
+select of three reservations       read data through the pair test and the
+worked out without them            reservation sum to lane 3's ``room``
+=================================  =============================================
+
+The change keeps the function, so the netlist is still proven equal to the
+RTL, and the outline stays as fixed.
 
 15. Verification
 ================

@@ -410,13 +410,25 @@ module pair_engine #(
         end
     endgenerate
 
-    wire [2:0] late = {1'b0, tested} + {grant, 1'b0} + {2'd0, ~popped};
+    // The test results come last, from the bin table's read data through
+    // the pair test, so they only select among three reservations that are
+    // worked out without them.
+    wire [2:0] late       = {1'b0, grant, 1'b0} + {2'd0, ~popped};
+    wire       fits_none  = fits[late];
+    wire       fits_one   = fits[late + 3'd1];
+    wire       fits_two   = fits[late + 3'd2];
+    wire       passed_two = (tested == 2'd2);
+    wire       passed_one = (tested == 2'd1);
 
     always @(posedge clk) begin
         if (reset) begin
             room <= 1'b1;
+        end else if (passed_two) begin
+            room <= fits_two;
+        end else if (passed_one) begin
+            room <= fits_one;
         end else begin
-            room <= fits[late];
+            room <= fits_none;
         end
     end
 
