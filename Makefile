@@ -275,13 +275,17 @@ signoff-timing: $(FINAL_GDS) $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(BUILD)/signoff-timing
 
 # ===========================================================================
-# Continuous integration: the flow through detailed route
+# Continuous integration: the flow through detailed route and ECO
 # ===========================================================================
 
-ci-flow: $(ROUTE_ODB)
-	OUT_DIR=$(ROUTE_DIR) ROUTE_ODB=$(ROUTE_ODB) DRC_REPORT=$(ROUTE_DIR)/drc.rpt \
-	    ROUTE_FIGURES=$(ROUTE_DIR)/figures.txt \
-	    $(call run_layout,$(ROUTE_DIR)/route_check.log,flow/route_check.tcl)
+# The routed block is judged after its ECO, which is part of the flow. The
+# figures come from the ECO's last pass at each corner, and the router's
+# report from its last pass that routed.
+ci-flow: $(ECO_ODB)
+	python3 flow/eco_figures.py $(ECO_DIR) $(ROUTE_DIR)/drc.rpt $(ECO_PASSES)
+	OUT_DIR=$(ECO_DIR) ROUTE_ODB=$(ECO_ODB) DRC_REPORT=$(ECO_DIR)/drc.rpt \
+	    ROUTE_FIGURES=$(ECO_DIR)/figures.txt \
+	    $(call run_layout,$(ECO_DIR)/route_check.log,flow/route_check.tcl)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff-early
 
 # ===========================================================================

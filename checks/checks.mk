@@ -219,7 +219,7 @@ include checks/correlation.mk
 # placement until then
 ifneq ($(shell grep -lsE '^ci-flow *:' Makefile $(wildcard *.mk */*.mk)),)
 CI_FLOW_TARGET   := ci-flow
-CI_LAYOUT_STAGE  := route
+CI_LAYOUT_STAGE  := eco
 else
 CI_FLOW_TARGET   := place
 CI_LAYOUT_STAGE  := place
