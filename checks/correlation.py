@@ -33,19 +33,25 @@ def read_paths(path):
 
 def read_endpoint_slacks(path):
     """Endpoint setup slack in ps, from an endpoint file or sign-off's facts."""
-    slacks = {}
     with open(path) as table:
-        for line in table:
-            fields = line.rstrip('\n').split('\t')
-            if line.startswith('#') or not fields[0]:
-                continue
-            if fields[0] == 'slack':
-                # Sign-off's facts: slack, side, role, port, ns, endpoint, start
-                if fields[1] == 'max' and fields[2] == 'setup':
-                    slack = 1000.0 * float(fields[4])
-                    slacks[fields[5]] = min(slack, slacks.get(fields[5], slack))
-            elif len(fields) == 2:
-                slacks[fields[0]] = float(fields[1])
+        rows = [line.rstrip('\n').split('\t') for line in table
+                if not line.startswith('#') and line.strip()]
+
+    # Sign-off's facts hold rows of many kinds; only their slack rows count
+    # (slack, side, role, port, ns, endpoint, start).
+    slacks = {}
+    if any(fields[0] == 'slack' for fields in rows):
+        for fields in rows:
+            if fields[0] == 'slack' and fields[1] == 'max' and fields[2] == 'setup':
+                slack = 1000.0 * float(fields[4])
+                slacks[fields[5]] = min(slack, slacks.get(fields[5], slack))
+        return slacks
+
+    # An endpoint file: endpoint and slack in ps on every row
+    for fields in rows:
+        if len(fields) != 2:
+            raise ValueError('%s: cannot parse %r' % (path, '\t'.join(fields)))
+        slacks[fields[0]] = float(fields[1])
     return slacks
 
 
