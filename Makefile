@@ -185,7 +185,7 @@ $(ROUTE_ODB): $(ROUTE_DIR)/inputs.sha256
 # ===========================================================================
 
 $(ECO_DIR)/inputs.sha256: $(ROUTE_ODB) FORCE
-	$(call stamp,$(SETUP_TCL) $(ROUTE_ODB) $(FUNC_SDC) $(LAYER_RC) $(MARGINS_TCL) $(LAYOUT_OPTIONS_TCL) flow/eco.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(SETUP_TCL) $(ROUTE_ODB) $(FUNC_SDC) $(LAYER_RC) $(MARGINS_TCL) $(LAYOUT_OPTIONS_TCL) flow/eco.tcl flow/port_hold.tcl,$(LAYOUT_VERSION))
 
 # One pass a corner, each on the last one's database. FF comes again last,
 # because setup repair at SS can take back some of the hold that FF needs.
@@ -195,7 +195,7 @@ $(ECO_ODB): $(ECO_DIR)/inputs.sha256
 	input=$(ROUTE_ODB); \
 	for pass in $(ECO_PASSES); do \
 	    rm -rf $(@D)/$$pass; mkdir -p $(@D)/$$pass; \
-	    OUT_DIR=$(@D)/$$pass INPUT_ODB=$$input CORNER=$${pass#*_} \
+	    OUT_DIR=$(@D)/$$pass INPUT_ODB=$$input CORNER=$${pass#*_} PORT_HOLD_TCL=flow/port_hold.tcl \
 	        $(call run_layout,$(@D)/$$pass/eco.log,flow/eco.tcl); \
 	    input=$(@D)/$$pass/$(TOP).odb; \
 	done; \

@@ -159,21 +159,26 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 source $env(PORT_HOLD_TCL)
-add_input_hold_allowance 28
+add_input_hold_allowance 18
+set port_buffers [port_buffer_cells]
 
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::setup_margin(cts)
 
 unset_dont_use $::hold_cells
+set_dont_touch $port_buffers
 repair_timing -hold -hold_margin 2
+unset_dont_touch $port_buffers
 set_dont_use $::hold_cells
 
 # Hold buffers in front of the macros can drive several pins each and break
 # the slew limit, and mending that can cost hold again.
 repair_design
 unset_dont_use $::hold_cells
+set_dont_touch $port_buffers
 repair_timing -hold -hold_margin 2
+unset_dont_touch $port_buffers
 set_dont_use $::hold_cells
 
 detailed_placement

@@ -110,8 +110,12 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design
+source $env(PORT_HOLD_TCL)
+set port_buffers [port_buffer_cells]
 unset_dont_use $::hold_cells
+set_dont_touch $port_buffers
 repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
+unset_dont_touch $port_buffers
 set_dont_use $::hold_cells
 detailed_placement
 

@@ -1,5 +1,5 @@
 # ===========================================================================
-# port_hold.tcl : hold allowance behind the inputs in two-corner sessions
+# port_hold.tcl : hold allowance and buffers of the ports
 # ===========================================================================
 
 # Sign-off times each corner in a session of its own, and the port budgets
@@ -18,4 +18,18 @@ proc add_input_hold_allowance {uncertainty} {
     set clock_pins [get_pins -of_objects [get_cells -of_objects $ends] -filter is_clock]
     set_clock_uncertainty -hold $uncertainty $clock_pins
     puts "port_hold: [llength $clock_pins] register clock pins take $uncertainty ps of hold uncertainty"
+}
+
+# The buffers that placement put on the ports. Hold repair may size these
+# into delay cells, which then drive the whole wire to the port's registers
+# with a slow edge, so they are kept out of its reach.
+proc port_buffer_cells {} {
+    set cells {}
+    foreach port [concat [all_inputs] [all_outputs]] {
+        if {[get_full_name $port] in {clk_core clk_fabric}} continue
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]] {
+            lappend cells [get_cells -of_objects $pin]
+        }
+    }
+    return $cells
 }
