@@ -21,7 +21,7 @@ The stub streams sit on the north edge and are clocked by ``clk_core``.
 =========================  ===  =====  =======================================
 Port                       Dir  Width  Description
 =========================  ===  =====  =======================================
-``stub_inner_data``        in   32     inner-layer stub (``plan.rst`` 4.1)
+``stub_inner_data``        in   32     inner-layer stub (plan 4.1)
 ``stub_inner_valid``       in   1      word valid
 ``stub_inner_last``        in   1      last word of the event on this layer
 ``stub_inner_ready``       out  1      block accepts a word
@@ -53,7 +53,10 @@ Port                       Dir  Width  Description
 =========================  ===  =====  =======================================
 
 The transfer rule is that of the stub streams. The budget is 320 ps in and
-out on the projections and 390 ps on the parameters.
+out on the projections and 390 ps on the parameters. While a stream's
+buffer is empty, its data shows the calculator's last output, so the tag
+and tracklet index fields hold those of the last tracklet until the next
+one arrives or a core reset.
 
 1.3 AHB-Lite slave
 ------------------
@@ -147,24 +150,24 @@ Every other address is unmapped. ``TRUNCl`` of a lane that does not exist
 
 The fields of the control and status registers are as follows.
 
-==================  =====  ======  ==========  =================================
-Register            Bits   Field   Reset       Description
-==================  =====  ======  ==========  =================================
-``BRIDGE_STATUS``   0      core_ready   0      core side out of reset and
-                                               ready for a handshake
-``BRIDGE_STATUS``   1      fabric_ready 0      fabric side ready for a
-                                               handshake
-``CONTROL``         0      run     0           1 lets windows open
-``STATUS``          0      idle    1           no window open, lanes, queues
-                                               and calculator empty
-``STATUS``          1      window  0           a window is open
-``DPHI_MAX``        13:0   value   0           pair test phi window
-``RADIUS_*``        11:0   value   0           radius in r units
-``RECIPi``          16:0   value   none        reciprocal table
-``CORRj_i``         7:0    value   none        correction, two's complement
-==================  =====  ======  ==========  =================================
+==================  =====  ============  =====  =================================
+Register            Bits   Field         Reset  Description
+==================  =====  ============  =====  =================================
+``BRIDGE_STATUS``   0      core_ready    0      core side out of reset and
+                                                ready for a handshake
+``BRIDGE_STATUS``   1      fabric_ready  0      fabric side ready for a
+                                                handshake
+``CONTROL``         0      run           0      1 lets windows open
+``STATUS``          0      idle          1      no window open, lanes, queues
+                                                and calculator empty
+``STATUS``          1      window        0      a window is open
+``DPHI_MAX``        13:0   value         0      pair test phi window
+``RADIUS_*``        11:0   value         0      radius in r units
+``RECIPi``          16:0   value         none   reciprocal table
+``CORRj_i``         7:0    value         none   correction, two's complement
+==================  =====  ============  =====  =================================
 
-A bin table entry is 64 bits (``plan.rst`` 4.4). A write to its low word is
+A bin table entry is 64 bits (plan, section 4.4). A write to its low word is
 held in a staging register. A write to its high word writes the whole entry
 with the staged low word. A read of either word reads the entry from the
 macro and returns that word.
@@ -199,6 +202,6 @@ Output buffers' credits          A tracklet is taken only with a credit in
                                  the calculator's last stage.
 Two AHB accesses                 In order. The second waits until the
                                  first's handshake has ended.
-A reset during an access         ``plan.rst`` 8.2 gives the outcome.
+A reset during an access         Plan section 8.2 gives the outcome.
 Window opening and tag reuse     A window waits until its tag is free.
 ===============================  ==============================================

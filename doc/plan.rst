@@ -24,33 +24,34 @@ core clock runs at 1.4 GHz (714.3 ps). An event is accepted every 512 core
 cycles, and each lane tests up to 1,024 stub pairs of it. The number of lanes
 is the RTL parameter ``LANES`` (2 to 4). Section 14 gives the chosen value.
 
-The ports and registers are specified in ``doc/interface.rst``. The findings
-of the plan's review are in ``doc/design_review.rst``.
+The ports and registers are specified in the interface description
+(windlass-tc interface). The findings of the plan's review are in the plan
+review (windlass-tc plan review).
 
 2. Units
 ========
 
 The units, their modules and their clocks are listed below.
 
-======================  ==========================  ==========  ===========
-Unit                    Module                      Clock       Slice
-======================  ==========================  ==========  ===========
-AHB-Lite slave          ``ahb_slave``               clk_fabric  west end
-Register bridge         ``reg_bridge_fabric``,      both        west end
-                        ``reg_bridge_core``
-Register file, tables   ``reg_file``                clk_core    west end
-Reset synchronizers     ``reset_sync``              each        west end
-Stub writer             ``stub_writer``             clk_core    centre
-Event sequencer         ``event_sequencer``         clk_core    centre
-Pair engine, one a lane ``pair_engine``             clk_core    lane slices
-Reach masks             ``reach_masks``             clk_core    lane slices
-Tracklet queue          ``tracklet_queue``          clk_core    lane slices
-Outer-bin crossbar      ``outer_crossbar``          clk_core    centre
-Lane arbiter, credits   ``lane_arbiter``            clk_core    centre
-Tag tracker             ``tag_tracker``             clk_core    centre
-Tracklet calculator     ``tracklet_calc``           clk_core    centre
-Output buffers          ``output_buffer``           clk_core    centre
-======================  ==========================  ==========  ===========
+========================  ==========================  ==========  ===========
+Unit                      Module                      Clock       Slice
+========================  ==========================  ==========  ===========
+AHB-Lite slave            ``ahb_slave``               clk_fabric  west end
+Register bridge           ``reg_bridge_fabric``,      both        west end
+                          ``reg_bridge_core``
+Register file, tables     ``reg_file``                clk_core    west end
+Reset synchronizers       ``reset_sync``              each        west end
+Stub writer               ``stub_writer``             clk_core    centre
+Event sequencer           ``event_sequencer``         clk_core    centre
+Pair engine, one a lane   ``pair_engine``             clk_core    lane slices
+Reach masks               ``reach_masks``             clk_core    lane slices
+Tracklet queue            ``tracklet_queue``          clk_core    lane slices
+Outer-bin crossbar        ``outer_crossbar``          clk_core    centre
+Lane arbiter, credits     ``lane_arbiter``            clk_core    centre
+Tag tracker               ``tag_tracker``             clk_core    centre
+Tracklet calculator       ``tracklet_calc``           clk_core    centre
+Output buffers            ``output_buffer``           clk_core    centre
+========================  ==========================  ==========  ===========
 
 Memories, clock gates and synchronizers are used only through the wrappers
 ``sram_2p_128x64``, ``sram_1p_256x64``, ``sram_2p_32x46``, ``clock_gate``,
@@ -172,14 +173,14 @@ Each inner bin ``b`` has its own bin table of 256 entries of 64 bits. The
 entry of inner stub ``I`` is read at address
 ``{I.phi[11:10], I.z[9:7], I.bend[2:0]}``.
 
-==========  =======  ===================================================
-Bits        Field    Meaning
-==========  =======  ===================================================
-63:60       mask     bit j set when outer bin j is reachable
-15j+5:15j   zlo      lower z bound for outer bin j, two's complement
-15j+11:15j+6 zhi     upper z bound for outer bin j, two's complement
-15j+14:15j+12 btol   bend tolerance for outer bin j, unsigned
-==========  =======  ===================================================
+==============  =======  ===================================================
+Bits            Field    Meaning
+==============  =======  ===================================================
+63:60           mask     bit j set when outer bin j is reachable
+15j+5:15j       zlo      lower z bound for outer bin j, two's complement
+15j+11:15j+6    zhi      upper z bound for outer bin j, two's complement
+15j+14:15j+12   btol     bend tolerance for outer bin j, unsigned
+==============  =======  ===================================================
 
 5. Data flow
 ============
@@ -452,6 +453,24 @@ data, direction, read data and error are held stable while they are read
 across, and are qualified by the handshake. The holding registers have no
 reset and are loaded only when no handshake is in progress.
 
+A core-side access takes the edges listed below. The counts hold when no
+edge of one clock falls within a few picoseconds of an edge of the other.
+For a second access whose address phase was held through the first one's
+data phase, the first row counts from the edge on which the fabric side
+returns to idle.
+
+==============================================  ==============  =====================
+Step                                            Edge            Counted from
+==============================================  ==============  =====================
+``req`` rises                                   first fabric    end of address phase
+Core side performs the access                   third core      ``req`` rising
+Core side raises ``ack``                        fifth core      ``req`` rising
+Fabric side drops ``req``, loads the response   third fabric    ``ack`` rising
+AHB data phase ends (``ahb_hreadyout`` high)    fourth fabric   ``ack`` rising
+Core side drops ``ack``                         third core      ``req`` falling
+Fabric side returns to idle                     third fabric    ``ack`` falling
+==============================================  ==============  =====================
+
 8.2 Abort rule
 --------------
 
@@ -553,7 +572,8 @@ tables are single-port. Their contents are undefined after power-up.
 =============
 
 The die is a 5:1 strip sized for 62% utilization of standard cells, taps and
-macros over the core. ``doc/floorplan.rst`` derives its size from the
+macros over the core. The floorplan description (windlass-tc floorplan)
+derives its size from the
 synthesized netlist and gives the slices, macro places, channels, pins and
 power grid. The outline is fixed at RTL freeze (section 14).
 
@@ -644,7 +664,7 @@ tracklets, projections and counters from this specification.
 into ``tests/cases/``. The self-checking testbench (``tb/``) compares the
 block's outputs with them as per-event sets, because the order of tracklets
 within an event is free. Its runs are listed in ``design.json``, and each
-review finding has a run (``doc/design_review.rst``).
+review finding has a run (windlass-tc plan review, section 1).
 
 The workload run offers events back to back at the full stream rate, each
 giving every lane 1,024 contention-free comparator slots, except the event of

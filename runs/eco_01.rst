@@ -2,9 +2,9 @@
 .. eco_01.rst : input hold at FF, one corner a session
 .. ===========================================================================
 
-=============================================
+==============================================
 ECO 01: input hold at FF, one corner a session
-=============================================
+==============================================
 
 1. Runs
 =======

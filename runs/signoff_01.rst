@@ -2,9 +2,9 @@
 .. signoff_01.rst : first whole sign-off of the routed block
 .. ===========================================================================
 
-=============================================
+================================================
 Sign-off 01: first whole run on the routed block
-=============================================
+================================================
 
 1. Run
 ======
