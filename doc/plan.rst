@@ -573,9 +573,8 @@ tables are single-port. Their contents are undefined after power-up.
 
 The die is a 5:1 strip sized for 62% utilization of standard cells, taps and
 macros over the core. The floorplan description (windlass-tc floorplan)
-derives its size from the
-synthesized netlist and gives the slices, macro places, channels, pins and
-power grid. The outline is fixed at RTL freeze (section 14).
+derives its size from the synthesized netlist and gives the slices, macro
+places, channels, pins and power grid. The outline is fixed at RTL freeze (section 14).
 
 The outer-stub read, crossbar and lane register are the block's one-cycle
 risk, so the outer bins sit at the centre of the strip with the lanes on
