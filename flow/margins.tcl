@@ -12,3 +12,9 @@ set ::setup_margin(cts)    25
 set ::setup_margin(grt)    20
 set ::setup_margin(route)   5
 set ::setup_margin(eco)     5
+
+# Input paths lost a median of 94 ps from placement to sign-off, against 30
+# for the others, mostly to the hold cells that the clock tree stage puts
+# behind the inputs. Placement therefore times the registers that the inputs
+# reach with 100 ps added to the clock's 21 ps of setup uncertainty.
+set ::input_setup_uncertainty(place) 121

@@ -40,11 +40,17 @@ source $env(STITCH_TCL)
 # ---------------------------------------------------------------------------
 
 # Every port that switches meets a buffer of its own before any logic.
+# The bin tables' read data and the crossbar's buses cross much of the
+# strip. Long wires on the lower metals are resistive and their delay is
+# the hardest to estimate, so nets longer than 150 um get repeaters.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -max_wire_length 150
 detailed_placement
 improve_placement
+
+source $env(PORT_HOLD_TCL)
+add_input_setup_allowance $::input_setup_uncertainty(place)
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::setup_margin(place)

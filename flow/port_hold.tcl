@@ -33,3 +33,19 @@ proc port_buffer_cells {} {
     }
     return $cells
 }
+
+# Placement sees ideal clocks and no hold cells. The registers that the
+# inputs reach lose far more slack than others once the clock tree stage
+# pads their inputs for hold, so placement times them with this much setup
+# uncertainty in place of the clock's own.
+proc add_input_setup_allowance {uncertainty} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] in {clk_core clk_fabric scan_en rst_core_n rst_fabric_n}} continue
+        lappend inputs $port
+    }
+    set ends [get_fanout -from $inputs -endpoints_only -flat]
+    set clock_pins [get_pins -of_objects [get_cells -of_objects $ends] -filter is_clock]
+    set_clock_uncertainty -setup $uncertainty $clock_pins
+    puts "port_hold: [llength $clock_pins] register clock pins take $uncertainty ps of setup uncertainty"
+}
