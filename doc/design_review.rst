@@ -162,8 +162,12 @@ pending list.
   counted as truncated if the window closes first (plan 5.4).
 * A bin-table write that the core side performed just before a core reset
   is answered with ERROR but stays in the macro (plan 8.2).
-* An output buffer shows one idle cycle with ``ready`` high when its output
-  and skid registers empty just after a word went into the macro. One or two
-  such cycles a run were seen in ``backpressure`` at some seeds, with the
-  data correct. The specification now states this case (plan 5.9), because
-  removing it would put ``ready`` on the macro's write enable.
+* An output buffer can show ``valid`` low with ``ready`` high for one cycle
+  before each word that went through its macro, when the words ahead of it
+  leave first. One or two such cycles a run were seen in ``backpressure``
+  at some seeds. Sign-off's gate-level run from a random start met two
+  such cycles one cycle apart on projection layer 1, which the testbench
+  then took for a fault. The specification now states the case (plan 5.9):
+  never two such cycles in a row, and the testbench checks that. Removing
+  the case would put ``ready`` on the macro's write enable or add a second
+  skid register.

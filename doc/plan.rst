@@ -378,16 +378,18 @@ port. A word that reaches an empty buffer whose output register is empty, or
 is being emptied, goes straight into the output register on the next edge.
 Otherwise it is written into the macro and read back in order. A macro word is
 never read in the cycle in which it is written. Each buffer passes one word a
-cycle while its port's ``ready`` is high, with one exception. A word that is
-written into the macro while the output and skid registers hold the only
-words ahead of it reaches the output register two edges later. If ``ready``
-stays high meanwhile, the port shows ``valid`` low for one cycle before that
-word, and the words behind it then follow one a cycle. Such a cycle can only
-follow a cycle with ``ready`` low, so a stream that is never held back
-passes every word without a gap. The write decision is kept independent of
-``ready`` because ``ready`` arrives with 320 ps of the cycle already spent
-and the macro's write enable needs 50 ps of setup, against about 12 ps
-for a register.
+cycle while its port's ``ready`` is high, with one exception. A word that
+arrives while the skid register, the macro or its read data holds an
+earlier word is written into the macro, and reaches the output register no
+earlier than the second edge after its write. If the words ahead of it
+leave sooner, the port shows ``valid`` low for one cycle with ``ready`` high
+before that word, but never for two cycles in a row while the buffer holds
+a word. Words that arrive one every other cycle after such a cycle can each
+be preceded by one. The buffer still passes words at the rate at which they
+arrive, and a stream that is never held back passes every word without a
+gap. The write decision is kept independent of ``ready`` because ``ready``
+arrives with 320 ps of the cycle already spent and the macro's write enable
+needs 50 ps of setup, against about 12 ps for a register.
 
 6. Latency
 ==========
