@@ -50,14 +50,18 @@ module tracklet_queue #(
     wire [3:0]  second     = step(write_pointer);
     wire [1:0]  pushes     = {1'b0, push_low} + {1'b0, push_high};
 
+    // Each entry decodes its own write, so that a pointer beyond the last
+    // entry writes nothing in every reading of the RTL. An indexed write
+    // past the end is dropped by some tools and wraps in others.
+    integer entry;
+
     always @(posedge clk) begin
-        if (push_low) begin
-            store[write_pointer] <= low_entry;
-        end else if (push_high) begin
-            store[write_pointer] <= high_entry;
-        end
-        if (push_low && push_high) begin
-            store[second] <= high_entry;
+        for (entry = 0; entry < STORE; entry = entry + 1) begin
+            if ((push_low | push_high) && (write_pointer == entry)) begin
+                store[entry] <= push_low ? low_entry : high_entry;
+            end else if (push_low && push_high && (second == entry)) begin
+                store[entry] <= high_entry;
+            end
         end
     end
 
