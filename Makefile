@@ -49,7 +49,7 @@ export LAYER_RC_TCL := $(LAYER_RC)
 export MARGINS_TCL  := $(MARGINS)
 export SDC_FILE     := $(FUNC_SDC)
 
-.PHONY: all setup synth units floorplan scan place cts grt route eco gds views signoff \
+.PHONY: all setup synth units floorplan scan place cts grt route eco final gds views signoff \
         signoff-timing ci-flow ir clean FORCE
 all: views
 
@@ -62,6 +62,7 @@ cts:       $(CTS_ODB)
 grt:       $(GRT_ODB)
 route:     $(ROUTE_ODB)
 eco:       $(ECO_ODB)
+final:     $(FINAL_ODB)
 gds:       $(FINAL_GDS) doc/layout.png
 views:     $(VIEWS_DIR)/views.done
 
