@@ -42,10 +42,10 @@ source $env(STITCH_TCL)
 # Every port that switches meets a buffer of its own before any logic.
 # The bin tables' read data and the crossbar's buses cross much of the
 # strip. Long wires on the lower metals are resistive and their delay is
-# the hardest to estimate, so nets longer than 150 um get repeaters.
+# the hardest to estimate, so nets longer than 100 um get repeaters.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design -max_wire_length 150
+repair_design -max_wire_length 100
 detailed_placement
 improve_placement
 
