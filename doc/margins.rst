@@ -98,9 +98,37 @@ Detailed route  5 ps    checked only; detailed route repairs nothing
 ECO             5 ps    checked only; a setup repair in the ECO should take it
 ==============  ======  ==========================================================
 
+Placement also times the 699 registers that the inputs reach with 121 ps
+of setup uncertainty in place of the clock's 21 ps
+(``::input_setup_uncertainty(place)``). The clock tree stage puts hold
+cells behind the inputs, and the input paths lost a median of 94 ps from
+placement to sign-off in run 03b, against 30 ps for the others.
+
 ``make check-correlation`` checks that every loss of the current layout
 stays within its stage's margin, beside the correlation of estimated and
 extracted delay.
+
+The losses of the layout of run 03c (``signoff_03.rst``, sign-off setup
+slack +11.79 ps) are given below in ps, in the columns of section 2.
+
+==============  ========  =====  =======  =====  ========  ======  =====  ======  ======  ======
+Stage           Reported  Loss   Retimed  Loss   Critical  Median  P99    Max     Margin  Result
+==============  ========  =====  =======  =====  ========  ======  =====  ======  ======  ======
+Synthesis       6.33      -5.47  --       --     --        --      --     --      20      met
+Placement       4.10      -7.70  4.10     -7.69  74.58     6.11    76.48  142.56  40      missed
+Clock tree      3.96      -7.83  3.38     -8.42  25.77     -18.51  35.30  43.20   25      missed
+Global route    9.47      -2.32  6.83     -4.96  2.34      -0.49   19.43  38.19   20      met
+Detailed route  6.74      -5.05  5.47     -6.32  -1.20     -5.38   8.02   15.10   5       met
+ECO             5.47      -6.33  5.47     -6.32  -1.20     -5.38   8.02   15.10   5       met
+==============  ========  =====  =======  =====  ========  ======  =====  ======  ======  ======
+
+The 24 critical ends of this layout are output and skid registers of the
+parameter buffer and of projection buffer 2, which their ``ready`` inputs
+reach. The placement and clock tree stages miss their margins there by 34.6
+and 0.8 ps, the largest placement loss being at ``u_proj_buffer2.out_data``. By the rule of section 2 their margins would become 75 and
+30 ps, but a larger margin changes the repair that sets the losses, so the
+margins stay as they are until a run that uses new ones has been measured.
+Both misses stand in ``signoff/pending``.
 
 4. Run
 ======

@@ -17,3 +17,6 @@ signoff_01,cb89704,signoff,8.9,0,3.4,8,0,17563,60,first whole sign-off: ir and p
 signoff_02a,9a53f5a,signoff,-3.8,-3.8,3.5,,0,,,every port buffered in placement (signoff_02.rst)
 signoff_02b,9a53f5a,signoff,-7.4,-7.4,3.3,,0,,,ECO repairs setup at SS to 10 ps (signoff_02.rst)
 signoff_02c,9a53f5a,signoff,-1.6,-1.6,2.4,11,0,17591,60,fitted layer values and stage margins; bin table 3 read to lane 3 room (signoff_02.rst)
+signoff_03a,ef508cf,signoff,12.7,0,3.6,,0,,,room takes the pair test results last (signoff_03.rst)
+signoff_03b,9e4dc3e,signoff,13.8,0,1.9,,0,17487,60,port buffers kept out of hold sizing (signoff_03.rst)
+signoff_03c,f4c58c4,signoff,11.8,0,3.8,2,0,17748,61,repeaters over 150 um and input setup allowance at placement (signoff_03.rst)
