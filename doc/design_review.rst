@@ -171,3 +171,12 @@ pending list.
   never two such cycles in a row, and the testbench checks that. Removing
   the case would put ``ready`` on the macro's write enable or add a second
   skid register.
+* Three mutants of the sign-off draw survive. Two (the crossbar's reset
+  mask and a lane's window mode) were proven equivalent on the units that
+  hold them, not on the whole block. The third (lane 3's truncation count
+  of the first queued stub) is argued unreachable at ``LANES`` = 4, and no
+  tool proved it (the run record of the mutant survivors, section 4).
+* The testbench holds the bridge to the edge counts of plan 8.1 and the
+  drained outputs to the rule of the interface description (section 1.2).
+  Both were taken from the RTL when the survivors were answered, and were
+  written into the specification afterwards.
