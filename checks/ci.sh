@@ -14,7 +14,7 @@ mkdir -p "$log_dir"
 steps=(
     "model-self-test        python3 model/windlass_model.py --self-test"
     "case-check             python3 model/make_cases.py --check"
-    "signoff                signoff run signoff/windlass_tc.toml --only lock,design,bench,mutants --out build/signoff-ci -j 4"
+    "signoff                signoff run signoff/windlass_tc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4"
     "flow                   $make_command $flow_target"
     "equiv                  $make_command equiv"
     "check-floorplan        $make_command check-floorplan"
