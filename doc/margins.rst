@@ -108,27 +108,33 @@ placement to sign-off in run 03b, against 30 ps for the others.
 stays within its stage's margin, beside the correlation of estimated and
 extracted delay.
 
-The losses of the layout of run 03c (``signoff_03.rst``, sign-off setup
-slack +11.79 ps) are given below in ps, in the columns of section 2.
+The losses of the final layout, that of the whole sign-off run 04b
+(``signoff_04.rst``, sign-off setup slack +12.95 ps), are given below in
+ps, in the columns of section 2.
 
-==============  ========  =====  =======  =====  ========  ======  =====  ======  ======  ======
-Stage           Reported  Loss   Retimed  Loss   Critical  Median  P99    Max     Margin  Result
-==============  ========  =====  =======  =====  ========  ======  =====  ======  ======  ======
-Synthesis       6.33      -5.47  --       --     --        --      --     --      20      met
-Placement       4.10      -7.70  4.10     -7.69  74.58     6.11    76.48  142.56  40      missed
-Clock tree      3.96      -7.83  3.38     -8.42  25.77     -18.51  35.30  43.20   25      missed
-Global route    9.47      -2.32  6.83     -4.96  2.34      -0.49   19.43  38.19   20      met
-Detailed route  6.74      -5.05  5.47     -6.32  -1.20     -5.38   8.02   15.10   5       met
-ECO             5.47      -6.33  5.47     -6.32  -1.20     -5.38   8.02   15.10   5       met
-==============  ========  =====  =======  =====  ========  ======  =====  ======  ======  ======
+==============  ========  ======  =======  ======  ========  ======  =====  ======  ======  ======
+Stage           Reported  Loss    Retimed  Loss    Critical  Median  P99    Max     Margin  Result
+==============  ========  ======  =======  ======  ========  ======  =====  ======  ======  ======
+Synthesis       1.10      -11.85  --       --      --        --      --     --      20      met
+Placement       36.08     23.13   36.08    23.13   65.23     16.98   69.91  86.96   40      missed
+Clock tree      16.50     3.55    12.59    -0.37   51.39     -1.63   44.14  51.39   25      missed
+Global route    23.13     10.18   19.28    6.33    43.53     -11.31  10.80  43.53   20      missed
+Detailed route  3.00      -9.95   3.00     -9.95   -7.45     -7.26   2.76   10.05   5       met
+ECO             5.50      -7.45   5.50     -7.45   -7.45     -7.26   2.76   10.05   5       met
+==============  ========  ======  =======  ======  ========  ======  =====  ======  ======  ======
 
-The 24 critical ends of this layout are output and skid registers of the
-parameter buffer and of projection buffer 2, which their ``ready`` inputs
-reach. The placement and clock tree stages miss their margins there by 34.6
-and 0.8 ps, the largest placement loss being at ``u_proj_buffer2.out_data``. By the rule of section 2 their margins would become 75 and
-30 ps, but a larger margin changes the repair that sets the losses, so the
-margins stay as they are until a run that uses new ones has been measured.
-Both misses stand in ``signoff/pending``.
+The three critical ends of this layout, those within 10 ps of sign-off's
+worst slack, are reached from the read data of bin table 2: lane 2's
+``room`` and ``aligned_low`` registers and the register file's read-back.
+Those nets run about 140 um, and the estimates before routing under-read
+them, so the placement, clock tree and global route stages miss their
+margins there by 25.2, 26.4 and 23.5 ps. Their median and 99th percentile
+losses over the 1,000 worst ends stay within the margins, except the 99th
+percentile at placement and clock tree. By the rule of section 2 the
+margins would become 70, 55 and 45 ps. A larger margin changes the repair
+that sets the losses, so the margins stay as they are until a run that
+uses new ones has been measured, and the misses stand in
+``signoff/pending``.
 
 4. Run
 ======

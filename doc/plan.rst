@@ -651,10 +651,15 @@ Change                             Reason
 the test results last, as the      at SS missed by 1.6 ps from bin table 3's
 select of three reservations       read data through the pair test and the
 worked out without them            reservation sum to lane 3's ``room``
+Each entry of the tracklet queue   Sign-off's rtl check: 1,596 queue registers'
+decodes its own write              next states differed from the RTL where a
+                                   pointer lies past the last entry, which
+                                   synthesis and the RTL reader treat
+                                   differently
 =================================  =============================================
 
-The change keeps the function, so the netlist is still proven equal to the
-RTL, and the outline stays as fixed.
+Neither change alters the function from reset, so the netlist is still
+proven equal to the RTL, and the outline stays as fixed.
 
 15. Verification
 ================

@@ -20,3 +20,5 @@ signoff_02c,9a53f5a,signoff,-1.6,-1.6,2.4,11,0,17591,60,fitted layer values and 
 signoff_03a,ef508cf,signoff,12.7,0,3.6,,0,,,room takes the pair test results last (signoff_03.rst)
 signoff_03b,9e4dc3e,signoff,13.8,0,1.9,,0,17487,60,port buffers kept out of hold sizing (signoff_03.rst)
 signoff_03c,f4c58c4,signoff,11.8,0,3.8,2,0,17748,61,repeaters over 150 um and input setup allowance at placement (signoff_03.rst)
+signoff_04a,f4c58c4,signoff,11.8,0,3.8,2,0,17748,61,whole run: gatesim rtl and record fail; ir open (signoff_04.rst)
+signoff_04b,4f32500,signoff,13.0,0,1.6,5,0,17478,60,whole run: SIGNOFF OPEN with ir the one open item (signoff_04.rst)

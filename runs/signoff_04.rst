@@ -78,3 +78,78 @@ four-state and ir passed, and check-correlation failed on the misses that
 ``signoff/pending`` lists. equiv, check-floorplan, check-scan and check-vt
 did not run, because ``make signoff`` names their layout stage ``final``,
 for which the Makefile had no target. That target was added.
+
+3. Run 04b
+==========
+
+After those fixes the layout was built again from synthesis. With the
+queue's new write decode, repeaters on nets over 150 um left one read net
+of bin table 2 uncut (184 um of route to lane 2's logic near x = 146 um),
+and setup at SS read -74.3 ps after routing, with 11 router violations
+next to outer bin 0. Buffering in the ECO's setup repair was tried and
+taken back by the repair itself. At 100 um (commit 4f32500) the route was
+clean and the ECO left +5.5 ps at SS in its own view.
+
+``make signoff SIGNOFF_ARGS=--record`` on that layout gave
+``SIGNOFF OPEN``: 27 checks passed, ir is open under its tool row, and
+five checks had nothing to judge. ``runs/signoff.csv`` holds the figures.
+
+=============================  ===================  ============================
+Figure                         Run 04b              Limit
+=============================  ===================  ============================
+Setup slack, func, SS          +12.95 ps            >= 0
+Hold slack, func, FF           +1.56 ps             >= 0
+Setup slack, shift, SS         +240.2 ps            >= 0
+Clock skew, sign-off           23.3 ps              --
+Core skew, SS/TT/FF (own)      23.2/18.0/15.9 ps    60 ps
+Port skew                      11.8 ps              --
+Router violations, DRC         0, 0                 0
+Utilization                    59.8%                62% planned
+Power, workload                164.7 mW             --
+Static drop, VDD/VSS           11.33%/10.56%        3% (open, tool row)
+Synthesized cells              70,256               160,000
+Lines, branches covered        99.5%, 99.0%         90%
+Mutants, all and control       93.3%, 90.0%         85%, 70%
+=============================  ===================  ============================
+
+These lines come from the report.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 843 s
+   PASS  rtl          7 of 7 items passed, 1112 s
+         note: not a full proof: 602 of 46292 compare points rest on 20000
+         random cycles
+   OPEN  ir           0 of 2 items passed, 1250 s
+         fail drop/VDD: 11.332 % (at most 3), 79.3 mV at
+         u_proj_buffer1.g_ram.u_fifo_ram.u_macro (171.142, 9.648)
+   SIGNOFF OPEN windlass_tc (not signed off): 27 passed; open: ir; not
+   applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's checks that followed gave the results below.
+
+==================  ======  ===================================================
+Check               Result  Figure
+==================  ======  ===================================================
+equiv               pass    routed netlist proven equal to the RTL in 26 s
+check-floorplan     open    7 of 9 items pass, pin channels and orientation open
+check-scan          pass    16 chains of up to 970 flops shift as traced
+check-vt            pass    SLVT 9.2% of instances
+check-skew          pass    3 of 3 corners within 60 ps
+four-state          pass    no unknown control output after reset
+ir                  pass    the project's estimate at the specified macro powers
+check-correlation   fail    worst -12.00% at global route, 10 paths over 5%;
+                            placement, clock tree and global route lose more
+                            than their margins at the three critical ends
+==================  ======  ===================================================
+
+4. Open
+=======
+
+The three critical ends at sign-off are reached from bin table 2's read
+data, whose nets run about 140 um west of the table to lane 2's logic and
+to the register file's read-back near the centre. The same nets carry the
+worst correlation errors. The tables of lanes 2 and 3 stand at the east
+ends of their slices, while the placer pulls the lanes' logic towards the
+crossbar. Moving those tables towards the centre is the next floorplan
+change. It was not tried in this run.
