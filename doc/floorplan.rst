@@ -170,5 +170,4 @@ specification's power and the logic toggling at a tenth of the clock. It
 gives 1.27% on VDD and 1.22% on VSS on the placed design of run 04b, against
 the specification's 3%. The figure rests on the macros' single Liberty view
 and on that activity, so it is an estimate. Sign-off's own check reads 11.3%
-because it adds these powers to the macros' Liberty power (section 1 of the
-README).
+because it adds these powers to the macros' own Liberty power.
