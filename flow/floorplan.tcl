@@ -255,7 +255,9 @@ proc put {inst x y orientation} {
 
 # Lanes: the bin table flush with the north edge and the inner bin flush
 # with the south edge, each at one end of the slice with its pins facing
-# the lane's logic in between.
+# the lane's logic. The table's read data is used in the cycle of the read,
+# and the placer pulls each lane's logic towards the crossbar, so in lanes
+# 2 and 3 the table stands at the slice's west end, nearest the centre.
 #
 # Lanes 0 and 1, and lanes 2 and 3, meet where one lane's inner bin stands
 # back to back with the next lane's bin table. The two are taller together
@@ -279,8 +281,8 @@ foreach lane {0 1 2 3} {
         put $table [snap_up $left] [expr {$core_top - $table_height}] MY
         put $inner [snap_down [expr {$right - $inner_width}]] $core_bottom R0
     } else {
-        put $table [snap_down [expr {$right - $table_width}]] [expr {$core_top - $table_height}] R0
-        put $inner [snap_up $left] $core_bottom MY
+        put $table [snap_up $left] [expr {$core_top - $table_height}] R0
+        put $inner [snap_down [expr {$right - $inner_width}]] $core_bottom R0
     }
 }
 
