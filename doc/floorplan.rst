@@ -88,8 +88,8 @@ Macros                        Place                            Edge     Orientat
 ============================  ===============================  =======  ==============
 ``u_bin_table0``, ``1``       west end of lanes 0 and 1        north    MY
 ``u_inner_bin0``, ``1``       east end of lanes 0 and 1        south    R0
-``u_bin_table2``, ``3``       east end of lanes 2 and 3        north    R0
-``u_inner_bin2``, ``3``       west end of lanes 2 and 3        south    MY
+``u_bin_table2``, ``3``       west end of lanes 2 and 3        north    R0
+``u_inner_bin2``, ``3``       east end of lanes 2 and 3        south    R0
 ``u_outer_bin0`` to ``3``     two back-to-back pairs either    north    R0, MY, R0, MY
                               side of a 24 um gap at the
                               centre
@@ -99,13 +99,20 @@ Macros                        Place                            Edge     Orientat
 ============================  ===============================  =======  ==============
 
 In each lane the bin table and the inner bin stand at opposite ends of the
-slice and face each other across the lane's logic. The table (42.0 um) and
-the inner bin (33.6 um) are together taller than the core, so they cannot
-share a column. The 24 um gap between the outer bin pairs holds the stub
-writer under the stub pins.
+slice. The table's read data is used in the cycle of the read, while the
+inner bin's is registered beside the macro, so the table stands at the end
+nearer the logic that reads it. The placer pulls each lane's logic towards
+the crossbar in the centre. In lanes 2 and 3 the tables therefore stand at
+the west ends of their slices, which took sign-off setup at SS from +12.95
+to +28.4 ps in a trial layout. In lanes 0 and 1 the tables stand at the
+west ends as well, where the mean place of their readers lies within 50 um
+of their pins. The table
+(42.0 um) and the inner bin (33.6 um) are together taller than the core, so
+they cannot share a column. The 24 um gap between the outer bin pairs holds
+the stub writer under the stub pins.
 
 Lane 0's inner bin stands back to back with lane 1's bin table, and lane
-2's table with lane 3's inner bin. Flush, each such pair would close the
+2's inner bin with lane 3's bin table. Flush, each such pair would close the
 strip on M1 to M4, since the macros block those layers, and left the router
 only M6 to cross it. Each macro therefore stands 2 um back from that slice
 edge, and the 4 um column between them lets wires change layers there.
