@@ -174,7 +174,7 @@ Vias from M6 to M7 are cut at a 0.078 um pitch and from M8 to M9 at 0.114 um,
 because the default arrays break the kit's spacing rules there. ``make ir``
 estimates the static drop on the placed design with each macro at the
 specification's power and the logic toggling at a tenth of the clock. It
-gives 1.27% on VDD and 1.22% on VSS on the placed design of run 04b, against
+gives 1.28% on VDD and 1.21% on VSS on the placed design of run 04c, against
 the specification's 3%. The figure rests on the macros' single Liberty view
 and on that activity, so it is an estimate. Sign-off's own check reads 11.3%
 because it adds these powers to the macros' own Liberty power.

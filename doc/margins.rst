@@ -108,33 +108,28 @@ placement to sign-off in run 03b, against 30 ps for the others.
 stays within its stage's margin, beside the correlation of estimated and
 extracted delay.
 
-The losses of the final layout, that of the whole sign-off run 04b
-(``signoff_04.rst``, sign-off setup slack +12.95 ps), are given below in
+The losses of the final layout, that of the whole sign-off run 04c
+(``signoff_04.rst``, sign-off setup slack +28.43 ps), are given below in
 ps, in the columns of section 2.
 
 ==============  ========  ======  =======  ======  ========  ======  =====  ======  ======  ======
 Stage           Reported  Loss    Retimed  Loss    Critical  Median  P99    Max     Margin  Result
 ==============  ========  ======  =======  ======  ========  ======  =====  ======  ======  ======
-Synthesis       1.10      -11.85  --       --      --        --      --     --      20      met
-Placement       36.08     23.13   36.08    23.13   65.23     16.98   69.91  86.96   40      missed
-Clock tree      16.50     3.55    12.59    -0.37   51.39     -1.63   44.14  51.39   25      missed
-Global route    23.13     10.18   19.28    6.33    43.53     -11.31  10.80  43.53   20      missed
-Detailed route  3.00      -9.95   3.00     -9.95   -7.45     -7.26   2.76   10.05   5       met
-ECO             5.50      -7.45   5.50     -7.45   -7.45     -7.26   2.76   10.05   5       met
+Synthesis       1.10      -27.33  --       --      --        --      --     --      20      met
+Placement       43.02     14.59   43.02    14.58   69.26     19.67   68.05  86.67   40      missed
+Clock tree      1.86      -26.57  1.86     -26.57  22.51     -0.75   39.26  58.64   25      met
+Global route    23.41     -5.02   22.08    -6.35   4.07      -4.58   6.74   19.69   20      met
+Detailed route  21.25     -7.18   21.25    -7.19   -3.35     -6.45   4.02   12.23   5       met
+ECO             21.25     -7.18   21.25    -7.19   -3.35     -6.45   4.02   12.23   5       met
 ==============  ========  ======  =======  ======  ========  ======  =====  ======  ======  ======
 
-The three critical ends of this layout, those within 10 ps of sign-off's
-worst slack, are reached from the read data of bin table 2: lane 2's
-``room`` and ``aligned_low`` registers and the register file's read-back.
-Those nets run about 140 um, and the estimates before routing under-read
-them, so the placement, clock tree and global route stages miss their
-margins there by 25.2, 26.4 and 23.5 ps. Their median and 99th percentile
-losses over the 1,000 worst ends stay within the margins, except the 99th
-percentile at placement and clock tree. By the rule of section 2 the
-margins would become 70, 55 and 45 ps. A larger margin changes the repair
-that sets the losses, so the margins stay as they are until a run that
-uses new ones has been measured, and the misses stand in
-``signoff/pending``.
+The 29 critical ends of this layout, those within 10 ps of sign-off's
+worst slack, are mostly product registers of the calculator's multipliers.
+Placement loses up to 69.26 ps there and misses its margin by 29.3 ps. The
+clock tree and routing stages keep to theirs. By the rule of section 2 the
+placement margin would become 70 ps. A larger margin changes the repair
+that sets the losses, so the margin stays as it is until a run that uses a
+new one has been measured, and the miss stands in ``signoff/pending``.
 
 4. Run
 ======

@@ -22,3 +22,4 @@ signoff_03b,9e4dc3e,signoff,13.8,0,1.9,,0,17487,60,port buffers kept out of hold
 signoff_03c,f4c58c4,signoff,11.8,0,3.8,2,0,17748,61,repeaters over 150 um and input setup allowance at placement (signoff_03.rst)
 signoff_04a,f4c58c4,signoff,11.8,0,3.8,2,0,17748,61,whole run: gatesim rtl and record fail; ir open (signoff_04.rst)
 signoff_04b,4f32500,signoff,13.0,0,1.6,5,0,17478,60,whole run: SIGNOFF OPEN with ir the one open item (signoff_04.rst)
+signoff_04c,309540f,signoff,28.4,0,0.3,2,0,17510,60,bin tables of lanes 2 and 3 at the west ends; whole run: SIGNOFF OPEN with ir open (signoff_04.rst)

@@ -143,13 +143,59 @@ check-correlation   fail    worst -12.00% at global route, 10 paths over 5%;
                             than their margins at the three critical ends
 ==================  ======  ===================================================
 
-4. Open
+4. Run 04c
+==========
+
+The three critical ends of run 04b were reached from bin table 2's read
+data, whose nets ran about 140 um west of the table to lane 2's logic and
+to the register file's read-back near the centre. The same nets carried the
+worst correlation errors. The tables of lanes 2 and 3 stood at the east
+ends of their slices, while the placer pulls the lanes' logic towards the
+crossbar. The floorplan now puts those tables at the west ends of their
+slices and the inner bins at the east ends (commit 309540f), which brings
+each table 44 um nearer the centre. The inner bin's read data is
+registered beside the macro, so its longer way to the lane logic has a
+whole cycle.
+
+A trial in a separate build folder gave the figures below, and the same
+scripts rebuilt the layout bit for bit before ``make signoff
+SIGNOFF_ARGS=--record`` was run on it. That run gave ``SIGNOFF OPEN`` again,
+with 27 checks passed and ir open, and its figures replace those of run 04b
+in ``runs/signoff.csv``.
+
+=======================================  ============  ============
+Figure                                   Run 04b       Run 04c
+=======================================  ============  ============
+Setup slack, func, SS                    +12.95 ps     +28.43 ps
+Hold slack, func, FF                     +1.56 ps      +0.27 ps
+Setup slack, shift, SS                   +240.2 ps     +126.2 ps
+Core skew, SS/TT/FF (own check)          23.2/18.0/    24.3/17.3/
+                                         15.9 ps       16.3 ps
+Power, workload                          164.7 mW      165.7 mW
+Static drop, VDD (open, tool row)        11.33%        11.35%
+Global route estimate, worst path        -12.00%       -8.90%
+Global route estimate, paths over 5%     10            9
+Placement estimate, worst path           -13.64%       -8.15%
+Placement estimate, paths over 5%        47            37
+Placement loss at the critical ends      65.2 ps       69.3 ps
+Clock tree loss at the critical ends     51.4 ps       22.5 ps
+Global route loss at the critical ends   43.5 ps       4.1 ps
+=======================================  ============  ============
+
+The 29 critical ends of run 04c are mostly product registers of the
+calculator's multipliers, with one skid register of the parameter buffer
+and one lane register. The clock tree and global route stages now keep to
+their margins there, and placement still loses up to 69.3 ps against its
+40 ps. The worst estimate errors are on the read of bin table 3 into the
+register file's read-back. Hold at FF is 0.27 ps above zero at sign-off,
+against 2.3 ps in the ECO's own extraction.
+
+5. Open
 =======
 
-The three critical ends at sign-off are reached from bin table 2's read
-data, whose nets run about 140 um west of the table to lane 2's logic and
-to the register file's read-back near the centre. The same nets carry the
-worst correlation errors. The tables of lanes 2 and 3 stand at the east
-ends of their slices, while the placer pulls the lanes' logic towards the
-crossbar. Moving those tables towards the centre is the next floorplan
-change. It was not tried in this run.
+Static IR drop stays open under its tool row. The project's correlation
+check fails on the path errors and on the placement margin, and its
+floorplan check on the pin channels and on the outer bins' orientation.
+Each stands in ``signoff/pending`` with the figures of run 04c. Hold at FF
+has 0.27 ps of slack at sign-off, which leaves no room for a later change
+without another hold pass.
