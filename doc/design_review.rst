@@ -171,11 +171,17 @@ pending list.
   never two such cycles in a row, and the testbench checks that. Removing
   the case would put ``ready`` on the macro's write enable or add a second
   skid register.
-* Three mutants of the sign-off draw survive. Two (the crossbar's reset
+* Four mutants of the sign-off draw survive. Two (the crossbar's reset
   mask and a lane's window mode) were proven equivalent on the units that
   hold them, not on the whole block. The third (lane 3's truncation count
   of the first queued stub) is argued unreachable at ``LANES`` = 4, and no
-  tool proved it (the run record of the mutant survivors, section 4).
+  tool proved it (the run record of the mutant survivors, section 4). The
+  fourth, in the control draw since the testbench's empty-cycle rule was
+  settled, holds ``skid_valid`` at 1 in projection buffer 0's macro read,
+  so a backlog in the macro drains at one word every other cycle. No run
+  holds a projection stream back while the parameter stream flows, so the
+  testbench never counts a backlog of three words or more on that layer,
+  and the mutant is not caught. It needs such a run.
 * The testbench holds the bridge to the edge counts of plan 8.1 and the
   drained outputs to the rule of the interface description (section 1.2).
   Both were taken from the RTL when the survivors were answered, and were

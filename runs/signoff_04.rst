@@ -190,6 +190,18 @@ their margins there, and placement still loses up to 69.3 ps against its
 register file's read-back. Hold at FF is 0.27 ps above zero at sign-off,
 against 2.3 ps in the ECO's own extraction.
 
+The mutant check passed with 28 of 30 caught over all modules and 18 of 20
+in control logic. Beside the survivors of ``mutants_01.rst``, a new control
+mutant survives, drawn since run 04a: ``rtl/output_buffer.v:50``, with
+``skid_valid`` held at 1 in projection buffer 0's macro read, which halves
+the rate at which a backlog in the macro drains. A check that no ready
+cycle goes empty with three or more words owed was tried against a copy
+of the RTL with this fault, and passed it in the backpressure, workload,
+smoke and random runs, because the parameter stream is held back there
+too and the testbench then counts too few words owed. The check was not
+kept, and the survivor needs a run that holds a projection stream back
+while the parameter stream flows.
+
 5. Open
 =======
 
