@@ -190,6 +190,10 @@ their margins there, and placement still loses up to 69.3 ps against its
 register file's read-back. Hold at FF is 0.27 ps above zero at sign-off,
 against 2.3 ps in the ECO's own extraction.
 
+A second whole run of the sign-off command on the same layout, without
+``--record``, gave ``SIGNOFF OPEN`` with 28 checks passed, the record among
+them: its figures lie within the bounds of ``runs/signoff.csv``.
+
 The mutant check passed with 28 of 30 caught over all modules and 18 of 20
 in control logic. Beside the survivors of ``mutants_01.rst``, a new control
 mutant survives, drawn since run 04a: ``rtl/output_buffer.v:50``, with
