@@ -117,10 +117,10 @@ $(UNITS_DIR)/cells.txt: $(UNITS_DIR)/inputs.sha256
 # ===========================================================================
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(NETLIST) $(UNITS_DIR)/cells.txt FORCE
-	$(call stamp,$(SETUP_TCL) $(NETLIST) $(UNITS_DIR)/units.tsv $(FUNC_SDC) $(LAYER_RC) flow/floorplan.tcl flow/pdn.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(SETUP_TCL) $(NETLIST) $(UNITS_DIR)/units.tsv $(FUNC_SDC) $(LAYER_RC) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl,$(LAYOUT_VERSION))
 
 $(FLOORPLAN_ODB): $(FLOORPLAN_DIR)/inputs.sha256
-	OUT_DIR=$(@D) NETLIST=$(NETLIST) UNITS_TSV=$(UNITS_DIR)/units.tsv PDN_TCL=flow/pdn.tcl \
+	OUT_DIR=$(@D) NETLIST=$(NETLIST) UNITS_TSV=$(UNITS_DIR)/units.tsv PDN_TCL=flow/pdn.tcl PINS_TCL=flow/pins.tcl \
 	    $(call run_layout,$(@D)/floorplan.log,flow/floorplan.tcl)
 
 # ===========================================================================
@@ -291,7 +291,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 # The project's own checks of the final layout follow the sign-off command,
 # and each runs whatever the others gave.
-PROJECT_CHECKS := equiv check-floorplan check-scan check-vt check-skew four-state ir ir-reproduce \
+PROJECT_CHECKS := equiv check-floorplan check-pins check-scan check-vt check-skew four-state ir ir-reproduce \
                   check-readback-proof check-lane-cut-proof check-views check-correlation
 
 signoff: $(VIEWS_DIR)/views.done $(NETLIST)

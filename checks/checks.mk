@@ -12,8 +12,8 @@ LAYOUT_DIR   := $(BUILD)/$(LAYOUT_STAGE)
 LAYOUT_ODB   := $(LAYOUT_DIR)/$(TOP).odb
 LAYOUT_DEF   := $(LAYOUT_DIR)/$(TOP).def
 
-.PHONY: check-floorplan check-floorplan-fails equiv equiv-fails four-state four-state-fails \
-        check-vt check-vt-fails check-scan check-scan-fails lanes-variants ci
+.PHONY: check-floorplan check-floorplan-fails check-pins check-pins-fails equiv equiv-fails \
+        four-state four-state-fails check-vt check-vt-fails check-scan check-scan-fails lanes-variants ci
 
 # ===========================================================================
 # Floorplan and scan targets
@@ -51,6 +51,42 @@ check-floorplan-fails: $(LAYOUT_STAGE) $(FLOORPLAN_CHAINS)
 	grep -q '^    fault: u_bin_table0\.u_macro: ' $(FLOORPLAN_BAD)/check.txt && \
 	grep -q '^    fault: stub_inner_valid .* on the south edge' $(FLOORPLAN_BAD)/check.txt
 	@echo "check-floorplan-fails: the cell in the channel, the flipped macro and the moved pin were found"
+
+# ===========================================================================
+# Pin plan
+# ===========================================================================
+
+PINS_DIR := $(CHECKS_DIR)/pins
+PINS_BAD := $(CHECKS_DIR)/pins_bad
+
+# pin_check LAYOUT_ODB FOLDER
+pin_check = LAYOUT_ODB=$(1) PINS_TCL=flow/pins.tcl OUT_DIR=$(2) \
+    $(call run_layout,$(2)/pin_check.log,checks/pin_check.tcl)
+
+check-pins check-pins-fails: THREADS = $(CHECK_THREADS)
+
+check-pins: $(LAYOUT_STAGE)
+	@mkdir -p $(PINS_DIR)
+	$(call pin_check,$(LAYOUT_ODB),$(PINS_DIR))
+
+# One copy with stub_outer_data[5] two M5 tracks east of its slot and one
+# with proj2_data[3] and proj2_data[4] swapped must each fail on exactly
+# those ports.
+check-pins-fails: $(LAYOUT_STAGE)
+	@rm -rf $(PINS_BAD)
+	@mkdir -p $(PINS_BAD)
+	LAYOUT_ODB=$(LAYOUT_ODB) MOVED_PIN='stub_outer_data[5]' MOVED_EAST_UM=0.096 \
+	    MOVED_ODB=$(PINS_BAD)/moved/$(TOP).odb SWAPPED_PINS='proj2_data[3] proj2_data[4]' \
+	    SWAPPED_ODB=$(PINS_BAD)/swapped/$(TOP).odb \
+	    $(call run_layout,$(PINS_BAD)/make_bad_pins.log,checks/make_bad_pins.tcl)
+	for copy in moved swapped; do \
+	    status=0; $(call pin_check,$(PINS_BAD)/$$copy/$(TOP).odb,$(PINS_BAD)/$$copy) > /dev/null || status=$$?; \
+	    grep -E '^(fault|pin check)' $(PINS_BAD)/$$copy/report.txt; \
+	    test $$status -eq 1 || exit 1; \
+	done
+	test "$$(sed -n 's/^fault: \([^ ]*\) .*/\1/p' $(PINS_BAD)/moved/report.txt | sort -u | xargs)" = "stub_outer_data[5]"
+	test "$$(sed -n 's/^fault: \([^ ]*\) .*/\1/p' $(PINS_BAD)/swapped/report.txt | sort -u | xargs)" = "proj2_data[3] proj2_data[4]"
+	@echo "check-pins-fails: the moved pin and the swapped pair were found"
 
 # ===========================================================================
 # Equivalence of the layout's netlist with the RTL

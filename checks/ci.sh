@@ -19,6 +19,8 @@ steps=(
     "equiv                  $make_command equiv"
     "check-floorplan        $make_command check-floorplan"
     "check-floorplan-fails  $make_command check-floorplan-fails"
+    "check-pins             $make_command check-pins"
+    "check-pins-fails       $make_command check-pins-fails"
     "check-vt               $make_command check-vt"
     "four-state             $make_command four-state"
     "final                  $make_command final"

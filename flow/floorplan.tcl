@@ -385,27 +385,11 @@ source $env(PDN_TCL)
 # Pins
 # ===========================================================================
 
-# Stub streams at the centre of the north edge, outputs at the centre of the
-# south edge, and AHB-Lite, clocks, resets and scan on the west edge.
-set stub_ports {}
-set south_ports {}
-set west_ports {}
-foreach port [$block getBTerms] {
-    set name [$port getName]
-    if {[$port getSigType] in {POWER GROUND}} continue
-    switch -glob -- $name {
-        stub_*  { lappend stub_ports $name }
-        proj*   -
-        tpar_*  { lappend south_ports $name }
-        default { lappend west_ports $name }
-    }
-}
-set north_span [list [expr {$centre_x - 40}] [expr {$centre_x + 40}]]
-set south_span [list [expr {$centre_x - 90}] [expr {$centre_x + 90}]]
-set_io_pin_constraint -pin_names $stub_ports  -region "top:[join $north_span -]"
-set_io_pin_constraint -pin_names $south_ports -region "bottom:[join $south_span -]"
-set_io_pin_constraint -pin_names $west_ports  -region "left:*"
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# The positions are fixed by the pin plan, so that every layout of the
+# block has the same pins.
+source $env(PINS_TCL)
+pin_plan::place
+pin_plan::write_table $out_dir/pins.csv
 
 # ===========================================================================
 # Checkpoint
