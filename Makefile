@@ -50,7 +50,7 @@ export MARGINS_TCL  := $(MARGINS)
 export SDC_FILE     := $(FUNC_SDC)
 
 .PHONY: all setup synth units floorplan scan place cts grt route eco final gds views signoff \
-        signoff-timing ci-flow ir clean FORCE
+        signoff-timing release-views ci-flow ir clean FORCE
 all: views
 
 setup:     $(SETUP_TCL)
@@ -257,18 +257,22 @@ VIEW_MODES   := func shift
 VIEW_CORNERS := SS TT FF
 VIEW_SPEF    := $(VIEWS_DIR)/$(TOP).spef
 VIEW_SDCS    := $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc)
+VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_$(mode)_%.lib))
+VIEW_PINS    := $(VIEWS_DIR)/$(TOP)_pins.csv
 
 # Each mode's SDC leaves out set_driving_cell, which the timing models would
 # otherwise count into every arc.
-$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc
+$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc flow/view_header.tcl
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
+	tclsh flow/view_header.tcl $@ "make views from $< without set_driving_cell"
 
 # The SPEF is OpenRCX's with the kit's rules, as at sign-off, because the
 # layout tool's own extraction read 9% more capacitance on this block. The
 # kit has one set of rules, so the one SPEF serves every corner.
-$(VIEWS_DIR)/views.done: $(FINAL_ODB) $(FINAL_GDS) $(VIEW_SDCS) flow/extract.tcl flow/views.tcl flow/skew.tcl
-	rm -rf $(@D)/cells $(@D)/*.lib $(@D)/*.spef
+$(VIEWS_DIR)/views.done: $(FINAL_ODB) $(FINAL_GDS) $(VIEW_SDCS) flow/extract.tcl flow/views.tcl flow/skew.tcl \
+                         flow/view_header.tcl
+	rm -rf $(@D)/cells $(@D)/*.lib $(@D)/*.lef $(@D)/*.spef $(VIEW_PINS)
 	SETUP_TCL=$(SETUP_TCL) LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def SPEF_FILE=$(VIEW_SPEF) \
 	    openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl > $(@D)/extract.log 2>&1
 	for mode in $(VIEW_MODES); do \
@@ -278,9 +282,24 @@ $(VIEWS_DIR)/views.done: $(FINAL_ODB) $(FINAL_GDS) $(VIEW_SDCS) flow/extract.tcl
 	            $(call run_layout,$(@D)/views_$${mode}_$$corner.log,flow/views.tcl); \
 	    done; \
 	done
+	for view in $(@D)/$(TOP).lef $(VIEW_LIBS); do \
+	    tclsh flow/view_header.tcl $$view "flow/views.tcl (make views) from the final layout"; \
+	done
+	cp $(FLOORPLAN_DIR)/pins.csv $(VIEW_PINS)
+	tclsh flow/view_header.tcl $(VIEW_PINS) "flow/pins.tcl at the floorplan and copied by make views"
 	python3 flow/vt_share.py $(SETUP_TCL) $(@D)/$(TOP).v > $(@D)/cells/slvt_share.txt
 	cp $(FINAL_GDS) $(@D)/$(TOP).gds
 	touch $@
+
+# The views that chip integration reads are committed in views/, and sign-off
+# compares them with the ones just built. GDS, netlist and SPEF stay in the
+# build.
+RELEASE_VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_PINS)
+
+release-views: $(VIEWS_DIR)/views.done
+	rm -rf views
+	mkdir views
+	cp $(RELEASE_VIEWS) views/
 
 # ===========================================================================
 # Sign-off
