@@ -152,16 +152,54 @@ pieces that get no tap are dropped, so every cell lies within the kit's
 5. Pins
 =======
 
-The pins are placed on M4 on the west edge and on M5 on the north and south
-edges, as follows.
+Every signal pin has a fixed place, set by the pin plan (``flow/pins.tcl``)
+from the die, the macros and the M5 straps, so every layout of the block
+has the same pins. The floorplan places them with ``place_pin`` and writes
+the pin table, and ``make check-pins`` holds a layout to the plan: each
+port on its edge and layer, at its position to the database unit. Pins on
+the north and south edges are on M5, those on the west edge on M4. Every
+shape is 0.084 um deep and 0.024 um wide, the least that the layers allow.
 
-=======================================  =======  =============================
-Ports                                    Edge     Span
-=======================================  =======  =============================
-``stub_*``                               north    80 um round the centre
-``proj*``, ``tpar_*``                    south    180 um round the centre
-AHB-Lite, clocks, resets, scan           west     whole edge
-=======================================  =======  =============================
+Each stream is one group in bit order, its data bits first and then its
+handshake. A group stands over the logic or macro at its end of the data
+flow, as listed below.
+
+==============================  =====  =========================  =================  =======
+Group                           Edge   Over                       Span (um)          Pitch
+==============================  =====  =========================  =================  =======
+``stub_inner_*`` (35)           north  stub writer, west half     183.852 - 192.876  0.240
+``stub_outer_*`` (35)           north  stub writer, east half     195.420 - 204.876  0.240
+``proj0_*`` (48)                south  ``u_proj_buffer0``         150.300 - 163.788  0.240
+``proj1_*`` (48)                south  ``u_proj_buffer1``         164.316 - 177.996  0.240
+``tpar_*`` (66)                 south  ``u_tpar_buffer``          185.580 - 203.436  0.240
+``proj2_*`` (48)                south  ``u_proj_buffer2``         210.588 - 224.316  0.240
+``proj3_*`` (48)                south  ``u_proj_buffer3``         224.892 - 238.716  0.240
+scan (33)                       west   lower quarter              14.844 - 24.060    0.288
+``rst_core_n``, ``clk_core``    west   middle of the edge         38.748 - 39.036    0.288
+AHB-Lite (100)                  west   upper quarter              40.188 - 68.700    0.288
+==============================  =====  =========================  =================  =======
+
+The stub pins share the 23.9 um between the outer bin pairs, where the stub
+writer stands, each stream centred on its half. At a pitch of five M5
+tracks (0.240 um) a stream of 35 pins takes 8.4 um, and four free tracks
+lie between neighbouring pins for their wires. Each output stream is
+centred on the buffer macro that drives it. Its port wires rise over the
+macro on M5, which the macros leave free. A slot whose track lies within
+0.036 um of an M5 strap is passed over, so that no pin wire starts under a
+strap. Over the macros the straps stand every 2.16 um, so a group of 48
+pins takes 13.5 to 13.7 um instead of 11.3 um.
+
+The west edge takes 135 pins at six M4 tracks (0.288 um), south to north:
+``scan_out[0]`` to ``[15]``, ``scan_in[0]`` to ``[15]``, ``scan_en``, then
+``rst_core_n`` and ``clk_core`` at the middle of the edge, where the core
+clock tree starts, then ``ahb_hrdata[0]`` to ``[31]``, ``ahb_hresp``,
+``ahb_hreadyout``, ``ahb_hwdata[0]`` to ``[31]``, ``ahb_haddr[0]`` to
+``[15]``, ``ahb_htrans[0]``, ``[1]``, ``ahb_hwrite``, ``ahb_hsize[0]`` to
+``[2]``, ``ahb_hburst[0]`` to ``[2]``, ``ahb_hprot[0]`` to ``[3]``,
+``ahb_hmastlock``, ``ahb_hready``, ``ahb_hsel``, ``rst_fabric_n`` and
+``clk_fabric``. The fabric side of the register bridge stands behind the
+AHB-Lite group, and the scan group is centred on the lower quarter of the
+edge.
 
 6. Power grid
 =============

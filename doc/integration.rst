@@ -41,21 +41,43 @@ Signal pins lie on the die edge, on M4 on the west edge and on M5 on the
 north and south edges. Each pin shape is 0.084 um deep and 0.024 um wide.
 The pins are counted by edge below.
 
-======  =====  ====  ===  =====  ====================================  ==================
-Edge    Layer  In    Out  Total  Ports                                 Span
-======  =====  ====  ===  =====  ====================================  ==================
-north   M5     68    2    70     ``stub_inner_*``, ``stub_outer_*``    80 um round the
-                                                                       centre
-south   M5     5     253  258    ``proj0_*`` to ``proj3_*``,           180 um round the
-                                 ``tpar_*``                            centre
-west    M4     85    50   135    AHB-Lite, clocks, resets, scan        whole edge
-top     M9     --    --   2      ``VDD``, ``VSS`` (section 6)          whole die
-======  =====  ====  ===  =====  ====================================  ==================
+======  =====  ====  ===  =====  ====================================
+Edge    Layer  In    Out  Total  Ports
+======  =====  ====  ===  =====  ====================================
+north   M5     68    2    70     ``stub_inner_*``, ``stub_outer_*``
+south   M5     5     253  258    ``proj0_*`` to ``proj3_*``,
+                                 ``tpar_*``
+west    M4     85    50   135    AHB-Lite, clocks, resets, scan
+top     M9     --    --   2      ``VDD``, ``VSS`` (section 6)
+======  =====  ====  ===  =====  ====================================
 
-The pin placer orders the pins along each edge anew for every layout, so
-their positions differ between runs. For example, ``clk_core`` stands at
-y = 37.692 um in run signoff_04c and at y = 38.364 um in closure run 8.
-The chip must take the positions from the abstract of the release.
+Every signal pin has a fixed position, set by the block's pin plan, and
+the same positions come out of every layout. The chip can plan its buses
+and channels against them. The pin table ``views/windlass_tc_pins.csv``
+gives each port's direction, edge, layer and centre in um, and is generated
+by the floorplan with the abstract (windlass-tc hand-off views, section 1).
+The groups are listed below, each in bit order from its lowest bit, data
+before handshake, along the edge from west to east or from south to north.
+
+==============================  =====  =================  =======
+Group                           Edge   Span (um)          Pitch
+==============================  =====  =================  =======
+``stub_inner_*`` (35)           north  183.852 - 192.876  0.240
+``stub_outer_*`` (35)           north  195.420 - 204.876  0.240
+``proj0_*`` (48)                south  150.300 - 163.788  0.240
+``proj1_*`` (48)                south  164.316 - 177.996  0.240
+``tpar_*`` (66)                 south  185.580 - 203.436  0.240
+``proj2_*`` (48)                south  210.588 - 224.316  0.240
+``proj3_*`` (48)                south  224.892 - 238.716  0.240
+scan (33)                       west   14.844 - 24.060    0.288
+``rst_core_n``, ``clk_core``    west   38.748 - 39.036    0.288
+AHB-Lite (100)                  west   40.188 - 68.700    0.288
+==============================  =====  =================  =======
+
+A slot on the north and south edges whose track lies on an M5 supply
+strap is passed over, so the pitch within a group is 0.240 um with some
+steps of two to five tracks. The floorplan description (section 5) gives
+the order on the west edge and how the spans were derived.
 
 The picture below shows the outline, the macros and the pins of each
 interface, with each pin drawn as a 6 um tick. ``flow/pin_picture.py``
