@@ -180,6 +180,7 @@ set_dont_touch $port_buffers
 repair_timing -hold -hold_margin 2
 unset_dont_touch $port_buffers
 set_dont_use $::hold_cells
+buffer_delay_cell_nets 10 BUFx2_ASAP7_75t_R
 
 detailed_placement
 check_placement -verbose

@@ -115,6 +115,7 @@ set_dont_touch $port_buffers
 repair_timing -hold -hold_margin $eco_hold_margin {*}$::hold_repair_options
 unset_dont_touch $port_buffers
 set_dont_use $::hold_cells
+buffer_delay_cell_nets 10 BUFx2_ASAP7_75t_R
 detailed_placement
 
 # Every net on a new, resized or moved cell loses its wires and is routed

@@ -91,6 +91,7 @@ set_dont_touch $port_buffers
 repair_timing -hold -hold_margin 2 {*}$::hold_repair_options
 unset_dont_touch $port_buffers
 set_dont_use $::hold_cells
+buffer_delay_cell_nets 10 BUFx2_ASAP7_75t_R
 repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt

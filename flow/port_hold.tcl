@@ -65,3 +65,57 @@ proc add_macro_setup_allowance {uncertainty} {
     set_clock_uncertainty -setup $uncertainty $clock_pins
     puts "port_hold: [llength $clock_pins] macro clock pins take $uncertainty ps of setup uncertainty"
 }
+
+# Delay cells are the kit's weakest drivers, and hold repair puts them at
+# the driver's end of a net, so one may drive the whole wire to several
+# loads. Its delay then rests on the wire's capacitance, which the
+# estimates misjudge most on long wires: one at proj1_ready, driving 22 um
+# to three loads, read 12 ps slower on the placement estimate than
+# extracted. Every delay cell whose net spans more than length um of pin
+# box therefore gets a buffer beside it that drives the net.
+proc buffer_delay_cell_nets {length buffer} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffered 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        set delay_cell 0
+        foreach pattern $::hold_cells {
+            if {[string match $pattern $master]} {
+                set delay_cell 1
+            }
+        }
+        if {!$delay_cell} continue
+        set output [lindex [lmap pin [$inst getITerms] { if {![$pin isOutputSignal]} continue; set pin }] 0]
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach pin [$net getITerms] {
+            lassign [$pin getAvgXY] found x y
+            if {!$found} {
+                set box [[$pin getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            lappend xs $x
+            lappend ys $y
+        }
+        foreach port [$net getBTerms] {
+            lassign [$port getFirstPinLocation] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        set span [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) +
+                         ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+        if {$span <= $length} continue
+        lassign [$inst getLocation] x y
+        insert_buffer -net [$net getName] -buffer_cell $buffer \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name [$inst getName]_drive -net_name [$net getName]_drive
+        incr buffered
+    }
+    puts "port_hold: $buffered delay cells driving more than $length um took a buffer"
+}
