@@ -41,11 +41,13 @@ source $env(STITCH_TCL)
 
 # Every port that switches meets a buffer of its own before any logic.
 # The bin tables' read data and the crossbar's buses cross much of the
-# strip. Long wires on the lower metals are resistive and their delay is
-# the hardest to estimate, so nets longer than 100 um get repeaters.
+# strip. Long wires are the hardest to estimate, because their coupling
+# depends on the wires beside them, so nets longer than 60 um get
+# repeaters. The estimates missed extraction by 5 to 13% on paths through
+# nets of 70 to 160 um.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design -max_wire_length 100
+repair_design -max_wire_length 60
 detailed_placement
 improve_placement
 
