@@ -15,6 +15,7 @@ CLOCK_LAYER = 'M5'
 # Nets shorter than this carry little but pin access and are left out.
 FIT_LENGTH_UM = 1.0
 RESIDUAL_LENGTH_UM = 10.0
+GUIDE_OVER_ROUTE = 2.0
 
 
 # ===========================================================================
@@ -22,7 +23,7 @@ RESIDUAL_LENGTH_UM = 10.0
 # ===========================================================================
 
 def read_routes(path):
-    """Routed length by layer (um), vias by cut layer and use of each net."""
+    """Routed length by layer (um), vias by cut layer, pins and use of each net."""
     via_cut = re.compile(r'(?i)^via_?(\d)')
     nets = {}
     dbu = 1000.0
@@ -40,7 +41,7 @@ def read_routes(path):
             if not tokens:
                 continue
             if tokens[0] == '-':
-                net = {'use': 'SIGNAL', 'length': {}, 'vias': {}}
+                net = {'use': 'SIGNAL', 'length': {}, 'vias': {}, 'pins': 0}
                 nets[tokens[1].replace('\\', '')] = net
             index = 0
             while index < len(tokens):
@@ -49,6 +50,8 @@ def read_routes(path):
                     net['use'] = tokens[index + 1]
                     index += 2
                     continue
+                if token == '(':
+                    net['pins'] += 1
                 if token not in ('ROUTED', 'NEW', 'FIXED', 'COVER'):
                     index += 1
                     continue
@@ -230,12 +233,18 @@ def main():
     # on other layers and lengths than the route and carry fewer vias. They
     # are therefore fitted to each net's guide length on each layer, with
     # the vias of the guides at the kit's values.
+    #
+    # Nets whose guides are more than GUIDE_OVER_ROUTE times their route are
+    # left out. The ECO's incremental global routes leave overlapping guides
+    # on a few, up to six times the route, and with them in the fit three
+    # layers' capacitance came out below zero.
     guide_via_r = numpy.array([guide_vias[name][1] for name in names])
     guide_c = numpy.array([[guides[layer][name][0] for layer in guide_layers] for name in names])
     guide_r = numpy.array([[guides[layer][name][1] for layer in guide_layers]
                            for name in names]) - guide_via_r[:, None]
-    fitted_c = least_squares(guide_c, capacitance)
-    fitted_r = least_squares(guide_r, resistance - guide_via_r)
+    with_guides = guide_c.sum(axis=1) <= GUIDE_OVER_ROUTE * net_length
+    fitted_c = least_squares(guide_c[with_guides], capacitance[with_guides])
+    fitted_r = least_squares(guide_r[with_guides], (resistance - guide_via_r)[with_guides])
 
     layer_values = {}
     for index, layer in enumerate(LAYERS):
@@ -259,11 +268,13 @@ def main():
 
     old_c = numpy.array([layer_values[layer]['c_before'] for layer in guide_layers])
     old_r = numpy.array([layer_values[layer]['r_before'] for layer in guide_layers])
+    kept = with_guides
     guide_fit = {
-        'c_before': residuals(guide_c @ old_c, capacitance, net_length),
-        'c_after': residuals(guide_c @ fitted_c, capacitance, net_length),
-        'r_before': residuals(guide_r @ old_r + guide_via_r, resistance, net_length),
-        'r_after': residuals(guide_r @ fitted_r + guide_via_r, resistance, net_length),
+        'c_before': residuals((guide_c @ old_c)[kept], capacitance[kept], net_length[kept]),
+        'c_after': residuals((guide_c @ fitted_c)[kept], capacitance[kept], net_length[kept]),
+        'r_before': residuals((guide_r @ old_r + guide_via_r)[kept], resistance[kept], net_length[kept]),
+        'r_after': residuals((guide_r @ fitted_r + guide_via_r)[kept], resistance[kept], net_length[kept]),
+        'left_out': int((~kept).sum()),
     }
 
     # -----------------------------------------------------------------------
@@ -271,12 +282,22 @@ def main():
     # -----------------------------------------------------------------------
 
     # Steiner trees are shorter than the route and carry no vias, so the
-    # placement values are fitted to them directly, by direction.
+    # placement values are fitted to them directly, by direction, on trees
+    # of RESIDUAL_LENGTH_UM and more, whose wire delay matters. The
+    # resistance fit takes the via stacks of pin access as a term of their
+    # own for each pin, which the estimate then leaves out: a path passes
+    # only two of them. Fitted with the length alone, the stacks went into
+    # the vertical value, which priced the long vertical runs on M5 and M7
+    # at twice their resistance.
     horizontal = numpy.array([steiner[name][0] for name in names])
     vertical = numpy.maximum(numpy.array([steiner[name][1] for name in names]) - horizontal, 0.0)
+    pins = numpy.array([float(routes[name]['pins']) for name in names])
     tree = numpy.column_stack([horizontal, vertical])
-    signal_c = least_squares(tree, capacitance)
-    signal_r = least_squares(tree, resistance)
+    long_tree = tree.sum(axis=1) >= RESIDUAL_LENGTH_UM
+    signal_c = least_squares(tree[long_tree], capacitance[long_tree])
+    signal_r_with_pins = least_squares(numpy.column_stack([tree, pins])[long_tree], resistance[long_tree])
+    signal_r = signal_r_with_pins[:2]
+    wire_resistance = resistance - signal_r_with_pins[2] * pins
 
     # The former placement values are either one value or one a direction.
     old_signal = current.get('signal', {})
@@ -290,8 +311,9 @@ def main():
     signal_fit = {
         'c_before': residuals(tree @ old_signal_c, capacitance, net_length),
         'c_after': residuals(tree @ signal_c, capacitance, net_length),
-        'r_before': residuals(tree @ old_signal_r, resistance, net_length),
-        'r_after': residuals(tree @ signal_r, resistance, net_length),
+        'r_before': residuals(tree @ old_signal_r, wire_resistance, net_length),
+        'r_after': residuals(tree @ signal_r, wire_resistance, net_length),
+        'pin_r': float(signal_r_with_pins[2]),
         'detour': float(net_length.sum() / tree_length.sum()),
         'r_before_value': old_signal_r,
         'c_before_value': old_signal_c,
@@ -342,8 +364,9 @@ def write_layer_rc(arguments, current, layer_values, signal_c, signal_r):
     for name in sorted(name for name, options in current.items() if '-via' in options):
         lines.append('set_layer_rc -via %s -resistance %s' % (name, current[name]['-resistance']))
     lines += ['', rule, '# Placement estimates', rule, '',
-              '# Fitted to the Steiner length of each net by direction. The vertical',
-              '# resistance also carries the vias of the route.']
+              '# Fitted by direction to the Steiner length of each net of 10 um and',
+              '# more. The resistance leaves out the via stacks of pin access, which',
+              '# the fit takes as a term of their own for each pin.']
     lines.append('set_wire_rc -signal -h_resistance %.5e -h_capacitance %.5e \\'
                  % (signal_r[0], signal_c[0]))
     lines.append('    -v_resistance %.5e -v_capacitance %.5e' % (signal_r[1], signal_c[1]))
@@ -381,9 +404,12 @@ def write_report(arguments, net_count, layer_values, guide_fit, signal_c, signal
              % (signal_fit['r_before_value'][0], signal_fit['c_before_value'][0],
                 signal_fit['r_before_value'][1], signal_fit['c_before_value'][1], signal_r[0],
                 signal_c[0], signal_r[1], signal_c[1], signal_fit['detour']),
+             'pin access vias, left out of the placement values: %.4e kilohm a pin; '
+             'placement R residuals are of the wire alone' % signal_fit['pin_r'],
              '',
-             'residuals, estimated against extracted, nets of %.0f um and more'
-             % RESIDUAL_LENGTH_UM,
+             'residuals, estimated against extracted, nets of %.0f um and more; '
+             'global route without the %d nets whose guides are over %.0f times their route'
+             % (RESIDUAL_LENGTH_UM, guide_fit['left_out'], GUIDE_OVER_ROUTE),
              '%-22s %-7s %7s %10s %10s %8s' % ('estimate', 'values', 'nets', 'median', 'p95 abs', 'sum')]
     rows += fit_rows('global route C', guide_fit)
     rows += fit_rows('global route R', guide_fit)
@@ -399,7 +425,8 @@ def verify(arguments):
     """Nets of the estimates that the written values give, against extraction."""
     routes = read_routes(arguments.def_file)
     extracted = read_spef(arguments.extracted)
-    rows = ['', 'estimates with %s, against extracted, nets of %.0f um and more'
+    rows = ['', 'estimates with %s, against extracted, nets of %.0f um and more; '
+            'the placement estimate leaves out the vias of pin access, which extraction holds'
             % (arguments.out, RESIDUAL_LENGTH_UM),
             '%-22s %-7s %7s %10s %10s %8s' % ('estimate', 'wires', 'nets', 'median', 'p95 abs', 'sum')]
     for label, file_name in (('placement', 'placement.spef'), ('global route', 'global_route.spef')):
