@@ -160,13 +160,13 @@ set_false_path -setup -from [get_ports scan_en]
 
 source $env(PORT_HOLD_TCL)
 add_input_hold_allowance 18
-set port_buffers [port_buffer_cells]
 
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::setup_margin(cts)
 
 unset_dont_use $::hold_cells
+set port_buffers [port_buffer_cells]
 set_dont_touch $port_buffers
 repair_timing -hold -hold_margin 2
 unset_dont_touch $port_buffers
@@ -176,6 +176,7 @@ set_dont_use $::hold_cells
 # the slew limit, and mending that can cost hold again.
 repair_design
 unset_dont_use $::hold_cells
+set port_buffers [port_buffer_cells]
 set_dont_touch $port_buffers
 repair_timing -hold -hold_margin 2
 unset_dont_touch $port_buffers

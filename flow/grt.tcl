@@ -30,7 +30,6 @@ set_false_path -setup -from [get_ports scan_en]
 source $env(LAYOUT_OPTIONS_TCL)
 source $env(PORT_HOLD_TCL)
 add_input_hold_allowance 18
-set port_buffers [port_buffer_cells]
 
 set_dont_use $::dont_use
 set_routing_layers -signal $::signal_layer_min-$::signal_layer_max \
@@ -87,6 +86,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::setup_margin(grt)
 unset_dont_use $::hold_cells
+set port_buffers [port_buffer_cells]
 set_dont_touch $port_buffers
 repair_timing -hold -hold_margin 2 {*}$::hold_repair_options
 unset_dont_touch $port_buffers

@@ -22,7 +22,8 @@ proc add_input_hold_allowance {uncertainty} {
 
 # The buffers that placement put on the ports. Hold repair may size these
 # into delay cells, which then drive the whole wire to the port's registers
-# with a slow edge, so they are kept out of its reach.
+# with a slow edge, so they are kept out of its reach. Setup repair can
+# remove a port buffer, so the list is taken just before each use.
 proc port_buffer_cells {} {
     set cells {}
     foreach port [concat [all_inputs] [all_outputs]] {
