@@ -17,12 +17,12 @@
 
 # M1 carries no signal route, so it keeps its former values.
 set_layer_rc -layer M1 -resistance 7.04175e-02 -capacitance 1.00000e-10
-set_layer_rc -layer M2 -resistance 2.52987e-02 -capacitance 1.90646e-01
-set_layer_rc -layer M3 -resistance 3.69650e-02 -capacitance 1.24648e-01
-set_layer_rc -layer M4 -resistance 1.76917e-02 -capacitance 1.74988e-01
-set_layer_rc -layer M5 -resistance 2.27415e-02 -capacitance 1.47692e-01
-set_layer_rc -layer M6 -resistance 1.27943e-02 -capacitance 1.66914e-01
-set_layer_rc -layer M7 -resistance 1.81309e-02 -capacitance 1.53579e-01
+set_layer_rc -layer M2 -resistance 2.43037e-02 -capacitance 1.91613e-01
+set_layer_rc -layer M3 -resistance 3.86634e-02 -capacitance 1.22201e-01
+set_layer_rc -layer M4 -resistance 1.71872e-02 -capacitance 1.75933e-01
+set_layer_rc -layer M5 -resistance 2.35618e-02 -capacitance 1.50281e-01
+set_layer_rc -layer M6 -resistance 1.22059e-02 -capacitance 1.60309e-01
+set_layer_rc -layer M7 -resistance 1.86162e-02 -capacitance 1.51024e-01
 
 # ---------------------------------------------------------------------------
 # Supply layers
@@ -53,6 +53,6 @@ set_layer_rc -via V8 -resistance 6.30e-03
 # Fitted by direction to the Steiner length of each net of 10 um and
 # more. The resistance leaves out the via stacks of pin access, which
 # the fit takes as a term of their own for each pin.
-set_wire_rc -signal -h_resistance 1.75702e-02 -h_capacitance 1.98939e-01 \
-    -v_resistance 2.42787e-02 -v_capacitance 1.35518e-01
+set_wire_rc -signal -h_resistance 1.66528e-02 -h_capacitance 1.93714e-01 \
+    -v_resistance 2.56089e-02 -v_capacitance 1.34304e-01
 set_wire_rc -clock -layer M5
