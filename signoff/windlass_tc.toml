@@ -72,3 +72,20 @@ reason = "held stable from before the request rises until the acknowledge has be
 scheme = "qualified"
 from   = ["u_bridge_core.read_data_hold", "u_bridge_core.error_hold"]
 reason = "held stable while the acknowledge is high, and taken by the fabric side only after its synchronized acknowledge"
+
+# Hand-off views
+[[rebuilt]]
+committed = "views/windlass_tc.lef"
+built     = "build/views/windlass_tc.lef"
+
+[[rebuilt]]
+committed = "views/windlass_tc_*.lib"
+built     = "build/views/windlass_tc_*.lib"
+
+[[rebuilt]]
+committed = "views/windlass_tc_*.sdc"
+built     = "build/views/windlass_tc_*.sdc"
+
+[[rebuilt]]
+committed = "views/windlass_tc_pins.csv"
+built     = "build/views/windlass_tc_pins.csv"
