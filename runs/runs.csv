@@ -31,3 +31,14 @@ closure_06,eb87229,route,13.4,,,,,,,lanes 0 and 1 mirror lanes 2 and 3 (closure_
 closure_07,b6b4179,signoff,20.4,0,3.1,,,,,margins from closure_06's losses; ECO repairs to detailed route's margin (closure_01.rst)
 closure_08,9fa324c,signoff,28.6,0,2.9,,0,,,global route margin 40 ps; every stage within its margin; final layout (closure_01.rst)
 signoff_05,dec338f,signoff,28.6,0,2.9,,0,11901,61,release run from a clean checkout: SIGNOFF OPEN with ir open; correlation fails (signoff_05.rst)
+closure_09,b56998c,final,42.2,0,4.9,,,,,fixed pin plan; correlation 21 and 2 over (correlation_02.rst)
+closure_10,b56998c with the fit of closure_09,final,31.4,0,,,,,,layer values fitted on closure_09; correlation 45 and 5 over (correlation_02.rst)
+closure_11,b56998c with the fit of closure_10,final,25.7,0,,,,,,placement values from long nets with pin vias apart; correlation 70 and 3 over (correlation_02.rst)
+closure_12,f0feed4 with the fit of closure_10,final,22.8,0,,,,,,a buffer after each delay cell driving over 10 um; correlation 13 and 16 over (correlation_02.rst)
+closure_13,196094e with the fit of closure_12,final,32.7,0,,,,,,placement repeaters every 60 um; correlation 17 and 4 over; every stage within its margin; final layout (correlation_02.rst)
+closure_14,1df3bc0,final,44.9,0,3.3,,,,,layer values fitted on closure_13; clock tree stage 91.7 ps over its 80 ps margin (rc_fit_03.rst)
+closure_15,05b50fb with the fit of closure_14,final,17.1,0,4.8,,,,,layer values fitted on closure_14; placement and ECO over their margins (rc_fit_03.rst)
+lanes_region_1,b56998c,place,,,,,,,,regions over the lane slices for the lane registers: placement stopped (GPL-0301) (correlation_02.rst)
+lanes_region_4,b56998c,grt,-8.1,-41,2.3,1668,,17935,,regions for the reach masks alone: global route overflow (correlation_02.rst)
+lanes_region_5,b56998c,grt,-59.3,-18288,-20.1,920,,18126,,regions for whole lanes with lanes 2 and 3's tables at MY (correlation_02.rst)
+lanes_region_6,b56998c,grt,-57.8,-17348,2.1,183,,18038,,as lanes_region_5 with tree buffers in their lane; clock spread 107 ps (correlation_02.rst)
