@@ -592,6 +592,9 @@ risk, so the outer bins sit at the centre of the strip with the lanes on
 either side. No crossbar wire is longer than about 200 um. Stub pins sit at
 the centre of the north edge and output pins at the centre of the south
 edge, and the AHB-Lite slave, clocks, resets and scan sit on the west edge.
+Each stream's pins stand over the logic or macro that takes or drives it,
+at positions that the pin plan fixes, so every layout of the block has the
+same pins (windlass-tc floorplan, section 5).
 
 11. Clocking
 ============

@@ -1,13 +1,119 @@
 .. ===========================================================================
-.. release.rst : contents and checks of release 1.0
+.. release.rst : contents and checks of each release
 .. ===========================================================================
 
-=======================
-windlass-tc release 1.0
-=======================
+====================
+windlass-tc releases
+====================
 
-1. Contents
-===========
+1. Release 1.1
+==============
+
+Release 1.1 is the hard block ``windlass_tc`` as built from commit
+``9ab12f5``, the layout of closure run 13. The release run, signoff_06, is
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of that commit,
+and its layout equalled closure run 13's byte for byte. The block is not
+signed off.
+
+1.1 Changes
+-----------
+
+The changes from release 1.0 are listed below, each with its reason.
+
+=======================================  ==============================================
+Change                                   Reason
+=======================================  ==============================================
+Fixed pin plan (``flow/pins.tcl``),      the pin placer ordered the pins anew for
+checked by ``make check-pins``           every layout, which the chip cannot plan
+                                         against
+A buffer after every delay cell that     a weak delay cell on a long net read 6 to 10%
+drives over 10 um                        slow on the placement estimate
+Placement repeaters every 60 um          the estimates missed most on nets of 70 to
+                                         160 um
+Placement values fitted on long nets,    the pin access vias had doubled the vertical
+with pin access vias apart               resistance of long nets
+Layer values fitted on closure run 12    the values of release 1.0 were fitted on
+                                         closure run 2
+Views committed in ``views/`` and        the chip team reads the LEF, Liberty, SDC and
+compared by sign-off (``[[rebuilt]]``)   pin table, which must equal what the flow
+                                         builds
+=======================================  ==============================================
+
+1.2 Contents
+------------
+
+The release holds the items of release 1.0 (section 2.1), with the layer
+values of RC fit 03 and the committed views. The views that chip
+integration reads are in ``views/``, each with a header that names its
+generator: the LEF abstract, Liberty for each mode at SS, TT and FF, the SDC
+of each mode, and the pin table. The GDS, netlist and SPEF stay build
+products of ``make views``, with the checksums of run signoff_06 given
+below. The SPEF's ``*DATE`` line changes with every build, so its checksum
+is also given without that line.
+
+========================  ==================================================================
+File                      SHA-256
+========================  ==================================================================
+``windlass_tc.gds``       ``b75d440734fc5e7d77a4f5c1e994dbc62fbb15d0dbe115a00d996db0b59c079b``
+``windlass_tc.v``         ``83a6a9d591e66df42d9e0abbd9932c74bff9cdc1f15b7550448960d25c1ee85f``
+``windlass_tc.spef``      ``35a9ee48c714bea009d0f0f64e01d7363464f66bb994ebeb4cb79fe80de1244a``
+SPEF without ``*DATE``    ``cd8369cdebb28ccb4b238633f27957b5dc301e136a023cbfc22bbfbae720ea7c``
+========================  ==================================================================
+
+1.3 Checks
+----------
+
+The checks of run signoff_06 are listed below with their results. Its
+record is ``runs/signoff_06.rst``.
+
+==============================================  ==========================
+Check                                           Result
+==============================================  ==========================
+Sign-off command, 34 checks                     OPEN: 28 passed, ir open
+                                                under a ``tool:`` row, 5
+                                                with nothing to judge
+Committed views against the built ones          passed, 10 of 10
+Equivalence of the routed netlist with the RTL  passed
+Floorplan targets                               9 of 9 passed
+Pins against the pin plan                       463 of 463 passed
+Scan shift through every chain                  passed
+SLVT share                                      passed, 15.3%
+Core-domain skew at SS, TT and FF               passed, 32.6 ps at most
+Four-state simulation after reset               passed
+IR stand-in at the specified macro powers       passed, 2.42% and 1.96%
+IR stand-in against sign-off's own drop         within 10% on both rails
+Read-back two-cycle proof                       passed
+Lane 3 truncation-half proof                    passed
+Views read back against the block               passed
+Estimated against extracted delay               failed, pending: 17 and 4
+                                                paths over 5%
+Stage margins                                   passed
+==============================================  ==========================
+
+1.4 Open and not checked
+------------------------
+
+* The static IR check stays open under its ``tool:`` row. It was run again
+  with the sign-off command 1.6d and still adds the specification's macro
+  powers to the macros' own Liberty power (132.0 mW of macro power against
+  the specification's 16.6 mW). It read 9.12% and 8.30%, and the
+  stand-in 2.42% and 1.96%.
+* The correlation of estimated and extracted delay misses on some paths
+  after an attempt at each class of miss (Correlation 02 of the run
+  records). The layer values did not settle within 5% between fits
+  (RC fit 03).
+* Hold at FF rests on 4.74 ps of slack. Flat timing of a chip can read
+  hold inside a block 4 to 6 ps worse than the block alone (the sign-off
+  command's notes on closing, ASAP7 at 20,000 cells and more), so the chip
+  should time the block flat.
+* The other items of release 1.0's list (section 2.3) still stand, but for
+  the lock check, which passed in run signoff_06.
+
+2. Release 1.0
+==============
+
+2.1 Contents
+------------
 
 Release 1.0 is the hard block ``windlass_tc`` as built from commit
 ``dec338f``, the layout of closure run 8. Every view is built from the
@@ -32,8 +138,8 @@ Testbench, model and cases          ``tb/``, ``model/``, ``tests/``
 Proofs                              ``checks/proofs/``
 ==================================  ==============================================
 
-2. Checks
-=========
+2.2 Checks
+----------
 
 The release run, signoff_05, is ``make signoff SIGNOFF_ARGS=--record`` from
 a clean checkout of ``dec338f``, with the views built and read back. Its
@@ -67,8 +173,8 @@ database, and the project's checks that need no whole sign-off run. On
 commit ``219c711``, whose later commits change only records and documents,
 it passed 18 of 18 steps in 31 min 39 s.
 
-3. Not checked
-==============
+2.3 Not checked
+---------------
 
 * The macros have a single typical Liberty view, no GDS and a behavioural
   model, so timing through them is an estimate and their layout is empty.

@@ -42,3 +42,4 @@ lanes_region_1,b56998c,place,,,,,,,,regions over the lane slices for the lane re
 lanes_region_4,b56998c,grt,-8.1,-41,2.3,1668,,17935,,regions for the reach masks alone: global route overflow (correlation_02.rst)
 lanes_region_5,b56998c,grt,-59.3,-18288,-20.1,920,,18126,,regions for whole lanes with lanes 2 and 3's tables at MY (correlation_02.rst)
 lanes_region_6,b56998c,grt,-57.8,-17348,2.1,183,,18038,,as lanes_region_5 with tree buffers in their lane; clock spread 107 ps (correlation_02.rst)
+signoff_06,9ab12f5,signoff,32.7,0,4.7,,0,11820,60.5,release 1.1 run from a clean checkout: SIGNOFF OPEN with ir open; correlation fails (signoff_06.rst)
