@@ -35,7 +35,8 @@ Run      Change                                                    Values
 =======  ========================================================  ==========
 
 A second series, lane regions 1 to 6, was made in a separate build from the
-commit of run 9 and did not go past global route (section 4.4).
+commit and layer values of run 10 and did not go past global route
+(section 4.4).
 
 2. Classes and causes
 =====================
@@ -92,12 +93,14 @@ Run      Ports         Table 3        Reach masks    Other          All         
          2 (-6.1%)     2 (-7.3%)      0              0              4 (-7.3%)
 14       7 (+11.4%)    1 (-5.8%)      0              16 (-8.0%)     24 (+11.4%)    +44.89    +3.27
          2 (+8.0%)     0              20 (+6.7%)     1 (+5.7%)      23 (+8.0%)
-15       RUN15_PORTS   RUN15_TABLE    RUN15_MASKS    RUN15_OTHER    RUN15_ALL      RUN15_S   RUN15_H
+15       8 (+6.7%)     0              5 (+9.4%)      23 (-9.7%)     36 (-9.7%)     +17.13    +4.76
+         2 (+6.6%)     0              1 (+5.2%)      6 (+6.7%)      9 (+6.7%)
 =======  ============  =============  =============  =============  =============  ========  =======
 
-Setup is the worst slack at SS and hold the worst at FF, in ps. Runs 9 and
-14 were timed by sign-off's slack check and the release by the whole
-sign-off. The other runs' setup is the project's own timing of the same
+Setup is the worst slack at SS and hold the worst at FF, in ps. Runs 9, 14
+and 15 were timed by sign-off's slack check and the release by the whole
+sign-off. The release 1.1 run, signoff_06, rebuilt run 13's layout byte for
+byte from a clean checkout, and its check gave run 13's figures again. The other runs' setup is the project's own timing of the same
 extraction (``checks/extracted_slack.tcl``), and their hold was not timed.
 
 4. Attempts
@@ -151,13 +154,15 @@ Each lane's pair engine was held in its own slice by a placement region,
 with lanes 2 and 3's bin tables turned to MY to face their lane. The
 placer closes every region that holds cells to all other cells, whatever
 its type, so the regions acted as fences. The results are given below, in
-ps of setup at SS, against run 10 as the baseline.
+ps of setup at SS, against run 10 as the baseline. Run 1 stopped in global
+placement (GPL-0301), because the lanes' logic without names had to fit
+outside the slices.
 
 ========  ======================================  ========  ========  ========  ==========
 Run       Regions                                 Place     Tree      Global    Overflow
 ========  ======================================  ========  ========  ========  ==========
 base      none                                    +40.31    +4.88     +0.60     3
-1         lane registers                          did not place (GPL-0301)
+1         lane registers                          stopped   --        --        --
 3, 5      lane logic, macros and new cells        -22.44    -31.33    -59.25    920
 4         reach masks alone                       +4.16     -6.75     -8.09     1,668
 6         as 5, tree buffers join their lane      -22.44    -21.46    -57.78    183
@@ -180,12 +185,12 @@ and short in others (9 to 12).
 
 Placement buffers nets longer than 60 um instead of 100 um (run 13). The
 global-route misses fell from 16 to 4 and the placement misses rose from 13
-to 17, within the spread that the runs show without any change.
+to 17, within the spread that the runs show from one layout to the next.
 
 5. What limits it
 =================
 
-From run 12 on, between 13 and 24 paths miss with the placement estimate
+From run 12 on, between 13 and 36 paths miss with the placement estimate
 and between 4 and 23 with the global-route estimate, with the worst error
 between 7 and 13%. Which nets miss changes from run to run, because a
 layout's few longest nets decide it. Each miss comes from a long net whose
@@ -198,7 +203,7 @@ misses. The item stays in ``signoff/pending``.
 ==============
 
 The lane regions were judged at placement, tree and global route only,
-with one placement seed. Runs 10 to 13 and 15 were not timed at FF. The
+with one placement seed. Runs 10 to 13 were not timed at FF, but run 13 was in its release run. The
 cause of each class was read from the paths of the release layout and of
 runs 11 and 12, and the later runs' misses were classed by their start and
 end points alone.

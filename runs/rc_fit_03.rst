@@ -2,9 +2,9 @@
 .. rc_fit_03.rst : layer values fitted on each layout in turn
 .. ===========================================================================
 
-===============================================================
+================================================================
 RC fit 03: layer values fitted on each layout, closure runs 9-15
-===============================================================
+================================================================
 
 1. Runs
 =======
