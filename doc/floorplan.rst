@@ -156,7 +156,10 @@ Every signal pin has a fixed place, set by the pin plan (``flow/pins.tcl``)
 from the die, the macros and the M5 straps, so every layout of the block
 has the same pins. The floorplan places them with ``place_pin`` and writes
 the pin table, and ``make check-pins`` holds a layout to the plan: each
-port on its edge and layer, at its position to the database unit. Pins on
+port on its edge and layer, at its position to the database unit. The plan
+is frozen from release 1.1 on, as the outline was at RTL freeze, because
+the chip plans its buses and channels against it twelve times over. A
+change to it is a change of the block's interface. Pins on
 the north and south edges are on M5, those on the west edge on M4. Every
 shape is 0.084 um deep and 0.024 um wide, the least that the layers allow.
 
