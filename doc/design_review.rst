@@ -189,10 +189,11 @@ pending list.
   and register file together with the fabric side free
   (``make check-readback-proof``). The proof does not cover the netlist
   or a capture after scan shift.
-* Hold at FF is thin on the final layout (+2.94 ps at sign-off), although
-  the ECO keeps 5 ps in its own view.
-* Estimated and extracted delay differ by more than 5% on 22 of the 1,000
-  worst paths at placement and 3 at global route (pending list).
+* Hold at FF is thin on the final layout (+4.74 ps at sign-off in run
+  signoff_06), although the ECO keeps 5 ps in its own view.
+* Estimated and extracted delay differ by more than 5% on 17 of the 1,000
+  worst paths at placement and 4 at global route on the final layout,
+  closure run 13 (run signoff_06 and the pending list).
 * The testbench holds the bridge to the edge counts of plan 8.1 and the
   drained outputs to the rule of the interface description (section 1.2).
   Both were taken from the RTL when the survivors were answered, and were

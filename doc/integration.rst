@@ -11,13 +11,13 @@ windlass-tc integration notes
 
 ``windlass_tc`` is placed in the trigger processor as a hard block, twelve
 instances to a chip, with ``LANES`` = 4. Each instance is one flat level in
-ASAP7 with 70,645 synthesized cells and 17 macros (run signoff_05). The
+ASAP7 with 70,503 synthesized cells and 17 macros (run signoff_06). The
 views that the chip reads are listed in the hand-off views description
 (windlass-tc hand-off views, section 1).
 
 Unless marked otherwise, every figure below comes from the release run
-signoff_05, the whole sign-off of commit ``dec338f`` from a clean checkout,
-whose layout is that of closure run 8. The block is not signed off
+signoff_06, the whole sign-off of commit ``9ab12f5`` from a clean checkout,
+whose layout is that of closure run 13. The block is not signed off
 (section 8).
 
 1.1 Outline
@@ -31,7 +31,7 @@ Item                            Value
 Die                             388.80 x 77.76 um (30,233 um2), 5:1
 Core                            386.64 x 75.60 um, 1.08 um inside the die
 Orientation                     R0, long edges north and south
-Utilization                     60.8% of the core
+Utilization                     60.5% of the core
 ==============================  ==========================================
 
 1.2 Pins
@@ -82,8 +82,8 @@ the order on the west edge and how the spans were derived.
 The picture below shows the outline, the macros and the pins of each
 interface, with each pin drawn as a 6 um tick. ``flow/pin_picture.py``
 draws it in KLayout from a final DEF and the set-up's LEF files. This one
-was drawn from the final layout of closure run 8, which has the floorplan
-of the floorplan description.
+was drawn from the final layout of closure run 13, which is the release
+layout.
 
 .. image:: integration_pins.png
    :width: 900
@@ -102,7 +102,7 @@ Clock           func        shift      Uncertainty      Port registers
 ==============  ==========  =========  ===============  =================
 ``clk_core``    714.3 ps    10 ns      21 ps setup,     631
                 (1.4 GHz)   (100 MHz)  8 ps hold
-``clk_fabric``  2.5 ns      10 ns      21 ps setup,     84
+``clk_fabric``  2.5 ns      10 ns      21 ps setup,     83
                 (400 MHz)   (100 MHz)  8 ps hold
 ==============  ==========  =========  ===============  =================
 
@@ -115,16 +115,16 @@ the two counts against the budget. Sign-off gave the figures below, in ps.
 ============================================  =======  =======  =======
 Figure                                        SS       TT       FF
 ============================================  =======  =======  =======
-Mean arrival, ``clk_core`` port registers     307.4    236.7    196.0
-Port register skew, ``clk_core``              13.2     9.0      9.0
-Mean arrival, ``clk_fabric`` port registers   59.7     45.2     37.1
-Port register skew, ``clk_fabric``            0.6      0.6      0.7
-Core-domain skew, project's check             41.1     31.9     28.1
+Mean arrival, ``clk_core`` port registers     315.1    238.8    195.4
+Port register skew, ``clk_core``              12.0     11.6     11.2
+Mean arrival, ``clk_fabric`` port registers   95.9     72.6     59.3
+Port register skew, ``clk_fabric``            0.8      0.8      0.9
+Core-domain skew, project's check             32.6     30.2     30.0
 ============================================  =======  =======  =======
 
 The core-domain skew covers every flip-flop and macro clock pin of
 ``clk_core``, against the specification's 60 ps. The worst clock slew was
-27.0 ps at TT. The models' clock insertion delays have not been compared
+32.4 ps at TT. The models' clock insertion delays have not been compared
 with the block (hand-off views, section 7), so the chip should use this
 table.
 
@@ -236,7 +236,7 @@ counted from the clock of the logic behind it. The resets have no budget.
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives
 5 fF, in both modes. The timing models are written without the driver, so
 that the chip counts its own (hand-off views, section 1). What the block
-left beyond these budgets in run signoff_05 is given in the hand-off views
+left beyond these budgets in run signoff_06 is given in the hand-off views
 description (section 6).
 
 5. Scan
@@ -245,7 +245,7 @@ description (section 6).
 Every flip-flop except the 12 of the synchronizers is a scan flip-flop.
 The 16 chains are stitched by location after placement, never mix clocks
 and hold at most 2,000 flip-flops each. Chain ``n`` runs from
-``scan_in[n]`` to ``scan_out[n]``. The chains of run signoff_05, traced
+``scan_in[n]`` to ``scan_out[n]``. The chains of run signoff_06, traced
 from its final layout by the scan check, are listed below.
 
 ===========  ==========  =====================  ====================
@@ -258,8 +258,8 @@ Chains       Clock       Flip-flops each        Output inverted
 
 The chains hold 14,773 flip-flops. Their lengths and inversions depend on
 the layout, and the scan check writes them anew for each one. The shift
-simulation through every chain passed on the release layout (run record
-Sign-off 05, section 3).
+simulation through every chain passed on the release layout in run
+signoff_06.
 
 ``scan_en`` is held at 0 in mode ``func`` and at 1 in mode ``shift``. It also
 drives the test enable of every clock gate, so shift opens every gate.
@@ -288,7 +288,7 @@ VSS    M9     18      1.6 um   21.6 um   10.08 to 377.28 um            1.071 to 
 
 The drop figures below assume an ideal supply along every strap of both
 nets. The chip's grid must therefore reach each of the 36 straps over its
-length. At 51.6 mW (section 7) and 0.70 V one instance draws about 74 mA.
+length. At 51.1 mW (section 7) and 0.70 V one instance draws about 73 mA.
 
 6.2 Static IR drop
 ------------------
@@ -298,20 +298,20 @@ between them. The specification gives the block 3% on each rail, counted
 from its M9 pins, and sets no figure for the chip. The chip's grid up to
 the block's straps must therefore be held to the chip's total limit less
 3%. The project's stand-in (run record IR 01, section 8) gave the block's
-own drop below, on the routed layout of run signoff_05 at the workload's
+own drop below, on the routed layout of run signoff_06 at the workload's
 power, TT and 0.700 V, with each macro at the specification's power.
 
 =====  ============  ================  ============  =====================
 Rail   Block limit   Block drop        Left          Sign-off's check
 =====  ============  ================  ============  =====================
-VDD    3%            2.47% (17.32 mV)  0.53 points   9.10%, open
-VSS    3%            2.23% (15.61 mV)  0.77 points   8.29%, open
+VDD    3%            2.42% (16.94 mV)  0.58 points   9.12%, open
+VSS    3%            1.96% (13.73 mV)  1.04 points   8.30%, open
 =====  ============  ================  ============  =====================
 
 Sign-off's own check adds the specification's macro powers to the kit
 macros' Liberty power and judges about 132 mW of macro power. It stays open
 in the pending list as a fault of the check. Given sign-off's macro powers,
-the stand-in reads 9.60% and 8.97%, within 10% of the check. Its figures
+the stand-in reads 9.62% and 8.98%, within 10% of the check. Its figures
 rest on the macros' single Liberty view, and are estimates.
 
 6.3 Routing layers and keep-outs
@@ -346,23 +346,23 @@ Total               17             16.6 mW
 
 Sign-off's power check ran the testbench's workload, which offers events
 back to back at the full stream rate, in mode ``func`` at TT. It read the
-power below for run signoff_05. The activity comes from a run without cell
+power below for run signoff_06. The activity comes from a run without cell
 delays, so glitch power is left out.
 
 ======================================  ===========
 Figure                                  Power
 ======================================  ===========
-Clock network                           11.7 mW
+Clock network                           11.2 mW
 Sequential cells                        21.5 mW
 Combinational cells                     1.8 mW
-Logic, with 2.4 mW of leakage           35.0 mW
+Logic, with 2.4 mW of leakage           34.5 mW
 Macros, kit Liberty plus specification  132.0 mW
-Block, sign-off's total                 167.0 mW
-Block, at the specification's macros    51.6 mW
+Block, sign-off's total                 166.6 mW
+Block, at the specification's macros    51.1 mW
 ======================================  ===========
 
 The last row is the logic with the macros at 16.6 mW, as the IR stand-in
-judges it. Twelve instances then draw about 0.62 W, and about 2.0 W if the
+judges it. Twelve instances then draw about 0.61 W, and about 2.0 W if the
 kit macros' Liberty power were real. The macros have one Liberty view for
 every corner, so all these figures are estimates.
 
@@ -378,10 +378,11 @@ or the pending list of sign-off.
   (section 6.2).
 * The project's correlation check is not met on the release layout. Of the
   1,000 worst paths at SS, estimated delay differs from extracted by more
-  than 5% on 22 at placement (worst -11.20%) and on 3 at global route
-  (worst -8.65%). Three attempts are recorded in the run record Closure 01.
-* Hold at FF has 2.94 ps of slack at sign-off (0.27 ps on run
-  signoff_04c), under the 5 ps that the ECO keeps in its own view.
+  than 5% on 17 at placement (worst -11.55%) and on 4 at global route
+  (worst -7.28%). The attempts are recorded in the run records Closure 01
+  and Correlation 02.
+* Hold at FF has 4.74 ps of slack at sign-off (2.94 ps in run signoff_05),
+  under the 5 ps that the ECO keeps in its own view.
 * The bin table read-back is a two-cycle path in the constraints. Its proof
   covers the RTL of the register bridge and register file, but neither the
   netlist nor a capture after scan shift.
@@ -396,5 +397,6 @@ or the pending list of sign-off.
   is a rule of the testbench until the specification states it (plan 5.9).
 * A bin table write just before a core reset stays in the macro although
   it is answered with ERROR (section 3).
-* Pin positions, scan chain lengths and inversions change with each layout
-  (sections 1.2 and 5). The chip must take them from the release views.
+* Scan chain lengths and inversions change with each layout (section 5),
+  and the figures there hold for the release layout alone. The pin
+  positions are fixed by the pin plan and do not change (section 1.2).

@@ -42,7 +42,10 @@ multiple of 5 ps above that loss, and never under 5 ps. A larger margin
 changes the repair that sets the losses, so each margin was derived from a
 run that used the margins before it, and the runs went on until every
 stage's loss at the critical ends of the final layout lay within its
-margin. The runs are Closure 01 of the run records (runs 2 to 8).
+margin. The runs are Closure 01 of the run records (runs 2 to 8). The
+margins were not changed after run 8. Closure runs 9 to 13 (Correlation 02
+and RC fit 03 of the run records) were made with them and kept every stage
+within its margin, and run 13 is the final layout (section 4).
 
 ===============  ==========  ============================================
 Stage            Margin      Set from
@@ -53,7 +56,8 @@ Placement        125 ps      123.9 ps in run 6
 Clock tree       80 ps       79.0 ps in run 6
 Global route     40 ps       37.3 ps in run 7
 Detailed route   20 ps       15.8 ps in run 6
-ECO              5 ps        its loss is negative, so the least margin
+ECO              5 ps        its loss is negative (-7.0 ps in run 8),
+                             so the least margin
 ===============  ==========  ============================================
 
 Most of the losses come from hold cells. From run 3 on, sign-off's
@@ -96,25 +100,37 @@ extracted delay.
 4. Final layout
 ===============
 
-The losses of the final layout, closure run 8, are given below in ps. The
-layout is that of the release run, and sign-off's setup slack there is
-+28.56 ps. The last columns give the loss at each of sign-off's 1,000
-worst endpoints, as median, 99th percentile and largest.
+The losses of the final layout, closure run 13, are given below in ps.
+They come from the correlation check of the release run signoff_06 (commit
+``9ab12f5``), whose final DEF equals that of closure run 13 byte for byte.
+Sign-off's setup slack there is +32.74 ps. The last columns give the loss
+at each of sign-off's 1,000 worst endpoints, as median, 99th percentile and
+largest.
 
 ==============  ========  ======  =======  ======  ========  ======  =====  ======  ======  ======
 Stage           Reported  Loss    Retimed  Loss    Critical  Median  P99    Max     Margin  Result
 ==============  ========  ======  =======  ======  ========  ======  =====  ======  ======  ======
-Synthesis       1.02      -27.55  --       --      --        --      --     --      5       met
-Placement       44.64     16.08   44.64    16.07   116.93    27.17   86.28  116.93  125     met
-Clock tree      3.44      -25.12  6.49     -22.08  -6.91     13.57   59.38  77.40   80      met
-Global route    21.89     -6.67   15.01    -13.56  -10.87    -9.94   20.45  23.78   40      met
-Detailed route  21.09     -7.47   21.59    -6.97   -5.82     -5.06   0.11   1.39    20      met
-ECO             21.59     -6.97   21.59    -6.97   -5.82     -5.06   0.11   1.39    5       met
+Synthesis       3.01      -29.73  --       --      --        --      --     --      5       met
+Placement       51.20     18.46   51.20    18.47   88.97     22.12   78.34  99.77   125     met
+Clock tree      5.28      -27.46  4.37     -28.37  74.64     14.27   47.77  86.94   80      met
+Global route    8.44      -24.30  6.46     -26.28  5.42      -3.10   7.63   13.40   40      met
+Detailed route  4.98      -27.76  6.79     -25.95  -3.60     -5.33   2.87   3.99    20      met
+ECO             23.37     -9.37   23.37    -9.37   -3.62     -5.33   2.87   3.99    5       met
 ==============  ========  ======  =======  ======  ========  ======  =====  ======  ======  ======
 
-Three endpoints lie within 10 ps of the worst. Placement's largest loss
-there, 116.93 ps, is at a register of the stub writer behind the stub
-ports.
+Eight endpoints lie within 10 ps of the worst. Seven are the stub writer's
+``port_data`` and ``port_count`` registers of the outer stream, and one is
+a skid register of projection buffer 3 (``u_proj_buffer3``). Placement's
+largest loss there, 88.97 ps, is at that skid register, and the clock
+tree's, 74.64 ps, at ``port_data[29]`` of the stub writer.
+
+The clock tree stage's largest loss over the 1,000 worst endpoints is
+86.94 ps, above its 80 ps margin, at the stub writer's ``port_valid``
+register of the outer stream. That endpoint's sign-off slack is +70.21 ps,
+37.5 ps above the worst, so it does not set the margin (section 2). In
+release 1.0 (run signoff_05, the layout of closure run 8) the clock tree's
+largest loss over its 1,000 worst endpoints was 77.40 ps, within the
+margin.
 
 5. Limits
 =========
