@@ -34,13 +34,15 @@ check-floorplan: $(LAYOUT_STAGE) $(FLOORPLAN_CHAINS)
 	@mkdir -p $(CHECKS_DIR)
 	$(call floorplan_check,$(LAYOUT_ODB),$(CHECKS_DIR)/floorplan.txt)
 
-# A copy of the layout with a logic cell in inner bin 0's pin channel, bin
-# table 0 flipped and a stub pin on the south edge must fail on all three,
-# whatever the pending list holds.
+# A copy of the layout with a logic cell in inner bin 0's pin channel, outer
+# bin 0 flipped and a stub pin on the south edge must fail on all three,
+# whatever the pending list holds. An outer bin must face the centre line in
+# every layout, while a bin table whose readers stand about its middle may
+# face either way, as table 0 does in closure run 13.
 check-floorplan-fails: $(LAYOUT_STAGE) $(FLOORPLAN_CHAINS)
 	@mkdir -p $(FLOORPLAN_BAD)
 	LAYOUT_ODB=$(LAYOUT_ODB) BAD_ODB=$(FLOORPLAN_BAD)/$(TOP).odb CHANNEL_MACRO=u_inner_bin0.u_macro \
-	    FLIPPED_MACRO=u_bin_table0.u_macro MOVED_PIN=stub_inner_valid \
+	    FLIPPED_MACRO=u_outer_bin0.u_macro MOVED_PIN=stub_inner_valid \
 	    $(call run_layout,$(FLOORPLAN_BAD)/make_bad_layout.log,checks/make_bad_layout.tcl)
 	cell=$$(sed -n 's/^make_bad_layout: moved cell \([^ ]*\) .*/\1/p' $(FLOORPLAN_BAD)/make_bad_layout.log); \
 	status=0; PENDING=/dev/null $(call floorplan_check,$(FLOORPLAN_BAD)/$(TOP).odb,$(FLOORPLAN_BAD)/check.txt) \
@@ -48,7 +50,7 @@ check-floorplan-fails: $(LAYOUT_STAGE) $(FLOORPLAN_CHAINS)
 	grep -E '^[a-z].*  (PASS|OPEN|FAIL)  ' $(FLOORPLAN_BAD)/check.txt; \
 	test $$status -eq 1 && test -n "$$cell" && \
 	grep -F "    fault: $$cell (" $(FLOORPLAN_BAD)/check.txt | grep -qF ") in the channel of u_inner_bin0.u_macro" && \
-	grep -q '^    fault: u_bin_table0\.u_macro: ' $(FLOORPLAN_BAD)/check.txt && \
+	grep -q '^    fault: u_outer_bin0\.u_macro: ' $(FLOORPLAN_BAD)/check.txt && \
 	grep -q '^    fault: stub_inner_valid .* on the south edge' $(FLOORPLAN_BAD)/check.txt
 	@echo "check-floorplan-fails: the cell in the channel, the flipped macro and the moved pin were found"
 
