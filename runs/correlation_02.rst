@@ -187,6 +187,19 @@ Placement buffers nets longer than 60 um instead of 100 um (run 13). The
 global-route misses fell from 16 to 4 and the placement misses rose from 13
 to 17, within the spread that the runs show from one layout to the next.
 
+4.6 Via resistance in the estimate (table 3)
+--------------------------------------------
+
+The global-route estimate already prices the guides' vias at the kit's
+values (``set_layer_rc -via`` in ``flow/layer_rc.tcl``). On the release
+layout, bin table 3's read net had 110 um more of M2 and M4 in its route
+than in its guide, and about 90 vias more, so its resistance to the first
+reader was 5.02 kilohm against 2.47 estimated. The difference lies in wire
+and vias that the guides do not hold, so no via or layer value can price
+them without pricing every other net's guides wrong. The same path in
+lanes 0 and 1, whose readers stand 10 to 12 um from the table, is within
+1%. No change was made to the estimate for this class.
+
 5. What limits it
 =================
 
