@@ -90,6 +90,13 @@ Estimated against extracted delay               failed, pending: 17 and 4
 Stage margins                                   passed
 ==============================================  ==========================
 
+CI (``make ci`` through ``.ci/run``, on a clean clone with an empty HOME)
+passed 20 of 20 steps on commit ``2afb8a5`` in 29 min 26 s, the pin check
+and its failing copies among them. The commits after it change only
+records and documents. On commit ``a64fc4b`` the floorplan check's failing
+copy had passed, because the flipped bin table 0 faced its readers either
+way on the new layout, and it now flips outer bin 0.
+
 1.4 Open and not checked
 ------------------------
 
