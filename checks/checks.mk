@@ -58,12 +58,18 @@ check-floorplan-fails: $(LAYOUT_STAGE) $(FLOORPLAN_CHAINS)
 # Pin plan
 # ===========================================================================
 
-PINS_DIR := $(CHECKS_DIR)/pins
-PINS_BAD := $(CHECKS_DIR)/pins_bad
+PINS_DIR   := $(CHECKS_DIR)/pins
+PINS_BAD   := $(CHECKS_DIR)/pins_bad
+PINS_TABLE := views/$(TOP)_pins.csv
 
+# The layout is held to the plan computed from its own database and to the
+# committed table of release 1.1, which a moved macro would leave behind.
 # pin_check LAYOUT_ODB FOLDER
-pin_check = LAYOUT_ODB=$(1) PINS_TCL=flow/pins.tcl OUT_DIR=$(2) \
+pin_check = LAYOUT_ODB=$(1) PINS_TCL=flow/pins.tcl PINS_TABLE=$(PINS_TABLE) OUT_DIR=$(2) \
     $(call run_layout,$(2)/pin_check.log,checks/pin_check.tcl)
+
+# pin_faults COPY KIND gives the ports of a failing copy's plan or table faults.
+pin_faults = sed -n 's/^$(2) fault: *\([^ ]*\) .*/\1/p' $(PINS_BAD)/$(1)/report.txt | sort -u | xargs
 
 check-pins check-pins-fails: THREADS = $(CHECK_THREADS)
 
@@ -73,22 +79,34 @@ check-pins: $(LAYOUT_STAGE)
 
 # One copy with stub_outer_data[5] two M5 tracks east of its slot and one
 # with proj2_data[3] and proj2_data[4] swapped must each fail on exactly
-# those ports.
+# those ports, against the plan and the table alike.
+# A third copy has proj2's buffer 40 sites east, with the pins placed again
+# by the plan as the floorplan places them. It must pass the plan and fail
+# the table on exactly the pins that moved with the buffer.
 check-pins-fails: $(LAYOUT_STAGE)
 	@rm -rf $(PINS_BAD)
 	@mkdir -p $(PINS_BAD)
-	LAYOUT_ODB=$(LAYOUT_ODB) MOVED_PIN='stub_outer_data[5]' MOVED_EAST_UM=0.096 \
+	LAYOUT_ODB=$(LAYOUT_ODB) PINS_TCL=flow/pins.tcl MOVED_PIN='stub_outer_data[5]' MOVED_EAST_UM=0.096 \
 	    MOVED_ODB=$(PINS_BAD)/moved/$(TOP).odb SWAPPED_PINS='proj2_data[3] proj2_data[4]' \
-	    SWAPPED_ODB=$(PINS_BAD)/swapped/$(TOP).odb \
+	    SWAPPED_ODB=$(PINS_BAD)/swapped/$(TOP).odb MOVED_MACRO=u_proj_buffer2.g_ram.u_fifo_ram.u_macro \
+	    MACRO_EAST_UM=2.16 MACRO_ODB=$(PINS_BAD)/macro/$(TOP).odb \
 	    $(call run_layout,$(PINS_BAD)/make_bad_pins.log,checks/make_bad_pins.tcl)
-	for copy in moved swapped; do \
+	for copy in moved swapped macro; do \
 	    status=0; $(call pin_check,$(PINS_BAD)/$$copy/$(TOP).odb,$(PINS_BAD)/$$copy) > /dev/null || status=$$?; \
-	    grep -E '^(fault|pin check)' $(PINS_BAD)/$$copy/report.txt; \
+	    grep -E '^(plan fault|table fault|pin check)' $(PINS_BAD)/$$copy/report.txt; \
 	    test $$status -eq 1 || exit 1; \
 	done
-	test "$$(sed -n 's/^fault: \([^ ]*\) .*/\1/p' $(PINS_BAD)/moved/report.txt | sort -u | xargs)" = "stub_outer_data[5]"
-	test "$$(sed -n 's/^fault: \([^ ]*\) .*/\1/p' $(PINS_BAD)/swapped/report.txt | sort -u | xargs)" = "proj2_data[3] proj2_data[4]"
-	@echo "check-pins-fails: the moved pin and the swapped pair were found"
+	test "$$($(call pin_faults,moved,plan))" = "stub_outer_data[5]"
+	test "$$($(call pin_faults,moved,table))" = "stub_outer_data[5]"
+	test "$$($(call pin_faults,swapped,plan))" = "proj2_data[3] proj2_data[4]"
+	test "$$($(call pin_faults,swapped,table))" = "proj2_data[3] proj2_data[4]"
+	followed=$$(sed -n 's/^make_bad_pins: followed \([^ ]*\)$$/\1/p' $(PINS_BAD)/make_bad_pins.log | sort -u | xargs); \
+	echo "pins that moved with the buffer: $$(wc -w <<< "$$followed")"; \
+	test -n "$$followed" && ! tr ' ' '\n' <<< "$$followed" | grep -qv '^proj2_' && \
+	test -z "$$($(call pin_faults,macro,plan))" && \
+	grep -q '^pin check: \([0-9]*\) of \1 pins at the plan with 0 differences, ' $(PINS_BAD)/macro/report.txt && \
+	test "$$($(call pin_faults,macro,table))" = "$$followed"
+	@echo "check-pins-fails: the moved pin, the swapped pair and the pins that moved with the buffer were found"
 
 # ===========================================================================
 # Equivalence of the layout's netlist with the RTL

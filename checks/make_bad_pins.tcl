@@ -69,3 +69,45 @@ set_pin_shape $first  $second_shape
 set_pin_shape $second $first_shape
 puts "make_bad_pins: swapped $first and $second"
 write_copy $env(SWAPPED_ODB) [dict create $first $second_shape $second $first_shape]
+
+# ===========================================================================
+# Macro moved, with the pins placed again by the plan
+# ===========================================================================
+
+# The plan follows the macro as it would in the floorplan, so this copy
+# differs from the layout only against the committed table.
+ord::clear
+read_db $env(LAYOUT_ODB)
+source $env(PINS_TCL)
+set block [ord::get_db_block]
+
+set before [dict create]
+foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    dict set before [$port getName] [pin_shape [$port getName]]
+}
+
+set macro [$block findInst $env(MOVED_MACRO)]
+if {$macro eq "NULL" || ![[$macro getMaster] isBlock]} {
+    error "make_bad_pins: no macro $env(MOVED_MACRO)"
+}
+lassign [$macro getLocation] x y
+set shift [expr {round($env(MACRO_EAST_UM) * $dbu)}]
+set status [$macro getPlacementStatus]
+$macro setPlacementStatus PLACED
+$macro setLocation [expr {$x + $shift}] $y
+$macro setPlacementStatus $status
+puts "make_bad_pins: moved $env(MOVED_MACRO) from ($x $y) to ([expr {$x + $shift}] $y)"
+pin_plan::place
+
+set followed [dict create]
+dict for {name shape} $before {
+    if {[pin_shape $name] ne $shape} {
+        dict set followed $name [pin_shape $name]
+        puts "make_bad_pins: followed $name"
+    }
+}
+if {![dict size $followed]} {
+    error "make_bad_pins: no pin moved with $env(MOVED_MACRO)"
+}
+write_copy $env(MACRO_ODB) $followed
