@@ -7,6 +7,7 @@ module event_sequencer #(
 ) (
     input                    clk,
     input                    reset,
+    input                    test_enable,
     input                    run,
 
     // Stub writer
@@ -79,6 +80,8 @@ module event_sequencer #(
     reg [2:0] tag_hold [0:7];
 
     wire tag_ok = tag_free[next_tag] & (tag_hold[next_tag] == 3'd0);
+    wire held   = (tag_hold[0] != 3'd0) | (tag_hold[1] != 3'd0) | (tag_hold[2] != 3'd0) | (tag_hold[3] != 3'd0)
+                | (tag_hold[4] != 3'd0) | (tag_hold[5] != 3'd0) | (tag_hold[6] != 3'd0) | (tag_hold[7] != 3'd0);
 
     // -----------------------------------------------------------------------
     // Open and close
@@ -93,7 +96,19 @@ module event_sequencer #(
     assign window_opening = half_complete[opening_half] & run & tag_ok & ~blocked
                           & (~window_read | closing);
 
-    always @(posedge clk) begin
+    // The tag check and the lanes' busy flags arrive late, so the gates treat
+    // an opening as possible once the next half is complete.
+    wire may_open = run & half_complete[opening_half];
+    wire window_clk;
+
+    clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (reset | window_read | may_open),
+        .test_enable (test_enable),
+        .gated_clk   (window_clk)
+    );
+
+    always @(posedge window_clk) begin
         if (reset) begin
             window_read  <= 1'b0;
             window_half  <= 1'b0;
@@ -125,7 +140,16 @@ module event_sequencer #(
 
     integer tag;
 
-    always @(posedge clk) begin
+    wire tag_hold_clk;
+
+    clock_gate u_tag_hold_gate (
+        .clk         (clk),
+        .enable      (reset | closing | held),
+        .test_enable (test_enable),
+        .gated_clk   (tag_hold_clk)
+    );
+
+    always @(posedge tag_hold_clk) begin
         for (tag = 0; tag < 8; tag = tag + 1) begin
             if (reset) begin
                 tag_hold[tag] <= 3'd0;
@@ -165,7 +189,16 @@ module event_sequencer #(
         end
     end
 
-    always @(posedge clk) begin
+    wire events_clk;
+
+    clock_gate u_events_gate (
+        .clk         (clk),
+        .enable      (reset | (may_open & (~window_read | window_final | all_done))),
+        .test_enable (test_enable),
+        .gated_clk   (events_clk)
+    );
+
+    always @(posedge events_clk) begin
         if (reset) begin
             events <= 16'd0;
         end else if (window_opening && events != 16'hFFFF) begin

@@ -7,6 +7,7 @@ module lane_arbiter #(
 ) (
     input                     clk,
     input                     reset,
+    input                     test_enable,
 
     // Lane queue heads, each {tag, inner stub, outer stub}
     input      [LANES-1:0]    head_valid,
@@ -50,12 +51,26 @@ module lane_arbiter #(
 
     wire take = (|head_valid) & credits_ok;
 
+    // Every take needs a valid head, so the gates of the registers that load
+    // on a take open on any valid head instead. The credit check is left
+    // out to keep the enable short.
+    wire any_head = |head_valid;
+
     // A credit comes back one cycle after its word leaves the port, because
     // the handshake is registered in the buffer. Out-of-range layers give
     // theirs back as the tracklet leaves the calculator.
     integer layer;
 
-    always @(posedge clk) begin
+    wire credit_clk;
+
+    clock_gate u_credit_gate (
+        .clk         (clk),
+        .enable      (reset | any_head | (|proj_sent) | tpar_sent | calc_out_valid),
+        .test_enable (test_enable),
+        .gated_clk   (credit_clk)
+    );
+
+    always @(posedge credit_clk) begin
         if (reset) begin
             for (layer = 0; layer < 4; layer = layer + 1) begin
                 proj_credit[layer] <= 6'd32;
@@ -119,7 +134,7 @@ module lane_arbiter #(
     wire [66:0] chosen_data = head_data[67*chosen_lane +: 67];
     wire [2:0]  chosen_tag  = chosen_data[66:64];
 
-    reg [9:0] next_index [0:7];
+    wire [9:0] next_index [0:7];
 
     // Each lane's index is looked up while the round robin decides, so that
     // only the final choice follows the arbitration.
@@ -133,19 +148,46 @@ module lane_arbiter #(
         end
     end
 
-    integer tag;
-
     // A window opens only when its tag is free, so no tracklet of the tag's
-    // previous event is taken in the cycle that clears the count.
-    always @(posedge clk) begin
-        for (tag = 0; tag < 8; tag = tag + 1) begin
-            if (reset || (window_start && window_tag == tag[2:0])) begin
-                next_index[tag] <= 10'd0;
-            end else if (take && chosen_tag == tag[2:0]) begin
-                next_index[tag] <= next_index[tag] + 10'd1;
+    // previous event is taken in the cycle that clears the count. The
+    // indices are gated in two groups by the tag's top bit, and a group's
+    // gate opens on its window start or on a valid head of one of its tags.
+    genvar group;
+    genvar member;
+
+    generate
+        for (group = 0; group < 2; group = group + 1) begin : index_groups
+            wire [LANES-1:0] group_head;
+            wire             next_index_clk;
+
+            for (lane = 0; lane < LANES; lane = lane + 1) begin : heads
+                assign group_head[lane] = head_valid[lane] & (head_data[67*lane+66] == group);
+            end
+
+            clock_gate u_next_index_gate (
+                .clk         (clk),
+                .enable      (reset | (window_start & (window_tag[2] == group)) | (|group_head)),
+                .test_enable (test_enable),
+                .gated_clk   (next_index_clk)
+            );
+
+            for (member = 0; member < 4; member = member + 1) begin : tags
+                localparam [2:0] TAG = 4*group + member;
+
+                reg [9:0] value;
+
+                always @(posedge next_index_clk) begin
+                    if (reset || (window_start && window_tag == TAG)) begin
+                        value <= 10'd0;
+                    end else if (take && chosen_tag == TAG) begin
+                        value <= value + 10'd1;
+                    end
+                end
+
+                assign next_index[TAG] = value;
             end
         end
-    end
+    endgenerate
 
     // -----------------------------------------------------------------------
     // Calculator input register
@@ -159,12 +201,35 @@ module lane_arbiter #(
         end
     end
 
-    always @(posedge clk) begin
+    // Inner stub with its tag and index, and outer stub, on two gates
+    wire calc_inner_clk;
+    wire calc_outer_clk;
+
+    clock_gate u_calc_inner_gate (
+        .clk         (clk),
+        .enable      (any_head),
+        .test_enable (test_enable),
+        .gated_clk   (calc_inner_clk)
+    );
+
+    clock_gate u_calc_outer_gate (
+        .clk         (clk),
+        .enable      (any_head),
+        .test_enable (test_enable),
+        .gated_clk   (calc_outer_clk)
+    );
+
+    always @(posedge calc_inner_clk) begin
         if (take) begin
             calc_tag   <= chosen_tag;
             calc_inner <= chosen_data[63:32];
-            calc_outer <= chosen_data[31:0];
             calc_index <= lane_index[chosen_lane];
+        end
+    end
+
+    always @(posedge calc_outer_clk) begin
+        if (take) begin
+            calc_outer <= chosen_data[31:0];
         end
     end
 
@@ -174,7 +239,16 @@ module lane_arbiter #(
     // TRACKLETS counter
     // -----------------------------------------------------------------------
 
-    always @(posedge clk) begin
+    wire tracklets_clk;
+
+    clock_gate u_tracklets_gate (
+        .clk         (clk),
+        .enable      (reset | any_head),
+        .test_enable (test_enable),
+        .gated_clk   (tracklets_clk)
+    );
+
+    always @(posedge tracklets_clk) begin
         if (reset) begin
             tracklets <= 16'd0;
         end else if (take && tracklets != 16'hFFFF) begin

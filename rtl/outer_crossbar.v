@@ -7,6 +7,7 @@ module outer_crossbar #(
 ) (
     input                     clk,
     input                     reset,
+    input                     test_enable,
     input                     window_half,
 
     // Lane requests
@@ -89,7 +90,28 @@ module outer_crossbar #(
         end
     end
 
-    always @(posedge clk) begin
+    // Round-robin masks and data selects share a gate, which opens on any
+    // request and, to clear the selects, while a select is still set.
+    reg [3:0] select [0:LANES-1];
+
+    reg [LANES-1:0] selected;
+
+    always @(*) begin
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            selected[lane] = (select[lane] != 4'd0);
+        end
+    end
+
+    wire arbiter_clk;
+
+    clock_gate u_arbiter_gate (
+        .clk         (clk),
+        .enable      (reset | (|request_valid) | (|selected)),
+        .test_enable (test_enable),
+        .gated_clk   (arbiter_clk)
+    );
+
+    always @(posedge arbiter_clk) begin
         for (bin = 0; bin < 4; bin = bin + 1) begin
             if (reset) begin
                 after_last[bin] <= {LANES{1'b1}};
@@ -136,9 +158,7 @@ module outer_crossbar #(
     // The select is a register per lane, one-hot by bin, so that the path
     // from the macro output to the lane's outer-word register holds nothing
     // but the 4:1 multiplexer and the wire.
-    reg [3:0] select [0:LANES-1];
-
-    always @(posedge clk) begin
+    always @(posedge arbiter_clk) begin
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             if (reset) begin
                 select[lane] <= 4'd0;

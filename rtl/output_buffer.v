@@ -9,10 +9,12 @@ module output_buffer #(
 ) (
     input                  clk,
     input                  reset,
+    input                  test_enable,
 
     // From the calculator's last stage
     input                  in_valid,
     input      [WIDTH-1:0] in_data,
+    input                  in_update,
 
     // Port
     output reg             out_valid,
@@ -129,8 +131,32 @@ module output_buffer #(
         end
     end
 
+    // Data register gates
+    // out_ready is too late for a gate's enable, so the gates open on an
+    // earlier superset and the registers keep their own load conditions. A
+    // drained port register follows the source's data, which changes only
+    // on the edge that in_update marks, so the port's gate opens then and
+    // whenever a word is held or on offer. The skid register matters only
+    // once its valid bit is set, which needs a word on offer.
+    wire port_clk;
+    wire skid_clk;
+
+    clock_gate u_port_gate (
+        .clk         (clk),
+        .enable      (out_valid | skid_valid | fetched_valid | in_valid | in_update),
+        .test_enable (test_enable),
+        .gated_clk   (port_clk)
+    );
+
+    clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (fetched_valid | in_valid),
+        .test_enable (test_enable),
+        .gated_clk   (skid_clk)
+    );
+
     // Port register
-    always @(posedge clk) begin
+    always @(posedge port_clk) begin
         if (advance) begin
             if (skid_valid) begin
                 out_data <= skid_data;
@@ -144,7 +170,7 @@ module output_buffer #(
 
     // An empty skid register loads whatever is on offer. Its valid bit
     // decides whether that word counts.
-    always @(posedge clk) begin
+    always @(posedge skid_clk) begin
         if (skid_load) begin
             skid_data <= fetched_valid ? fetched_data : in_data;
         end

@@ -9,6 +9,7 @@ module pair_engine #(
 ) (
     input              clk,
     input              reset,
+    input              test_enable,
     input              run,
     input      [13:0]  dphi_max,
 
@@ -161,11 +162,36 @@ module pair_engine #(
     // start of the cycle, so taking a stub out of the search never waits
     // for the grant, and one stub a cycle still flows.
     reg [1:0] stubs;
-    reg       stub_half       [0:1];
-    reg       stub_bin_second [0:1];
-    reg [6:0] stub_slot       [0:1];
-    reg [3:0] stub_reach      [0:1];
-    reg [1:0] stub_outer      [0:1];
+
+    // The two entries are separate registers because they are on different
+    // clocks.
+    reg       head_half;
+    reg       head_bin_second;
+    reg [6:0] head_slot;
+    reg [3:0] head_reach;
+    reg [1:0] head_outer;
+    reg       second_half;
+    reg       second_bin_second;
+    reg [6:0] second_slot;
+    reg [3:0] second_reach;
+    reg [1:0] second_outer;
+
+    wire       stub_half       [0:1];
+    wire       stub_bin_second [0:1];
+    wire [6:0] stub_slot       [0:1];
+    wire [3:0] stub_reach      [0:1];
+    wire [1:0] stub_outer      [0:1];
+
+    assign stub_half[0]       = head_half;
+    assign stub_bin_second[0] = head_bin_second;
+    assign stub_slot[0]       = head_slot;
+    assign stub_reach[0]      = head_reach;
+    assign stub_outer[0]      = head_outer;
+    assign stub_half[1]       = second_half;
+    assign stub_bin_second[1] = second_bin_second;
+    assign stub_slot[1]       = second_slot;
+    assign stub_reach[1]      = second_reach;
+    assign stub_outer[1]      = second_outer;
 
     reg       cursor_valid;
     reg       cursor_half;
@@ -230,17 +256,31 @@ module pair_engine #(
     end
 
     always @(posedge clk) begin
-        stub_half[0]       <= head_half_next;
-        stub_bin_second[0] <= head_bin_next;
-        stub_slot[0]       <= head_slot_next;
-        stub_reach[0]      <= head_reach_next;
-        stub_outer[0]      <= head_outer_next;
+        head_half       <= head_half_next;
+        head_bin_second <= head_bin_next;
+        head_slot       <= head_slot_next;
+        head_reach      <= head_reach_next;
+        head_outer      <= head_outer_next;
+    end
+
+    // The grant comes late from the crossbar, so the second entry's gate
+    // leaves it out and opens whenever the queue holds one stub in a window.
+    wire second_stub_clk;
+
+    clock_gate u_second_stub_gate (
+        .clk         (clk),
+        .enable      (~pending & (stubs == 2'd1)),
+        .test_enable (test_enable),
+        .gated_clk   (second_stub_clk)
+    );
+
+    always @(posedge second_stub_clk) begin
         if (second_load) begin
-            stub_half[1]       <= load_half;
-            stub_bin_second[1] <= load_bin;
-            stub_slot[1]       <= load_slot;
-            stub_reach[1]      <= load_reach;
-            stub_outer[1]      <= load_outer;
+            second_half       <= load_half;
+            second_bin_second <= load_bin;
+            second_slot       <= load_slot;
+            second_reach      <= load_reach;
+            second_outer      <= load_outer;
         end
     end
 
@@ -261,7 +301,18 @@ module pair_engine #(
         end
     end
 
-    always @(posedge clk) begin
+    // Cursor and read registers load on a grant only. Their gate opens on
+    // the lane's own request, which every grant needs.
+    wire granted_clk;
+
+    clock_gate u_granted_gate (
+        .clk         (clk),
+        .enable      (request_valid),
+        .test_enable (test_enable),
+        .gated_clk   (granted_clk)
+    );
+
+    always @(posedge granted_clk) begin
         cursor_half       <= cursor_half_next;
         cursor_bin_second <= cursor_bin_next;
         cursor_reach      <= cursor_reach_next;
@@ -334,6 +385,7 @@ module pair_engine #(
     ) u_reach_masks (
         .clk                   (clk),
         .reset                 (reset),
+        .test_enable           (test_enable),
         .run                   (run),
         .half_filling          (filling),
         .half_window           (window_now),
@@ -449,7 +501,7 @@ module pair_engine #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge granted_clk) begin
         if (grant) begin
             read_first      <= ~from_cursor;
             read_bin_second <= source_bin_second;
@@ -466,11 +518,30 @@ module pair_engine #(
     reg [63:0] outer_word;
     reg [31:0] inner_stub;
 
-    always @(posedge clk) begin
+    // The outer word is taken only behind a read. Nothing uses it while
+    // test_valid is low, which is read_valid a cycle later.
+    wire outer_word_clk;
+    wire inner_stub_clk;
+
+    clock_gate u_outer_word_gate (
+        .clk         (clk),
+        .enable      (read_valid),
+        .test_enable (test_enable),
+        .gated_clk   (outer_word_clk)
+    );
+
+    always @(posedge outer_word_clk) begin
         outer_word <= outer_data;
     end
 
-    always @(posedge clk) begin
+    clock_gate u_inner_stub_gate (
+        .clk         (clk),
+        .enable      (read_valid & read_first),
+        .test_enable (test_enable),
+        .gated_clk   (inner_stub_clk)
+    );
+
+    always @(posedge inner_stub_clk) begin
         if (read_valid && read_first) begin
             inner_stub <= read_parity ? read_inner_word[63:32] : read_inner_word[31:0];
         end
@@ -484,7 +555,16 @@ module pair_engine #(
         end
     end
 
-    always @(posedge clk) begin
+    wire test_stage_clk;
+
+    clock_gate u_test_stage_gate (
+        .clk         (clk),
+        .enable      (read_valid),
+        .test_enable (test_enable),
+        .gated_clk   (test_stage_clk)
+    );
+
+    always @(posedge test_stage_clk) begin
         if (read_valid) begin
             test_first      <= read_first;
             test_bin_second <= read_bin_second;
@@ -504,7 +584,16 @@ module pair_engine #(
 
     reg [59:0] stub_entry;
 
-    always @(posedge clk) begin
+    wire stub_entry_clk;
+
+    clock_gate u_stub_entry_gate (
+        .clk         (clk),
+        .enable      (test_valid & test_first),
+        .test_enable (test_enable),
+        .gated_clk   (stub_entry_clk)
+    );
+
+    always @(posedge stub_entry_clk) begin
         if (test_valid && test_first) begin
             stub_entry <= table_word[59:0];
         end
@@ -544,10 +633,33 @@ module pair_engine #(
         end
     end
 
-    always @(posedge clk) begin
+    // Aligned stubs, inner with its tag and outer on gates of their own
+    wire aligned_inner_clk;
+    wire aligned_outer_clk;
+
+    clock_gate u_aligned_inner_gate (
+        .clk         (clk),
+        .enable      (test_valid),
+        .test_enable (test_enable),
+        .gated_clk   (aligned_inner_clk)
+    );
+
+    clock_gate u_aligned_outer_gate (
+        .clk         (clk),
+        .enable      (test_valid),
+        .test_enable (test_enable),
+        .gated_clk   (aligned_outer_clk)
+    );
+
+    always @(posedge aligned_inner_clk) begin
         if (test_valid) begin
             aligned_tag   <= test_tag;
             aligned_inner <= inner_stub;
+        end
+    end
+
+    always @(posedge aligned_outer_clk) begin
+        if (test_valid) begin
             aligned_outer <= outer_word;
         end
     end
@@ -560,17 +672,18 @@ module pair_engine #(
     tracklet_queue #(
         .DEPTH (QUEUE_DEPTH)
     ) u_queue (
-        .clk        (clk),
-        .reset      (reset),
-        .push_low   (aligned_low),
-        .push_high  (aligned_high),
-        .push_tag   (aligned_tag),
-        .push_inner (aligned_inner),
-        .push_outer (aligned_outer),
-        .head_valid (head_valid),
-        .head_data  (head_data),
-        .head_pop   (head_pop),
-        .occupancy  (occupancy)
+        .clk         (clk),
+        .reset       (reset),
+        .test_enable (test_enable),
+        .push_low    (aligned_low),
+        .push_high   (aligned_high),
+        .push_tag    (aligned_tag),
+        .push_inner  (aligned_inner),
+        .push_outer  (aligned_outer),
+        .head_valid  (head_valid),
+        .head_data   (head_data),
+        .head_pop    (head_pop),
+        .occupancy   (occupancy)
     );
 
     assign push_count = {1'b0, aligned_low} + {1'b0, aligned_high};
@@ -596,10 +709,60 @@ module pair_engine #(
     reg       cut_first_half;
     reg       cut_second_half;
 
+    reg [6:0] cut_current_words;
+    reg [7:0] cut_rest_words;
+    reg [8:0] cut_first_words;
+    reg [8:0] cut_second_words;
+    reg       cut_less;
+
+    reg [8:0] cut_stub_words;
+    reg [9:0] cut_queue_words;
+
+    reg [3:0]  walk_reach      [0:1];
+    reg [8:0]  walk_half_words [0:1];
+    reg [9:0]  walk_sum;
+    reg [10:0] trunc_words;
+
+    // Every stage of the sum holds zero outside a truncation and takes zero
+    // from a stage that holds zero, so each gate opens only while its stages
+    // or those feeding them hold a count, or in reset.
+    wire cut_taken   = cut_current | cut_granted | (cut_first_reach != 4'd0) | (cut_second_reach != 4'd0);
+    wire cut_summed  = cut_less | (cut_current_words != 7'd0) | (cut_rest_words != 8'd0)
+                     | (cut_first_words != 9'd0) | (cut_second_words != 9'd0);
+    wire cut_totaled = (cut_stub_words != 9'd0) | (cut_queue_words != 10'd0);
+    wire walk_held   = (walk_reach[0] != 4'd0) | (walk_reach[1] != 4'd0)
+                     | (walk_half_words[0] != 9'd0) | (walk_half_words[1] != 9'd0) | (walk_sum != 10'd0);
+
+    wire cut_clk;
+    wire cut_words_clk;
+    wire trunc_clk;
+
+    clock_gate u_cut_gate (
+        .clk         (clk),
+        .enable      (reset | window_final | cut_taken),
+        .test_enable (test_enable),
+        .gated_clk   (cut_clk)
+    );
+
+    clock_gate u_cut_words_gate (
+        .clk         (clk),
+        .enable      (reset | cut_taken | cut_summed | cut_totaled),
+        .test_enable (test_enable),
+        .gated_clk   (cut_words_clk)
+    );
+
+    clock_gate u_trunc_gate (
+        .clk         (clk),
+        .enable      (reset | (walking != 2'b00) | walk_held | cut_totaled | (trunc_words != 11'd0)),
+        .test_enable (test_enable),
+        .gated_clk   (trunc_clk)
+    );
+
+    // Closing state
     wire queued_first  = from_cursor & (stubs != 2'd0) & (stub_half[0] == window_half);
     wire queued_second = (stubs == 2'd2) & (stub_half[1] == window_half);
 
-    always @(posedge clk) begin
+    always @(posedge cut_clk) begin
         if (reset) begin
             cut_current      <= 1'b0;
             cut_granted      <= 1'b0;
@@ -613,7 +776,7 @@ module pair_engine #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge cut_clk) begin
         if (window_final) begin
             cut_half        <= source_half;
             cut_outer       <= source_outer;
@@ -624,6 +787,7 @@ module pair_engine #(
         end
     end
 
+    // Words of the cut stubs
     reg [7:0] rest_words;
     reg [8:0] first_words;
     reg [8:0] second_words;
@@ -649,13 +813,7 @@ module pair_engine #(
 
     wire [6:0] current_words = {1'b0, last_word[{cut_half, cut_outer}]} - {1'b0, cut_word} + 7'd1;
 
-    reg [6:0] cut_current_words;
-    reg [7:0] cut_rest_words;
-    reg [8:0] cut_first_words;
-    reg [8:0] cut_second_words;
-    reg       cut_less;
-
-    always @(posedge clk) begin
+    always @(posedge cut_words_clk) begin
         if (reset) begin
             cut_current_words <= 7'd0;
             cut_rest_words    <= 8'd0;
@@ -671,10 +829,7 @@ module pair_engine #(
         end
     end
 
-    reg [8:0] cut_stub_words;
-    reg [9:0] cut_queue_words;
-
-    always @(posedge clk) begin
+    always @(posedge cut_words_clk) begin
         if (reset) begin
             cut_stub_words  <= 9'd0;
             cut_queue_words <= 10'd0;
@@ -684,11 +839,10 @@ module pair_engine #(
         end
     end
 
-    reg [3:0] walk_reach [0:1];
-
+    // Walked stubs
     generate
         for (half = 0; half < 2; half = half + 1) begin : walks
-            always @(posedge clk) begin
+            always @(posedge trunc_clk) begin
                 if (reset) begin
                     walk_reach[half] <= 4'd0;
                 end else if (walking[half] && found[half]) begin
@@ -715,11 +869,8 @@ module pair_engine #(
         end
     end
 
-    reg [8:0]  walk_half_words [0:1];
-    reg [9:0]  walk_sum;
-    reg [10:0] trunc_words;
-
-    always @(posedge clk) begin
+    // Sum and count
+    always @(posedge trunc_clk) begin
         if (reset) begin
             walk_half_words[0] <= 9'd0;
             walk_half_words[1] <= 9'd0;
@@ -735,7 +886,7 @@ module pair_engine #(
 
     wire [16:0] trunc_sum = {1'b0, trunc_count} + {5'd0, trunc_words, 1'b0};
 
-    always @(posedge clk) begin
+    always @(posedge trunc_clk) begin
         if (reset) begin
             trunc_count <= 16'd0;
         end else if (trunc_sum[16]) begin

@@ -8,7 +8,8 @@ module pipelined_multiplier #(
     parameter LOW_WIDTH = 9,
     parameter SHIFT     = 9
 ) (
-    input                                  clk,
+    input                                  partial_clk,
+    input                                  sum_clk,
     input      [A_WIDTH-1:0]               a,
     input      [B_WIDTH-1:0]               b,
     output reg [A_WIDTH+B_WIDTH-SHIFT-1:0] product
@@ -33,7 +34,7 @@ module pipelined_multiplier #(
     reg [A_WIDTH-1:0]   low_product;
     reg [SUM_WIDTH-1:0] high_product;
 
-    always @(posedge clk) begin
+    always @(posedge partial_clk) begin
         low_product  <= low_full[A_WIDTH+LOW_WIDTH-1:LOW_WIDTH];
         high_product <= high_full;
     end
@@ -45,7 +46,7 @@ module pipelined_multiplier #(
     wire [SUM_WIDTH-1:0] low_extended = {{HIGH_WIDTH{low_product[A_WIDTH-1]}}, low_product};
     wire [SUM_WIDTH-1:0] sum          = high_product + low_extended;
 
-    always @(posedge clk) begin
+    always @(posedge sum_clk) begin
         product <= sum[SUM_WIDTH-1:SHIFT-LOW_WIDTH];
     end
 

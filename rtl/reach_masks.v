@@ -8,6 +8,7 @@ module reach_masks #(
 ) (
     input              clk,
     input              reset,
+    input              test_enable,
     input              run,
 
     // Half modes, from the pair engine
@@ -247,15 +248,42 @@ module reach_masks #(
                 always @(posedge clk) begin
                     if (reset || half_clear[half]) begin
                         issue_count <= 8'd0;
-                        known_count <= 8'd0;
-                    end else begin
-                        if (issued) begin
-                            issue_count <= issue_count + 8'd1;
-                        end
-                        if (done) begin
-                            known_count <= known_count + 8'd1;
-                        end
+                    end else if (issued) begin
+                        issue_count <= issue_count + 8'd1;
                     end
+                end
+
+                // Gated with the mask groups below on the look-up that
+                // completes in this half, a cycle ahead of its compare
+                wire table_here = table_valid & (table_half == half);
+                wire known_clk;
+
+                clock_gate u_known_gate (
+                    .clk         (clk),
+                    .enable      (reset | half_clear[half] | table_here),
+                    .test_enable (test_enable),
+                    .gated_clk   (known_clk)
+                );
+
+                always @(posedge known_clk) begin
+                    if (reset || half_clear[half]) begin
+                        known_count <= 8'd0;
+                    end else if (done) begin
+                        known_count <= known_count + 8'd1;
+                    end
+                end
+
+                // Mask groups of eight slots, each opened by the slot group
+                // of the completing look-up
+                wire [15:0] mask_clk;
+
+                for (group = 0; group < 16; group = group + 1) begin : mask_groups
+                    clock_gate u_mask_gate (
+                        .clk         (clk),
+                        .enable      (table_here & (table_slot[6:3] == group)),
+                        .test_enable (test_enable),
+                        .gated_clk   (mask_clk[group])
+                    );
                 end
 
                 // A stub is live when its mask is known and reaches a bin
@@ -306,7 +334,7 @@ module reach_masks #(
                     // a variable place becomes a negative-base part-select in
                     // Yosys's output, which Verilator reads as zero for every
                     // slot but the first.
-                    always @(posedge clk) begin
+                    always @(posedge mask_clk[slot / 8]) begin
                         if (here) begin
                             mask_bits[4*slot +: 4] <= table_mask[bin];
                         end

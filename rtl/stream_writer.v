@@ -5,6 +5,7 @@
 module stream_writer (
     input             clk,
     input             reset,
+    input             test_enable,
 
     // Stub stream
     input      [31:0] stub_data,
@@ -49,10 +50,10 @@ module stream_writer (
     reg        port_last;
     reg [7:0]  port_count;
 
-    reg       half;
-    reg       first;
-    reg [7:0] count      [0:7];
-    reg [7:0] count_next [0:7];
+    reg        half;
+    reg        first;
+    wire [7:0] count      [0:7];
+    reg  [7:0] count_next [0:7];
 
     wire accept = stub_valid & stub_ready;
 
@@ -116,15 +117,37 @@ module stream_writer (
         end
     end
 
-    always @(posedge clk) begin
-        for (entry = 0; entry < 8; entry = entry + 1) begin
-            if (reset) begin
-                count[entry] <= 8'd0;
-            end else begin
-                count[entry] <= count_next[entry];
+    // A half's counts change only with a word of that half or with the
+    // half's clear, so each half has its own gate.
+    genvar half_index;
+    genvar bin_index;
+
+    generate
+        for (half_index = 0; half_index < 2; half_index = half_index + 1) begin : counts
+            wire count_clk;
+
+            clock_gate u_count_gate (
+                .clk         (clk),
+                .enable      (reset | (port_valid & (half == half_index)) | half_clear[half_index]),
+                .test_enable (test_enable),
+                .gated_clk   (count_clk)
+            );
+
+            for (bin_index = 0; bin_index < 4; bin_index = bin_index + 1) begin : entries
+                reg [7:0] value;
+
+                always @(posedge count_clk) begin
+                    if (reset) begin
+                        value <= 8'd0;
+                    end else begin
+                        value <= count_next[4*half_index + bin_index];
+                    end
+                end
+
+                assign count[4*half_index + bin_index] = value;
             end
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (reset) begin
@@ -184,7 +207,18 @@ module stream_writer (
         end
     end
 
-    always @(posedge clk) begin
+    // The stage register and the drop counter share a gate, which opens for
+    // every present stub in the port register, whether written or dropped.
+    wire stage_clk;
+
+    clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (reset | (port_valid & present)),
+        .test_enable (test_enable),
+        .gated_clk   (stage_clk)
+    );
+
+    always @(posedge stage_clk) begin
         if (write) begin
             stage_half <= half;
             stage_bin  <= bin;
@@ -242,7 +276,7 @@ module stream_writer (
     // Dropped stubs
     // -----------------------------------------------------------------------
 
-    always @(posedge clk) begin
+    always @(posedge stage_clk) begin
         if (reset) begin
             drop_count <= 16'd0;
         end else if (drop && drop_count != 16'hFFFF) begin

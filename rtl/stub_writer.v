@@ -5,6 +5,7 @@
 module stub_writer (
     input         clk,
     input         reset,
+    input         test_enable,
 
     // Stub streams
     input  [31:0] stub_inner_data,
@@ -63,6 +64,7 @@ module stub_writer (
     stream_writer u_inner (
         .clk                 (clk),
         .reset               (reset),
+        .test_enable         (test_enable),
         .stub_data           (stub_inner_data),
         .stub_valid          (stub_inner_valid),
         .stub_last           (stub_inner_last),
@@ -96,6 +98,7 @@ module stub_writer (
     stream_writer u_outer (
         .clk                 (clk),
         .reset               (reset),
+        .test_enable         (test_enable),
         .stub_data           (stub_outer_data),
         .stub_valid          (stub_outer_valid),
         .stub_last           (stub_outer_last),

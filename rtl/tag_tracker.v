@@ -7,6 +7,7 @@ module tag_tracker #(
 ) (
     input                 clk,
     input                 reset,
+    input                 test_enable,
 
     // Tracklets entering the lane queues
     input [2*LANES-1:0]   push_count,
@@ -27,9 +28,9 @@ module tag_tracker #(
     // A tracklet counts one word from its push into a queue. At the
     // calculator's last stage it adds one word for each layer in range, and
     // each word subtracts one as it leaves its port.
-    reg [9:0] in_flight [0:7];
-    reg [3:0] added     [0:7];
-    reg [2:0] removed   [0:7];
+    wire [9:0] in_flight [0:7];
+    reg  [3:0] added     [0:7];
+    reg  [2:0] removed   [0:7];
 
     // The calculator's share is registered first. It still lands before
     // the parameter word of the same tracklet can leave its buffer.
@@ -56,7 +57,19 @@ module tag_tracker #(
     reg [2*LANES-1:0] pushed_count;
     reg [3*LANES-1:0] pushed_tag;
 
-    always @(posedge clk) begin
+    // The gate opens while a count is pushed or still held. A tag is only
+    // read beside a count that is not zero, so a tag that is not taken while
+    // the gate is closed is never used.
+    wire pushed_clk;
+
+    clock_gate u_pushed_gate (
+        .clk         (clk),
+        .enable      (reset | (push_count != 0) | (pushed_count != 0)),
+        .test_enable (test_enable),
+        .gated_clk   (pushed_clk)
+    );
+
+    always @(posedge pushed_clk) begin
         if (reset) begin
             pushed_count <= 0;
         end else begin
@@ -64,7 +77,7 @@ module tag_tracker #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge pushed_clk) begin
         pushed_tag <= push_tag;
     end
 
@@ -105,17 +118,50 @@ module tag_tracker #(
         end
     end
 
-    always @(posedge clk) begin
-        for (tag = 0; tag < 8; tag = tag + 1) begin
-            if (reset) begin
-                in_flight[tag] <= 10'd0;
-            end else begin
-                in_flight[tag] <= in_flight[tag] + {{5{change[tag][4]}}, change[tag]};
+    // The counts are gated in two groups by the tag's top bit. A group's gate
+    // opens when a registered push, calculator share or sent word carries one
+    // of its tags, which every change of its counts needs.
+    genvar index;
+    genvar group;
+    genvar member;
+
+    generate
+        for (group = 0; group < 2; group = group + 1) begin : count_groups
+            wire [LANES-1:0] group_push;
+            wire [4:0]       group_sent;
+            wire             in_flight_clk;
+
+            for (index = 0; index < LANES; index = index + 1) begin : pushes
+                assign group_push[index] = (pushed_count[2*index +: 2] != 2'd0) & (pushed_tag[3*index+2] == group);
+            end
+
+            for (index = 0; index < 5; index = index + 1) begin : ports
+                assign group_sent[index] = sent[index] & (sent_tag[3*index+2] == group);
+            end
+
+            clock_gate u_in_flight_gate (
+                .clk         (clk),
+                .enable      (reset | (|group_push) | (calc_added_valid & (calc_added_tag[2] == group)) | (|group_sent)),
+                .test_enable (test_enable),
+                .gated_clk   (in_flight_clk)
+            );
+
+            for (member = 0; member < 4; member = member + 1) begin : tags
+                reg [9:0] value;
+
+                always @(posedge in_flight_clk) begin
+                    if (reset) begin
+                        value <= 10'd0;
+                    end else begin
+                        value <= value + {{5{change[4*group+member][4]}}, change[4*group+member]};
+                    end
+                end
+
+                assign in_flight[4*group + member] = value;
             end
         end
-    end
+    endgenerate
 
-    genvar index;
     generate
         for (index = 0; index < 8; index = index + 1) begin : free
             assign tag_free[index] = (in_flight[index] == 10'd0);

@@ -35,8 +35,6 @@ module tracklet_calc (
     // -----------------------------------------------------------------------
 
     reg [10:1] valid;
-    reg [29:0] tag_pipe;
-    reg [99:0] index_pipe;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -46,10 +44,39 @@ module tracklet_calc (
         end
     end
 
-    always @(posedge clk) begin
-        tag_pipe   <= {tag_pipe[26:0], in_tag};
-        index_pipe <= {index_pipe[89:0], in_index};
-    end
+    // Stage clocks
+    // Each stage's registers take a clock edge only when the word they hold
+    // next is valid. Nothing reads a stage while its valid bit is low, so the
+    // stale values they keep are never seen.
+    wire [10:1] stage_load = {valid[9:1], in_valid};
+    wire [10:1] stage_clk;
+
+    reg [29:0] tag_pipe;
+    reg [99:0] index_pipe;
+
+    genvar stage;
+    generate
+        for (stage = 1; stage <= 10; stage = stage + 1) begin : stages
+            clock_gate u_stage_gate (
+                .clk         (clk),
+                .enable      (stage_load[stage]),
+                .test_enable (test_enable),
+                .gated_clk   (stage_clk[stage])
+            );
+
+            if (stage == 1) begin : first
+                always @(posedge stage_clk[stage]) begin
+                    tag_pipe[2:0]   <= in_tag;
+                    index_pipe[9:0] <= in_index;
+                end
+            end else begin : later
+                always @(posedge stage_clk[stage]) begin
+                    tag_pipe[3*stage-1 -: 3]     <= tag_pipe[3*stage-4 -: 3];
+                    index_pipe[10*stage-1 -: 10] <= index_pipe[10*stage-11 -: 10];
+                end
+            end
+        end
+    endgenerate
 
     wire [2:0] tag_10   = tag_pipe[29:27];
     wire [9:0] index_10 = index_pipe[99:90];
@@ -119,7 +146,7 @@ module tracklet_calc (
     reg [13:0] phi_1;
     reg [9:0]  z_1;
 
-    always @(posedge clk) begin
+    always @(posedge stage_clk[1]) begin
         recip_index_1 <= dr_quarter[6:1];
         roff_1        <= inner_roff;
         dphi_1        <= {1'b0, outer_phi} - {1'b0, inner_phi};
@@ -141,7 +168,7 @@ module tracklet_calc (
     reg [13:0] phi_2;
     reg [9:0]  z_2;
 
-    always @(posedge clk) begin
+    always @(posedge stage_clk[2]) begin
         inv_2    <= recip_value;
         dphi_2   <= dphi_1;
         dz_2     <= dz_1;
@@ -163,7 +190,8 @@ module tracklet_calc (
         .LOW_WIDTH (9),
         .SHIFT     (12)
     ) u_phi_slope (
-        .clk     (clk),
+        .partial_clk (stage_clk[3]),
+        .sum_clk     (stage_clk[4]),
         .a       (dphi_2),
         .b       (inv_2),
         .product (phi_slope_4)
@@ -175,7 +203,8 @@ module tracklet_calc (
         .LOW_WIDTH (9),
         .SHIFT     (10)
     ) u_z_slope (
-        .clk     (clk),
+        .partial_clk (stage_clk[3]),
+        .sum_clk     (stage_clk[4]),
         .a       (dz_2),
         .b       (inv_2),
         .product (z_slope_4)
@@ -188,10 +217,13 @@ module tracklet_calc (
     reg [13:0] phi_4;
     reg [9:0]  z_4;
 
-    always @(posedge clk) begin
+    always @(posedge stage_clk[3]) begin
         roff_3   <= roff_2;
         phi_3    <= phi_2;
         z_3      <= z_2;
+    end
+
+    always @(posedge stage_clk[4]) begin
         roff_4   <= roff_3;
         phi_4    <= phi_3;
         z_4      <= z_3;
@@ -226,7 +258,7 @@ module tracklet_calc (
     reg [13:0] phi_5;
     reg [9:0]  z_5;
 
-    always @(posedge clk) begin
+    always @(posedge stage_clk[5]) begin
         rinv_5   <= rinv;
         t_5      <= t;
         radius_5 <= {1'b0, radius_inner_copy} + {8'd0, roff_4, 2'd0};
@@ -247,7 +279,8 @@ module tracklet_calc (
         .LOW_WIDTH (7),
         .SHIFT     (14)
     ) u_phi0_offset (
-        .clk     (clk),
+        .partial_clk (stage_clk[6]),
+        .sum_clk     (stage_clk[7]),
         .a       (rinv_5),
         .b       (radius_5),
         .product (phi0_offset_7)
@@ -259,7 +292,8 @@ module tracklet_calc (
         .LOW_WIDTH (7),
         .SHIFT     (10)
     ) u_z0_offset (
-        .clk     (clk),
+        .partial_clk (stage_clk[6]),
+        .sum_clk     (stage_clk[7]),
         .a       (t_5),
         .b       (radius_5),
         .product (z0_offset_7)
@@ -278,12 +312,15 @@ module tracklet_calc (
     reg [13:0] phi_7;
     reg [9:0]  z_7;
 
-    always @(posedge clk) begin
+    always @(posedge stage_clk[6]) begin
         corr_6 <= corr_values;
         rinv_6 <= rinv_5;
         t_6    <= t_5;
         phi_6  <= phi_5;
         z_6    <= z_5;
+    end
+
+    always @(posedge stage_clk[7]) begin
         corr_7 <= corr_6;
         rinv_7 <= rinv_6;
         t_7    <= t_6;
@@ -329,15 +366,21 @@ module tracklet_calc (
     reg [13:0] rinv_10;
     reg [10:0] t_10;
 
-    always @(posedge clk) begin
+    always @(posedge stage_clk[8]) begin
         phi0_8  <= phi0;
         z0_8    <= z0;
         rinv_8  <= rinv_7;
         t_8     <= t_7;
+    end
+
+    always @(posedge stage_clk[9]) begin
         phi0_9  <= phi0_8;
         z0_9    <= z0_8;
         rinv_9  <= rinv_8;
         t_9     <= t_8;
+    end
+
+    always @(posedge stage_clk[10]) begin
         phi0_10 <= phi0_9;
         z0_10   <= z0_9;
         rinv_10 <= rinv_9;
@@ -358,6 +401,19 @@ module tracklet_calc (
             wire [11:0] phi_layer_7;
             wire [12:0] z_layer_7;
 
+            // Stage clocks of this layer, apart from the main stages' so
+            // that each gate sits by its own registers
+            wire [10:6] layer_clk;
+
+            for (stage = 6; stage <= 10; stage = stage + 1) begin : layer_stages
+                clock_gate u_layer_gate (
+                    .clk         (clk),
+                    .enable      (stage_load[stage]),
+                    .test_enable (test_enable),
+                    .gated_clk   (layer_clk[stage])
+                );
+            end
+
             // Stages 6 and 7: layer products
             pipelined_multiplier #(
                 .A_WIDTH   (14),
@@ -365,7 +421,8 @@ module tracklet_calc (
                 .LOW_WIDTH (7),
                 .SHIFT     (14)
             ) u_phi_layer (
-                .clk     (clk),
+                .partial_clk (layer_clk[6]),
+                .sum_clk     (layer_clk[7]),
                 .a       (rinv_5),
                 .b       (radius),
                 .product (phi_layer_7)
@@ -377,7 +434,8 @@ module tracklet_calc (
                 .LOW_WIDTH (7),
                 .SHIFT     (10)
             ) u_z_layer (
-                .clk     (clk),
+                .partial_clk (layer_clk[6]),
+                .sum_clk     (layer_clk[7]),
                 .a       (t_5),
                 .b       (radius),
                 .product (z_layer_7)
@@ -389,7 +447,7 @@ module tracklet_calc (
             reg [12:0] phi_term_8;
             reg [12:0] z_term_8;
 
-            always @(posedge clk) begin
+            always @(posedge layer_clk[8]) begin
                 phi_term_8 <= {{5{corr[7]}}, corr} - {phi_layer_7[11], phi_layer_7};
                 z_term_8   <= z_layer_7;
             end
@@ -398,7 +456,7 @@ module tracklet_calc (
             reg [15:0] pphi_9;
             reg [13:0] pz_9;
 
-            always @(posedge clk) begin
+            always @(posedge layer_clk[9]) begin
                 pphi_9 <= {phi0_8[14], phi0_8} + {{3{phi_term_8[12]}}, phi_term_8};
                 pz_9   <= {{3{z0_8[10]}}, z0_8} + {z_term_8[12], z_term_8};
             end
@@ -408,7 +466,7 @@ module tracklet_calc (
             reg [13:0] pphi_10;
             reg [9:0]  pz_10;
 
-            always @(posedge clk) begin
+            always @(posedge layer_clk[10]) begin
                 in_range_10 <= (pphi_9[15:14] == 2'b00) & (pz_9[13:9] == {5{pz_9[9]}});
                 pphi_10     <= pphi_9[13:0];
                 pz_10       <= pz_9[9:0];

@@ -7,6 +7,7 @@ module tracklet_queue #(
 ) (
     input             clk,
     input             reset,
+    input             test_enable,
 
     // Pair-test results, up to two a cycle
     input             push_low,
@@ -29,7 +30,7 @@ module tracklet_queue #(
     // in a ring.
     localparam STORE = DEPTH - 1;
 
-    reg [66:0] store [0:STORE-1];
+    wire [66:0] store [0:STORE-1];
     reg [3:0]  write_pointer;
     reg [3:0]  read_pointer;
     reg [4:0]  stored;
@@ -52,18 +53,36 @@ module tracklet_queue #(
 
     // Each entry decodes its own write, so that a pointer beyond the last
     // entry writes nothing in every reading of the RTL. An indexed write
-    // past the end is dropped by some tools and wraps in others.
-    integer entry;
+    // past the end is dropped by some tools and wraps in others. The same
+    // decode opens the entry's clock gate, from the registered pushes and
+    // pointer.
+    genvar entry;
 
-    always @(posedge clk) begin
-        for (entry = 0; entry < STORE; entry = entry + 1) begin
-            if ((push_low | push_high) && (write_pointer == entry)) begin
-                store[entry] <= push_low ? low_entry : high_entry;
-            end else if (push_low && push_high && (second == entry)) begin
-                store[entry] <= high_entry;
+    generate
+        for (entry = 0; entry < STORE; entry = entry + 1) begin : entries
+            wire        first_write  = (push_low | push_high) & (write_pointer == entry);
+            wire        second_write = push_low & push_high & (second == entry);
+            wire        store_clk;
+            reg  [66:0] data;
+
+            assign store[entry] = data;
+
+            clock_gate u_store_gate (
+                .clk         (clk),
+                .enable      (first_write | second_write),
+                .test_enable (test_enable),
+                .gated_clk   (store_clk)
+            );
+
+            always @(posedge store_clk) begin
+                if (first_write) begin
+                    data <= push_low ? low_entry : high_entry;
+                end else if (second_write) begin
+                    data <= high_entry;
+                end
             end
         end
-    end
+    endgenerate
 
     // -----------------------------------------------------------------------
     // Head
@@ -82,7 +101,18 @@ module tracklet_queue #(
         end
     end
 
-    always @(posedge clk) begin
+    // The pop arrives late from the arbiter, so the head's gate opens
+    // whenever an entry is stored and the head keeps its own load condition.
+    wire head_clk;
+
+    clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (stored != 5'd0),
+        .test_enable (test_enable),
+        .gated_clk   (head_clk)
+    );
+
+    always @(posedge head_clk) begin
         if (advance) begin
             head_data <= store[read_pointer];
         end

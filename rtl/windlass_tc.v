@@ -282,6 +282,7 @@ module windlass_tc #(
     stub_writer u_stub_writer (
         .clk                 (clk_core),
         .reset               (reset_core),
+        .test_enable         (scan_en),
         .stub_inner_data     (stub_inner_data),
         .stub_inner_valid    (stub_inner_valid),
         .stub_inner_last     (stub_inner_last),
@@ -334,6 +335,7 @@ module windlass_tc #(
     ) u_event_sequencer (
         .clk            (clk_core),
         .reset          (reset_core),
+        .test_enable    (scan_en),
         .run            (run),
         .half_complete  (half_complete),
         .half_release   (half_release),
@@ -541,6 +543,7 @@ module windlass_tc #(
             ) u_lane (
                 .clk                 (clk_core),
                 .reset               (reset_core),
+                .test_enable         (scan_en),
                 .run                 (run),
                 .dphi_max            (dphi_max),
                 .window_opening      (window_opening),
@@ -590,6 +593,7 @@ module windlass_tc #(
     ) u_outer_crossbar (
         .clk                (clk_core),
         .reset              (reset_core),
+        .test_enable        (scan_en),
         .window_half        (window_half),
         .request_valid      (request_valid),
         .request_bin        (request_bin),
@@ -626,6 +630,7 @@ module windlass_tc #(
     ) u_lane_arbiter (
         .clk                 (clk_core),
         .reset               (reset_core),
+        .test_enable         (scan_en),
         .head_valid          (head_valid),
         .head_data           (head_data),
         .head_pop            (head_pop),
@@ -649,6 +654,7 @@ module windlass_tc #(
     ) u_tag_tracker (
         .clk                 (clk_core),
         .reset               (reset_core),
+        .test_enable         (scan_en),
         .push_count          (push_count),
         .push_tag            (push_tag),
         .calc_out_valid      (calc_out_valid),
@@ -695,8 +701,10 @@ module windlass_tc #(
     ) u_proj_buffer0 (
         .clk         (clk_core),
         .reset       (reset_core),
+        .test_enable (scan_en),
         .in_valid    (calc_out_valid & calc_out_proj_valid[0]),
         .in_data     (calc_out_proj[45:0]),
+        .in_update   (calc_out_valid),
         .out_valid   (proj0_valid),
         .out_data    (proj0_data),
         .out_ready   (proj0_ready),
@@ -711,8 +719,10 @@ module windlass_tc #(
     ) u_proj_buffer1 (
         .clk         (clk_core),
         .reset       (reset_core),
+        .test_enable (scan_en),
         .in_valid    (calc_out_valid & calc_out_proj_valid[1]),
         .in_data     (calc_out_proj[91:46]),
+        .in_update   (calc_out_valid),
         .out_valid   (proj1_valid),
         .out_data    (proj1_data),
         .out_ready   (proj1_ready),
@@ -727,8 +737,10 @@ module windlass_tc #(
     ) u_proj_buffer2 (
         .clk         (clk_core),
         .reset       (reset_core),
+        .test_enable (scan_en),
         .in_valid    (calc_out_valid & calc_out_proj_valid[2]),
         .in_data     (calc_out_proj[137:92]),
+        .in_update   (calc_out_valid),
         .out_valid   (proj2_valid),
         .out_data    (proj2_data),
         .out_ready   (proj2_ready),
@@ -743,8 +755,10 @@ module windlass_tc #(
     ) u_proj_buffer3 (
         .clk         (clk_core),
         .reset       (reset_core),
+        .test_enable (scan_en),
         .in_valid    (calc_out_valid & calc_out_proj_valid[3]),
         .in_data     (calc_out_proj[183:138]),
+        .in_update   (calc_out_valid),
         .out_valid   (proj3_valid),
         .out_data    (proj3_data),
         .out_ready   (proj3_ready),
@@ -759,8 +773,10 @@ module windlass_tc #(
     ) u_tpar_buffer (
         .clk         (clk_core),
         .reset       (reset_core),
+        .test_enable (scan_en),
         .in_valid    (calc_out_valid),
         .in_data     (calc_out_tpar),
+        .in_update   (calc_out_valid),
         .out_valid   (tpar_valid),
         .out_data    (tpar_data),
         .out_ready   (tpar_ready),
