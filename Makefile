@@ -395,3 +395,4 @@ clean:
 	    $(CTS_DIR) $(GRT_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR)
 
 include checks/checks.mk
+include checks/gating.mk

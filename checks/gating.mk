@@ -1,0 +1,71 @@
+# ===========================================================================
+# gating.mk : clock gate duty and shift transparency
+# ===========================================================================
+
+.PHONY: check-gating check-gating-fails
+
+GATING_DIR     := $(BUILD)/checks/gating
+GATING_BAD     := $(GATING_DIR)/bad
+GATING_TIMEOUT ?= 600
+GATING_MONITOR := checks/gating/gating_monitor.sv
+GATING_BENCH   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+
+# The models and bench files are those of the four-state simulation.
+# gating_run FILES TOP PLUSARGS FOLDER
+define gating_run
+	@rm -rf $(4)
+	@mkdir -p $(4)
+	@printf '%s\n' $(1) > $(4)/files.f
+	start=$$SECONDS; status=0; \
+	timeout $(GATING_TIMEOUT) $(call run_sim,$(4)/files.f,$(2),$(3),$(4)/sim.log) > /dev/null || status=$$?; \
+	echo "simulator exit $$status after $$((SECONDS - start)) s" > $(4)/exit.txt
+endef
+
+# gating_check RTL_FILES FOLDER
+define gating_check
+	$(call gating_run,$(1) $(MACRO_MODELS) $(KIT_MODELS) $(BENCH_FILES) $(GATING_MONITOR),$(GATING_BENCH),+test=workload,$(2)/workload)
+	$(call gating_run,$(1) $(MACRO_MODELS) $(KIT_MODELS) $(GATING_MONITOR) checks/gating/gating_shift_tb.sv,gating_shift_tb,,$(2)/shift)
+	status=0; python3 checks/gating/gating_report.py $(2) > $(2)/result.txt || status=$$?; \
+	echo "report exit $$status" >> $(2)/result.txt
+endef
+
+# ===========================================================================
+# Workload duty and shift transparency
+# ===========================================================================
+
+check-gating:
+	$(call gating_check,$(RTL_FILES),$(GATING_DIR))
+	@cat $(GATING_DIR)/result.txt
+	grep -qx 'report exit 0' $(GATING_DIR)/result.txt
+	grep -qx 'GATING PASS' $(GATING_DIR)/result.txt
+
+# ===========================================================================
+# Failing copies
+# ===========================================================================
+
+# The first clock_gate instance of the RTL gets test_enable tied low in one
+# copy, which must fail in shift, and enable tied low in another, which
+# must fail as never open. Every gate that fails must be one that the
+# planted statement makes.
+# gating_faults COPY REASON
+gating_faults = sed -n 's/^fault: \([^ ]*\): $(2)$$/\1/p' $(GATING_BAD)/$(1)/result.txt
+
+check-gating-fails:
+	@rm -rf $(GATING_BAD)
+	python3 checks/gating/plant_gate_fault.py test_enable $(GATING_BAD)/test_enable/rtl $(RTL_FILES)
+	python3 checks/gating/plant_gate_fault.py enable $(GATING_BAD)/enable/rtl $(RTL_FILES)
+	$(call gating_check,$(addprefix $(GATING_BAD)/test_enable/rtl/,$(notdir $(RTL_FILES))),$(GATING_BAD)/test_enable)
+	$(call gating_check,$(addprefix $(GATING_BAD)/enable/rtl/,$(notdir $(RTL_FILES))),$(GATING_BAD)/enable)
+	for copy in test_enable enable; do \
+	    grep -E '^gating:|^GATING' $(GATING_BAD)/$$copy/result.txt | sed "s/^/$$copy copy: /"; \
+	    grep -qx 'report exit 1' $(GATING_BAD)/$$copy/result.txt; \
+	done
+	faults=$$($(call gating_faults,test_enable,[0-9]* of [0-9]* clock edges passed with test_enable high)); \
+	echo "test_enable copy: $$(echo "$$faults" | grep -c .) gates not transparent in shift"; \
+	test -n "$$faults" && ! echo "$$faults" | grep -vE -f $(GATING_BAD)/test_enable/rtl/planted.txt \
+	    | sed 's/^/unexpected fault: /'
+	faults=$$($(call gating_faults,enable,never open)); \
+	echo "enable copy: $$(echo "$$faults" | grep -c .) gates never open"; \
+	test -n "$$faults" && ! echo "$$faults" | grep -vE -f $(GATING_BAD)/enable/rtl/planted.txt \
+	    | sed 's/^/unexpected fault: /'
+	@echo "check-gating-fails: the gate closed in shift and the gate that never opens were found"
