@@ -174,8 +174,18 @@ module reg_file #(
     wire table_start      = access_valid & table_hit & allowed & (~access_write | high_word);
     wire table_read_start = table_start & ~access_write;
 
-    always @(posedge clk) begin
-        if (write_strobe && table_hit && !high_word) begin
+    wire staging     = write_strobe & table_hit & ~high_word;
+    wire staging_clk;
+
+    clock_gate u_staging_gate (
+        .clk         (clk),
+        .enable      (staging),
+        .test_enable (scan_en),
+        .gated_clk   (staging_clk)
+    );
+
+    always @(posedge staging_clk) begin
+        if (staging) begin
             staged_low_word <= access_write_data;
         end
     end
@@ -268,8 +278,16 @@ module reg_file #(
     generate
         for (number = 0; number < 4; number = number + 1) begin : capture
             reg [31:0] word;
+            wire       capture_clk;
 
-            always @(posedge clk) begin
+            clock_gate u_capture_gate (
+                .clk         (clk),
+                .enable      (table_read_pending),
+                .test_enable (scan_en),
+                .gated_clk   (capture_clk)
+            );
+
+            always @(posedge capture_clk) begin
                 if (table_read_pending) begin
                     word <= table_word_select[0] ? table_read_data[64*number + 32 +: 32]
                                                  : table_read_data[64*number +: 32];
@@ -280,7 +298,16 @@ module reg_file #(
         end
     endgenerate
 
-    always @(posedge clk) begin
+    wire response_clk;
+
+    clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (access_valid | table_read_settled),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    always @(posedge response_clk) begin
         if (access_valid) begin
             response_data     <= register_value;
             response_error    <= error;
