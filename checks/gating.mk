@@ -24,6 +24,7 @@ endef
 # gating_check RTL_FILES FOLDER
 define gating_check
 	$(call gating_run,$(1) $(MACRO_MODELS) $(KIT_MODELS) $(BENCH_FILES) $(GATING_MONITOR),$(GATING_BENCH),+test=workload,$(2)/workload)
+	$(call gating_run,$(1) $(MACRO_MODELS) $(KIT_MODELS) $(BENCH_FILES) $(GATING_MONITOR),$(GATING_BENCH),+test=tables,$(2)/tables)
 	$(call gating_run,$(1) $(MACRO_MODELS) $(KIT_MODELS) $(GATING_MONITOR) checks/gating/gating_shift_tb.sv,gating_shift_tb,,$(2)/shift)
 	status=0; python3 checks/gating/gating_report.py $(2) > $(2)/result.txt || status=$$?; \
 	echo "report exit $$status" >> $(2)/result.txt
@@ -44,16 +45,17 @@ check-gating:
 # ===========================================================================
 
 # The first clock_gate instance of the RTL gets test_enable tied low in one
-# copy, which must fail in shift, and enable tied low in another, which
-# must fail as never open. Every gate that fails must be one that the
-# planted statement makes.
+# copy, which must fail in shift, and the read-back capture gates get enable
+# tied low in another, which must fail as never open. The capture holds no
+# state that other gates' enables follow, so no other gate stays closed.
+# Every gate that fails must be one that the planted statement makes.
 # gating_faults COPY REASON
 gating_faults = sed -n 's/^fault: \([^ ]*\): $(2)$$/\1/p' $(GATING_BAD)/$(1)/result.txt
 
 check-gating-fails:
 	@rm -rf $(GATING_BAD)
 	python3 checks/gating/plant_gate_fault.py test_enable $(GATING_BAD)/test_enable/rtl $(RTL_FILES)
-	python3 checks/gating/plant_gate_fault.py enable $(GATING_BAD)/enable/rtl $(RTL_FILES)
+	python3 checks/gating/plant_gate_fault.py enable $(GATING_BAD)/enable/rtl $(RTL_FILES) --instance u_capture_gate
 	$(call gating_check,$(addprefix $(GATING_BAD)/test_enable/rtl/,$(notdir $(RTL_FILES))),$(GATING_BAD)/test_enable)
 	$(call gating_check,$(addprefix $(GATING_BAD)/enable/rtl/,$(notdir $(RTL_FILES))),$(GATING_BAD)/enable)
 	for copy in test_enable enable; do \

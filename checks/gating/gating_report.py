@@ -93,17 +93,22 @@ def median_text(values):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("folder", help="folder holding the workload/ and shift/ runs")
+    parser.add_argument("folder", help="folder holding the workload/, tables/ and shift/ runs")
     arguments = parser.parse_args()
     folder = arguments.folder
 
     faults = []
     workload = Run(f"{folder}/workload", "workload", faults)
+    tables = Run(f"{folder}/tables", "tables", faults)
     shift = Run(f"{folder}/shift", "shift", faults)
 
     # Workload duty
-    if workload.status is not None and not workload.has_line("BENCH PASS"):
-        workload.fault("the testbench did not pass")
+    # The workload reads no bin table back, so a gate closed throughout it
+    # passes if it opens in the tables run.
+    for run in (workload, tables):
+        if run.status is not None and not run.has_line("BENCH PASS"):
+            run.fault("the testbench did not pass")
+    tables_only = []
 
     duties = []
     rows = []
@@ -119,7 +124,10 @@ def main():
         if gate["unknown"] > 0:
             faults.append(f"{name}: enable unknown in {gate['unknown']} cycles")
         if enabled == 0:
-            faults.append(f"{name}: never open")
+            if tables.gates.get(name, {}).get("enabled", 0) > 0:
+                tables_only.append(name)
+            else:
+                faults.append(f"{name}: never open")
         elif enabled + gate["unknown"] == cycles:
             faults.append(f"{name}: never closed")
 
@@ -139,11 +147,15 @@ def main():
             faults.append(f"{name}: {gate['shift_gated']} of {gate['shift_clk']} clock edges passed"
                           " with test_enable high")
 
-    if workload.gates and shift.gates and set(workload.gates) != set(shift.gates):
-        faults.append(f"the runs bound different gates ({len(workload.gates)} and {len(shift.gates)})")
+    for run in (tables, shift):
+        if workload.gates and run.gates and set(workload.gates) != set(run.gates):
+            faults.append(f"the workload and {run.name} runs bound different gates"
+                          f" ({len(workload.gates)} and {len(run.gates)})")
+    for name in tables_only:
+        print(f"gating: {name} opens in the tables run only")
 
     # Verdict
-    for run in (workload, shift):
+    for run in (workload, tables, shift):
         if run.status is not None:
             print(f"gating: {run.name} run, simulator exit {run.status} after {run.seconds} s,"
                   f" {len(run.gates)} gates")

@@ -52,6 +52,7 @@ def main():
     parser.add_argument("port", choices=("enable", "test_enable"))
     parser.add_argument("out_dir")
     parser.add_argument("files", nargs="+")
+    parser.add_argument("--instance", help="plant into the first gate of this instance name")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out_dir, exist_ok=True)
@@ -65,6 +66,8 @@ def main():
         code = blank_comments(text)
         for match in INSTANCE.finditer(code):
             if re.search(r"\bmodule\s*$", code[:match.start()]):
+                continue
+            if arguments.instance and match.group(1) != arguments.instance:
                 continue
             ports_open = match.end() - 1
             ports_close = closing(code, ports_open)
