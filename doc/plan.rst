@@ -601,11 +601,86 @@ same pins (windlass-tc floorplan, section 5).
 
 ``clk_core`` and ``clk_fabric`` each have a tree of buffers and inverters of
 x4 and up, with wires estimated on M5. The macros' clock pins are balanced
-with the flip-flops, and core-domain skew across flip-flops and macro clock
-pins must stay within 60 ps at every corner. Clock gates stand only in the
-``clock_gate`` wrapper, with their test enable on ``scan_en``. They gate the
-calculator's table entries, the configuration registers and the output
-buffers' port registers.
+with the flip-flops, and core-domain skew across flip-flops, gated
+flip-flops and macro clock pins must stay within 60 ps at every corner.
+Clock gates stand only in the ``clock_gate`` wrapper, with their test enable
+on ``scan_en``, so every gate is transparent in shift mode.
+
+11.1 Clock gating
+-----------------
+
+Release 1.1 gated the calculator's table entries and the configuration
+registers. This section said that it also gated the output buffers' port
+registers, which it did not. Its power at the workload was 166.6 mW (run
+signoff_06), of which 132.0 mW was macro power and 34.5 mW logic: 11.2 mW in
+the clock network, 21.5 mW in sequential cells and 1.8 mW in combinational
+cells. Each of its 12,583 registers on the free core clock drew 1.71 uW,
+nearly all of it in clocking, and the clock network drew about 0.88 uW for
+each sink.
+
+From release 1.2 every bank that loads under a condition, or behind the
+valid bit of the word it takes, has a gate of its own if the bank holds at
+least 8 registers. A bank is the set of registers that share one load
+condition. A bank larger than about 64 registers is split on a field of its
+own condition, so that the reach masks have one gate for each group of 8
+slots (32 registers), and each tracklet queue entry one gate. The
+calculator has one gate a stage in its main path and one a stage in each
+projection, with up to 150 registers behind one valid bit. A smaller bank
+would save under 10 uW and add a gate, its enable path and a branch of the
+tree, so the 8-register floor keeps the tree's gates to banks that pay.
+
+A gate's enable must meet the gate's setup at the clock's arrival at the
+gate, which is 30 to 60 ps ahead of its registers. Every enable is
+therefore a register output or at most four levels of logic from
+registers. Where a load condition depends on a late signal (``out_ready``,
+the arbiter's pop, a crossbar grant or a pair-test result), the gate opens
+on an earlier superset and the registers keep their own load condition
+inside the gate. Every bank with a load condition keeps it, so a gate held
+open gives release 1.1's behaviour. A pipeline register that loaded every
+cycle now loads only when the word it takes is valid, since nothing reads
+it otherwise. A drained output port still shows the calculator's last
+tracklet, so the port register's gate also opens on the edge at which the
+calculator's last stage changes (``in_update``). The gates' setup and hold
+checks are part of sign-off's timing at SS and FF.
+
+The table below is the gating plan, from the synthesized netlist (registers
+behind each gate) and the gating check's workload run (share of core
+cycles with the gate open). A gate's saving is its registers' clocking and
+their share of the tree, 2.59 uW a register, over the cycles it is closed,
+less 1.58 uW for the gate itself and its own share of the tree. The
+read-back capture gates never open in the workload, which reads no table
+back, and open in the tables run.
+
+.. include:: gating_table.rst
+
+The following banks of 8 registers or more stay on the free clock.
+
+=======================================  =========  ===============================================
+Bank                                     Registers  Reason
+=======================================  =========  ===============================================
+Reach masks' live bits                   1,024      the next state follows the masks and the bins
+                                                    while a half fills, the search while its window
+                                                    is open, and the clear in between, so an early
+                                                    enable would be open on most cycles (reasoned
+                                                    from the load condition, not measured)
+Pair engine's queue head (``head_*``)    60         loads in 74.6% of workload cycles
+Pair engine's search source              56         loads every cycle, from the grant and the search
+Stub writers' port registers             82         the load needs ``stub_valid``, an input with
+                                                    290 ps of input delay, and its early superset
+                                                    ``stub_ready`` is high in 99.98% of cycles
+Stub writers' published counts           144        loads in 84% of cycles
+Calculator's radius copies               67         loads every cycle from the register file at the
+                                                    far end of the block, with no early enable
+Register bridge's command and response   80         registers of a qualified crossing, whose load
+                                                    enable is the scheme's qualifier
+=======================================  =========  ===============================================
+
+The plan's estimate of the logic power at the workload after gating is
+34.5 mW less the table's total saving, 25.9 mW, which is 8.7 mW. The
+estimate holds the flip-flops' data-side power and the tree's trunk at
+release 1.1's figures, and counts no power for the buffers that the tree
+adds behind each gate. Release 1.2's run is compared with it in the
+release description.
 
 12. Scan
 ========
