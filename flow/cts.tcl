@@ -86,6 +86,10 @@ puts "cts: [buffer_gated_clocks] gated clocks took a buffer after the tree"
 # Each macro gets a leaf buffer of its own, driven from the same net as the
 # leaf buffer of the nearest ungated flop of its clock and placed at the
 # macro's clock pins, so that the macro sees the flops' insertion delay.
+# Flops that hang on a buffer of the tree's upper levels are passed over:
+# with most flops behind clock gates, the nearest free flop can be one of
+# them, and a macro fed from above that level arrived up to 13 ps after
+# the latest flop at SS.
 # Two macro clock pins load a leaf buffer far more than a cluster of flops,
 # so the macro's buffer is a large one.
 proc pin_centre {pin} {
@@ -106,6 +110,8 @@ dict for {macro entries} $macro_roots {
     lassign [pin_centre $first] x y
     set nearest ""
     foreach flop [dict get $plain_sinks [$root getName]] {
+        set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
         lassign [pin_centre [$flop findITerm CLK]] flop_x flop_y
         set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
         if {$nearest eq "" || $distance < $nearest_distance} {
