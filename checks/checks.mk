@@ -13,6 +13,7 @@ LAYOUT_ODB   := $(LAYOUT_DIR)/$(TOP).odb
 LAYOUT_DEF   := $(LAYOUT_DIR)/$(TOP).def
 
 .PHONY: check-floorplan check-floorplan-fails check-pins check-pins-fails equiv equiv-fails \
+        check-clock-cells check-clock-cells-fails \
         four-state four-state-fails check-vt check-vt-fails check-scan check-scan-fails lanes-variants ci
 
 # ===========================================================================
@@ -323,6 +324,26 @@ check-skew-fails:
 	    echo "check-skew-fails: the check passed a sink without an arrival"; exit 1; \
 	fi
 	@echo "check-skew-fails: the 61 ps spread and the sink without an arrival were both caught"
+
+# ===========================================================================
+# Cell sizes on the clock trees
+# ===========================================================================
+
+CLOCK_NETLIST := $(VIEWS_DIR)/$(TOP).v
+
+check-clock-cells: $(VIEWS_DIR)/views.done
+	python3 checks/clock_cells.py $(CLOCK_NETLIST)
+
+# A copy with one buffer behind a clock gate made BUFx2 must fail.
+check-clock-cells-fails: $(VIEWS_DIR)/views.done
+	@mkdir -p $(CHECKS_DIR)/clock_cells_bad
+	sed '0,/^ *BUFx4_ASAP7_75t_L gated_clock_buffer/s//  BUFx2_ASAP7_75t_L gated_clock_buffer/' \
+	    $(CLOCK_NETLIST) > $(CHECKS_DIR)/clock_cells_bad/$(TOP).v
+	test $$(diff $(CLOCK_NETLIST) $(CHECKS_DIR)/clock_cells_bad/$(TOP).v | grep -c '^>') -eq 1
+	if python3 checks/clock_cells.py $(CHECKS_DIR)/clock_cells_bad/$(TOP).v; then \
+	    echo "check-clock-cells-fails: the check passed a BUFx2 on a clock net"; exit 1; \
+	fi
+	@echo "check-clock-cells-fails: the BUFx2 on a gated clock was found"
 
 # ===========================================================================
 # Hand-off views

@@ -23,6 +23,8 @@ steps=(
     "check-pins-fails       $make_command check-pins-fails"
     "check-vt               $make_command check-vt"
     "four-state             $make_command four-state"
+    "check-gating           $make_command check-gating"
+    "check-gating-fails     $make_command check-gating-fails"
     "final                  $make_command final"
     "power                  signoff run signoff/windlass_tc.toml --only power --out build/signoff-power -j 4"
     "ir                     $make_command ir IR_POWER=build/signoff-power/power/instances.tsv"

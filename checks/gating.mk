@@ -2,7 +2,7 @@
 # gating.mk : clock gate duty and shift transparency
 # ===========================================================================
 
-.PHONY: check-gating check-gating-fails
+.PHONY: check-gating check-gating-fails gating-slack
 
 GATING_DIR     := $(BUILD)/checks/gating
 GATING_BAD     := $(GATING_DIR)/bad
@@ -71,3 +71,19 @@ check-gating-fails:
 	test -n "$$faults" && ! echo "$$faults" | grep -vE -f $(GATING_BAD)/enable/rtl/planted.txt \
 	    | sed 's/^/unexpected fault: /'
 	@echo "check-gating-fails: the gate closed in shift and the gate that never opens were found"
+
+# ===========================================================================
+# Enable timing
+# ===========================================================================
+
+# Worst setup at SS and hold at FF over every gate's enable, on the views'
+# extraction, one corner a session.
+gating-slack: $(VIEWS_DIR)/views.done
+	@mkdir -p $(GATING_DIR)
+	for corner in SS FF; do \
+	    SETUP_TCL=$(SETUP_TCL) CORNER=$$corner FINAL_ODB=$(FINAL_ODB) SPEF_FILE=$(VIEW_SPEF) \
+	        SDC_FILE=constraints/func.sdc \
+	        $(call run_layout,$(GATING_DIR)/slack_$$corner.log,checks/gating_slack.tcl) > /dev/null; \
+	done
+	grep -h '^gating_slack: ' $(GATING_DIR)/slack_SS.log $(GATING_DIR)/slack_FF.log
+	test $$(cat $(GATING_DIR)/slack_SS.log $(GATING_DIR)/slack_FF.log | grep -c '^gating_slack: .* worst ') -eq 4
