@@ -3,7 +3,6 @@
 // ===========================================================================
 
 module lane_cut_half (
-    input          clk,
     input          reset,
     input          run,
     input  [13:0]  dphi_max,
@@ -33,6 +32,19 @@ module lane_cut_half (
     input  [255:0] table_read_data,
     input  [255:0] outer_read_data
 );
+
+    // =======================================================================
+    // Clock
+    // =======================================================================
+
+    // The clock toggles on every step of the formal global clock, so that
+    // each clock gate's latch is open for one step before the rising edge.
+    (* gclk *) wire step;
+
+    reg clk = 1'b0;
+
+    always @(posedge step)
+        clk <= ~clk;
 
     // =======================================================================
     // Design
@@ -73,6 +85,7 @@ module lane_cut_half (
     stub_writer u_writer (
         .clk                 (clk),
         .reset               (reset),
+        .test_enable         (1'b0),
         .stub_inner_data     (stub_inner_data),
         .stub_inner_valid    (stub_inner_valid),
         .stub_inner_last     (stub_inner_last),
@@ -111,6 +124,7 @@ module lane_cut_half (
     ) u_sequencer (
         .clk            (clk),
         .reset          (reset),
+        .test_enable    (1'b0),
         .run            (run),
         .half_complete  (half_complete),
         .half_release   (half_release),
@@ -139,6 +153,7 @@ module lane_cut_half (
     ) u_lane (
         .clk                 (clk),
         .reset               (reset),
+        .test_enable         (1'b0),
         .run                 (run),
         .dphi_max            (dphi_max),
         .window_opening      (window_opening),
@@ -186,6 +201,7 @@ module lane_cut_half (
     ) u_crossbar (
         .clk                (clk),
         .reset              (reset),
+        .test_enable        (1'b0),
         .window_half        (window_half),
         .request_valid      ({request_valid, other_request_valid}),
         .request_bin        ({request_bin, other_request_bin}),
