@@ -157,6 +157,78 @@ set_propagated_clock [all_clocks]
 source $env(LAYER_RC_TCL)
 set_wire_rc -clock -layer M5
 
+# Macro clock balance
+# The nearest flop's leaf gives a macro the right depth of tree but not the
+# right arrival: with most flops behind clock gates, macros came out up to
+# 40 ps after the flops' mean at SS. Each macro buffer is moved to the
+# input net of the leaf buffer within 60 um whose arrival, plus the macro
+# buffer's own delay, comes nearest the mean arrival of the flops.
+proc mid_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 2 $pin}
+    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return ""
+    }
+    expr {($early + $late) / 2.0}
+}
+
+estimate_parasitics -placement
+set arrivals {}
+set index 0
+foreach pin [get_pins -of_objects [all_registers -clock clk_core] -filter is_register_clock] {
+    if {[incr index] % 8} continue
+    set value [mid_arrival $pin]
+    if {$value ne ""} {
+        lappend arrivals $value
+    }
+}
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts "cts: flops' mean clock arrival [format %.1f $target] ps over [llength $arrivals] sampled pins"
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_*_clk_core [$inst getName]]} {
+        lappend leaves $inst
+    }
+}
+set moved 0
+foreach buffer [$block getInsts] {
+    set name [$buffer getName]
+    if {![string match macro_clock_buffer_* $name]} continue
+    set delay [expr {[mid_arrival [get_pins $name/Y]] - [mid_arrival [get_pins $name/A]]}]
+    lassign [$buffer getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        if {abs($leaf_x - $x) + abs($leaf_y - $y) > 60 * $dbu} continue
+        set arrival [mid_arrival [get_pins [$leaf getName]/A]]
+        if {$arrival eq ""} continue
+        set error [expr {abs($arrival + $delay - $target)}]
+        if {$best eq "" || $error < $best_error} {
+            set best [[$leaf findITerm A] getNet]
+            set best_error $error
+        }
+    }
+    if {$best eq ""} {
+        puts "cts: $name has no leaf buffer within 60 um and keeps its feed"
+        continue
+    }
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne $best} {
+        $input disconnect
+        $input connect $best
+        incr moved
+    }
+}
+estimate_parasitics -placement
+set spread {}
+foreach buffer [$block getInsts] {
+    if {[string match macro_clock_buffer_* [$buffer getName]]} {
+        lappend spread [expr {[mid_arrival [get_pins [$buffer getName]/Y]] - $target}]
+    }
+}
+puts "cts: $moved macro buffers moved, macro arrivals [format %.1f [tcl::mathfunc::min {*}$spread]]\
+    to [format %.1f [tcl::mathfunc::max {*}$spread]] ps from the flops' mean"
+
 # Shift paths need hold repair as much as functional ones, so the flow
 # leaves scan_en free. Sign-off holds it in each mode by case analysis.
 unset_case_analysis [get_ports scan_en]
