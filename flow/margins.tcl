@@ -6,12 +6,15 @@
 # by a larger setup uncertainty, the layout stages by repair, and detailed
 # route through the ECO on its database. A margin is the most that the block
 # lost from that stage to sign-off's extracted timing at sign-off's critical
-# ends, rounded up to the next 5 ps, and never under 5 ps.
+# ends, rounded up to the next 5 ps, and never under 5 ps. With the clock
+# gates of release 1.2, gating run 2 lost 144.5 ps from placement (stub
+# writer port registers from their valid inputs) and 0.2 ps less than
+# nothing from detailed route, and the other stages kept within theirs.
 set ::setup_margin(synth)   5
-set ::setup_margin(place) 125
+set ::setup_margin(place) 145
 set ::setup_margin(cts)    80
 set ::setup_margin(grt)    40
-set ::setup_margin(route)  20
+set ::setup_margin(route)   5
 set ::setup_margin(eco)     5
 
 # The ECO's hold at FF read 2.3 ps where sign-off read 0.27 ps on the same
