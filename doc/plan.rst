@@ -749,11 +749,24 @@ the register file answers a table  missed by more than 5% at global route
 read two core cycles later         started at a bin table's read data, whose
                                    branch to the register file's read-back
                                    mux ran about 150 um on the lanes' paths
+Clock gates on every register      Sign-off's power check on release 1.1
+bank of 8 or more that loads       (run signoff_06): 166.6 mW at the workload,
+under a condition or behind a      of which 34.5 mW logic, with 11.2 mW in the
+valid bit (section 11.1), and a    clock network and 21.5 mW in sequential
+drained port register that         cells, nearly all of it clocking 12,583
+follows the calculator on its      registers that kept their value through
+``in_update`` edge                 feedback multiplexers
 =================================  =============================================
 
 The first two changes do not alter the function from reset. The third adds
-two core cycles to a table read's answer and 129 registers. The netlist of
-each is proven equal to its RTL, and the outline stays as fixed.
+two core cycles to a table read's answer and 129 registers. The fourth
+adds 277 clock gates and leaves every port's behaviour as it was, since
+each bank keeps its own load condition or holds data that nothing reads
+until its valid bit is set. A stage of the calculator holds its last word
+instead of taking the word behind it, which the ports show only through
+the drained port register's tag and index, and those stay the last
+tracklet's. The netlist of each is proven equal to its RTL, and the
+outline stays as fixed.
 
 15. Verification
 ================

@@ -43,3 +43,7 @@ lanes_region_4,b56998c,grt,-8.1,-41,2.3,1668,,17935,,regions for the reach masks
 lanes_region_5,b56998c,grt,-59.3,-18288,-20.1,920,,18126,,regions for whole lanes with lanes 2 and 3's tables at MY (correlation_02.rst)
 lanes_region_6,b56998c,grt,-57.8,-17348,2.1,183,,18038,,as lanes_region_5 with tree buffers in their lane; clock spread 107 ps (correlation_02.rst)
 signoff_06,9ab12f5,signoff,32.7,0,4.7,,0,11820,60.5,release 1.1 run from a clean checkout: SIGNOFF OPEN with ir open; correlation fails (signoff_06.rst)
+gating_01,fa68330,final,,,,,,,,first gated RTL with 470 gates; core skew 63.4 ps at SS from macros fed above the leaf level (gating_01.rst)
+gating_02,081c215 with 272d24e,final,10.1,0,3.7,,,,,476 gates; skew 56.8 ps at SS; logic power 13.60 mW; placement lost 144.5 ps against its 125 ps margin (gating_01.rst)
+gating_03,5d4cfba,final,10.9,0,5.0,,,,,margins derived on gating_02 (placement 145 ps and detailed route 5 ps); skew 62.3 ps at SS (gating_01.rst)
+gating_04,5a9d737,final,25.5,0,3.0,,,,,macro leaf buffers balanced to the flops' mean arrival; skew 42.3 ps at SS; every stage within its margin; logic power 15.27 mW; release 1.2 layout (gating_01.rst)
