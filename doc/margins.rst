@@ -45,17 +45,27 @@ stage's loss at the critical ends of the final layout lay within its
 margin. The runs are Closure 01 of the run records (runs 2 to 8). The
 margins were not changed after run 8. Closure runs 9 to 13 (Correlation 02
 and RC fit 03 of the run records) were made with them and kept every stage
-within its margin, and run 13 is the final layout (section 4).
+within its margin, and run 13 was the layout of release 1.1.
+
+The clock gates of release 1.2 changed the tree, so the margins were
+derived again on the first gated layout with sign-off timing, gating run 2
+(Gating 01 of the run records). Placement lost 144.5 ps there, at the stub
+writers' port registers, and detailed route lost -0.2 ps, so placement
+takes 145 ps and detailed route 5 ps. The other stages' losses lay within
+their margins, which stand. Gating runs 3 and 4 were made with the new
+margins, and run 4, the final layout (section 4), keeps every stage within
+its margin.
 
 ===============  ==========  ============================================
 Stage            Margin      Set from
 ===============  ==========  ============================================
 Synthesis        5 ps        its loss is negative (-27.6 ps in run 8),
                              so the least margin
-Placement        125 ps      123.9 ps in run 6
+Placement        145 ps      144.5 ps in gating run 2
 Clock tree       80 ps       79.0 ps in run 6
 Global route     40 ps       37.3 ps in run 7
-Detailed route   20 ps       15.8 ps in run 6
+Detailed route   5 ps        its loss is negative (-0.2 ps in gating
+                             run 2), so the least margin
 ECO              5 ps        its loss is negative (-7.0 ps in run 8),
                              so the least margin
 ===============  ==========  ============================================
@@ -82,10 +92,10 @@ Every stage applies its margin, as listed below.
 Stage           Margin  Use
 ==============  ======  ==========================================================
 Synthesis       5 ps    added to the clocks' setup uncertainty while it builds
-Placement       125 ps  ``repair_timing -setup_margin`` in the placement script
+Placement       145 ps  ``repair_timing -setup_margin`` in the placement script
 Clock tree      80 ps   ``repair_timing -setup_margin`` in the clock tree script
 Global route    40 ps   ``repair_timing -setup_margin`` in the global route script
-Detailed route  20 ps   ``repair_timing -setup_margin`` in the ECO, which is this
+Detailed route  5 ps    ``repair_timing -setup_margin`` in the ECO, which is this
                         stage's repair on the routed database
 ECO             5 ps    checked against sign-off
 ==============  ======  ==========================================================
@@ -100,37 +110,27 @@ extracted delay.
 4. Final layout
 ===============
 
-The losses of the final layout, closure run 13, are given below in ps.
-They come from the correlation check of the release run signoff_06 (commit
-``9ab12f5``), whose final DEF equals that of closure run 13 byte for byte.
-Sign-off's setup slack there is +32.74 ps. The last columns give the loss
-at each of sign-off's 1,000 worst endpoints, as median, 99th percentile and
-largest.
+The losses of the final layout, gating run 4, are given below in ps, from
+its correlation check. Sign-off's setup slack there is +25.48 ps. The last
+columns give the loss at each of sign-off's 1,000 worst endpoints, as
+median, 99th percentile and largest.
 
 ==============  ========  ======  =======  ======  ========  ======  =====  ======  ======  ======
 Stage           Reported  Loss    Retimed  Loss    Critical  Median  P99    Max     Margin  Result
 ==============  ========  ======  =======  ======  ========  ======  =====  ======  ======  ======
-Synthesis       3.01      -29.73  --       --      --        --      --     --      5       met
-Placement       51.20     18.46   51.20    18.47   88.97     22.12   78.34  99.77   125     met
-Clock tree      5.28      -27.46  4.37     -28.37  74.64     14.27   47.77  86.94   80      met
-Global route    8.44      -24.30  6.46     -26.28  5.42      -3.10   7.63   13.40   40      met
-Detailed route  4.98      -27.76  6.79     -25.95  -3.60     -5.33   2.87   3.99    20      met
-ECO             23.37     -9.37   23.37    -9.37   -3.62     -5.33   2.87   3.99    5       met
+Synthesis       1.50      -23.98  --       --      --        --      --     --      5       met
+Placement       32.74     7.26    32.74    7.27    101.74    28.59   95.45  103.53  145     met
+Clock tree      0.25      -25.23  -1.54    -27.02  -4.46     -10.51  32.44  69.68   80      met
+Global route    -2.84     -28.32  -8.53    -34.01  -12.15    -10.28  12.12  34.21   40      met
+Detailed route  2.12      -23.36  -7.65    -33.13  -6.41     -6.66   1.02   2.47    5       met
+ECO             18.54     -6.94   18.54    -6.94   -6.41     -5.74   1.02   2.47    5       met
 ==============  ========  ======  =======  ======  ========  ======  =====  ======  ======  ======
 
-Eight endpoints lie within 10 ps of the worst. Seven are the stub writer's
-``port_data`` and ``port_count`` registers of the outer stream, and one is
-a skid register of projection buffer 3 (``u_proj_buffer3``). Placement's
-largest loss there, 88.97 ps, is at that skid register, and the clock
-tree's, 74.64 ps, at ``port_data[29]`` of the stub writer.
-
-The clock tree stage's largest loss over the 1,000 worst endpoints is
-86.94 ps, above its 80 ps margin, at the stub writer's ``port_valid``
-register of the outer stream. That endpoint's sign-off slack is +70.21 ps,
-37.5 ps above the worst, so it does not set the margin (section 2). In
-release 1.0 (run signoff_05, the layout of closure run 8) the clock tree's
-largest loss over its 1,000 worst endpoints was 77.40 ps, within the
-margin.
+The endpoints within 10 ps of sign-off's worst are projection buffer 0's
+port register bits (``u_proj_buffer0.out_data``), from its ready input,
+and placement's largest loss there is 101.74 ps. No stage's largest loss over the 1,000
+worst endpoints exceeds its margin. In release 1.1 (closure run 13) the
+clock tree's largest loss there was 86.94 ps, above its 80 ps margin.
 
 5. Limits
 =========
