@@ -3,7 +3,9 @@
 # ===========================================================================
 
 PROOF_DIR     := $(BUILD)/proofs
-PROOF_TIMEOUT ?= 300
+# The lane-cut proof took 117 s alone and 252 s beside the release run's
+# other checks once the clock gates were modelled.
+PROOF_TIMEOUT ?= 600
 
 .PHONY: check-readback-proof check-readback-proof-fails check-lane-cut-proof
 

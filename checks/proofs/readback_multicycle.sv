@@ -3,7 +3,6 @@
 // ===========================================================================
 
 module readback_multicycle (
-    input          clk,
     input          reset,
     input          scan_en,
 
@@ -25,6 +24,19 @@ module readback_multicycle (
     input  [16:0]  calc_table_read_data,
     input  [255:0] table_read_data
 );
+
+    // =======================================================================
+    // Clock
+    // =======================================================================
+
+    // The clock toggles on every step of the formal global clock, so that
+    // each clock gate's latch is open for one step before the rising edge.
+    (* gclk *) wire step;
+
+    reg clk = 1'b0;
+
+    always @(posedge step)
+        clk <= ~clk;
 
     // =======================================================================
     // Design
