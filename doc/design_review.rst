@@ -172,28 +172,44 @@ pending list.
   the case would put ``ready`` on the macro's write enable or add a second
   skid register.
 * Three mutants of the sign-off draw survive its mutants check on the
-  release RTL (28 of 30 and 19 of 20 caught). Two (the crossbar's reset
-  mask and a lane's window mode) were proven equivalent on the units that
-  hold them, not on the whole block. The third (lane 3's truncation count
-  of the first queued stub) is proven unreachable at ``LANES`` = 4 by
-  k-induction on the stub writer, event sequencer, crossbar and lane 3
-  together, with every other input free after a first reset
-  (``make check-lane-cut-proof``, the run record Mutants 02, section 3).
-  The sign-off command cannot decide these and counts them as survivors.
-  The output buffer's skid mutant of the earlier draw is now caught by the
-  ``dense`` run, whose released backlogs must leave at one word a ready
-  cycle (plan 5.9).
+  release RTL (29 of 30 and 18 of 20 caught in run signoff_07). Two, the
+  crossbar's reset mask (14) and a lane's window mode (90), were proven
+  equivalent on the units that hold them, not on the whole block. The
+  third (94), the reset value of the event sequencer's tag hold counters
+  stuck at 1, is new with the gated RTL of release 1.2. It holds each tag
+  for one cycle after a reset, before any event can close, which is argued
+  and not proven. The sign-off command cannot decide these and counts them
+  as survivors. In release 1.1 the third survivor was lane 3's truncation
+  count of the first queued stub, which is proven unreachable at
+  ``LANES`` = 4 by k-induction on the stub writer, event sequencer,
+  crossbar and lane 3 together (``make check-lane-cut-proof``, the run
+  record Mutants 02, section 3). The output buffer's skid mutant of an
+  earlier draw is caught by the ``dense`` run, whose released backlogs
+  must leave at one word a ready cycle (plan 5.9).
 * The bin table read-back is a two-cycle path in the constraints. Its
   invariant, that neither the captured word nor its select changes on the
   edge before the response takes them, is proven on the register bridge
   and register file together with the fabric side free
   (``make check-readback-proof``). The proof does not cover the netlist
   or a capture after scan shift.
-* Hold at FF is thin on the final layout (+4.74 ps at sign-off in run
-  signoff_06), although the ECO keeps 5 ps in its own view.
-* Estimated and extracted delay differ by more than 5% on 17 of the 1,000
-  worst paths at placement and 4 at global route on the final layout,
-  closure run 13 (run signoff_06 and the pending list).
+* Hold at FF is thin on the final layout (+2.97 ps at sign-off in run
+  signoff_07, +4.74 ps in release 1.1), although the ECO keeps 5 ps in its
+  own view.
+* Estimated and extracted delay differ by more than 5% on 32 of the 1,000
+  worst paths at placement and 14 at global route on the final layout,
+  gating run 4 (run signoff_07 and the pending list), against 17 and 4 on
+  release 1.1's.
+* The plan's estimate of the gated logic power, 8.7 mW, missed the run by
+  6.6 mW, because the clock tree's upper levels and leaf buffers still
+  span the strip to reach the gates (release description, section 1.2).
+* The lane-cut proof does not reach the truncation registers' clock gates,
+  and neither proof covers scan mode. The gated registers are covered by
+  the bench and the gate-level runs, and the gates' duty and shift
+  transparency by ``make check-gating``.
+* The macro leaf buffers are placed by an arrival estimate at the clock
+  tree stage. On gating run 4 the macros' spread at SS was 29.3 ps, but a
+  layout in which no leaf buffer lies within 60 um of a macro keeps the
+  old feed, and the skew check would then have to catch it.
 * The testbench holds the bridge to the edge counts of plan 8.1 and the
   drained outputs to the rule of the interface description (section 1.2).
   Both were taken from the RTL when the survivors were answered, and were

@@ -11,13 +11,13 @@ windlass-tc integration notes
 
 ``windlass_tc`` is placed in the trigger processor as a hard block, twelve
 instances to a chip, with ``LANES`` = 4. Each instance is one flat level in
-ASAP7 with 70,503 synthesized cells and 17 macros (run signoff_06). The
+ASAP7 with 71,503 synthesized cells and 17 macros (run signoff_07). The
 views that the chip reads are listed in the hand-off views description
 (windlass-tc hand-off views, section 1).
 
 Unless marked otherwise, every figure below comes from the release run
-signoff_06, the whole sign-off of commit ``9ab12f5`` from a clean checkout,
-whose layout is that of closure run 13. The block is not signed off
+signoff_07, the whole sign-off of commit ``6c2e909`` from a clean checkout,
+whose layout is that of gating run 4. The block is not signed off
 (section 8).
 
 1.1 Outline
@@ -115,16 +115,16 @@ the two counts against the budget. Sign-off gave the figures below, in ps.
 ============================================  =======  =======  =======
 Figure                                        SS       TT       FF
 ============================================  =======  =======  =======
-Mean arrival, ``clk_core`` port registers     315.1    238.8    195.4
-Port register skew, ``clk_core``              12.0     11.6     11.2
-Mean arrival, ``clk_fabric`` port registers   95.9     72.6     59.3
-Port register skew, ``clk_fabric``            0.8      0.8      0.9
-Core-domain skew, project's check             32.6     30.2     30.0
+Mean arrival, ``clk_core`` port registers     372.6    280.9    229.2
+Port register skew, ``clk_core``              19.2     10.0     8.4
+Mean arrival, ``clk_fabric`` port registers   97.6     73.7     59.9
+Port register skew, ``clk_fabric``            0.5      0.4      0.5
+Core-domain skew, project's check             42.3     29.3     27.5
 ============================================  =======  =======  =======
 
 The core-domain skew covers every flip-flop and macro clock pin of
-``clk_core``, against the specification's 60 ps. The worst clock slew was
-32.4 ps at TT. The models' clock insertion delays have not been compared
+``clk_core``, gated or not, against the specification's 60 ps. The worst
+clock slew was 27.9 ps at TT. The models' clock insertion delays have not been compared
 with the block (hand-off views, section 7), so the chip should use this
 table.
 
@@ -236,7 +236,7 @@ counted from the clock of the logic behind it. The resets have no budget.
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives
 5 fF, in both modes. The timing models are written without the driver, so
 that the chip counts its own (hand-off views, section 1). What the block
-left beyond these budgets in run signoff_06 is given in the hand-off views
+left beyond these budgets in run signoff_07 is given in the hand-off views
 description (section 6).
 
 5. Scan
@@ -245,7 +245,7 @@ description (section 6).
 Every flip-flop except the 12 of the synchronizers is a scan flip-flop.
 The 16 chains are stitched by location after placement, never mix clocks
 and hold at most 2,000 flip-flops each. Chain ``n`` runs from
-``scan_in[n]`` to ``scan_out[n]``. The chains of run signoff_06, traced
+``scan_in[n]`` to ``scan_out[n]``. The chains of run signoff_07, traced
 from its final layout by the scan check, are listed below.
 
 ===========  ==========  =====================  ====================
@@ -259,7 +259,7 @@ Chains       Clock       Flip-flops each        Output inverted
 The chains hold 14,773 flip-flops. Their lengths and inversions depend on
 the layout, and the scan check writes them anew for each one. The shift
 simulation through every chain passed on the release layout in run
-signoff_06.
+signoff_07.
 
 ``scan_en`` is held at 0 in mode ``func`` and at 1 in mode ``shift``. It also
 drives the test enable of every clock gate, so shift opens every gate.
@@ -288,7 +288,7 @@ VSS    M9     18      1.6 um   21.6 um   10.08 to 377.28 um            1.071 to 
 
 The drop figures below assume an ideal supply along every strap of both
 nets. The chip's grid must therefore reach each of the 36 straps over its
-length. At 51.1 mW (section 7) and 0.70 V one instance draws about 73 mA.
+length. At 31.9 mW (section 7) and 0.70 V one instance draws about 46 mA.
 
 6.2 Static IR drop
 ------------------
@@ -298,20 +298,20 @@ between them. The specification gives the block 3% on each rail, counted
 from its M9 pins, and sets no figure for the chip. The chip's grid up to
 the block's straps must therefore be held to the chip's total limit less
 3%. The project's stand-in (run record IR 01, section 8) gave the block's
-own drop below, on the routed layout of run signoff_06 at the workload's
+own drop below, on the routed layout of run signoff_07 at the workload's
 power, TT and 0.700 V, with each macro at the specification's power.
 
 =====  ============  ================  ============  =====================
 Rail   Block limit   Block drop        Left          Sign-off's check
 =====  ============  ================  ============  =====================
-VDD    3%            2.42% (16.94 mV)  0.58 points   9.12%, open
-VSS    3%            1.96% (13.73 mV)  1.04 points   8.30%, open
+VDD    3%            2.19% (15.3 mV)   0.81 points   8.98%, open
+VSS    3%            1.76% (12.3 mV)   1.24 points   8.20%, open
 =====  ============  ================  ============  =====================
 
 Sign-off's own check adds the specification's macro powers to the kit
 macros' Liberty power and judges about 132 mW of macro power. It stays open
 in the pending list as a fault of the check. Given sign-off's macro powers,
-the stand-in reads 9.62% and 8.98%, within 10% of the check. Its figures
+the stand-in reads 9.49% and 8.90%, within 10% of the check. Its figures
 rest on the macros' single Liberty view, and are estimates.
 
 6.3 Routing layers and keep-outs
@@ -346,23 +346,26 @@ Total               17             16.6 mW
 
 Sign-off's power check ran the testbench's workload, which offers events
 back to back at the full stream rate, in mode ``func`` at TT. It read the
-power below for run signoff_06. The activity comes from a run without cell
-delays, so glitch power is left out.
+power below for run signoff_07, beside release 1.1's (run signoff_06). The
+activity comes from a run without cell delays, so glitch power is left
+out. Release 1.2 gates the clocks of 12,734 of the 14,785 registers (plan,
+section 11.1).
 
-======================================  ===========
-Figure                                  Power
-======================================  ===========
-Clock network                           11.2 mW
-Sequential cells                        21.5 mW
-Combinational cells                     1.8 mW
-Logic, with 2.4 mW of leakage           34.5 mW
-Macros, kit Liberty plus specification  132.0 mW
-Block, sign-off's total                 166.6 mW
-Block, at the specification's macros    51.1 mW
-======================================  ===========
+======================================  ===========  ===========
+Figure                                  Release 1.1  Release 1.2
+======================================  ===========  ===========
+Clock network                           11.2 mW      8.9 mW
+Sequential cells                        21.5 mW      4.6 mW
+Combinational cells                     1.8 mW       1.8 mW
+Logic, with its leakage                 34.5 mW      15.3 mW
+Leakage, within the logic               2.4 mW       2.4 mW
+Macros, kit Liberty plus specification  132.0 mW     132.1 mW
+Block, sign-off's total                 166.6 mW     147.3 mW
+Block, at the specification's macros    51.1 mW      31.9 mW
+======================================  ===========  ===========
 
 The last row is the logic with the macros at 16.6 mW, as the IR stand-in
-judges it. Twelve instances then draw about 0.61 W, and about 2.0 W if the
+judges it. Twelve instances then draw about 0.38 W, and about 1.8 W if the
 kit macros' Liberty power were real. The macros have one Liberty view for
 every corner, so all these figures are estimates.
 
@@ -378,10 +381,10 @@ or the pending list of sign-off.
   (section 6.2).
 * The project's correlation check is not met on the release layout. Of the
   1,000 worst paths at SS, estimated delay differs from extracted by more
-  than 5% on 17 at placement (worst -11.55%) and on 4 at global route
-  (worst -7.28%). The attempts are recorded in the run records Closure 01
-  and Correlation 02.
-* Hold at FF has 4.74 ps of slack at sign-off (2.94 ps in run signoff_05),
+  than 5% on 32 at placement (worst -12.67%) and on 14 at global route
+  (worst -11.22%). The attempts are recorded in the run records Closure 01
+  and Correlation 02, and the gated layouts in Gating 01.
+* Hold at FF has 2.97 ps of slack at sign-off (4.74 ps in release 1.1),
   under the 5 ps that the ECO keeps in its own view.
 * The bin table read-back is a two-cycle path in the constraints. Its proof
   covers the RTL of the register bridge and register file, but neither the

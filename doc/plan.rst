@@ -790,4 +790,9 @@ the one level, in modes ``func`` and ``shift``, at the SS, TT and FF
 corners. The block is one flat level, so sign-off's timing is its flat
 timing. The project's own checks cover scan shift through every chain, a
 four-state simulation, core-domain skew, utilization and pin sides, the SLVT
-share, and the correlation of estimated to extracted delay.
+share, and the correlation of estimated to extracted delay. From release
+1.2 they also cover each clock gate's duty in the workload and its
+transparency in shift, the sizes of the clock trees' buffers and inverters,
+and the pins against the committed pin table. The testbench and its cases
+are locked from release 1.2 on, so a test of the gates stands outside
+them.

@@ -6,7 +6,162 @@
 windlass-tc releases
 ====================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 is the hard block ``windlass_tc`` as built from commit
+``6c2e909``, the layout of gating run 4. The release run, signoff_07, is
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of that commit,
+and its layout equalled gating run 4's byte for byte. The block is not
+signed off.
+
+1.1 Changes
+-----------
+
+Sign-off's power check on release 1.1 read 34.5 mW of logic power at the
+workload, nearly all of it in clocking registers that kept their value
+through feedback multiplexers. Release 1.2 is the block's first power
+recovery. The changes are listed below, each with its reason.
+
+=======================================  ==============================================
+Change                                   Reason
+=======================================  ==============================================
+Clock gates on every bank of 8           the power report of release 1.1 (plan,
+registers or more that loads under a     sections 11.1 and 14)
+condition or behind a valid bit, 277
+new gates over 10,536 registers
+Macro leaf buffers fed where the         behind the gates, the nearest free flop no
+arrival comes nearest the flops'         longer marked the tree's depth, and the skew
+mean                                     at SS reached 62.3 ps (Gating 01)
+Placement margin 145 ps and detailed     derived again on the first gated layout
+route margin 5 ps                        (gating run 2), as the margin table says
+Pin check against the committed pin      a moved macro moved the plan and its pins
+table                                    together, which the plan check passed
+Gating check, gating slack and clock     the gates' duty, shift transparency, enable
+cell check                               timing and tree cell sizes had no check
+Both proofs model the clock gates        the gated registers' clocks were free in
+                                         the read-back proof, which stopped on them
+=======================================  ==============================================
+
+The testbench and its cases are locked and equal the release 1.1 copies,
+so the workload of both power figures is the same.
+
+1.2 Power
+---------
+
+The figures below are sign-off's power check at the workload, in mW, for
+release 1.1 (run signoff_06), the plan's estimate before the first gated
+layout (plan, section 11.1) and release 1.2 (run signoff_07). Areas are in
+um2 and counts are of the synthesized netlist.
+
+=============================  ============  ==========  ============
+Figure                         Release 1.1   Estimate    Release 1.2
+=============================  ============  ==========  ============
+Logic power                    34.5          8.7         15.3
+Clock network                  11.2          --          8.9
+Sequential cells               21.5          --          4.6
+Combinational cells            1.8           --          1.8
+Leakage, within the above      2.4           --          2.4
+Macros                         132.0         --          132.1
+Total                          166.6         --          147.3
+Registers                      14,785        14,785      14,785
+Registers behind a gate        2,198         12,734      12,734
+Clock gates                    199           476         476
+Synthesized cells              70,503        --          71,503
+Standard-cell area             11,820.0      --          12,464.0
+Utilization                    60.5%         --          62.7%
+SLVT share of instances        15.3%         --          16.9%
+=============================  ============  ==========  ============
+
+The run is 6.6 mW above the estimate, nearly all of it in the clock
+network. The estimate took 0.88 uW of tree power away with each register
+that moved behind a gate, in proportion to the sinks. The tree still
+spans the whole strip to reach 476 gates and 2,051 free registers, so its
+upper levels and its leaf buffers toggled as before, and the buffers
+above the gates drew 7.0 mW against 9.8 mW in release 1.1. The gates drew
+0.8 mW, where the estimate allowed 0.3 mW, because repair sized many of
+them up. The registers behind the gates came out as estimated:
+sequential cells drew 4.6 mW against about 4 mW in the estimate.
+
+1.3 Contents
+------------
+
+The release holds the items of release 1.1 (section 2.2), with the gated
+RTL, the views rebuilt from gating run 4 and the margins of the margin
+table. The pin table is unchanged. The GDS, netlist and SPEF stay build
+products of ``make views``, with the checksums of run signoff_07 given
+below. The SPEF's ``*DATE`` line changes with every build, so its checksum
+is also given without that line.
+
+CHECKSUMS
+
+1.4 Checks
+----------
+
+The checks of run signoff_07 are listed below with their results. Its
+record is ``runs/signoff_07.rst``.
+
+==============================================  ==========================
+Check                                           Result
+==============================================  ==========================
+Sign-off command, 34 checks                     OPEN: 28 passed, ir open
+                                                under a ``tool:`` row, 5
+                                                with nothing to judge
+Committed views against the built ones          passed, 10 of 10
+Equivalence of the routed netlist with the RTL  passed
+Floorplan targets                               9 of 9 passed
+Pins against the pin plan and committed table   463 of 463 passed
+Scan shift through every chain                  passed, 16 chains
+SLVT share                                      passed, 16.9%
+Core-domain skew at SS, TT and FF               passed, 42.3 ps at most
+Clock tree cells, x4 and up                     passed
+Clock gates' duty and shift transparency        passed, 476 gates
+Four-state simulation after reset               passed
+IR stand-in at the specified macro powers       passed, 2.19% and 1.76%
+IR stand-in against sign-off's own drop         within 10% on both rails
+Read-back two-cycle proof                       passed
+Lane 3 truncation-half proof                    passed
+Views read back against the block               passed
+Estimated against extracted delay               failed, pending: 32 and 14
+                                                paths over 5%
+Stage margins                                   passed
+==============================================  ==========================
+
+The gates' enables were timed apart by ``make gating-slack`` on gating
+run 4: worst setup +114.6 ps at SS and worst hold +63.2 ps at FF. A first
+release run from commit ``c617216``, with the same layout, failed the
+project's read-back proof, whose black-box clock gate left the capture's
+clock free. The proof now models the gates, and commit ``6c2e909`` changes
+nothing else.
+
+CI
+
+1.5 Open and not checked
+------------------------
+
+* The static IR check stays open under its ``tool:`` row, with the reason
+  of release 1.1. It read 8.98% and 8.20%, and the stand-in 2.19% and
+  1.76%.
+* The correlation of estimated and extracted delay misses on more paths
+  than in release 1.1 (32 and 14 against 17 and 4). No attempt was made
+  on the gated layout (Gating 01, section 4).
+* Hold at FF rests on 2.97 ps of slack, at the read address of the
+  tracklet parameter buffer's macro. Flat timing of a chip can read hold inside a
+  block 4 to 6 ps worse than the block alone, so the chip should time the
+  block flat.
+* The plan's power estimate missed the run by 6.6 mW, in the tree
+  (section 1.2). The tree's power moved by 1.6 mW between gating runs 2
+  and 4, which was not looked into.
+* Survivor 94 of sign-off's mutant draw, the reset value of the event
+  sequencer's tag hold counters stuck at 1, is new with the gated RTL. It
+  only holds tags for one cycle after a reset, before any event can close,
+  which is argued and not proven.
+* The lane-cut proof does not cover the truncation registers' gates, which
+  lie outside its cone, and neither proof covers scan mode. The bench's
+  truncation run covers those registers in simulation.
+* The other items of release 1.1's list (section 2.4) still stand.
+
+2. Release 1.1
 ==============
 
 Release 1.1 is the hard block ``windlass_tc`` as built from commit
@@ -15,7 +170,7 @@ Release 1.1 is the hard block ``windlass_tc`` as built from commit
 and its layout equalled closure run 13's byte for byte. The block is not
 signed off.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes from release 1.0 are listed below, each with its reason.
@@ -39,10 +194,10 @@ compared by sign-off (``[[rebuilt]]``)   pin table, which must equal what the fl
                                          builds
 =======================================  ==============================================
 
-1.2 Contents
+2.2 Contents
 ------------
 
-The release holds the items of release 1.0 (section 2.1), with the layer
+The release holds the items of release 1.0 (section 3.1), with the layer
 values of RC fit 03 and the committed views. The views that chip
 integration reads are in ``views/``, each with a header that names its
 generator: the LEF abstract, Liberty for each mode at SS, TT and FF, the SDC
@@ -60,7 +215,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``cd8369cdebb28ccb4b238633f27957b5dc301e136a023cbfc22bbfbae720ea7c``
 ========================  ==================================================================
 
-1.3 Checks
+2.3 Checks
 ----------
 
 The checks of run signoff_06 are listed below with their results. Its
@@ -97,7 +252,7 @@ records and documents. On commit ``a64fc4b`` the floorplan check's failing
 copy had passed, because the flipped bin table 0 faced its readers either
 way on the new layout, and it now flips outer bin 0.
 
-1.4 Open and not checked
+2.4 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. It was run again
@@ -113,13 +268,13 @@ way on the new layout, and it now flips outer bin 0.
   hold inside a block 4 to 6 ps worse than the block alone (the sign-off
   command's notes on closing, ASAP7 at 20,000 cells and more), so the chip
   should time the block flat.
-* The other items of release 1.0's list (section 2.3) still stand, but for
+* The other items of release 1.0's list (section 3.3) still stand, but for
   the lock check, which passed in run signoff_06.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 1.0 is the hard block ``windlass_tc`` as built from commit
@@ -145,7 +300,7 @@ Testbench, model and cases          ``tb/``, ``model/``, ``tests/``
 Proofs                              ``checks/proofs/``
 ==================================  ==============================================
 
-2.2 Checks
+3.2 Checks
 ----------
 
 The release run, signoff_05, is ``make signoff SIGNOFF_ARGS=--record`` from
@@ -180,7 +335,7 @@ database, and the project's checks that need no whole sign-off run. On
 commit ``219c711``, whose later commits change only records and documents,
 it passed 18 of 18 steps in 31 min 39 s.
 
-2.3 Not checked
+3.3 Not checked
 ---------------
 
 * The macros have a single typical Liberty view, no GDS and a behavioural
