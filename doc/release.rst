@@ -93,7 +93,14 @@ products of ``make views``, with the checksums of run signoff_07 given
 below. The SPEF's ``*DATE`` line changes with every build, so its checksum
 is also given without that line.
 
-CHECKSUMS
+========================  ==================================================================
+File                      SHA-256
+========================  ==================================================================
+``windlass_tc.gds``       ``6c6bd37a47c648a77120fa7b1be654dc12b1551a46eec09df2d8563be9a17810``
+``windlass_tc.v``         ``dcbfe771c6de6100eb851dcde467574f0d39f1c4a1789fa5563b7020314227d2``
+``windlass_tc.spef``      ``9f19a63c34bce47d745cd189c800585c7f50a7e3a96600296f18db2dc04cf44f``
+SPEF without ``*DATE``    ``800dc4e9f023bd70a5221afe2a1abb9cc44bbe7109b6e224c9417e7d5fcde973``
+========================  ==================================================================
 
 1.4 Checks
 ----------

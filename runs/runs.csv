@@ -47,3 +47,4 @@ gating_01,fa68330,final,,,,,,,,first gated RTL with 470 gates; core skew 63.4 ps
 gating_02,081c215 with 272d24e,final,10.1,0,3.7,,,,,476 gates; skew 56.8 ps at SS; logic power 13.60 mW; placement lost 144.5 ps against its 125 ps margin (gating_01.rst)
 gating_03,5d4cfba,final,10.9,0,5.0,,,,,margins derived on gating_02 (placement 145 ps and detailed route 5 ps); skew 62.3 ps at SS (gating_01.rst)
 gating_04,5a9d737,final,25.5,0,3.0,,,,,macro leaf buffers balanced to the flops' mean arrival; skew 42.3 ps at SS; every stage within its margin; logic power 15.27 mW; release 1.2 layout (gating_01.rst)
+signoff_07,6c2e909,signoff,25.5,0,3.0,,0,12464,62.7,release 1.2 run from a clean checkout: SIGNOFF OPEN with ir open; logic power 15.27 mW; correlation fails (signoff_07.rst)
