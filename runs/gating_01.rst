@@ -35,6 +35,12 @@ Run      Commits    Change                                               Sign-of
 The sign-off column gives setup at SS and hold at FF. Run 4 is the layout
 of release 1.2.
 
+The gating table and the power estimate of the plan (commit ``8004e19``)
+were committed after run 1 had been built and its skew read, and before any
+power figure of a gated layout was known. The table comes from the
+synthesized netlist and the gating check's workload duties, neither of
+which depends on the layout.
+
 2. Clock skew
 =============
 
