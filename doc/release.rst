@@ -141,7 +141,10 @@ project's read-back proof, whose black-box clock gate left the capture's
 clock free. The proof now models the gates, and commit ``6c2e909`` changes
 nothing else.
 
-CI
+CI (``make ci`` through ``.ci/run``, on a clean clone with an empty HOME)
+passed 22 of 22 steps on commit ``08d94ae`` in 33 min 27 s, the gating check
+and its failing copies among them. The commits after it change only
+records and documents.
 
 1.5 Open and not checked
 ------------------------
