@@ -207,23 +207,36 @@ module stream_writer (
         end
     end
 
-    // The stage register and the drop counter share a gate, which opens for
-    // every present stub in the port register, whether written or dropped.
+    // The stub word and its address sit apart, beside the macros' data and
+    // address pins, so each bank has a gate of its own.
     wire stage_clk;
+    wire address_clk;
 
     clock_gate u_stage_gate (
         .clk         (clk),
-        .enable      (reset | (port_valid & present)),
+        .enable      (write),
         .test_enable (test_enable),
         .gated_clk   (stage_clk)
     );
 
+    clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (test_enable),
+        .gated_clk   (address_clk)
+    );
+
     always @(posedge stage_clk) begin
+        if (write) begin
+            stage_data <= port_data;
+        end
+    end
+
+    always @(posedge address_clk) begin
         if (write) begin
             stage_half <= half;
             stage_bin  <= bin;
             stage_slot <= slot[6:0];
-            stage_data <= port_data;
         end
     end
 
@@ -276,7 +289,16 @@ module stream_writer (
     // Dropped stubs
     // -----------------------------------------------------------------------
 
-    always @(posedge stage_clk) begin
+    wire drop_clk;
+
+    clock_gate u_drop_gate (
+        .clk         (clk),
+        .enable      (reset | drop),
+        .test_enable (test_enable),
+        .gated_clk   (drop_clk)
+    );
+
+    always @(posedge drop_clk) begin
         if (reset) begin
             drop_count <= 16'd0;
         end else if (drop && drop_count != 16'hFFFF) begin

@@ -53,15 +53,20 @@ module tracklet_queue #(
 
     // Each entry decodes its own write, so that a pointer beyond the last
     // entry writes nothing in every reading of the RTL. An indexed write
-    // past the end is dropped by some tools and wraps in others. The same
-    // decode opens the entry's clock gate, from the registered pushes and
-    // pointer.
+    // past the end is dropped by some tools and wraps in others. The entry's
+    // clock gate opens on any push while the pointer is on the entry or the
+    // one before it, which compares the registered pointer alone, and the
+    // entry keeps its own write decode.
     genvar entry;
 
     generate
         for (entry = 0; entry < STORE; entry = entry + 1) begin : entries
+            localparam [3:0] PREVIOUS = (entry == 0) ? STORE - 1 : entry - 1;
+
             wire        first_write  = (push_low | push_high) & (write_pointer == entry);
             wire        second_write = push_low & push_high & (second == entry);
+            wire        store_open   = (push_low | push_high)
+                                     & ((write_pointer == entry) | (write_pointer == PREVIOUS));
             wire        store_clk;
             reg  [66:0] data;
 
@@ -69,7 +74,7 @@ module tracklet_queue #(
 
             clock_gate u_store_gate (
                 .clk         (clk),
-                .enable      (first_write | second_write),
+                .enable      (store_open),
                 .test_enable (test_enable),
                 .gated_clk   (store_clk)
             );
