@@ -139,10 +139,10 @@ $(SCAN_ODB): $(SCAN_DIR)/inputs.sha256
 # ===========================================================================
 
 $(PLACE_DIR)/inputs.sha256: $(SCAN_ODB) FORCE
-	$(call stamp,$(SETUP_TCL) $(SCAN_ODB) $(FUNC_SDC) $(LAYER_RC) $(MARGINS) flow/place.tcl flow/stitch.tcl flow/port_hold.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(SETUP_TCL) $(SCAN_ODB) $(FUNC_SDC) $(LAYER_RC) $(MARGINS) flow/place.tcl flow/stitch.tcl flow/spares.tcl flow/port_hold.tcl,$(LAYOUT_VERSION))
 
 $(PLACE_ODB): $(PLACE_DIR)/inputs.sha256
-	OUT_DIR=$(@D) SCAN_ODB=$(SCAN_ODB) STITCH_TCL=flow/stitch.tcl PORT_HOLD_TCL=flow/port_hold.tcl \
+	OUT_DIR=$(@D) SCAN_ODB=$(SCAN_ODB) STITCH_TCL=flow/stitch.tcl SPARES_TCL=flow/spares.tcl PORT_HOLD_TCL=flow/port_hold.tcl \
 	    $(call run_layout,$(@D)/place.log,flow/place.tcl)
 	python3 flow/vt_share.py $(SETUP_TCL) $(@D)/$(TOP).def | tee $(@D)/vt_share.txt
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(@D)/$(TOP).def IMAGE_FILE=$(@D)/$(TOP).png \

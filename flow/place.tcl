@@ -30,10 +30,41 @@ set_routing_layers -signal $::signal_layer_min-$::signal_layer_max \
 # Global placement and scan chains
 # ---------------------------------------------------------------------------
 
+# Read-back capture words by their tables
+# Each capture word is kept in a region in front of its table's data pins,
+# beyond the pin channel, so that only the run across the strip to the
+# response falls in the two-cycle path.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+foreach table [$block getInsts] {
+    if {![regexp {^u_bin_table([0-9])\.u_macro$} [$table getName] -> number]} continue
+    set pin_bottom 1e12
+    set pin_top    0
+    foreach iterm [$table getITerms] {
+        if {[string match rd_out* [[$iterm getMTerm] getName]]} {
+            set pin_bottom [expr {min($pin_bottom, [[$iterm getBBox] yMin])}]
+            set pin_top    [expr {max($pin_top, [[$iterm getBBox] yMax])}]
+        }
+    }
+    set edge   [[$table getBBox] xMin]
+    set region [odb::dbRegion_create $block capture_$number]
+    odb::dbBox_create $region [expr {$edge - 16 * $dbu}] $pin_bottom [expr {$edge - 9 * $dbu}] $pin_top
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region capture_$number]
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string first "u_reg_file.capture\[$number\]." $name] == 0} {
+            $group addInst $inst
+        }
+    }
+    puts "place: [llength [$group getInsts]] capture cells of table $number in front of its data pins"
+}
+
 set density 0.68
 global_placement -timing_driven -density $density
 
 source $env(STITCH_TCL)
+source $env(SPARES_TCL)
 
 # ---------------------------------------------------------------------------
 # Repair and legalisation
@@ -59,6 +90,13 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::setup_margin(place)
 detailed_placement
 check_placement -verbose
+
+# Spare cells stay where they were legalised to the end of the flow.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 
 # ---------------------------------------------------------------------------
 # Reports
