@@ -259,6 +259,7 @@ VIEW_SPEF    := $(VIEWS_DIR)/$(TOP).spef
 VIEW_SDCS    := $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc)
 VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_$(mode)_%.lib))
 VIEW_PINS    := $(VIEWS_DIR)/$(TOP)_pins.csv
+VIEW_SPARES  := $(VIEWS_DIR)/$(TOP)_spares.csv
 
 # Each mode's SDC leaves out set_driving_cell, which the timing models would
 # otherwise count into every arc.
@@ -271,8 +272,8 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc flow/view_header.tcl
 # layout tool's own extraction read 9% more capacitance on this block. The
 # kit has one set of rules, so the one SPEF serves every corner.
 $(VIEWS_DIR)/views.done: $(FINAL_ODB) $(FINAL_GDS) $(VIEW_SDCS) flow/extract.tcl flow/views.tcl flow/skew.tcl \
-                         flow/view_header.tcl
-	rm -rf $(@D)/cells $(@D)/*.lib $(@D)/*.lef $(@D)/*.spef $(VIEW_PINS)
+                         flow/view_header.tcl flow/spare_list.py
+	rm -rf $(@D)/cells $(@D)/*.lib $(@D)/*.lef $(@D)/*.spef $(VIEW_PINS) $(VIEW_SPARES)
 	SETUP_TCL=$(SETUP_TCL) LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def SPEF_FILE=$(VIEW_SPEF) \
 	    openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl > $(@D)/extract.log 2>&1
 	for mode in $(VIEW_MODES); do \
@@ -287,6 +288,8 @@ $(VIEWS_DIR)/views.done: $(FINAL_ODB) $(FINAL_GDS) $(VIEW_SDCS) flow/extract.tcl
 	done
 	cp $(FLOORPLAN_DIR)/pins.csv $(VIEW_PINS)
 	tclsh flow/view_header.tcl $(VIEW_PINS) "flow/pins.tcl at the floorplan and copied by make views"
+	python3 flow/spare_list.py $(FINAL_DIR)/$(TOP).def $(VIEW_SPARES)
+	tclsh flow/view_header.tcl $(VIEW_SPARES) "flow/spare_list.py (make views) from the final layout"
 	python3 flow/vt_share.py $(SETUP_TCL) $(@D)/$(TOP).v > $(@D)/cells/slvt_share.txt
 	cp $(FINAL_GDS) $(@D)/$(TOP).gds
 	touch $@
@@ -294,7 +297,7 @@ $(VIEWS_DIR)/views.done: $(FINAL_ODB) $(FINAL_GDS) $(VIEW_SDCS) flow/extract.tcl
 # The views that chip integration reads are committed in views/, and sign-off
 # compares them with the ones just built. GDS, netlist and SPEF stay in the
 # build.
-RELEASE_VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_PINS)
+RELEASE_VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_PINS) $(VIEW_SPARES)
 
 release-views: $(VIEWS_DIR)/views.done
 	rm -rf views
@@ -310,8 +313,8 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 # The project's own checks of the final layout follow the sign-off command,
 # and each runs whatever the others gave.
-PROJECT_CHECKS := equiv check-floorplan check-pins check-scan check-vt check-skew check-clock-cells check-gating \
-                  four-state ir ir-reproduce \
+PROJECT_CHECKS := equiv check-floorplan check-pins check-spares check-scan check-vt check-skew check-clock-cells \
+                  check-gating four-state ir ir-reproduce \
                   check-readback-proof check-lane-cut-proof check-views check-correlation
 
 signoff: $(VIEWS_DIR)/views.done $(NETLIST)

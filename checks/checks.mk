@@ -14,7 +14,8 @@ LAYOUT_DEF   := $(LAYOUT_DIR)/$(TOP).def
 
 .PHONY: check-floorplan check-floorplan-fails check-pins check-pins-fails equiv equiv-fails \
         check-clock-cells check-clock-cells-fails \
-        four-state four-state-fails check-vt check-vt-fails check-scan check-scan-fails lanes-variants ci
+        four-state four-state-fails check-vt check-vt-fails check-scan check-scan-fails lanes-variants ci \
+        check-spares check-spares-fails
 
 # ===========================================================================
 # Floorplan and scan targets
@@ -36,9 +37,9 @@ check-floorplan: $(LAYOUT_STAGE) $(FLOORPLAN_CHAINS)
 	$(call floorplan_check,$(LAYOUT_ODB),$(CHECKS_DIR)/floorplan.txt)
 
 # A copy of the layout with a logic cell in inner bin 0's pin channel, outer
-# bin 0 flipped and a stub pin on the south edge must fail on all three,
-# whatever the pending list holds. An outer bin must face the centre line in
-# every layout, while a bin table whose readers stand about its middle may
+# bin 0 flipped, a stub pin on the south edge and a capture register of bin
+# table 2 moved 100 um away must fail on all four, whatever the pending list
+# holds. An outer bin must face the centre line in every layout, while a bin table whose readers stand about its middle may
 # face either way, as table 0 does in closure run 13.
 check-floorplan-fails: $(LAYOUT_STAGE) $(FLOORPLAN_CHAINS)
 	@mkdir -p $(FLOORPLAN_BAD)
@@ -52,8 +53,10 @@ check-floorplan-fails: $(LAYOUT_STAGE) $(FLOORPLAN_CHAINS)
 	test $$status -eq 1 && test -n "$$cell" && \
 	grep -F "    fault: $$cell (" $(FLOORPLAN_BAD)/check.txt | grep -qF ") in the channel of u_inner_bin0.u_macro" && \
 	grep -q '^    fault: u_outer_bin0\.u_macro: ' $(FLOORPLAN_BAD)/check.txt && \
-	grep -q '^    fault: stub_inner_valid .* on the south edge' $(FLOORPLAN_BAD)/check.txt
-	@echo "check-floorplan-fails: the cell in the channel, the flipped macro and the moved pin were found"
+	grep -q '^    fault: stub_inner_valid .* on the south edge' $(FLOORPLAN_BAD)/check.txt && \
+	grep -q '^    fault: u_reg_file\.capture\[2\]\.word.* from the data pins of u_bin_table2\.u_macro$$' \
+	    $(FLOORPLAN_BAD)/check.txt
+	@echo "check-floorplan-fails: the cell in the channel, the flipped macro, the moved pin and the capture register were found"
 
 # ===========================================================================
 # Pin plan
@@ -108,6 +111,47 @@ check-pins-fails: $(LAYOUT_STAGE)
 	grep -q '^pin check: \([0-9]*\) of \1 pins at the plan with 0 differences, ' $(PINS_BAD)/macro/report.txt && \
 	test "$$($(call pin_faults,macro,table))" = "$$followed"
 	@echo "check-pins-fails: the moved pin, the swapped pair and the pins that moved with the buffer were found"
+
+# ===========================================================================
+# Spare cells
+# ===========================================================================
+
+SPARES_DIR    := $(CHECKS_DIR)/spares
+SPARES_BAD    := $(SPARES_DIR)/bad
+SPARES_TABLE  ?= views/$(TOP)_spares.csv
+SPARES_LEFS    = $(call kit_files,$$::cell_lefs $$::macro_lefs)
+SPARES_MOVED  := spare_lane0_pair_nand2_1
+SPARES_JOINED := spare_bridge_inv_0/Y
+
+# spare_check LAYOUT_DEF
+spare_check = python3 checks/spare_check.py $(1) $(SPARES_TABLE) --lef $(SPARES_LEFS)
+
+# The final layout is read as it stands and never named as a prerequisite,
+# since its rule would run the flow.
+check-spares:
+	@mkdir -p $(SPARES_DIR)
+	$(call spare_check,$(FINAL_DIR)/$(TOP).def) | tee $(SPARES_DIR)/report.txt
+
+# A copy of the final layout with one spare four sites east, and one with a
+# spare inverter's output joined to a net that has loads, must each fail on
+# exactly that spare. A copy cut off ahead of its nets must fail as unread.
+check-spares-fails:
+	@rm -rf $(SPARES_BAD)
+	@mkdir -p $(SPARES_BAD)
+	python3 checks/make_bad_spares.py $(FINAL_DIR)/$(TOP).def $(SPARES_BAD)/moved.def $(SPARES_BAD)/connected.def \
+	    --move $(SPARES_MOVED) --sites 4 --connect $(SPARES_JOINED)
+	sed '/^NETS /,$$d' $(FINAL_DIR)/$(TOP).def > $(SPARES_BAD)/cut.def
+	for copy in moved connected cut; do \
+	    status=0; $(call spare_check,$(SPARES_BAD)/$$copy.def) > $(SPARES_BAD)/$$copy.txt || status=$$?; \
+	    grep -E '^(fault|spare check: cannot|SPARES)' $(SPARES_BAD)/$$copy.txt; \
+	    test $$status -eq 1 || exit 1; \
+	done
+	test $$(grep -c '^fault: ' $(SPARES_BAD)/moved.txt) -eq 1
+	grep -q '^fault: $(SPARES_MOVED): at (.*), listed at (' $(SPARES_BAD)/moved.txt
+	test $$(grep -c '^fault: ' $(SPARES_BAD)/connected.txt) -eq 1
+	grep -qF 'fault: $(SPARES_JOINED): output on net ' $(SPARES_BAD)/connected.txt
+	grep -q '^spare check: cannot run: ' $(SPARES_BAD)/cut.txt
+	@echo "check-spares-fails: the moved spare, the joined output and the cut layout were found"
 
 # ===========================================================================
 # Equivalence of the layout's netlist with the RTL

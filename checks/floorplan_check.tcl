@@ -12,6 +12,7 @@ set height_step   2.16
 set frozen_die    {388.80 77.76}
 set halo          0.54
 set channel       8.0
+set capture_reach 20.0
 set spans         {north 80.0 south 180.0}
 set edge_limit    1.0
 set chain_limit   2000
@@ -373,16 +374,69 @@ report "macro orientation" [expr {![llength $faults]}] \
     "[llength $notes] of [llength $macros] macros are R0 or MY and face their rule" $faults $notes
 
 # ===========================================================================
+# Read-back capture words
+# ===========================================================================
+
+# Every register of a table's capture word stands within reach of the
+# table's data pins.
+set faults  {}
+set words   0
+set farthest 0.0
+foreach macro $macros {
+    if {![regexp {^u_bin_table([0-9])\.u_macro$} [dict get $macro name] -> number]} continue
+    set inst [dict get $macro inst]
+    lassign [dict get $macro box] mx0 my0 mx1 my1
+    set pin_bottom 1e9
+    set pin_top    -1e9
+    foreach iterm [$inst getITerms] {
+        if {[string match rd_out* [[$iterm getMTerm] getName]]} {
+            set pin_bottom [expr {min($pin_bottom, [[$iterm getBBox] yMin] / $dbu)}]
+            set pin_top    [expr {max($pin_top, [[$iterm getBBox] yMax] / $dbu)}]
+        }
+    }
+    set registers 0
+    foreach cell [$block getInsts] {
+        set name [string map {\\ {}} [$cell getName]]
+        if {[string first "u_reg_file.capture\[$number\].word" $name] != 0} continue
+        incr registers
+        lassign [microns [$cell getBBox]] cx0 cy0 cx1 cy1
+        set x  [expr {($cx0 + $cx1) / 2}]
+        set y  [expr {($cy0 + $cy1) / 2}]
+        set dx [expr {[dict get $macro side] eq "west" ? $mx0 - $x : $x - $mx1}]
+        set dy [expr {max(0, $pin_bottom - $y, $y - $pin_top)}]
+        set distance [expr {hypot(max(0, $dx), $dy)}]
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance > $capture_reach} {
+            lappend faults [format "%s at %.1f um from the data pins of %s" $name $distance [dict get $macro name]]
+        }
+    }
+    if {$registers != 32} {
+        lappend faults "capture word $number has $registers registers, not 32"
+    }
+    incr words
+}
+if {$words != 4} {
+    lappend faults "$words bin tables found, not 4"
+}
+report "capture words" [expr {![llength $faults]}] \
+    [format "farthest capture register %.1f um from its table's data pins, at most %.1f um" $farthest $capture_reach] \
+    $faults
+
+# ===========================================================================
 # Scan chains
 # ===========================================================================
 
+# Spare flip-flops have every input tied and stay off the chains.
 set faults {}
 set flops  [dict create]
 set kept   0
+set spares 0
 foreach inst [$block getInsts] {
     if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
     if {[regexp $synchronizer [$inst getName]]} {
         incr kept
+    } elseif {[string match spare_* [$inst getName]]} {
+        incr spares
     } else {
         dict set flops [string map {\\ {}} [$inst getName]] $inst
     }
@@ -438,7 +492,7 @@ foreach {names what} [list $unknown "chained flops are no scan flops of this lay
     }
 }
 report "scan chains" [expr {![llength $faults]}] \
-    "$inputs chains, [dict size $member] of [dict size $flops] flops, $kept synchronizer flops off chain, longest $longest" \
+    "$inputs chains, [dict size $member] of [dict size $flops] flops, $kept synchronizer and $spares spare flops off chain, longest $longest" \
     $faults
 
 # ===========================================================================

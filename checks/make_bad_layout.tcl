@@ -67,4 +67,16 @@ odb::dbBox_create $pin $layer $x0 0 $x1 $depth
 $pin setPlacementStatus PLACED
 puts "make_bad_layout: moved [$port getName] to the south edge"
 
+# ===========================================================================
+# Capture register away from its table
+# ===========================================================================
+
+# One register of bin table 2's capture word goes 100 um west.
+foreach inst [$block getInsts] {
+    if {[string first "u_reg_file.capture\[2\].word" [string map {\\ {}} [$inst getName]]] == 0} break
+}
+lassign [$inst getLocation] x y
+$inst setLocation [expr {$x - 100 * $dbu}] $y
+puts "make_bad_layout: moved capture register [string map {\\ {}} [$inst getName]] 100 um west"
+
 write_db $env(BAD_ODB)

@@ -9,6 +9,7 @@ import sys
 
 # In shift mode a scan flop's QN is the complement of SI.
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE = re.compile(r"^spare_")
 BUFFER    = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
 INVERTER  = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_")
 PORT_BIT  = re.compile(r"^(scan_in|scan_out)\[(\d+)\]$")
@@ -163,7 +164,10 @@ def main():
         on_chain.update(members)
         results.append((members, inverted, buffers))
 
-    scan_flops = {name for name, master in masters.items() if SCAN_FLOP.match(master)}
+    # Spare flip-flops have every input tied and stay off the chains until a
+    # fix uses one.
+    scan_flops = {name for name, master in masters.items() if SCAN_FLOP.match(master) and not SPARE.match(name)}
+    spares = sum(1 for name, master in masters.items() if SCAN_FLOP.match(master) and SPARE.match(name))
     missing = scan_flops - on_chain
     if missing:
         faults.append(f"{len(missing)} scan flops are on no chain, for example {sorted(missing)[0]}")
@@ -176,7 +180,7 @@ def main():
         else:
             members, inverted, buffers = result
             print(f"{index:5d}  {len(members):6d}  {buffers:7d}  {int(inverted)}")
-    print(f"{len(on_chain)} of {len(scan_flops)} scan flops on {len(chains)} chains")
+    print(f"{len(on_chain)} of {len(scan_flops)} scan flops on {len(chains)} chains, {spares} spare flops apart")
 
     with open(arguments.hex, "w") as handle:
         handle.write(f"// chain count, then the length and inversion of each chain, from {arguments.def_file}\n")

@@ -89,3 +89,7 @@ built     = "build/views/windlass_tc_*.sdc"
 [[rebuilt]]
 committed = "views/windlass_tc_pins.csv"
 built     = "build/views/windlass_tc_pins.csv"
+
+[[rebuilt]]
+committed = "views/windlass_tc_spares.csv"
+built     = "build/views/windlass_tc_spares.csv"
