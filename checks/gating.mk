@@ -2,10 +2,11 @@
 # gating.mk : clock gate duty and shift transparency
 # ===========================================================================
 
-.PHONY: check-gating check-gating-fails gating-slack
+.PHONY: check-gating check-gating-fails gating-slack gating-depth gating-lead gating-reports-fails
 
 GATING_DIR     := $(BUILD)/checks/gating
 GATING_BAD     := $(GATING_DIR)/bad
+REPORTS_BAD    := $(GATING_DIR)/reports_bad
 GATING_TIMEOUT ?= 600
 GATING_MONITOR := checks/gating/gating_monitor.sv
 GATING_BENCH   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
@@ -77,13 +78,61 @@ check-gating-fails:
 # ===========================================================================
 
 # Worst setup at SS and hold at FF over every gate's enable, on the views'
-# extraction, one corner a session.
+# extraction, one corner a session, with each enable's slack in a table.
 gating-slack: $(VIEWS_DIR)/views.done
 	@mkdir -p $(GATING_DIR)
 	for corner in SS FF; do \
 	    SETUP_TCL=$(SETUP_TCL) CORNER=$$corner FINAL_ODB=$(FINAL_ODB) SPEF_FILE=$(VIEW_SPEF) \
-	        SDC_FILE=constraints/func.sdc \
+	        SDC_FILE=constraints/func.sdc SLACK_TABLE=$(GATING_DIR)/slack_$$corner.tsv \
 	        $(call run_layout,$(GATING_DIR)/slack_$$corner.log,checks/gating_slack.tcl) > /dev/null; \
 	done
 	grep -h '^gating_slack: ' $(GATING_DIR)/slack_SS.log $(GATING_DIR)/slack_FF.log
 	test $$(cat $(GATING_DIR)/slack_SS.log $(GATING_DIR)/slack_FF.log | grep -c '^gating_slack: .* worst ') -eq 4
+
+# ===========================================================================
+# Enable depth and clock lead
+# ===========================================================================
+
+# Logic levels from registers to each gate's enable, on the routed netlist
+gating-depth: $(VIEWS_DIR)/views.done
+	@mkdir -p $(GATING_DIR)
+	python3 checks/gating/enable_depth.py --setup $(SETUP_TCL) $(VIEWS_DIR)/$(TOP).v > $(GATING_DIR)/depth.txt
+	grep '^enable_depth: ' $(GATING_DIR)/depth.txt
+
+# Clock arrival at each gate against its registers' latest, at SS on the
+# views' extraction
+gating-lead: $(VIEWS_DIR)/views.done
+	@mkdir -p $(GATING_DIR)
+	status=0; \
+	SETUP_TCL=$(SETUP_TCL) CORNER=SS FINAL_ODB=$(FINAL_ODB) SPEF_FILE=$(VIEW_SPEF) SDC_FILE=constraints/func.sdc \
+	    REPORT_FILE=$(GATING_DIR)/lead.txt \
+	    $(call run_layout,$(GATING_DIR)/lead_SS.log,checks/gating_lead.tcl) > /dev/null || status=$$?; \
+	grep '^gating_lead: ' $(GATING_DIR)/lead_SS.log; \
+	test $$status -eq 0
+	grep -q '^gating_lead: worst ' $(GATING_DIR)/lead.txt
+
+# The first gate's enable is cut from its driver in a copy of the routed
+# netlist, and the first gate's clock output from its branch in a copy of
+# the final layout. Each report must stop on its copy.
+gating-reports-fails: $(VIEWS_DIR)/views.done
+	@rm -rf $(REPORTS_BAD)
+	@mkdir -p $(REPORTS_BAD)
+	sed '0,/\.ENA(/s/\.ENA([^)]*)/.ENA(enable_cut)/' $(VIEWS_DIR)/$(TOP).v > $(REPORTS_BAD)/enable_cut.v
+	status=0; \
+	python3 checks/gating/enable_depth.py --setup $(SETUP_TCL) $(REPORTS_BAD)/enable_cut.v \
+	    > $(REPORTS_BAD)/depth.txt 2>&1 || status=$$?; \
+	cat $(REPORTS_BAD)/depth.txt; \
+	test $$status -eq 1
+	grep -q '^enable_depth: FAIL net enable_cut has no driver' $(REPORTS_BAD)/depth.txt
+	LAYOUT_ODB=$(FINAL_ODB) BAD_ODB=$(REPORTS_BAD)/gate_cut.odb \
+	    $(call run_layout,$(REPORTS_BAD)/cut_gate_clock.log,checks/gating/cut_gate_clock.tcl) > /dev/null
+	gate=$$(sed -n 's/^cut_gate_clock: \([^ ]*\) drives nothing/\1/p' $(REPORTS_BAD)/cut_gate_clock.log); \
+	status=0; \
+	SETUP_TCL=$(SETUP_TCL) CORNER=SS FINAL_ODB=$(REPORTS_BAD)/gate_cut.odb SPEF_FILE=$(VIEW_SPEF) \
+	    SDC_FILE=constraints/func.sdc REPORT_FILE=$(REPORTS_BAD)/lead.txt \
+	    $(call run_layout,$(REPORTS_BAD)/lead_SS.log,checks/gating_lead.tcl) > /dev/null || status=$$?; \
+	grep '^gating_lead: ' $(REPORTS_BAD)/lead_SS.log; \
+	test $$status -eq 1 && test -n "$$gate" && \
+	    grep -qxF "gating_lead: FAIL $$gate drives no register" $(REPORTS_BAD)/lead_SS.log
+	@rm -f $(REPORTS_BAD)/gate_cut.odb
+	@echo "gating-reports-fails: the cut enable and the gate without registers were found"

@@ -19,12 +19,15 @@ read_spef $env(SPEF_FILE)
 # Enables of every clock gate, and the worst setup and hold at them
 set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
 puts "gating_slack: $corner [llength $enables] gate enables"
+set table [open $env(SLACK_TABLE) w]
+puts $table "check\tslack_ps\tenable"
 foreach kind {max min} {
     set worst ""
     set worst_pin ""
     foreach pin $enables {
         set slack [get_property $pin [expr {$kind eq "max" ? "slack_max" : "slack_min"}]]
         if {$slack eq "" || $slack eq "INF"} continue
+        puts $table [format "%s\t%.2f\t%s" [expr {$kind eq "max" ? "setup" : "hold"}] $slack [get_full_name $pin]]
         if {$worst eq "" || $slack < $worst} {
             set worst $slack
             set worst_pin [get_full_name $pin]
@@ -32,3 +35,4 @@ foreach kind {max min} {
     }
     puts [format "gating_slack: %s %s worst %.2f ps at %s" $corner [expr {$kind eq "max" ? "setup" : "hold"}] $worst $worst_pin]
 }
+close $table
