@@ -175,7 +175,9 @@ foreach group $groups {
         set tie_inst [odb::dbInst_create $block $tie spare_${group_name}_tie_$kind]
         $tie_inst setLocation [expr {$x - $site_x * 4}] $y
         $tie_inst setPlacementStatus PLACED
-        set tie_net [odb::dbNet_create $block spare_${group_name}_tie_$kind]
+        # The net takes a name of its own, since Verilog gives nets and
+        # instances one name space.
+        set tie_net [odb::dbNet_create $block spare_${group_name}_${kind}_tied]
         [$tie_inst findITerm $tie_pin] connect $tie_net
         lappend spare_cells $tie_inst
         for {set index 0} {$index < $count} {incr index} {
