@@ -71,6 +71,28 @@ foreach inst [$block getInsts] {
     set_global_routing_region_adjustment $strip -layer M5 -adjustment 0.5
 }
 
+# The register bridge's table address and access decode run from the west
+# edge to every bin table within the access cycle. Their estimates lacked
+# the coupling of the wires beside them by up to 5.7%, so the long nets of
+# those paths are routed at double spacing.
+estimate_parasitics -placement
+set spaced {}
+foreach path_end [find_timing_paths -from [get_cells u_bridge_core.access_address*] \
+                      -to [get_pins u_bin_table*.u_macro/addr_in*] -group_path_count 200 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        set box [$net getTermBBox]
+        if {[$box dx] + [$box dy] > 20 * $dbu} {
+            dict set spaced [$net getName] $net
+        }
+    }
+}
+create_ndr -name double_spacing -spacing *2 -width *1
+dict for {name net} $spaced {
+    assign_ndr -ndr double_spacing -net $name
+}
+puts "grt: [dict size $spaced] bridge table nets at double spacing"
+
 global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 
 # ===========================================================================
@@ -88,7 +110,7 @@ repair_timing -setup -setup_margin $::setup_margin(grt)
 unset_dont_use $::hold_cells
 set port_buffers [port_buffer_cells]
 set_dont_touch $port_buffers
-repair_timing -hold -hold_margin 2 {*}$::hold_repair_options
+repair_timing -hold -hold_margin $::hold_margin(grt) {*}$::hold_repair_options
 unset_dont_touch $port_buffers
 set_dont_use $::hold_cells
 buffer_delay_cell_nets 10 BUFx2_ASAP7_75t_R

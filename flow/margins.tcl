@@ -17,9 +17,16 @@ set ::setup_margin(grt)    40
 set ::setup_margin(route)   5
 set ::setup_margin(eco)     5
 
-# The ECO's hold at FF read 2.3 ps where sign-off read 0.27 ps on the same
-# layout, so the ECO keeps hold 5 ps clear of zero.
-set ::hold_margin(eco) 5
+# Hold is handed off with 6 ps to spare at FF, because flat chip timing
+# reads hold inside a block up to 6 ps worse than the block alone. The
+# router's timer read hold at the parameter buffer's macro 2.0 ps better
+# than sign-off's on the same parasitics, and its extraction 0.2 ps better,
+# so global route and the ECO repair hold to 3 ps more than the hand-off
+# margin.
+set ::hold_margin(handoff) 6
+set ::hold_margin(view)    3
+set ::hold_margin(grt)     [expr {$::hold_margin(handoff) + $::hold_margin(view)}]
+set ::hold_margin(eco)     [expr {$::hold_margin(handoff) + $::hold_margin(view)}]
 
 # The clocks' own setup uncertainty in the SDC
 set ::clock_setup_uncertainty 21
