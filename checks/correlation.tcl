@@ -78,9 +78,14 @@ set out [open $env(PATHS_FILE).new w]
 puts $out "# $parasitics\tstart\tend\tslack_ps\tarrival_ps\tdelay_ps\tpins"
 
 if {$parasitics eq "extracted"} {
-    # The worst path to each endpoint, worst endpoints first
+    # The worst path to each endpoint, worst endpoints first. PATH_FROM and
+    # PATH_TO, cell and pin patterns, narrow the paths to one class.
     set count $env(PATH_COUNT)
-    set ends [find_timing_paths -path_delay max -group_path_count $count \
+    set class {}
+    if {[info exists env(PATH_FROM)]} {
+        lappend class -from [get_cells $env(PATH_FROM)] -to [get_pins $env(PATH_TO)]
+    }
+    set ends [find_timing_paths -path_delay max {*}$class -group_path_count $count \
         -endpoint_path_count 1 -sort_by_slack]
     foreach end [lrange $ends 0 [expr {$count - 1}]] {
         puts $out [path_line $end]
