@@ -34,6 +34,8 @@ steps=(
     "readback-proof         $make_command check-readback-proof"
     "readback-proof-fails   $make_command check-readback-proof-fails"
     "lane-cut-proof         $make_command check-lane-cut-proof"
+    "tag-hold-proof         $make_command check-tag-hold-proof"
+    "tag-hold-proof-fails   $make_command check-tag-hold-proof-fails"
     "check-scan             $make_command check-scan"
     "check-scan-fails       $make_command check-scan-fails"
 )

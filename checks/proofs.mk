@@ -7,7 +7,8 @@ PROOF_DIR     := $(BUILD)/proofs
 # other checks once the clock gates were modelled.
 PROOF_TIMEOUT ?= 600
 
-.PHONY: check-readback-proof check-readback-proof-fails check-lane-cut-proof
+.PHONY: check-readback-proof check-readback-proof-fails check-lane-cut-proof \
+        check-tag-hold-proof check-tag-hold-proof-fails
 
 # run_sby SOURCE_DIR LOG ARGUMENTS
 # The paths in a .sby file's [files] start from its own folder, so SymbiYosys
@@ -78,3 +79,62 @@ check-lane-cut-proof:
 	test $$status -eq 0
 	grep -q '^PASS 0 ' $(LANE_CUT_PROOF)_prove/status
 	grep -q '^PASS 0 ' $(LANE_CUT_PROOF)_cover/status
+
+# ===========================================================================
+# Tag hold reset value
+# ===========================================================================
+
+TAG_HOLD_PROOF := $(abspath $(PROOF_DIR))/tag_hold_reset
+TAG_HOLD_BAD   := $(abspath $(PROOF_DIR))/tag_hold_reset_bad
+
+# Reset values of the copy's tag hold counters: bit 0 from reset_hold, the
+# case in question, and bit 2, which still holds a tag when the earliest
+# window can open
+TAG_HOLD_ONE  := {2'd0, reset_hold[tag]}
+TAG_HOLD_FOUR := {reset_hold[tag], 2'd0}
+
+# tag_hold_copy FOLDER RESET_VALUE
+# The proof folder holds the units and a copy of the event sequencer whose
+# tag hold counters reset to RESET_VALUE, with reset_hold as a new input.
+define tag_hold_copy
+	@rm -rf $(1)
+	@mkdir -p $(1)/rtl $(1)/checks/proofs
+	cp rtl/stream_writer.v rtl/stub_writer.v rtl/event_sequencer.v rtl/clock_gate.v $(1)/rtl/
+	cp checks/proofs/tag_hold_reset.sby checks/proofs/tag_hold_reset.sv $(1)/checks/proofs/
+	sed -e 's/^module event_sequencer #(/module event_sequencer_reset_hold #(/' \
+	    -e 's/^\( *\)input\( *\)run,$$/&\n\1input      [7:0]         reset_hold,/' \
+	    -e "s/^\( *tag_hold\[tag\] <= \)3'd0;/\1$(2);/" \
+	    rtl/event_sequencer.v > $(1)/checks/proofs/event_sequencer_reset_hold.v
+	test $$(diff rtl/event_sequencer.v $(1)/checks/proofs/event_sequencer_reset_hold.v | grep -c '^>') -eq 3
+endef
+
+# The copy whose counters reset to 1 must give the same outputs as the RTL
+# in every cycle, by induction and by seven cycles of outputs alone, and
+# the covers must be reached.
+check-tag-hold-proof:
+	$(call tag_hold_copy,$(TAG_HOLD_PROOF),$(TAG_HOLD_ONE))
+	start=$$SECONDS; status=0; \
+	$(call run_sby,$(TAG_HOLD_PROOF),$(TAG_HOLD_PROOF)/sby.log,--prefix $(TAG_HOLD_PROOF)/run tag_hold_reset.sby) \
+	    || status=$$?; \
+	$(call sby_summary,$(TAG_HOLD_PROOF)/sby.log); \
+	echo "check-tag-hold-proof: sby exit $$status after $$((SECONDS - start)) s"; \
+	test $$status -eq 0
+	grep -q '^PASS 0 ' $(TAG_HOLD_PROOF)/run_prove/status
+	grep -q '^PASS 0 ' $(TAG_HOLD_PROOF)/run_outputs/status
+	grep -q '^PASS 0 ' $(TAG_HOLD_PROOF)/run_cover/status
+
+# A copy whose counters reset to 4 holds a tag into the fourth cycle after
+# the reset, when a window can first open, and its outputs must differ
+# from the RTL's in a counterexample.
+check-tag-hold-proof-fails:
+	$(call tag_hold_copy,$(TAG_HOLD_BAD),$(TAG_HOLD_FOUR))
+	start=$$SECONDS; status=0; \
+	$(call run_sby,$(TAG_HOLD_BAD),$(TAG_HOLD_BAD)/sby.log,-d $(TAG_HOLD_BAD)/run tag_hold_reset.sby outputs) \
+	    || status=$$?; \
+	$(call sby_summary,$(TAG_HOLD_BAD)/sby.log); \
+	echo "check-tag-hold-proof-fails: sby exit $$status after $$((SECONDS - start)) s"; \
+	test $$status -eq 2
+	grep -q '^FAIL 2 ' $(TAG_HOLD_BAD)/run/status
+	grep -q 'summary: *failed assertion tag_hold_reset\.outputs_agree ' $(TAG_HOLD_BAD)/sby.log
+	test -s $(TAG_HOLD_BAD)/run/engine_0/trace.vcd
+	@echo "check-tag-hold-proof-fails: the counters reset to 4 changed the outputs, with a counterexample"

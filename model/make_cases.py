@@ -554,6 +554,14 @@ def run_truncation(rng):
                  for _ in range(size)]
         rng.shuffle(outer)
         events.append(Event(inner, outer).random_gaps(rng, 0.9))
+
+    # Full bins everywhere, and a full inner bin 3 reaching three outer bins: lane 3 wants
+    # 24,576 reads in each of two events, so TRUNC3 saturates
+    for _ in range(2):
+        inner = [inner_stub(3, 2) for _ in range(128)]
+        outer = [outer_stub(outer_bin, rng.randrange(4096)) for outer_bin in range(4) for _ in range(128)]
+        rng.shuffle(outer)
+        events.append(Event(inner, outer))
     return [phase], events
 
 
