@@ -22,10 +22,15 @@ define gating_run
 	echo "simulator exit $$status after $$((SECONDS - start)) s" > $(4)/exit.txt
 endef
 
+# The workload gives each gate's duty. The tables case reads the bin tables
+# back and the random case ends in a stub flood that overflows the stub
+# writers, which the workload does neither of, so a gate closed throughout
+# the workload passes if it opens in one of them.
 # gating_check RTL_FILES FOLDER
 define gating_check
 	$(call gating_run,$(1) $(MACRO_MODELS) $(KIT_MODELS) $(BENCH_FILES) $(GATING_MONITOR),$(GATING_BENCH),+test=workload,$(2)/workload)
 	$(call gating_run,$(1) $(MACRO_MODELS) $(KIT_MODELS) $(BENCH_FILES) $(GATING_MONITOR),$(GATING_BENCH),+test=tables,$(2)/tables)
+	$(call gating_run,$(1) $(MACRO_MODELS) $(KIT_MODELS) $(BENCH_FILES) $(GATING_MONITOR),$(GATING_BENCH),+test=random,$(2)/random)
 	$(call gating_run,$(1) $(MACRO_MODELS) $(KIT_MODELS) $(GATING_MONITOR) checks/gating/gating_shift_tb.sv,gating_shift_tb,,$(2)/shift)
 	status=0; python3 checks/gating/gating_report.py $(2) > $(2)/result.txt || status=$$?; \
 	echo "report exit $$status" >> $(2)/result.txt

@@ -93,22 +93,25 @@ def median_text(values):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("folder", help="folder holding the workload/, tables/ and shift/ runs")
+    parser.add_argument("folder", help="folder holding the workload/, tables/, random/ and shift/ runs")
     arguments = parser.parse_args()
     folder = arguments.folder
 
     faults = []
     workload = Run(f"{folder}/workload", "workload", faults)
     tables = Run(f"{folder}/tables", "tables", faults)
+    random = Run(f"{folder}/random", "random", faults)
     shift = Run(f"{folder}/shift", "shift", faults)
 
     # Workload duty
-    # The workload reads no bin table back, so a gate closed throughout it
-    # passes if it opens in the tables run.
-    for run in (workload, tables):
+    # The workload reads no bin table back and drops no stub, so a gate
+    # closed throughout it passes if it opens in the tables run or in the
+    # random run, whose stub flood overflows the stub writers.
+    others = (tables, random)
+    for run in (workload,) + others:
         if run.status is not None and not run.has_line("BENCH PASS"):
             run.fault("the testbench did not pass")
-    tables_only = []
+    opens_elsewhere = []
 
     duties = []
     rows = []
@@ -124,8 +127,9 @@ def main():
         if gate["unknown"] > 0:
             faults.append(f"{name}: enable unknown in {gate['unknown']} cycles")
         if enabled == 0:
-            if tables.gates.get(name, {}).get("enabled", 0) > 0:
-                tables_only.append(name)
+            opened = [run.name for run in others if run.gates.get(name, {}).get("enabled", 0) > 0]
+            if opened:
+                opens_elsewhere.append((name, opened))
             else:
                 faults.append(f"{name}: never open")
         elif enabled + gate["unknown"] == cycles:
@@ -147,15 +151,15 @@ def main():
             faults.append(f"{name}: {gate['shift_gated']} of {gate['shift_clk']} clock edges passed"
                           " with test_enable high")
 
-    for run in (tables, shift):
+    for run in others + (shift,):
         if workload.gates and run.gates and set(workload.gates) != set(run.gates):
             faults.append(f"the workload and {run.name} runs bound different gates"
                           f" ({len(workload.gates)} and {len(run.gates)})")
-    for name in tables_only:
-        print(f"gating: {name} opens in the tables run only")
+    for name, opened in opens_elsewhere:
+        print(f"gating: {name} opens in the {' and '.join(opened)} run{'s' if len(opened) > 1 else ''} only")
 
     # Verdict
-    for run in (workload, tables, shift):
+    for run in (workload,) + others + (shift,):
         if run.status is not None:
             print(f"gating: {run.name} run, simulator exit {run.status} after {run.seconds} s,"
                   f" {len(run.gates)} gates")
