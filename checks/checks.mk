@@ -15,7 +15,7 @@ LAYOUT_DEF   := $(LAYOUT_DIR)/$(TOP).def
 .PHONY: check-floorplan check-floorplan-fails check-pins check-pins-fails equiv equiv-fails \
         check-clock-cells check-clock-cells-fails \
         four-state four-state-fails check-vt check-vt-fails check-scan check-scan-fails lanes-variants ci \
-        check-spares check-spares-fails
+        check-spares check-spares-fails spare-reach
 
 # ===========================================================================
 # Floorplan and scan targets
@@ -131,6 +131,14 @@ spare_check = python3 checks/spare_check.py $(1) $(SPARES_TABLE) --lef $(SPARES_
 check-spares:
 	@mkdir -p $(SPARES_DIR)
 	$(call spare_check,$(FINAL_DIR)/$(TOP).def) | tee $(SPARES_DIR)/report.txt
+
+# A report, not a check: each register's distance to the nearest spare
+# group on the final layout, with the farthest, against the plan's 30 um
+spare-reach:
+	@mkdir -p $(SPARES_DIR)
+	status=0; python3 checks/spare_reach.py $(FINAL_DIR)/$(TOP).def $(SPARES_TABLE) --reach 30 \
+	    --table $(SPARES_DIR)/reach.tsv > $(SPARES_DIR)/reach.txt || status=$$?; \
+	cat $(SPARES_DIR)/reach.txt; exit $$status
 
 # A copy of the final layout with one spare four sites east, and one with a
 # spare inverter's output joined to a net that has loads, must each fail on
