@@ -48,3 +48,6 @@ gating_02,081c215 with 272d24e,final,10.1,0,3.7,,,,,476 gates; skew 56.8 ps at S
 gating_03,5d4cfba,final,10.9,0,5.0,,,,,margins derived on gating_02 (placement 145 ps and detailed route 5 ps); skew 62.3 ps at SS (gating_01.rst)
 gating_04,5a9d737,final,25.5,0,3.0,,,,,macro leaf buffers balanced to the flops' mean arrival; skew 42.3 ps at SS; every stage within its margin; logic power 15.27 mW; release 1.2 layout (gating_01.rst)
 signoff_07,6c2e909,signoff,25.5,0,3.0,,0,12464,62.7,release 1.2 run from a clean checkout: SIGNOFF OPEN with ir open; logic power 15.27 mW; correlation fails (signoff_07.rst)
+handoff_01,53857c7 with the margins of 94c04ca,final,9.5,0,7.8,,0,12688,63.5,spares; capture regions; hold repaired to 9 ps; bridge nets at double spacing; sign-off stopped on tie nets named as their tie cells (handoff_01.rst)
+handoff_02,94c04ca,final,9.5,0,7.8,,0,12688,63.5,tie nets named apart; 5 and 5 paths over in the correlation check; grt and route over their stage margins; release 1.3 layout (handoff_01.rst)
+signoff_08,d8cac61,signoff,9.5,0,7.8,,0,12688,63.5,release 1.3 run from a clean checkout: SIGNOFF OPEN with ir open; hold margin 6 ps kept at FF; spares listed and checked; correlation and grt/route stage margins fail as listed; an earlier run from a555393 failed the gating check on the drop gates (signoff_08.rst)
