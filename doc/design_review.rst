@@ -132,6 +132,80 @@ are the testbench's ``+test=`` names.
        spends no read cycle on a stub that is not live (plan 5.3).
      - ``skip``
 
+1.1 Clock gating
+----------------
+
+The clock gating of release 1.2 changed the clock structure, so plan
+section 11.1, the gating table and the gated RTL were read again against
+the release 1.2 layout (gating run 4) in the same way. No gate misses a
+load of the ungated RTL, no enable comes from the other clock domain, and
+no gate endangers scan or the read-back. Three faults were found, and each
+was fixed in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Each stub writer's ``u_stage_gate`` clocked the stage registers,
+       which load on ``write``, and ``drop_count``, which loads on
+       ``drop``: two banks behind one gate. The inner writer's gate stood at
+       x = 246 um with ``drop_count`` at 54 to 68 um, ``stage_data`` at 178
+       to 188 um and the slot, bin and half registers at 284 to 325 um, so
+       one gated branch spanned 270 um with 20 buffers in 5 levels. The
+       clock reached that gate 156 ps before its last register, against the
+       30 to 60 ps of plan 11.1, and its enable comes from the port
+       registers, sign-off's critical ends.
+     - low
+     - ``drop_count`` has a gate of its own (enable ``reset | drop``), and
+       the stage address registers another (enable ``write``), so each gate
+       drives one bank and stands by it.
+     - ``make gating-lead`` at SS: the inner writer's stage gate led its 58
+       registers by 163.1 ps on the release 1.2 layout, the worst of its
+       476 gates, and leads its 32 by 88.0 ps on release 1.3's, whose
+       worst is lane 3's inner stub gate at 127.9 ps. ``make
+       gating-slack``: the enables' worst setup at SS went from 114.61 to
+       71.50 ps and hold at FF from 63.22 to 62.87 ps (run record Hand-off
+       01). ``make check-gating``: the drop gates stay closed through the
+       workload and open in the random case's stub flood, which the check
+       runs since the first release run of release 1.3 found them never
+       open (run record Sign-off 08)
+   * - G2
+     - Plan 11.1 based the enables' timing on at most four levels of logic
+       from registers, but lane 1 queue entry 1's enable ran through six
+       cells from ``write_pointer[2]``, the ``u_known_gate`` enables five
+       from the lane's mode, lane 3's ``u_trunc_gate`` five from the
+       sequencer's ``window_half``, and release 1.1's configuration,
+       ``RECIP`` and ``CORR`` gates seven to nine from ``access_address``.
+     - low
+     - The queue entries' gates open on the registered write pointer alone,
+       ``(push_low | push_high) & (write_pointer == entry | write_pointer ==
+       entry - 1 mod 7)``, with each entry's own load condition inside the
+       gate. Plan 11.1 now states the rule that the gating slack supports.
+     - ``make gating-depth``: 220 of 476 gates deeper than four levels on
+       release 1.2, 204 of 480 on release 1.3, of which 199 are release
+       1.1's configuration and table gates; lane 1 queue entry 1's enable
+       now has two logic cells. ``make gating-slack``: every enable keeps
+       71.5 ps or more at SS, the least at lane 3's queue entries 0 and 6
+       (run record Hand-off 01)
+   * - G3
+     - The read-back capture words were to stand beside their bin tables,
+       so that only the run across the strip falls in the two-cycle path,
+       but ``capture[2]`` and ``capture[3]`` stood at x = 155 to 165 um,
+       100 to 170 um from bin tables 2 and 3.
+     - low
+     - Placement holds each capture word in a region in front of its
+       table's data pins, and the floorplan check holds every capture
+       register within 20 um of them (plan 10).
+     - ``make check-floorplan``: every capture register within 15.3 um of
+       its table's data pins on release 1.3, where release 1.2 had 22.8,
+       103.2 and 171.0 um for tables 1 to 3 (run record Hand-off 01)
+
 2. Budgets checked without a fault
 ==================================
 
@@ -172,14 +246,18 @@ pending list.
   the case would put ``ready`` on the macro's write enable or add a second
   skid register.
 * Three mutants of the sign-off draw survive its mutants check on the
-  release RTL (29 of 30 and 18 of 20 caught in run signoff_07). Two, the
-  crossbar's reset mask (14) and a lane's window mode (90), were proven
-  equivalent on the units that hold them, not on the whole block. The
-  third (94), the reset value of the event sequencer's tag hold counters
-  stuck at 1, is new with the gated RTL of release 1.2. It holds each tag
-  for one cycle after a reset, before any event can close, which is argued
-  and not proven. The sign-off command cannot decide these and counts them
-  as survivors. In release 1.1 the third survivor was lane 3's truncation
+  release RTL (29 of 30 and 18 of 20 caught in run signoff_08). The
+  crossbar's reset mask (14) lets lane 1, 2 or 3 win an outer bin's first
+  contention after a core reset ahead of lane 0, an order that the
+  specification leaves free. A lane's window mode (90) was proven
+  equivalent on the lane before the clock gates, and the argument still
+  holds on the gated RTL. The third (94), the reset value of the event
+  sequencer's tag hold counters stuck at 1, is new with the gated RTL of
+  release 1.2. It holds each tag for one cycle after a reset, before any
+  window can open, and the writer and sequencer are proven to give the same
+  outputs with it (``make check-tag-hold-proof``, the run record Mutants
+  03). The sign-off command cannot decide these and counts them as
+  survivors. In release 1.1 the third survivor was lane 3's truncation
   count of the first queued stub, which is proven unreachable at
   ``LANES`` = 4 by k-induction on the stub writer, event sequencer,
   crossbar and lane 3 together (``make check-lane-cut-proof``, the run
@@ -192,16 +270,19 @@ pending list.
   and register file together with the fabric side free
   (``make check-readback-proof``). The proof does not cover the netlist
   or a capture after scan shift.
-* Hold at FF is thin on the final layout (+2.97 ps at sign-off in run
-  signoff_07, +4.74 ps in release 1.1), although the ECO keeps 5 ps in its
-  own view.
-* Estimated and extracted delay differ by more than 5% on 32 of the 1,000
-  worst paths at placement and 14 at global route on the final layout,
-  gating run 4 (run signoff_07 and the pending list), against 17 and 4 on
-  release 1.1's.
+* Hold at FF was thin on release 1.2 (+2.97 ps at sign-off in run
+  signoff_07). Release 1.3 repairs to a 6 ps hand-off margin plus 3 ps for
+  the router's view and holds +7.77 ps at sign-off in run signoff_08
+  (stage margins, section 5). The router's timer still reads the macros'
+  clock buffers up to 2 ps faster than sign-off's, which the 3 ps covers
+  but which was not explained.
+* Estimated and extracted delay differ by more than 5% on 5 of the 1,000
+  worst paths at placement and 5 at global route on the release 1.3
+  layout (run signoff_08 and the pending list), against 32 and 14 on
+  release 1.2's and 17 and 4 on release 1.1's.
 * The plan's estimate of the gated logic power, 8.7 mW, missed the run by
   6.6 mW, because the clock tree's upper levels and leaf buffers still
-  span the strip to reach the gates (release description, section 1.2).
+  span the strip to reach the gates (release description, section 2.2).
 * The lane-cut proof does not reach the truncation registers' clock gates,
   and neither proof covers scan mode. The gated registers are covered by
   the bench and the gate-level runs, and the gates' duty and shift

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. margins.rst : setup margin of each stage of the flow
+.. margins.rst : setup and hold margins of the flow
 .. ===========================================================================
 
 ===========================
@@ -100,8 +100,8 @@ Detailed route  5 ps    ``repair_timing -setup_margin`` in the ECO, which is thi
 ECO             5 ps    checked against sign-off
 ==============  ======  ==========================================================
 
-The ECO also keeps hold 5 ps clear of zero at every corner, because on run
-signoff_04c it read 2.3 ps at FF where sign-off read 0.27 ps.
+Hold is repaired at global route and in the ECO to the hold margin of
+section 5.
 
 ``make check-correlation`` checks that every loss of the current layout
 stays within its stage's margin, beside the correlation of estimated and
@@ -110,33 +110,89 @@ extracted delay.
 4. Final layout
 ===============
 
-The losses of the final layout, gating run 4, are given below in ps, from
-its correlation check. Sign-off's setup slack there is +25.48 ps. The last
-columns give the loss at each of sign-off's 1,000 worst endpoints, as
-median, 99th percentile and largest.
+The losses of the release 1.3 layout are given below in ps, from its
+correlation check (run record Hand-off 01, section 6). Sign-off's setup
+slack there is +9.51 ps. The last columns give the loss at each of
+sign-off's 1,000 worst endpoints, as median, 99th percentile and largest.
 
-==============  ========  ======  =======  ======  ========  ======  =====  ======  ======  ======
-Stage           Reported  Loss    Retimed  Loss    Critical  Median  P99    Max     Margin  Result
-==============  ========  ======  =======  ======  ========  ======  =====  ======  ======  ======
-Synthesis       1.50      -23.98  --       --      --        --      --     --      5       met
-Placement       32.74     7.26    32.74    7.27    101.74    28.59   95.45  103.53  145     met
-Clock tree      0.25      -25.23  -1.54    -27.02  -4.46     -10.51  32.44  69.68   80      met
-Global route    -2.84     -28.32  -8.53    -34.01  -12.15    -10.28  12.12  34.21   40      met
-Detailed route  2.12      -23.36  -7.65    -33.13  -6.41     -6.66   1.02   2.47    5       met
-ECO             18.54     -6.94   18.54    -6.94   -6.41     -5.74   1.02   2.47    5       met
-==============  ========  ======  =======  ======  ========  ======  =====  ======  ======  ======
+==============  ========  ======  =======  ======  ========  ======  ======  ======  ======  ======
+Stage           Reported  Loss    Retimed  Loss    Critical  Median  P99     Max     Margin  Result
+==============  ========  ======  =======  ======  ========  ======  ======  ======  ======  ======
+Synthesis       4.00      -5.52   --       --      --        --      --      --      5       met
+Placement       45.69     36.18   45.69    36.17   95.92     49.90   109.94  279.96  145     met
+Clock tree      -1.26     -10.77  -1.26    -10.77  49.98     10.07   58.59   78.07   80      met
+Global route    -0.45     -9.96   -23.65   -33.17  72.07     -6.37   36.30   72.07   40      missed
+Detailed route  -2.20     -11.71  -16.02   -25.53  88.32     -4.21   36.47   88.32   5       missed
+ECO             5.74      -3.77   5.74     -3.77   -3.09     -5.72   2.33    6.31    5       met
+==============  ========  ======  =======  ======  ========  ======  ======  ======  ======  ======
 
-The endpoints within 10 ps of sign-off's worst are projection buffer 0's
-port register bits (``u_proj_buffer0.out_data``), from its ready input,
-and placement's largest loss there is 101.74 ps. No stage's largest loss over the 1,000
-worst endpoints exceeds its margin. In release 1.1 (closure run 13) the
-clock tree's largest loss there was 86.94 ps, above its 80 ps margin.
+Sign-off's critical ends are now inner bin 1's read address, from lane 1's
+reach masks. The ECO's FF pass puts hold cells on the macro's address
+inputs in a session that times FF alone, which takes 91.5 ps of setup at
+SS there after the routed database was judged, and the ECO's SS pass then
+repairs setup to +5.74 ps. The rule of section 2 would give global route
+75 ps and detailed route 90 ps, but neither stage's repair reaches the
+hold cells that the ECO adds after it, so the margins stand as listed and
+the missed items are open in ``signoff/pending``. In release 1.2 (gating
+run 4) every stage lay within its margin, with a largest critical loss of
+101.74 ps at placement.
 
-5. Limits
+5. Hold margin
+==============
+
+The block is handed off with at least 6 ps of hold slack at FF in every
+mode, as sign-off times it. Flat timing of a chip can read hold inside a
+block 4 to 6 ps worse than the block timed alone (release description,
+section 2.5), so the block keeps the larger figure as its hand-off hold
+margin, and the chip needs no margin of its own for it.
+
+The stages repair hold in the layout tool's view, which read hold better
+than sign-off on the same layout. On the release 1.2 layout the ECO's last
+pass at FF read +5.19 ps where sign-off read +2.97 ps. The two views were
+compared on that layout, corner by corner, and differ as listed below.
+
+==================  ==============================================  ==========
+Source              Finding                                         Hold gap
+==================  ==============================================  ==========
+Parasitics          one set of extraction rules serves every        --
+                    corner in both views, and the layout tool's
+                    extraction read the worst path 0.22 ps better
+                    than OpenRCX's                                  0.22 ps
+Derates             both read the mode's SDC, with 5% OCV and 10%   none
+                    on the macros
+Clock arrivals      the layout tool's delay calculation gave the    2.0 ps
+                    tracklet parameter buffer's macro clock buffer
+                    25.65 ps where sign-off's gave 27.52 ps, on
+                    the same SPEF (50.7 fF on two macro clock
+                    pins)
+Other ends          3,192 hold ends timed by both: flip-flops       0.16 ps
+                    within 0.16 ps, macro inputs 0.29 ps on
+                    average and 2.01 ps at most
+==================  ==============================================  ==========
+
+The layout tool has a single delay calculator, so the gap at the macros'
+clock buffers cannot be removed in its view. The stages therefore repair
+hold to the hand-off margin plus a view margin of 3 ps, the next whole
+picosecond above the largest gap found (2.0 and 0.22 ps).
+
+==================  ======  =============================================
+Margin              Value   Use
+==================  ======  =============================================
+Hand-off            6 ps    sign-off's hold slack at FF, in every mode
+View                3 ps    the layout tool's view against sign-off's
+Global route, ECO   9 ps    ``repair_timing -hold -hold_margin`` at global
+                            route and in each pass of the ECO
+==================  ======  =============================================
+
+On the release 1.3 layout the ECO's last pass at FF read +9.13 ps and
+sign-off +7.77 ps in both modes (release run signoff_08), a gap of
+1.36 ps within the view margin.
+
+6. Limits
 =========
 
-* Timing is checked at SS in the functional mode only. Hold and the shift
-  mode are outside these margins.
+* Setup margins are checked at SS in the functional mode only. The shift
+  mode is outside them.
 * The margins rest on runs whose critical ends moved from run to run, from
   the calculator's product registers to ports and macros. A change that
   moves them again can need the margins derived anew.

@@ -596,6 +596,58 @@ Each stream's pins stand over the logic or macro that takes or drives it,
 at positions that the pin plan fixes, so every layout of the block has the
 same pins (windlass-tc floorplan, section 5).
 
+Each bin table's read-back capture word stands in a region in front of the
+table's data pins, just beyond the pin channel, so that the table's read
+data reaches it within the access cycle and only the run across the strip
+to the register file's response falls in the two-cycle path (section 14).
+Every capture register must stand within 20 um of its table's data pins,
+which the floorplan check holds.
+
+10.1 Spare cells
+----------------
+
+Spare cells allow a late logic fix by a change of metal and vias alone.
+They are placed by the flow after global placement, from the places of the
+registers, and the RTL has none. A group holds four cells of each kind
+below, in the RVT flavour that most of the block's logic uses, and a tie
+cell for each kind.
+
+==============  ======================  =====  ==========
+Kind            Cell                    Count  Area um2
+==============  ======================  =====  ==========
+NAND2           ``NAND2x1``             4      0.350
+NOR2            ``NOR2x1``              4      0.350
+Inverter        ``INVx1``               4      0.175
+AND-OR          ``AO21x1``              4      0.350
+OR-AND          ``OA21x2``              4      0.408
+XOR2            ``XOR2x2``              4      0.642
+Buffer          ``BUFx4``               4      0.408
+Scan flip-flop  ``SDFHx1``              4      1.458
+Tie low         ``TIELOx1`` (LVT)       8      0.350
+Group                                   40     4.491
+==============  ======================  =====  ==========
+
+Every input of a kind's cells hangs on that kind's tie cell, and every
+output is left open. The flip-flops' clock, data, scan input and scan
+enable are tied low like any other input, so they stay out of the clock
+tree and the scan chains, and a fix that uses one connects its clock to
+the nearest leaf of the ``clk_core`` tree. The logic and tie cells are
+dont_touch, so that no repair sizes or removes them. The flip-flops are
+not, because the clock tree builder stops on a dont_touch flip-flop, and
+every spare is fixed in place after legalisation instead.
+
+One group stands at the register centre of each unit of the data flow: in
+each lane slice beside the pair engine, its queue and its reach masks, in
+the centre beside the lane arbiter, the calculator and the output buffers,
+and beside each stub writer and the register bridge (18 groups). Further
+groups go wherever a register is still more than 28 um from a group, each
+at the centre of the registers out of reach around the farthest one, and
+outside the macros. On the release layout this gives 32 groups, 1,280 cells
+and 143.7 um2, which is 1.1% of the 12,688 um2 of standard cells. The
+utilization of standard cells, taps and macros over the core is then
+63.5%, against 63.0% without the spares and the floorplan check's limit
+of 63.8%.
+
 11. Clocking
 ============
 
@@ -630,10 +682,18 @@ would save under 10 uW and add a gate, its enable path and a branch of the
 tree, so the 8-register floor keeps the tree's gates to banks that pay.
 
 A gate's enable must meet the gate's setup at the clock's arrival at the
-gate, which is 30 to 60 ps ahead of its registers. Every enable is
-therefore a register output or at most four levels of logic from
-registers. Where a load condition depends on a late signal (``out_ready``,
-the arbiter's pop, a crossbar grant or a pair-test result), the gate opens
+gate, which leads the gate's registers by the tree below the gate: 40 to
+128 ps at SS on the release 1.3 layout (``make gating-lead``). The rule is
+one of timing, not of depth. Every enable comes from registers of the
+gate's own clock and must meet the gate's setup at SS with at least 50 ps
+to spare, which leaves room for a later layout to move the gate or deepen
+its branch. On the release 1.3 layout every enable does, with at least
+71.5 ps (``make gating-slack``), at up to nine levels of logic from
+registers (``make gating-depth``). The deepest, the enables of release
+1.1's configuration, ``RECIP`` and ``CORR`` gates, start at the register
+bridge's access address and keep 104 ps or more. Where a load condition
+depends on a late signal (``out_ready``, the arbiter's pop, a crossbar
+grant or a pair-test result), the gate opens
 on an earlier superset and the registers keep their own load condition
 inside the gate. Every bank with a load condition keeps it, so a gate held
 open gives release 1.1's behaviour. A pipeline register that loaded every
@@ -652,6 +712,13 @@ read-back capture gates never open in the workload, which reads no table
 back, and open in the tables run.
 
 .. include:: gating_table.rst
+
+The table is the plan of release 1.2. Release 1.3 gives each stub writer's
+``u_stage_gate`` bank three gates: the stage data and the stage address,
+each on ``write``, and the drop count on ``reset | drop`` (plan review,
+section 1.1, G1). The drop count's gate never opens in the workload, which
+drops no stub, and opens in the random run's stub flood, which the gating
+check also runs.
 
 The following banks of 8 registers or more stay on the free clock.
 
@@ -756,6 +823,11 @@ valid bit (section 11.1), and a    clock network and 21.5 mW in sequential
 drained port register that         cells, nearly all of it clocking 12,583
 follows the calculator on its      registers that kept their value through
 ``in_update`` edge                 feedback multiplexers
+Each stub writer's drop count and  The review of the clock gating (plan
+its stage address registers have   review, section 1.1, G1 and G2): one gate
+gates of their own, and each       clocked two banks across 270 um of the
+tracklet queue entry's gate opens  strip, and the queue entries' enables ran
+on the registered write pointer    through six cells from the write pointer
 =================================  =============================================
 
 The first two changes do not alter the function from reset. The third adds
@@ -765,7 +837,8 @@ each bank keeps its own load condition or holds data that nothing reads
 until its valid bit is set. A stage of the calculator holds its last word
 instead of taking the word behind it, which the ports show only through
 the drained port register's tag and index, and those stay the last
-tracklet's. The netlist of each is proven equal to its RTL, and the
+tracklet's. The fifth adds four clock gates and keeps every register's own
+load condition. The netlist of each is proven equal to its RTL, and the
 outline stays as fixed.
 
 15. Verification

@@ -6,7 +6,202 @@
 windlass-tc releases
 ====================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 is the hard block ``windlass_tc`` as built from commit
+``d8cac61``, the layout of run 2 of the run record Hand-off 01. The
+release run, signoff_08, is ``make signoff SIGNOFF_ARGS=--record`` from a
+clean clone of that commit. The block is not signed off. Release 1.3 makes
+the block ready for hand-off: it carries spare cells, keeps a hold margin
+for flat chip timing, and fixes the three findings of the clock gating
+review. It is not a speed, power or area change.
+
+1.1 Changes
+-----------
+
+The changes are listed below, each with its reason.
+
+=======================================  ==============================================
+Change                                   Reason
+=======================================  ==============================================
+32 groups of spare cells, 1,280 cells    a late logic fix by metal and vias alone
+and 143.7 um2, placed after global       (plan, section 10.1)
+placement, fixed, inputs tied, outputs
+open, with a committed spare list and
+a spare check
+Hold repaired to 9 ps at global route    flat chip timing can read hold 6 ps worse
+and in the ECO, sign-off to keep 6 ps    than the block alone, and the router's view
+at FF                                    read hold 2.2 ps better than sign-off's
+                                         (stage margins, section 5)
+The stub writers' drop count and stage   review finding G1 (plan review, section
+address on gates of their own            1.1)
+Queue entries' gates open on the         review finding G2
+registered write pointer, and plan
+11.1 states a timing rule for enables
+Capture words held in front of their     review finding G3
+bin tables, with a floorplan check item
+The register bridge's long table         the largest class of correlation misses of
+address nets at double spacing           release 1.2 (Hand-off 01, section 5)
+Four bench checks and a proof of         branch coverage had fallen to 95.5% with the
+survivor 94                              gated RTL (Coverage 01, Mutants 03)
+Reports of each gate's enable depth,     the review's findings had no report to
+clock lead and enable slack              measure them
+The gating check also runs the random    the drop count's new gates open only when a
+case                                     stub is dropped, which neither the workload
+                                         nor the tables case does (section 1.4)
+A report of each register's distance     the spare check holds the spares to their
+to the nearest spare group               list, not to the plan's 30 um
+=======================================  ==============================================
+
+No change needs a metal-only ECO, so none was written. The workload case
+that sign-off's power check simulates is unchanged, so the power figures
+compare with release 1.2's.
+
+1.2 Figures
+-----------
+
+The main figures of release 1.2 (run signoff_07) and release 1.3 (run
+signoff_08) are compared below.
+
+=============================================  ============  ============
+Figure                                         Release 1.2   Release 1.3
+=============================================  ============  ============
+Setup at SS                                    +25.48 ps     +9.51 ps
+Hold at FF, func and shift                     +2.97 ps      +7.77 ps
+Shift setup and recovery at SS                 +379.8 ps     +400.3 ps
+Logic power at the workload                    15.27 mW      14.73 mW
+Spare cells' leakage at TT                     --            0.16 uW
+Standard-cell area                             12,464 um2    12,688 um2
+Utilization                                    62.7%         63.5%
+Synthesized cells                              71,503        71,732
+Clock gates                                    476           480
+Core-domain skew at SS, own check              42.3 ps       44.1 ps
+SLVT share of instances                        16.9%         15.4%
+Line coverage                                  99.5%         100%
+Branch coverage                                95.9%         97.1%
+Mutants caught, all and control                96.7%, 90.0%  96.7%, 90.0%
+Correlation misses, placement and global       32 and 14     5 and 5
+route
+=============================================  ============  ============
+
+Setup at SS fell by 16 ps, because the hold cells of the larger hold margin
+stand on the macros' address inputs, whose setup the ECO's FF pass does
+not see (stage margins, section 4). Logic power fell by 0.5 mW, in the
+clock network.
+
+1.3 Contents
+------------
+
+The release holds the items of release 1.2 (section 2.3), with the views
+rebuilt from the release 1.3 layout and the spare list
+``views/windlass_tc_spares.csv``. The pin table is unchanged. The GDS,
+netlist and SPEF stay build products of ``make views``, with the checksums
+of run signoff_08 given below.
+
+========================  ==================================================================
+File                      SHA-256
+========================  ==================================================================
+``windlass_tc.gds``       ``409fc33e3ba4f3b55a9c5e299dfc4afb86bd1f71e21293d57bc597c7978f7821``
+``windlass_tc.v``         ``f24db5a7336c1adfd1fe3a07e8051b686dba4c708e60e256f6f3520a1a20fe97``
+``windlass_tc.spef``      ``10522b2dc040ec3a851eda4e950aa38a2c273abe956dcb586538cffb23b9fb65``
+SPEF without ``*DATE``    ``690e2af7ce6c79989ecd57c26876bfa3492209968c9a41098bb3188be4fdd9cc``
+========================  ==================================================================
+
+The SPEF's ``*DATE`` line changes with every build, so its checksum is
+also given without that line. The GDS also holds the date of its build in
+its library and structure records: the GDS of the first release run that
+reached the project's checks (run record Sign-off 08) differed from this
+one only there.
+
+1.4 Checks
+----------
+
+The checks of run signoff_08 are listed below with their results. Its
+record is ``runs/signoff_08.rst``.
+
+==============================================  ==========================
+Check                                           Result
+==============================================  ==========================
+Sign-off command, 34 checks                     OPEN: 28 passed, ir open
+                                                under a ``tool:`` row, 5
+                                                with nothing to judge
+Committed views against the built ones          passed, 11 of 11
+Equivalence of the routed netlist with the RTL  passed
+Floorplan targets                               10 of 10 passed
+Pins against the pin plan and committed table   463 of 463 passed
+Spare cells against the spare list              passed, 32 groups
+Scan shift through every chain                  passed, 16 chains
+SLVT share                                      passed, 15.4%
+Core-domain skew at SS, TT and FF               passed, 44.1 ps at most
+Clock tree cells, x4 and up                     passed
+Clock gates' duty and shift transparency        passed, 480 gates
+Four-state simulation after reset               passed
+IR stand-in at the specified macro powers       passed, 1.88% and 2.42%
+IR stand-in against sign-off's own drop         within 10% on both rails
+Read-back two-cycle proof                       passed
+Lane 3 truncation-half proof                    passed
+Tag hold reset proof                            passed
+Views read back against the block               passed
+Estimated against extracted delay               failed, pending: 5 and 5
+                                                paths over 5%
+Stage margins                                   failed, pending: global
+                                                route and detailed route
+==============================================  ==========================
+
+A first release run from commit ``a555393``, with the same layout and the
+same sign-off verdict and figures, failed the project's gating check: the
+stub writers' new drop gates (G1) open only when a stub is dropped, and
+neither the workload nor the tables case drops one, so the check found
+them never open. The check now also runs the random case, whose stub
+flood opens both, and its failing copies still find exactly their planted
+gates. Commit ``d8cac61`` changes nothing else. The gates' enables were
+timed apart by ``make gating-slack`` on the release layout (Hand-off 01):
+worst setup +71.5 ps at SS and worst hold +62.9 ps at FF. The spare reach
+report (``make spare-reach``) on the layout of run signoff_08 put the
+farthest of the 14,785 registers 28.4 um from a spare group.
+
+CI (``make ci`` through ``.ci/run``, on a clean clone with an empty HOME)
+passed 26 of 26 steps on commit ``335bcd1`` in 47 min 9 s, beside the
+release run, the gating check, the spare check and the tag hold proof
+with their failing copies among them. The commits after it change only
+records and documents.
+
+1.5 Open and not checked
+------------------------
+
+* The static IR check stays open under its ``tool:`` row. Run again in
+  signoff_08, it read 8.98% on VDD and 8.20% on VSS at ``u_proj_buffer1``,
+  as on release 1.2, and the stand-in reads 1.88% and 2.42% at the
+  specified macro powers.
+* The correlation of estimated and extracted delay misses on 5 and 5
+  paths. The attempt of this release took the register bridge's class off
+  the 1,000 worst paths, but timed alone its estimates miss more than
+  before (Hand-off 01, section 5).
+* Global route and detailed route lose 72.07 and 88.32 ps at sign-off's
+  critical ends against margins of 40 and 5 ps, because the ECO adds hold
+  cells after them. The margins were not raised (stage margins,
+  section 4).
+* The router's timer reads the macros' clock buffers up to 2 ps faster than
+  sign-off's, which the view margin covers but which was not explained.
+* 51 clock gates lead their registers by more than 60 ps. The enables meet
+  the plan's timing rule with 71.5 ps or more.
+* Mutant survivors 14 and 90 stay as in release 1.2: 14 changes an order
+  that the specification leaves free, and 90 rests on a proof made before
+  the clock gates.
+* The estimates do not model the double-spacing rule of the bridge's nets.
+* The spares' distance to the registers is a report, not a check: no
+  check fails a layout whose registers stand beyond 30 um of a group.
+* The timing session that writes the hand-off models reads hold at FF
+  1.2 ps below sign-off's (6.55 against 7.77 ps) and setup at SS 4.1 ps
+  below (5.40 against 9.51 ps), in the layout tool's delay calculation
+  (hand-off views, section 6).
+* CI runs the gating check's failing copies, but no copy plants a fault in
+  a gate that only the random case opens.
+* The other items of release 1.2's list (section 2.5) still stand, but for
+  the thin hold at FF and survivor 94.
+
+2. Release 1.2
 ==============
 
 Release 1.2 is the hard block ``windlass_tc`` as built from commit
@@ -15,7 +210,7 @@ Release 1.2 is the hard block ``windlass_tc`` as built from commit
 and its layout equalled gating run 4's byte for byte. The block is not
 signed off.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 Sign-off's power check on release 1.1 read 34.5 mW of logic power at the
@@ -46,7 +241,7 @@ Both proofs model the clock gates        the gated registers' clocks were free i
 The testbench and its cases are locked and equal the release 1.1 copies,
 so the workload of both power figures is the same.
 
-1.2 Power
+2.2 Power
 ---------
 
 The figures below are sign-off's power check at the workload, in mW, for
@@ -83,10 +278,10 @@ above the gates drew 7.0 mW against 9.8 mW in release 1.1. The gates drew
 them up. The registers behind the gates came out as estimated:
 sequential cells drew 4.6 mW against about 4 mW in the estimate.
 
-1.3 Contents
+2.3 Contents
 ------------
 
-The release holds the items of release 1.1 (section 2.2), with the gated
+The release holds the items of release 1.1 (section 3.2), with the gated
 RTL, the views rebuilt from gating run 4 and the margins of the margin
 table. The pin table is unchanged. The GDS, netlist and SPEF stay build
 products of ``make views``, with the checksums of run signoff_07 given
@@ -102,7 +297,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``800dc4e9f023bd70a5221afe2a1abb9cc44bbe7109b6e224c9417e7d5fcde973``
 ========================  ==================================================================
 
-1.4 Checks
+2.4 Checks
 ----------
 
 The checks of run signoff_07 are listed below with their results. Its
@@ -146,7 +341,7 @@ passed 22 of 22 steps on commit ``08d94ae`` in 33 min 27 s, the gating check
 and its failing copies among them. The commits after it change only
 records and documents.
 
-1.5 Open and not checked
+2.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row, with the reason
@@ -156,11 +351,11 @@ records and documents.
   than in release 1.1 (32 and 14 against 17 and 4). No attempt was made
   on the gated layout (Gating 01, section 4).
 * Hold at FF rests on 2.97 ps of slack, at the read address of the
-  tracklet parameter buffer's macro. Flat timing of a chip can read hold inside a
-  block 4 to 6 ps worse than the block alone, so the chip should time the
-  block flat.
+  tracklet parameter buffer's macro. Flat timing of a chip can read hold
+  inside a block 4 to 6 ps worse than the block alone, so the chip should
+  time the block flat. Release 1.3 keeps 6 ps in the block (section 1).
 * The plan's power estimate missed the run by 6.6 mW, in the tree
-  (section 1.2). The tree's power moved by 1.6 mW between gating runs 2
+  (section 2.2). The tree's power moved by 1.6 mW between gating runs 2
   and 4, which was not looked into.
 * Survivor 94 of sign-off's mutant draw, the reset value of the event
   sequencer's tag hold counters stuck at 1, is new with the gated RTL. It
@@ -169,9 +364,9 @@ records and documents.
 * The lane-cut proof does not cover the truncation registers' gates, which
   lie outside its cone, and neither proof covers scan mode. The bench's
   truncation run covers those registers in simulation.
-* The other items of release 1.1's list (section 2.4) still stand.
+* The other items of release 1.1's list (section 3.4) still stand.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is the hard block ``windlass_tc`` as built from commit
@@ -180,7 +375,7 @@ Release 1.1 is the hard block ``windlass_tc`` as built from commit
 and its layout equalled closure run 13's byte for byte. The block is not
 signed off.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes from release 1.0 are listed below, each with its reason.
@@ -204,10 +399,10 @@ compared by sign-off (``[[rebuilt]]``)   pin table, which must equal what the fl
                                          builds
 =======================================  ==============================================
 
-2.2 Contents
+3.2 Contents
 ------------
 
-The release holds the items of release 1.0 (section 3.1), with the layer
+The release holds the items of release 1.0 (section 4.1), with the layer
 values of RC fit 03 and the committed views. The views that chip
 integration reads are in ``views/``, each with a header that names its
 generator: the LEF abstract, Liberty for each mode at SS, TT and FF, the SDC
@@ -225,7 +420,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``cd8369cdebb28ccb4b238633f27957b5dc301e136a023cbfc22bbfbae720ea7c``
 ========================  ==================================================================
 
-2.3 Checks
+3.3 Checks
 ----------
 
 The checks of run signoff_06 are listed below with their results. Its
@@ -262,7 +457,7 @@ records and documents. On commit ``a64fc4b`` the floorplan check's failing
 copy had passed, because the flipped bin table 0 faced its readers either
 way on the new layout, and it now flips outer bin 0.
 
-2.4 Open and not checked
+3.4 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. It was run again
@@ -278,13 +473,13 @@ way on the new layout, and it now flips outer bin 0.
   hold inside a block 4 to 6 ps worse than the block alone (the sign-off
   command's notes on closing, ASAP7 at 20,000 cells and more), so the chip
   should time the block flat.
-* The other items of release 1.0's list (section 3.3) still stand, but for
+* The other items of release 1.0's list (section 4.3) still stand, but for
   the lock check, which passed in run signoff_06.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.0 is the hard block ``windlass_tc`` as built from commit
@@ -310,7 +505,7 @@ Testbench, model and cases          ``tb/``, ``model/``, ``tests/``
 Proofs                              ``checks/proofs/``
 ==================================  ==============================================
 
-3.2 Checks
+4.2 Checks
 ----------
 
 The release run, signoff_05, is ``make signoff SIGNOFF_ARGS=--record`` from
@@ -345,7 +540,7 @@ database, and the project's checks that need no whole sign-off run. On
 commit ``219c711``, whose later commits change only records and documents,
 it passed 18 of 18 steps in 31 min 39 s.
 
-3.3 Not checked
+4.3 Not checked
 ---------------
 
 * The macros have a single typical Liberty view, no GDS and a behavioural
