@@ -54,7 +54,9 @@ check-gating:
 # copy, which must fail in shift, and the read-back capture gates get enable
 # tied low in another, which must fail as never open. The capture holds no
 # state that other gates' enables follow, so no other gate stays closed.
-# Every gate that fails must be one that the planted statement makes.
+# A third copy ties low the enable of the stub writers' drop gates, which
+# only the random case opens, and must fail on them as never open. Every
+# gate that fails must be one that the planted statement makes.
 # gating_faults COPY REASON
 gating_faults = sed -n 's/^fault: \([^ ]*\): $(2)$$/\1/p' $(GATING_BAD)/$(1)/result.txt
 
@@ -62,9 +64,11 @@ check-gating-fails:
 	@rm -rf $(GATING_BAD)
 	python3 checks/gating/plant_gate_fault.py test_enable $(GATING_BAD)/test_enable/rtl $(RTL_FILES)
 	python3 checks/gating/plant_gate_fault.py enable $(GATING_BAD)/enable/rtl $(RTL_FILES) --instance u_capture_gate
+	python3 checks/gating/plant_gate_fault.py enable $(GATING_BAD)/drop/rtl $(RTL_FILES) --instance u_drop_gate
 	$(call gating_check,$(addprefix $(GATING_BAD)/test_enable/rtl/,$(notdir $(RTL_FILES))),$(GATING_BAD)/test_enable)
 	$(call gating_check,$(addprefix $(GATING_BAD)/enable/rtl/,$(notdir $(RTL_FILES))),$(GATING_BAD)/enable)
-	for copy in test_enable enable; do \
+	$(call gating_check,$(addprefix $(GATING_BAD)/drop/rtl/,$(notdir $(RTL_FILES))),$(GATING_BAD)/drop)
+	for copy in test_enable enable drop; do \
 	    grep -E '^gating:|^GATING' $(GATING_BAD)/$$copy/result.txt | sed "s/^/$$copy copy: /"; \
 	    grep -qx 'report exit 1' $(GATING_BAD)/$$copy/result.txt; \
 	done
@@ -76,7 +80,11 @@ check-gating-fails:
 	echo "enable copy: $$(echo "$$faults" | grep -c .) gates never open"; \
 	test -n "$$faults" && ! echo "$$faults" | grep -vE -f $(GATING_BAD)/enable/rtl/planted.txt \
 	    | sed 's/^/unexpected fault: /'
-	@echo "check-gating-fails: the gate closed in shift and the gate that never opens were found"
+	faults=$$($(call gating_faults,drop,never open)); \
+	echo "drop copy: $$(echo "$$faults" | grep -c .) gates never open"; \
+	test -n "$$faults" && ! echo "$$faults" | grep -vE -f $(GATING_BAD)/drop/rtl/planted.txt \
+	    | sed 's/^/unexpected fault: /'
+	@echo "check-gating-fails: the gate closed in shift and the gates that never open were found"
 
 # ===========================================================================
 # Enable timing
