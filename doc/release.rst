@@ -155,16 +155,21 @@ stub writers' new drop gates (G1) open only when a stub is dropped, and
 neither the workload nor the tables case drops one, so the check found
 them never open. The check now also runs the random case, whose stub
 flood opens both, and its failing copies still find exactly their planted
-gates. Commit ``d8cac61`` changes nothing else. The gates' enables were
-timed apart by ``make gating-slack`` on the release layout (Hand-off 01):
-worst setup +71.5 ps at SS and worst hold +62.9 ps at FF. The spare reach
+gates. Commit ``d8cac61`` changes nothing else. Commit ``c06f601``, after
+the release run, adds a third failing copy with the drop gates' enable
+tied low, on which the check finds exactly those two gates never open.
+
+The gates' enables were timed apart by ``make gating-slack`` on the
+release layout (Hand-off 01): worst setup +71.5 ps at SS and worst hold
++62.9 ps at FF. The spare reach
 report (``make spare-reach``) on the layout of run signoff_08 put the
 farthest of the 14,785 registers 28.4 um from a spare group.
 
 CI (``make ci`` through ``.ci/run``, on a clean clone with an empty HOME)
 passed 26 of 26 steps on commit ``335bcd1`` in 47 min 9 s, beside the
-release run, the gating check, the spare check and the tag hold proof
-with their failing copies among them. The commits after it change only
+release run, and again on commit ``c06f601`` in 41 min 38 s, the gating
+check with its three failing copies, the spare check and the tag hold
+proof with theirs among them. The commits after ``c06f601`` change only
 records and documents.
 
 1.5 Open and not checked
@@ -196,8 +201,6 @@ records and documents.
   1.2 ps below sign-off's (6.55 against 7.77 ps) and setup at SS 4.1 ps
   below (5.40 against 9.51 ps), in the layout tool's delay calculation
   (hand-off views, section 6).
-* CI runs the gating check's failing copies, but no copy plants a fault in
-  a gate that only the random case opens.
 * The other items of release 1.2's list (section 2.5) still stand, but for
   the thin hold at FF and survivor 94.
 
