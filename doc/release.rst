@@ -161,9 +161,9 @@ tied low, on which the check finds exactly those two gates never open.
 
 The gates' enables were timed apart by ``make gating-slack`` on the
 release layout (Hand-off 01): worst setup +71.5 ps at SS and worst hold
-+62.9 ps at FF. The spare reach
-report (``make spare-reach``) on the layout of run signoff_08 put the
-farthest of the 14,785 registers 28.4 um from a spare group.
++62.9 ps at FF. The spare reach report (``make spare-reach``) on the
+layout of run signoff_08 put the farthest of the 14,785 registers 28.4 um
+from a spare group.
 
 CI (``make ci`` through ``.ci/run``, on a clean clone with an empty HOME)
 passed 26 of 26 steps on commit ``335bcd1`` in 47 min 9 s, beside the
