@@ -188,8 +188,10 @@ $(ROUTE_ODB): $(ROUTE_DIR)/inputs.sha256
 $(ECO_DIR)/inputs.sha256: $(ROUTE_ODB) FORCE
 	$(call stamp,$(SETUP_TCL) $(ROUTE_ODB) $(FUNC_SDC) $(LAYER_RC) $(MARGINS_TCL) $(LAYOUT_OPTIONS_TCL) flow/eco.tcl flow/port_hold.tcl,$(LAYOUT_VERSION))
 
-# One pass a corner, each on the last one's database. FF comes again last,
-# because setup repair at SS can take back some of the hold that FF needs.
+# One pass a corner, each on the last one's database. The TT and FF passes
+# load SS beside their own corner, so that their hold cells see setup at SS.
+# FF comes again last, because setup repair at SS can take back some of the
+# hold that FF needs.
 ECO_PASSES := 1_FF 2_TT 3_SS 4_FF
 
 $(ECO_ODB): $(ECO_DIR)/inputs.sha256

@@ -125,3 +125,27 @@ check-correlation-fails:
 	awk '$$1 ~ /^(placement|global_route)$$/ && $$NF == "FAIL" && ($$5 + 0) > 5 { n++ } END { exit n != 2 }' \
 	    $(CORRELATION_BAD)/correlation.txt
 	@echo "check-correlation-fails: the halved layer values were found"
+
+# ===========================================================================
+# Hold cells by stage
+# ===========================================================================
+
+# A report, not a check: the hold cells of each stage's database by kind of
+# end, with the standard-cell area.
+HOLD_CELLS_DIR    := $(BUILD)/hold-cells
+HOLD_CELLS_STAGES := cts grt route eco final
+
+.PHONY: hold-cells
+
+hold-cells: THREADS := $(CHECK_THREADS)
+
+hold-cells:
+	@mkdir -p $(HOLD_CELLS_DIR)
+	for stage in $(HOLD_CELLS_STAGES); do \
+	    test -f $(LAYOUT_BUILD)/$$stage/$(TOP).odb; \
+	    SETUP_TCL=$(SETUP_TCL) LAYOUT_ODB=$(LAYOUT_BUILD)/$$stage/$(TOP).odb STAGE=$$stage \
+	        REPORT_FILE=$(HOLD_CELLS_DIR)/$$stage.txt \
+	        $(call run_layout,$(HOLD_CELLS_DIR)/$$stage.log,checks/hold_cells.tcl) > /dev/null; \
+	done
+	head -1 $(HOLD_CELLS_DIR)/cts.txt
+	for stage in $(HOLD_CELLS_STAGES); do sed -n 2p $(HOLD_CELLS_DIR)/$$stage.txt; done

@@ -237,16 +237,17 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 source $env(PORT_HOLD_TCL)
-add_input_hold_allowance 18
 
 estimate_parasitics -placement
+add_input_hold_allowance fast
+add_macro_hold_allowance
 repair_design
 repair_timing -setup -setup_margin $::setup_margin(cts)
 
 unset_dont_use $::hold_cells
 set port_buffers [port_buffer_cells]
 set_dont_touch $port_buffers
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin 2 -setup_margin $::setup_margin(cts)
 unset_dont_touch $port_buffers
 set_dont_use $::hold_cells
 
@@ -256,7 +257,7 @@ repair_design
 unset_dont_use $::hold_cells
 set port_buffers [port_buffer_cells]
 set_dont_touch $port_buffers
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin 2 -setup_margin $::setup_margin(cts)
 unset_dont_touch $port_buffers
 set_dont_use $::hold_cells
 buffer_delay_cell_nets 10 BUFx2_ASAP7_75t_R

@@ -7,14 +7,43 @@ set top     $env(TOP)
 set out_dir $env(OUT_DIR)
 set corner  $env(CORNER)
 
-# One corner a session, as sign-off times it. With both loaded, the port
-# budgets took one reference register for both corners, and input paths
-# that miss hold at FF by 10 ps alone met it.
-foreach file [concat $::liberty($corner) $::macro_liberty] {
-    read_liberty $file
+# Each pass repairs at its own corner. Passes at TT and FF load SS beside
+# it, so that hold repair sees setup at SS.
+set scenes [dict create SS slow TT typical FF fast]
+if {$corner eq "SS"} {
+    set loaded {SS}
+} else {
+    set loaded [list SS $corner]
+    define_corners {*}[lmap name $loaded { dict get $scenes $name }]
+}
+foreach name $loaded {
+    set files [concat $::liberty($name) $::macro_liberty]
+    foreach file $files {
+        if {[llength $loaded] == 1} {
+            read_liberty $file
+        } else {
+            read_liberty -corner [dict get $scenes $name] $file
+        }
+    }
 }
 read_db $env(INPUT_ODB)
 set ::clock_tree_built 1
+
+proc extract {name} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $::out_dir/$name.spef
+    if {[llength $::loaded] == 1} {
+        read_spef $::out_dir/$name.spef
+        return
+    }
+    foreach corner $::loaded {
+        read_spef -corner [dict get $::scenes $corner] $::out_dir/$name.spef
+    }
+}
+
+# The SDC follows the extracted wires, as at sign-off, because its port
+# budgets count from the register nearest the clocks' mean arrival.
+extract routed
 read_sdc $env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $env(LAYER_RC_TCL)
@@ -25,12 +54,6 @@ set_routing_layers -signal $::signal_layer_min-$::signal_layer_max \
     -clock $::clock_layer_min-$::clock_layer_max
 
 set block [ord::get_db_block]
-
-proc extract {name} {
-    extract_parasitics -ext_model_file $::rcx_rules
-    write_spef $::out_dir/$name.spef
-    read_spef $::out_dir/$name.spef
-}
 
 # Misses that an ECO repairs at this corner: setup, hold, slew, load and
 # fanout.
@@ -58,9 +81,13 @@ proc count_misses {file} {
 
 source $env(MARGINS_TCL)
 source $env(LAYOUT_OPTIONS_TCL)
+source $env(PORT_HOLD_TCL)
 set eco_hold_margin $::hold_margin(eco)
 
-extract routed
+if {$corner ne "SS"} {
+    add_input_hold_allowance [dict get $scenes $corner]
+}
+add_macro_hold_allowance
 lassign [count_misses $out_dir/before.txt] setup hold electrical
 
 if {$setup >= $::setup_margin(route) && $hold >= $eco_hold_margin && $electrical == 0} {
@@ -108,11 +135,15 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design
-source $env(PORT_HOLD_TCL)
+
+# Hold cells keep every path clear of sign-off's critical ends.
+with_output_to_variable worst {report_worst_slack -max -digits 2}
+set setup_floor [expr {max([lindex $worst end], $::setup_margin(eco)) + $::eco_hold_setup_clearance}]
+puts "eco: hold cells leave setup at SS at [format %.2f $setup_floor] ps or more"
 set port_buffers [port_buffer_cells]
 unset_dont_use $::hold_cells
 set_dont_touch $port_buffers
-repair_timing -hold -hold_margin $eco_hold_margin {*}$::hold_repair_options
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_floor {*}$::hold_repair_options
 unset_dont_touch $port_buffers
 set_dont_use $::hold_cells
 buffer_delay_cell_nets 10 BUFx2_ASAP7_75t_R

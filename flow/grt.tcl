@@ -29,7 +29,6 @@ set_false_path -setup -from [get_ports scan_en]
 
 source $env(LAYOUT_OPTIONS_TCL)
 source $env(PORT_HOLD_TCL)
-add_input_hold_allowance 18
 
 set_dont_use $::dont_use
 set_routing_layers -signal $::signal_layer_min-$::signal_layer_max \
@@ -107,10 +106,13 @@ report_worst_slack -min >> $out_dir/routed_wns.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::setup_margin(grt)
+add_input_hold_allowance fast
+add_macro_hold_allowance
 unset_dont_use $::hold_cells
 set port_buffers [port_buffer_cells]
 set_dont_touch $port_buffers
-repair_timing -hold -hold_margin $::hold_margin(grt) {*}$::hold_repair_options
+repair_timing -hold -hold_margin $::hold_margin(grt) -setup_margin $::setup_margin(grt) \
+    {*}$::hold_repair_options
 unset_dont_touch $port_buffers
 set_dont_use $::hold_cells
 buffer_delay_cell_nets 10 BUFx2_ASAP7_75t_R

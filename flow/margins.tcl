@@ -19,14 +19,26 @@ set ::setup_margin(eco)     5
 
 # Hold is handed off with 6 ps to spare at FF, because flat chip timing
 # reads hold inside a block up to 6 ps worse than the block alone. The
-# router's timer read hold at the parameter buffer's macro 2.0 ps better
-# than sign-off's on the same parasitics, and its extraction 0.2 ps better,
-# so global route and the ECO repair hold to 3 ps more than the hand-off
-# margin.
-set ::hold_margin(handoff) 6
-set ::hold_margin(view)    3
-set ::hold_margin(grt)     [expr {$::hold_margin(handoff) + $::hold_margin(view)}]
-set ::hold_margin(eco)     [expr {$::hold_margin(handoff) + $::hold_margin(view)}]
+# layout tool's extraction reads hold up to 0.22 ps better than sign-off's,
+# so global route and the ECO repair hold to 1 ps more than the hand-off
+# margin. Its delay calculation also reads the macros' clock buffers 2.0 ps
+# faster than sign-off's, so the macros' clock pins carry 2 ps more hold
+# uncertainty in those stages.
+set ::hold_margin(handoff)    6
+set ::hold_margin(view)       1
+set ::hold_margin(macro_view) 2
+set ::hold_margin(grt)        [expr {$::hold_margin(handoff) + $::hold_margin(view)}]
+set ::hold_margin(eco)        [expr {$::hold_margin(handoff) + $::hold_margin(view)}]
+
+# The ECO's hold cells leave every path that they slow this far above the
+# block's worst setup slack at SS, and never below the ECO's own margin.
+# Sign-off's critical ends lie within 10 ps of its worst slack, and detailed
+# route must predict them within its 5 ps margin, so no hold cell of the
+# ECO can make a critical end of a path that detailed route judged.
+set ::eco_hold_setup_clearance 15
+
+# The clocks' hold uncertainty in the SDC
+set ::clock_hold_uncertainty 8
 
 # The clocks' own setup uncertainty in the SDC
 set ::clock_setup_uncertainty 21

@@ -2,22 +2,84 @@
 # port_hold.tcl : hold allowance and buffers of the ports
 # ===========================================================================
 
-# Sign-off times each corner in a session of its own, and the port budgets
-# then count from the register nearest that corner's mean arrival. With both
-# corners loaded, one register serves both, and input paths that met hold at
-# FF by 5 ps missed it by 10 ps in a session of FF alone. The registers that
-# the inputs reach therefore carry extra hold uncertainty in the flow's
-# two-corner sessions, so that hold repair covers the difference.
-proc add_input_hold_allowance {uncertainty} {
+# Sign-off reads the extracted parasitics before the SDC and times each
+# corner in a session of its own, so its port budgets count from the
+# register nearest that corner's mean arrival. A flow session picks its
+# register when it reads the SDC, from the parasitics it has then and over
+# every corner it has loaded. The inputs' hold at the fast corner therefore
+# counts from another register's early arrival, up to 2.4 ps late on the
+# release 1.3 layout. Each register that the inputs reach takes the hold
+# uncertainty that puts its inputs back on sign-off's register.
+proc rising_arrival {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "port_hold: no rising arrival at [get_full_name $pin] in $scene"
+    }
+    return [list $early $late]
+}
+
+proc reference_hold_offset {clock scene} {
+    set chosen [lindex [at_mean_arrival $clock] end]
+    set sinks [dict get [::clock_arrival::sinks $clock] $scene]
+    set mean [::clock_arrival::mean $sinks]
+    set nearest ""
+    dict for {pin time} $sinks {
+        if {$nearest eq "" || abs($time - $mean) < $gap} {
+            set nearest $pin
+            set gap [expr {abs($time - $mean)}]
+        }
+    }
+    lassign [rising_arrival $chosen $scene] chosen_early chosen_late
+    lassign [rising_arrival $nearest $scene] nearest_early nearest_late
+    set offset [expr {$chosen_early - $nearest_early}]
+    puts [format "port_hold: %s budgets count from %s, %.2f ps from %s at %s" \
+        $clock [get_full_name $chosen] $offset [get_full_name $nearest] $scene]
+    puts [format "port_hold: %s outputs' hold reference is %.2f ps early at %s" \
+        $clock [expr {$nearest_late - $chosen_late}] $scene]
+    return $offset
+}
+
+proc add_input_hold_allowance {scene} {
     set inputs {}
     foreach port [all_inputs] {
         if {[get_full_name $port] in {clk_core clk_fabric scan_en rst_core_n rst_fabric_n}} continue
         lappend inputs $port
     }
     set ends [get_fanout -from $inputs -endpoints_only -flat]
-    set clock_pins [get_pins -of_objects [get_cells -of_objects $ends] -filter is_clock]
+    set reached [get_pins -of_objects [get_cells -of_objects $ends] -filter is_clock]
+    foreach clock {clk_core clk_fabric} {
+        set offset [reference_hold_offset $clock $scene]
+        set uncertainty [expr {max(0.0, $::clock_hold_uncertainty + $offset)}]
+        set clocked {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            dict set clocked [get_full_name $pin] 1
+        }
+        set pins {}
+        foreach pin $reached {
+            if {[dict exists $clocked [get_full_name $pin]]} {
+                lappend pins $pin
+            }
+        }
+        set_clock_uncertainty -hold $uncertainty $pins
+        puts [format "port_hold: %d %s register clock pins take %.2f ps of hold uncertainty" \
+            [llength $pins] $clock $uncertainty]
+    }
+}
+
+# The layout tool's delay calculation reads the macros' clock buffers
+# faster than sign-off's, so the macros' clock pins take the macro view
+# margin on top of the clocks' hold uncertainty.
+proc add_macro_hold_allowance {} {
+    set clock_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter is_clock] {
+            lappend clock_pins $pin
+        }
+    }
+    set uncertainty [expr {$::clock_hold_uncertainty + $::hold_margin(macro_view)}]
     set_clock_uncertainty -hold $uncertainty $clock_pins
-    puts "port_hold: [llength $clock_pins] register clock pins take $uncertainty ps of hold uncertainty"
+    puts "port_hold: [llength $clock_pins] macro clock pins take $uncertainty ps of hold uncertainty"
 }
 
 # The buffers that placement put on the ports. Hold repair may size these
