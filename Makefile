@@ -313,8 +313,8 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 # The project's own checks of the final layout follow the sign-off command,
 # and each runs whatever the others gave.
-PROJECT_CHECKS := equiv check-floorplan check-pins check-spares check-scan check-vt check-skew check-clock-cells \
-                  check-gating four-state ir ir-reproduce \
+PROJECT_CHECKS := equiv check-floorplan check-pins check-spares check-spare-reach check-scan check-vt check-skew \
+                  check-clock-cells check-gating four-state ir ir-reproduce \
                   check-readback-proof check-lane-cut-proof check-tag-hold-proof check-views check-correlation
 
 signoff: $(VIEWS_DIR)/views.done $(NETLIST)

@@ -15,7 +15,7 @@ LAYOUT_DEF   := $(LAYOUT_DIR)/$(TOP).def
 .PHONY: check-floorplan check-floorplan-fails check-pins check-pins-fails equiv equiv-fails \
         check-clock-cells check-clock-cells-fails \
         four-state four-state-fails check-vt check-vt-fails check-scan check-scan-fails lanes-variants ci \
-        check-spares check-spares-fails spare-reach
+        check-spares check-spares-fails check-spare-reach check-spare-reach-fails
 
 # ===========================================================================
 # Floorplan and scan targets
@@ -132,13 +132,17 @@ check-spares:
 	@mkdir -p $(SPARES_DIR)
 	$(call spare_check,$(FINAL_DIR)/$(TOP).def) | tee $(SPARES_DIR)/report.txt
 
-# A report, not a check: each register's distance to the nearest spare
-# group on the final layout, with the farthest, against the plan's 30 um
-spare-reach:
+# The plan's reach (section 10.1): no register farther than this from the
+# nearest spare group of the final layout
+SPARE_REACH_UM := 30
+
+# spare_reach LAYOUT_DEF
+spare_reach = python3 checks/spare_reach.py $(1) $(SPARES_TABLE) --reach $(SPARE_REACH_UM)
+
+# Each register's distance and nearest group go to reach.tsv.
+check-spare-reach:
 	@mkdir -p $(SPARES_DIR)
-	status=0; python3 checks/spare_reach.py $(FINAL_DIR)/$(TOP).def $(SPARES_TABLE) --reach 30 \
-	    --table $(SPARES_DIR)/reach.tsv > $(SPARES_DIR)/reach.txt || status=$$?; \
-	cat $(SPARES_DIR)/reach.txt; exit $$status
+	$(call spare_reach,$(FINAL_DIR)/$(TOP).def) --table $(SPARES_DIR)/reach.tsv | tee $(SPARES_DIR)/reach.txt
 
 # A copy of the final layout with one spare four sites east, and one with a
 # spare inverter's output joined to a net that has loads, must each fail on
@@ -160,6 +164,32 @@ check-spares-fails:
 	grep -qF 'fault: $(SPARES_JOINED): output on net ' $(SPARES_BAD)/connected.txt
 	grep -q '^spare check: cannot run: ' $(SPARES_BAD)/cut.txt
 	@echo "check-spares-fails: the moved spare, the joined output and the cut layout were found"
+
+# A copy of the final layout without the group of lane 2's reach masks,
+# among the block's densest registers, must fail on reach with a register
+# beyond the limit and nearest another group. A copy cut off halfway
+# through its components, and a layout that is not there, must fail as
+# unread.
+REACH_BAD     := $(SPARES_DIR)/reach_bad
+REACH_DROPPED := lane2_masks
+
+check-spare-reach-fails:
+	@rm -rf $(REACH_BAD)
+	@mkdir -p $(REACH_BAD)
+	python3 checks/make_bad_spares.py $(FINAL_DIR)/$(TOP).def --drop $(REACH_DROPPED) --dropped $(REACH_BAD)/dropped.def
+	awk '/^COMPONENTS /{half = NR + $$2 / 2} half && NR > half {exit} {print}' $(FINAL_DIR)/$(TOP).def \
+	    > $(REACH_BAD)/cut.def
+	for copy in dropped cut missing; do \
+	    status=0; $(call spare_reach,$(REACH_BAD)/$$copy.def) > $(REACH_BAD)/$$copy.txt || status=$$?; \
+	    grep -E '^(spare reach: (group|cannot)|SPARE REACH)' $(REACH_BAD)/$$copy.txt; \
+	    test $$status -eq 1 || exit 1; \
+	done
+	grep -q '^spare reach: group $(REACH_DROPPED): none of its ' $(REACH_BAD)/dropped.txt
+	grep '^SPARE REACH FAIL: farthest register ' $(REACH_BAD)/dropped.txt | \
+	    grep ' um from its nearest group [a-z0-9_]*, beyond $(SPARE_REACH_UM) um (' | grep -vq 'group $(REACH_DROPPED),'
+	grep -q '^spare reach: cannot run: no END COMPONENTS' $(REACH_BAD)/cut.txt
+	grep -q '^spare reach: cannot run: cannot read ' $(REACH_BAD)/missing.txt
+	@echo "check-spare-reach-fails: the layout without group $(REACH_DROPPED), the cut layout and the missing one were found"
 
 # ===========================================================================
 # Equivalence of the layout's netlist with the RTL

@@ -28,6 +28,8 @@ steps=(
     "final                  $make_command final"
     "check-spares           $make_command check-spares"
     "check-spares-fails     $make_command check-spares-fails"
+    "spare-reach            $make_command check-spare-reach"
+    "spare-reach-fails      $make_command check-spare-reach-fails"
     "power                  signoff run signoff/windlass_tc.toml --only power --out build/signoff-power -j 4"
     "ir                     $make_command ir IR_POWER=build/signoff-power/power/instances.tsv"
     "ir-fails               $make_command ir-fails IR_POWER=build/signoff-power/power/instances.tsv"

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# make_bad_spares.py : layout copies with a moved and a connected spare
+# make_bad_spares.py : layout copies with a moved and a connected spare,
+#                      and one without a spare group
 # ===========================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -40,15 +42,79 @@ def find_loaded_net(path):
     sys.exit(f"make_bad_spares: no net with two cell pins in {path}")
 
 
+# The group's cells leave COMPONENTS, and its tie nets, which join only the
+# group's own cells, leave NETS. A net that joins a cell of the group to
+# any other cell stops the copy.
+def write_dropped(path, group, dropped_path):
+    member = re.compile(rf"^spare_{re.escape(group)}_(tie_[a-z0-9]+|[a-z0-9]+_\d+)$")
+    cells = 0
+    nets = 0
+    section = None
+    statement = []
+    with open(path) as source, open(dropped_path + ".body", "w") as copy:
+        for line in source:
+            words = line.split()
+            if not statement and words[:1] in (["COMPONENTS"], ["NETS"]):
+                section = words[0]
+            elif not statement and words[:2] in (["END", "COMPONENTS"], ["END", "NETS"]):
+                section = None
+            if section is None or not (statement or words[:1] == ["-"]):
+                copy.write(line)
+                continue
+            statement.append(line)
+            if not line.rstrip().endswith(";"):
+                continue
+            text = " ".join(statement)
+            head = text.split(" + ")[0] if section == "NETS" else text
+            if section == "COMPONENTS":
+                drop = member.match(text.split()[1]) is not None
+            else:
+                ends = re.findall(r"\(\s*(\S+)\s+\S+\s*\)", head)
+                inside = [member.match(end) is not None for end in ends]
+                if any(inside) and not all(inside):
+                    sys.exit(f"make_bad_spares: net {text.split()[1]} joins group {group} to other cells")
+                drop = bool(ends) and all(inside)
+            if drop:
+                cells += section == "COMPONENTS"
+                nets += section == "NETS"
+            else:
+                copy.writelines(statement)
+            statement = []
+    if cells == 0:
+        sys.exit(f"make_bad_spares: no cell of group {group} in {path}")
+
+    # The section counts go down by what was dropped.
+    counts = {"COMPONENTS": cells, "NETS": nets}
+    with open(dropped_path + ".body") as body, open(dropped_path, "w") as copy:
+        for line in body:
+            words = line.split()
+            if len(words) == 3 and words[0] in counts and words[2] == ";":
+                line = f"{words[0]} {int(words[1]) - counts.pop(words[0])} ;\n"
+            copy.write(line)
+    os.remove(dropped_path + ".body")
+    print(f"make_bad_spares: dropped group {group}, {cells} cells and {nets} nets")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Write two failing copies of a layout DEF for the spare check.")
+    parser = argparse.ArgumentParser(description="Write failing copies of a layout DEF for the spare checks.")
     parser.add_argument("layout_def")
-    parser.add_argument("moved_def")
-    parser.add_argument("connected_def")
-    parser.add_argument("--move", required=True, help="spare to move east")
+    parser.add_argument("moved_def", nargs="?")
+    parser.add_argument("connected_def", nargs="?")
+    parser.add_argument("--move", help="spare to move east")
     parser.add_argument("--sites", type=int, default=4)
-    parser.add_argument("--connect", required=True, help="INSTANCE/PIN of a spare output to connect")
+    parser.add_argument("--connect", help="INSTANCE/PIN of a spare output to connect")
+    parser.add_argument("--drop", help="spare group whose cells and tie nets to leave out")
+    parser.add_argument("--dropped", help="copy without the group")
     arguments = parser.parse_args()
+    copies = (arguments.moved_def, arguments.connected_def, arguments.move, arguments.connect)
+    if any(copies) and not all(copies):
+        parser.error("the moved and connected copies need both files, --move and --connect")
+    if bool(arguments.drop) != bool(arguments.dropped):
+        parser.error("--drop and --dropped go together")
+    if arguments.drop:
+        write_dropped(arguments.layout_def, arguments.drop, arguments.dropped)
+    if not any(copies):
+        return
     spare, output = arguments.connect.split("/")
     net, pin_count = find_loaded_net(arguments.layout_def)
 

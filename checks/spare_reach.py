@@ -3,11 +3,13 @@
 # spare_reach.py : distance from each register to its nearest spare group
 # ===========================================================================
 #
-# A report, not a check: it gives the registers' distances to the nearest
-# spare group on a layout, which the plan (section 10.1) keeps to about
-# 30 um. A group's place is the mean origin of its cells in the spare list,
-# and a register's is its origin in the layout. The spare flip-flops are
-# not registers of the block and are left out.
+# Holds every register of a layout within the plan's reach of a spare group
+# (section 10.1). The spare list names each group's cells, and a group's
+# place is the mean origin of those cells in the layout, so a group that the
+# layout lacks serves no register. A register's place is its origin in the
+# layout. The spare flip-flops are not registers of the block and are left
+# out. A layout or list that cannot be read, a layout without registers or
+# spares, or an unplaced register or spare fails the check as well.
 
 import argparse
 import math
@@ -19,32 +21,32 @@ from spare_check import CannotRun, read_def, read_list
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Registers' distance to the nearest spare group.")
-    parser.add_argument("layout_def")
-    parser.add_argument("spare_list")
-    parser.add_argument("--reach", type=float, default=30.0, help="distance in um that the plan allows")
-    parser.add_argument("--table", help="file for each register's distance and group")
-    arguments = parser.parse_args()
-
-    try:
-        units, components, _, _ = read_def(arguments.layout_def)
-        listed = read_list(arguments.spare_list)
-    except (CannotRun, OSError, ValueError, IndexError) as error:
-        print(f"spare reach: cannot run: {error}")
-        return 1
+def reach(arguments):
+    units, components, _, _ = read_def(arguments.layout_def)
+    listed = read_list(arguments.spare_list)
 
     sums = {}
-    for cell, x, y, group in listed.values():
+    sizes = {}
+    for name, (_, _, _, group) in listed.items():
+        sizes[group] = sizes.get(group, 0) + 1
+        if name not in components:
+            continue
+        _, _, x, y = components[name]
+        if x is None:
+            raise CannotRun(f"spare {name} is unplaced")
         total = sums.setdefault(group, [0.0, 0.0, 0])
-        total[0] += x
-        total[1] += y
+        total[0] += x / units
+        total[1] += y / units
         total[2] += 1
     centres = {group: (sx / n, sy / n) for group, (sx, sy, n) in sums.items()}
+    if not centres:
+        raise CannotRun(f"none of the listed spares is in {arguments.layout_def}")
+    for group in sorted(set(sizes) - set(centres)):
+        print(f"spare reach: group {group}: none of its {sizes[group]} listed cells is in the layout")
 
     rows = []
     unplaced = []
-    for name, (master, status, x, y) in components.items():
+    for name, (master, _, x, y) in components.items():
         if name.startswith("spare_") or not REGISTER.match(master):
             continue
         if x is None:
@@ -55,24 +57,44 @@ def main():
                               key=lambda item: item[1])
         rows.append((distance, name, group))
     if unplaced:
-        print(f"spare reach: cannot run: {len(unplaced)} registers are unplaced, {unplaced[0]} first")
-        return 1
+        raise CannotRun(f"{len(unplaced)} registers are unplaced, {unplaced[0]} first")
     if not rows:
-        print("spare reach: cannot run: the layout holds no register")
+        raise CannotRun(f"{arguments.layout_def} holds no register")
+    rows.sort(reverse=True)
+    return rows, len(centres)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold each register within reach of a spare group.")
+    parser.add_argument("layout_def")
+    parser.add_argument("spare_list")
+    parser.add_argument("--reach", type=float, required=True, help="distance in um that the plan allows")
+    parser.add_argument("--table", help="file for each register's distance and group")
+    arguments = parser.parse_args()
+
+    try:
+        rows, groups = reach(arguments)
+        if arguments.table:
+            with open(arguments.table, "w") as handle:
+                handle.write("register\tgroup\tdistance_um\n")
+                for distance, name, group in rows:
+                    handle.write(f"{name}\t{group}\t{distance:.1f}\n")
+    except (CannotRun, OSError, ValueError, IndexError) as error:
+        print(f"spare reach: cannot run: {error}")
+        print("SPARE REACH FAIL (cannot run)")
         return 1
 
-    rows.sort(reverse=True)
-    if arguments.table:
-        with open(arguments.table, "w") as handle:
-            handle.write("register\tgroup\tdistance_um\n")
-            for distance, name, group in rows:
-                handle.write(f"{name}\t{group}\t{distance:.1f}\n")
+    limit = f"{arguments.reach:g} um"
     beyond = sum(1 for distance, _, _ in rows if distance > arguments.reach)
-    distances = sorted(distance for distance, _, _ in rows)
-    median = distances[len(distances) // 2]
+    median = sorted(distance for distance, _, _ in rows)[len(rows) // 2]
     distance, name, group = rows[0]
-    print(f"spare reach: {len(rows)} registers, {len(centres)} groups, median {median:.1f} um,"
-          f" farthest {distance:.1f} um ({name}, group {group}), {beyond} beyond {arguments.reach:.0f} um")
+    print(f"spare reach: {len(rows)} registers, {groups} groups, median {median:.1f} um,"
+          f" {beyond} beyond {limit}")
+    if beyond:
+        print(f"SPARE REACH FAIL: farthest register {name} {distance:.1f} um from its nearest group {group},"
+              f" beyond {limit} ({beyond} register{'s' if beyond > 1 else ''} beyond)")
+        return 1
+    print(f"SPARE REACH PASS: farthest register {name} {distance:.1f} um from group {group}, within {limit}")
     return 0
 
 
