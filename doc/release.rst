@@ -161,7 +161,7 @@ tied low, on which the check finds exactly those two gates never open.
 
 The gates' enables were timed apart by ``make gating-slack`` on the
 release layout (Hand-off 01): worst setup +71.5 ps at SS and worst hold
-+62.9 ps at FF. The spare reach report (``make spare-reach``) on the
++62.9 ps at FF. The spare reach report (``make check-spare-reach``) on the
 layout of run signoff_08 put the farthest of the 14,785 registers 28.4 um
 from a spare group.
 
