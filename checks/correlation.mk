@@ -16,9 +16,9 @@ PATH_COUNT     ?= 1000
 MARGIN_STAGES  := place cts grt route eco
 EXTRACT_SCRIPT := openroad -no_splash -threads $(CHECK_THREADS) -exit
 
-.PHONY: rc-fit check-correlation check-correlation-fails
+.PHONY: rc-fit rc-fit-pooled check-correlation check-correlation-fails
 
-rc-fit check-correlation check-correlation-fails: THREADS := $(CHECK_THREADS)
+rc-fit rc-fit-pooled check-correlation check-correlation-fails: THREADS := $(CHECK_THREADS)
 
 # ===========================================================================
 # Layer RC fit
@@ -41,6 +41,63 @@ rc-fit:
 	python3 flow/fit_layer_rc.py --def $(FIT_DEF) --extracted $(RC_FIT_DIR)/$(TOP).spef \
 	    --estimates $(RC_FIT_DIR) --current $(LAYER_RC) --out $(LAYER_RC) \
 	    --report $(RC_FIT_DIR)/fit.txt --verify $(RC_FIT_DIR)
+
+# ===========================================================================
+# Layer RC fit on several layouts together
+# ===========================================================================
+
+# FIT_LAYOUTS lists folders of layouts of one netlist, each holding the DEF
+# and database of a final layout. Each gets a folder of its own under
+# POOLED_DIR, named after it, with its extraction, estimates and single fit.
+POOLED_DIR  := $(BUILD)/rc-fit-pooled
+FIT_LAYOUTS ?=
+FIT_OUT     ?= $(POOLED_DIR)/layer_rc.tcl
+
+pooled_names   := $(notdir $(abspath $(FIT_LAYOUTS)))
+pooled_layouts := $(foreach dir,$(abspath $(FIT_LAYOUTS)), \
+    --layout $(dir)/$(TOP).def $(POOLED_DIR)/$(notdir $(dir))/$(TOP).spef $(POOLED_DIR)/$(notdir $(dir)))
+
+# A layout's extraction and estimates are kept while the hashes of its DEF,
+# the set-up, the two scripts, the tool and the via values stay the same.
+# The via values are those of LAYER_RC, which the guide estimates carry.
+rc-fit-pooled:
+	test -n "$(FIT_LAYOUTS)" || { echo "rc-fit-pooled: FIT_LAYOUTS names no layout" >&2; exit 1; }
+	test $(words $(pooled_names)) -eq $(words $(sort $(pooled_names))) || \
+	    { echo "rc-fit-pooled: layout folders need names of their own: $(pooled_names)" >&2; exit 1; }
+	@mkdir -p $(POOLED_DIR)
+	cp $(LAYER_RC) $(POOLED_DIR)/layer_rc_before.tcl
+	for layout in $(abspath $(FIT_LAYOUTS)); do \
+	    out=$(POOLED_DIR)/$$(basename $$layout); \
+	    test -f $$layout/$(TOP).def -a -f $$layout/$(TOP).odb || \
+	        { echo "rc-fit-pooled: $$layout lacks $(TOP).def or $(TOP).odb" >&2; exit 1; }; \
+	    mkdir -p $$out; \
+	    { sha256sum < $$layout/$(TOP).def; \
+	      cat $(SETUP_TCL) flow/extract.tcl flow/estimate_lengths.tcl | sha256sum; \
+	      echo '$(LAYOUT_VERSION)'; grep -e '-via' $(LAYER_RC); } > $$out/inputs.sha256.new; \
+	    if cmp -s $$out/inputs.sha256.new $$out/inputs.sha256; then \
+	        echo "rc-fit-pooled: $$layout unchanged, its extraction and estimates are kept"; \
+	        rm $$out/inputs.sha256.new; \
+	        continue; \
+	    fi; \
+	    rm -f $$out/inputs.sha256; \
+	    SETUP_TCL=$(SETUP_TCL) LAYOUT_DEF=$$layout/$(TOP).def SPEF_FILE=$$out/$(TOP).spef \
+	        $(EXTRACT_SCRIPT) flow/extract.tcl > $$out/extract.log 2>&1; \
+	    LAYOUT_ODB=$$layout/$(TOP).odb OUT_DIR=$$out LAYER_RC_TCL=$(POOLED_DIR)/layer_rc_before.tcl \
+	        $(call run_layout,$$out/estimate_lengths.log,flow/estimate_lengths.tcl) > /dev/null; \
+	    mv $$out/inputs.sha256.new $$out/inputs.sha256; \
+	done
+	python3 flow/fit_layer_rc.py $(pooled_layouts) --current $(POOLED_DIR)/layer_rc_before.tcl \
+	    --out $(FIT_OUT) --report $(POOLED_DIR)/fit.txt
+	for layout in $(abspath $(FIT_LAYOUTS)); do \
+	    out=$(POOLED_DIR)/$$(basename $$layout); \
+	    LAYOUT_ODB=$$layout/$(TOP).odb OUT_DIR=$$out LAYER_RC_TCL=$(FIT_OUT) \
+	        $(call run_layout,$$out/write_estimates.log,flow/write_estimates.tcl) > /dev/null; \
+	done
+	python3 flow/fit_layer_rc.py $(pooled_layouts) --current $(FIT_OUT) --out $(FIT_OUT) \
+	    --report $(POOLED_DIR)/fit.txt --verify-layouts
+	python3 flow/layer_rc_spread.py --other before=$(POOLED_DIR)/layer_rc_before.tcl \
+	    $(foreach name,$(pooled_names),--fit $(name)=$(POOLED_DIR)/$(name)/layer_rc.tcl) \
+	    --pooled pooled=$(FIT_OUT) | tee $(POOLED_DIR)/spread.txt
 
 # ===========================================================================
 # Estimated against extracted delay

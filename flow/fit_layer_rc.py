@@ -151,6 +151,58 @@ def read_layer_rc(path):
     return values
 
 
+def read_layout(def_file, extracted_file, estimates):
+    """Fitted nets of one layout, with their extraction and estimated lengths."""
+    routes = read_routes(def_file)
+    extracted = read_spef(extracted_file)
+    steiner = read_spef(os.path.join(estimates, 'steiner.spef'))
+    guide_vias = read_spef(os.path.join(estimates, 'guide_vias.spef'))
+    guide_layers = [layer for layer in LAYERS
+                    if os.path.exists(os.path.join(estimates, 'guide_%s.spef' % layer))]
+    guides = {layer: read_spef(os.path.join(estimates, 'guide_%s.spef' % layer))
+              for layer in guide_layers}
+
+    names = [name for name, net in routes.items()
+             if net['use'] == 'SIGNAL' and name in extracted and name in steiner
+             and name in guide_vias and sum(net['length'].values()) >= FIT_LENGTH_UM]
+    if not names or not guide_layers:
+        sys.exit('fit_layer_rc: no net of %s has both extraction and estimates in %s'
+                 % (def_file, estimates))
+    return {
+        'name': os.path.basename(os.path.normpath(estimates)),
+        'def': def_file,
+        'extracted': extracted_file,
+        'guide_layers': guide_layers,
+        'vias': [routes[name]['vias'] for name in names],
+        'capacitance': numpy.array([extracted[name][0] for name in names]),
+        'resistance': numpy.array([extracted[name][1] for name in names]),
+        'routed': numpy.array([[routes[name]['length'].get(layer, 0.0) for layer in LAYERS]
+                               for name in names]),
+        'pins': numpy.array([float(routes[name]['pins']) for name in names]),
+        'guide_c': numpy.array([[guides[layer][name][0] for layer in guide_layers] for name in names]),
+        'guide_r': numpy.array([[guides[layer][name][1] for layer in guide_layers] for name in names]),
+        'guide_via_r': numpy.array([guide_vias[name][1] for name in names]),
+        'steiner_c': numpy.array([steiner[name][0] for name in names]),
+        'steiner_r': numpy.array([steiner[name][1] for name in names]),
+    }
+
+
+def pool(layouts):
+    """Rows of several layouts of one netlist, one after the other."""
+    guide_layers = layouts[0]['guide_layers']
+    for layout in layouts[1:]:
+        if layout['guide_layers'] != guide_layers:
+            sys.exit('fit_layer_rc: %s has guides on %s, but %s on %s'
+                     % (layout['name'], ' '.join(layout['guide_layers']),
+                        layouts[0]['name'], ' '.join(guide_layers)))
+    rows = {'guide_layers': guide_layers,
+            'vias': [vias for layout in layouts for vias in layout['vias']]}
+    for key in ('capacitance', 'resistance', 'routed', 'pins', 'guide_c', 'guide_r',
+                'guide_via_r', 'steiner_c', 'steiner_r'):
+        rows[key] = numpy.concatenate([layout[key] for layout in layouts])
+    return rows
+
+
 # ===========================================================================
 # Fits
 # ===========================================================================
@@ -176,37 +228,31 @@ def value(options, key):
     return float(options[key]) if key in options else float('nan')
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument('--def', dest='def_file', required=True)
-    parser.add_argument('--extracted', required=True)
-    parser.add_argument('--estimates', required=True)
-    parser.add_argument('--current', required=True)
-    parser.add_argument('--out', required=True)
-    parser.add_argument('--report', required=True)
-    parser.add_argument('--verify', help='folder of estimates made with the written values')
-    arguments = parser.parse_args()
-    if arguments.verify:
-        return verify(arguments)
+def lengths(rows):
+    """Route length, guide resistance without vias, guide selection and Steiner tree."""
+    net_length = rows['routed'].sum(axis=1)
+    guide_r = rows['guide_r'] - rows['guide_via_r'][:, None]
 
-    routes = read_routes(arguments.def_file)
-    extracted = read_spef(arguments.extracted)
-    steiner = read_spef(os.path.join(arguments.estimates, 'steiner.spef'))
-    guide_vias = read_spef(os.path.join(arguments.estimates, 'guide_vias.spef'))
-    guide_layers = [layer for layer in LAYERS
-                    if os.path.exists(os.path.join(arguments.estimates, 'guide_%s.spef' % layer))]
-    guides = {layer: read_spef(os.path.join(arguments.estimates, 'guide_%s.spef' % layer))
-              for layer in guide_layers}
-    current = read_layer_rc(arguments.current)
+    # Nets whose guides are more than GUIDE_OVER_ROUTE times their route are
+    # left out of the global-route fit. The ECO's incremental global routes
+    # leave overlapping guides on a few, up to six times the route, and with
+    # them in the fit three layers' capacitance came out below zero.
+    with_guides = rows['guide_c'].sum(axis=1) <= GUIDE_OVER_ROUTE * net_length
 
-    names = [name for name, net in routes.items()
-             if net['use'] == 'SIGNAL' and name in extracted and name in steiner
-             and name in guide_vias and sum(net['length'].values()) >= FIT_LENGTH_UM]
-    capacitance = numpy.array([extracted[name][0] for name in names])
-    resistance = numpy.array([extracted[name][1] for name in names])
-    routed = numpy.array([[routes[name]['length'].get(layer, 0.0) for layer in LAYERS]
-                          for name in names])
-    net_length = routed.sum(axis=1)
+    horizontal = rows['steiner_c']
+    vertical = numpy.maximum(rows['steiner_r'] - horizontal, 0.0)
+    tree = numpy.column_stack([horizontal, vertical])
+    return net_length, guide_r, with_guides, tree
+
+
+def fit(rows, current):
+    capacitance = rows['capacitance']
+    resistance = rows['resistance']
+    routed = rows['routed']
+    guide_layers = rows['guide_layers']
+    guide_c = rows['guide_c']
+    guide_via_r = rows['guide_via_r']
+    net_length, guide_r, with_guides, tree = lengths(rows)
 
     # -----------------------------------------------------------------------
     # Routed wire, per layer
@@ -216,9 +262,8 @@ def main():
     # the resistance. Layers without wire keep no value here.
     via_resistance = {name: value(options, '-resistance')
                       for name, options in current.items() if '-via' in options}
-    via_part = numpy.array([sum(count * via_resistance.get(cut, 0.0)
-                                for cut, count in routes[name]['vias'].items())
-                            for name in names])
+    via_part = numpy.array([sum(count * via_resistance.get(cut, 0.0) for cut, count in vias.items())
+                            for vias in rows['vias']])
     with_wire = [index for index in range(len(LAYERS)) if routed[:, index].sum() > 0]
     routed_c = numpy.full(len(LAYERS), numpy.nan)
     routed_r = numpy.full(len(LAYERS), numpy.nan)
@@ -233,16 +278,6 @@ def main():
     # on other layers and lengths than the route and carry fewer vias. They
     # are therefore fitted to each net's guide length on each layer, with
     # the vias of the guides at the kit's values.
-    #
-    # Nets whose guides are more than GUIDE_OVER_ROUTE times their route are
-    # left out. The ECO's incremental global routes leave overlapping guides
-    # on a few, up to six times the route, and with them in the fit three
-    # layers' capacitance came out below zero.
-    guide_via_r = numpy.array([guide_vias[name][1] for name in names])
-    guide_c = numpy.array([[guides[layer][name][0] for layer in guide_layers] for name in names])
-    guide_r = numpy.array([[guides[layer][name][1] for layer in guide_layers]
-                           for name in names]) - guide_via_r[:, None]
-    with_guides = guide_c.sum(axis=1) <= GUIDE_OVER_ROUTE * net_length
     fitted_c = least_squares(guide_c[with_guides], capacitance[with_guides])
     fitted_r = least_squares(guide_r[with_guides], (resistance - guide_via_r)[with_guides])
 
@@ -289,10 +324,7 @@ def main():
     # only two of them. Fitted with the length alone, the stacks went into
     # the vertical value, which priced the long vertical runs on M5 and M7
     # at twice their resistance.
-    horizontal = numpy.array([steiner[name][0] for name in names])
-    vertical = numpy.maximum(numpy.array([steiner[name][1] for name in names]) - horizontal, 0.0)
-    pins = numpy.array([float(routes[name]['pins']) for name in names])
-    tree = numpy.column_stack([horizontal, vertical])
+    pins = rows['pins']
     long_tree = tree.sum(axis=1) >= RESIDUAL_LENGTH_UM
     signal_c = least_squares(tree[long_tree], capacitance[long_tree])
     signal_r_with_pins = least_squares(numpy.column_stack([tree, pins])[long_tree], resistance[long_tree])
@@ -318,9 +350,123 @@ def main():
         'r_before_value': old_signal_r,
         'c_before_value': old_signal_c,
     }
+    return {
+        'nets': len(capacitance),
+        'layer_values': layer_values,
+        'guide_fit': guide_fit,
+        'guide_c': fitted_c,
+        'guide_r': fitted_r,
+        'signal_c': signal_c,
+        'signal_r': signal_r,
+        'signal_fit': signal_fit,
+    }
 
-    write_layer_rc(arguments, current, layer_values, signal_c, signal_r)
-    write_report(arguments, len(names), layer_values, guide_fit, signal_c, signal_r, signal_fit)
+
+def layout_residuals(layout, result):
+    """Residuals of one layout's own nets under the pooled values."""
+    net_length, guide_r, kept, tree = lengths(layout)
+    capacitance = layout['capacitance']
+    resistance = layout['resistance']
+    wire_resistance = resistance - result['signal_fit']['pin_r'] * layout['pins']
+    return [
+        ('global route C', residuals((layout['guide_c'] @ result['guide_c'])[kept],
+                                     capacitance[kept], net_length[kept])),
+        ('global route R', residuals((guide_r @ result['guide_r'] + layout['guide_via_r'])[kept],
+                                     resistance[kept], net_length[kept])),
+        ('placement C', residuals(tree @ result['signal_c'], capacitance, net_length)),
+        ('placement R', residuals(tree @ result['signal_r'], wire_resistance, net_length)),
+    ]
+
+
+# ===========================================================================
+# Command line
+# ===========================================================================
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--def', dest='def_file')
+    parser.add_argument('--extracted')
+    parser.add_argument('--estimates')
+    parser.add_argument('--layout', nargs=3, action='append', metavar=('DEF', 'SPEF', 'FOLDER'),
+                        help='one layout of a pooled fit, its extraction and its folder of estimates; '
+                        'the single fit of each layout is written to that folder')
+    parser.add_argument('--current', required=True)
+    parser.add_argument('--out', required=True)
+    parser.add_argument('--report', required=True)
+    parser.add_argument('--verify', help='folder of estimates made with the written values')
+    parser.add_argument('--verify-layouts', action='store_true',
+                        help='each layout folder holds estimates made with the written values')
+    arguments = parser.parse_args()
+    single = (arguments.def_file, arguments.extracted, arguments.estimates)
+    if arguments.layout:
+        if any(single) or arguments.verify:
+            parser.error('--layout excludes --def, --extracted, --estimates and --verify')
+        names = [os.path.basename(os.path.normpath(folder)) for _, _, folder in arguments.layout]
+        if len(set(names)) != len(names):
+            parser.error('layout folders must have names of their own: %s' % ' '.join(names))
+        if arguments.verify_layouts:
+            return verify_pooled(arguments)
+        return fit_pooled(arguments)
+    if not all(single):
+        parser.error('either --def, --extracted and --estimates, or --layout, are required')
+    if arguments.verify_layouts:
+        parser.error('--verify-layouts needs --layout')
+    if arguments.verify:
+        return verify(arguments)
+
+    layout = read_layout(arguments.def_file, arguments.extracted, arguments.estimates)
+    current = read_layer_rc(arguments.current)
+    result = fit(pool([layout]), current)
+    source = ['Generated by flow/fit_layer_rc.py (make rc-fit) from the extraction of',
+              '%s.' % arguments.def_file,
+              'Do not edit: run make rc-fit again.']
+    title = ['layer RC fit of %s' % arguments.def_file,
+             'extraction %s, %d signal nets of %.0f um and more'
+             % (arguments.extracted, result['nets'], FIT_LENGTH_UM)]
+    write_layer_rc(arguments.out, source, current, result)
+    write_report(arguments.report, title, result)
+    return 0
+
+
+def fit_pooled(arguments):
+    current = read_layer_rc(arguments.current)
+    layouts = []
+    for def_file, extracted, folder in arguments.layout:
+        layout = read_layout(def_file, extracted, folder)
+        layouts.append(layout)
+
+        # Single fit of this layout, for the spread between layouts
+        result = fit(pool([layout]), current)
+        source = ['Generated by flow/fit_layer_rc.py (make rc-fit-pooled) as the single fit',
+                  'of %s.' % def_file,
+                  'Do not edit: run make rc-fit-pooled again.']
+        title = ['layer RC fit of %s alone' % def_file,
+                 'extraction %s, %d signal nets of %.0f um and more'
+                 % (extracted, result['nets'], FIT_LENGTH_UM)]
+        write_layer_rc(os.path.join(folder, 'layer_rc.tcl'), source, current, result)
+        write_report(os.path.join(folder, 'fit.txt'), title, result, echo=False)
+
+    result = fit(pool(layouts), current)
+    source = ['Generated by flow/fit_layer_rc.py (make rc-fit-pooled) from the nets of',
+              'these layouts together:']
+    source += ['    %s' % layout['def'] for layout in layouts]
+    source += ['Do not edit: run make rc-fit-pooled again.']
+    title = ['pooled layer RC fit of %d layout%s, %d signal nets of %.0f um and more'
+             % (len(layouts), '' if len(layouts) == 1 else 's', result['nets'], FIT_LENGTH_UM),
+             '%-16s %7s  %s' % ('layout', 'nets', 'layout and extraction')]
+    title += ['%-16s %7d  %s %s' % (layout['name'], len(layout['capacitance']), layout['def'],
+                                    layout['extracted'])
+              for layout in layouts]
+    closing = ['', 'residuals of each layout under the pooled values, nets of %.0f um and more'
+               % RESIDUAL_LENGTH_UM,
+               '%-22s %-16s %7s %10s %10s %8s' % ('estimate', 'layout', 'nets', 'median', 'p95 abs', 'sum')]
+    for layout in layouts:
+        for label, fit_result in layout_residuals(layout, result):
+            closing.append('%-22s %-16s %7d %+9.1f%% %9.1f%% %8.3f'
+                           % (label, layout['name'], fit_result['nets'], 100 * fit_result['median'],
+                              100 * fit_result['p95'], fit_result['sum']))
+    write_layer_rc(arguments.out, source, current, result)
+    write_report(arguments.report, title, result, closing)
     return 0
 
 
@@ -328,16 +474,19 @@ def main():
 # Outputs
 # ===========================================================================
 
-def write_layer_rc(arguments, current, layer_values, signal_c, signal_r):
+def write_layer_rc(path, source, current, result):
+    layer_values = result['layer_values']
+    signal_c = result['signal_c']
+    signal_r = result['signal_r']
     rule = '# ' + '-' * 75
     lines = [
         '# ' + '=' * 75,
         '# layer_rc.tcl : wire resistance and capacitance for pre-route estimates',
         '# ' + '=' * 75,
         '',
-        '# Generated by flow/fit_layer_rc.py (make rc-fit) from the extraction of',
-        '# %s.' % arguments.def_file,
-        '# Do not edit: run make rc-fit again.',
+    ]
+    lines += ['# ' + line for line in source]
+    lines += [
         '',
         '# Units are those of the first Liberty: kilohm and fF per um.',
         '',
@@ -371,12 +520,18 @@ def write_layer_rc(arguments, current, layer_values, signal_c, signal_r):
                  % (signal_r[0], signal_c[0]))
     lines.append('    -v_resistance %.5e -v_capacitance %.5e' % (signal_r[1], signal_c[1]))
     lines.append('set_wire_rc -clock -layer %s' % CLOCK_LAYER)
-    with open(arguments.out + '.new', 'w') as out:
+    with open(path + '.new', 'w') as out:
         out.write('\n'.join(lines) + '\n')
-    os.replace(arguments.out + '.new', arguments.out)
+    os.replace(path + '.new', path)
 
 
-def write_report(arguments, net_count, layer_values, guide_fit, signal_c, signal_r, signal_fit):
+def write_report(path, title, result, closing=(), echo=True):
+    layer_values = result['layer_values']
+    guide_fit = result['guide_fit']
+    signal_c = result['signal_c']
+    signal_r = result['signal_r']
+    signal_fit = result['signal_fit']
+
     def fit_rows(label, fit):
         return ['%-22s %-7s %7d %+9.1f%% %9.1f%% %8.3f'
                 % (label, stage, fit[key]['nets'], 100 * fit[key]['median'],
@@ -384,14 +539,12 @@ def write_report(arguments, net_count, layer_values, guide_fit, signal_c, signal
                 for stage, key in (('before', label.split()[-1].lower() + '_before'),
                                    ('after', label.split()[-1].lower() + '_after'))]
 
-    rows = ['layer RC fit of %s' % arguments.def_file,
-            'extraction %s, %d signal nets of %.0f um and more'
-            % (arguments.extracted, net_count, FIT_LENGTH_UM),
-            '',
-            'per layer (kilohm/um, fF/um): routed wire from extraction, former and fitted values',
-            '%-6s %9s %9s %10s %10s %10s %10s %10s %10s'
-            % ('layer', 'routed', 'guides', 'r_routed', 'r_before', 'r_fitted',
-               'c_routed', 'c_before', 'c_fitted')]
+    rows = list(title)
+    rows += ['',
+             'per layer (kilohm/um, fF/um): routed wire from extraction, former and fitted values',
+             '%-6s %9s %9s %10s %10s %10s %10s %10s %10s'
+             % ('layer', 'routed', 'guides', 'r_routed', 'r_before', 'r_fitted',
+                'c_routed', 'c_before', 'c_fitted')]
     for layer in LAYERS:
         entry = layer_values[layer]
         rows.append('%-6s %9.0f %9.0f %10.4e %10.4e %10.4e %10.4e %10.4e %10.4e'
@@ -415,22 +568,25 @@ def write_report(arguments, net_count, layer_values, guide_fit, signal_c, signal
     rows += fit_rows('global route R', guide_fit)
     rows += fit_rows('placement C', signal_fit)
     rows += fit_rows('placement R', signal_fit)
+    rows += closing
     text = '\n'.join(rows) + '\n'
-    with open(arguments.report, 'w') as report:
+    with open(path, 'w') as report:
         report.write(text)
-    sys.stdout.write(text)
+    if echo:
+        sys.stdout.write(text)
 
 
-def verify(arguments):
-    """Nets of the estimates that the written values give, against extraction."""
-    routes = read_routes(arguments.def_file)
-    extracted = read_spef(arguments.extracted)
-    rows = ['', 'estimates with %s, against extracted, nets of %.0f um and more; '
-            'the placement estimate leaves out the vias of pin access, which extraction holds'
-            % (arguments.out, RESIDUAL_LENGTH_UM),
-            '%-22s %-7s %7s %10s %10s %8s' % ('estimate', 'wires', 'nets', 'median', 'p95 abs', 'sum')]
+# ===========================================================================
+# Estimates with the written values
+# ===========================================================================
+
+def verify_rows(def_file, extracted_file, folder):
+    """Residuals of the estimates in a folder against extraction, by net use."""
+    routes = read_routes(def_file)
+    extracted = read_spef(extracted_file)
+    rows = []
     for label, file_name in (('placement', 'placement.spef'), ('global route', 'global_route.spef')):
-        estimate = read_spef(os.path.join(arguments.verify, file_name))
+        estimate = read_spef(os.path.join(folder, file_name))
         for use in ('SIGNAL', 'CLOCK'):
             names = [name for name, net in routes.items()
                      if net['use'] == use and name in extracted and name in estimate]
@@ -441,10 +597,38 @@ def verify(arguments):
                 rows.append('%-22s %-7s %7d %+9.1f%% %9.1f%% %8.3f'
                             % ('%s %s' % (label, quantity), use.lower(), fit['nets'],
                                100 * fit['median'], 100 * fit['p95'], fit['sum']))
+    return rows
+
+
+def verify_header(values):
+    return ['', 'estimates with %s, against extracted, nets of %.0f um and more; '
+            'the placement estimate leaves out the vias of pin access, which extraction holds'
+            % (values, RESIDUAL_LENGTH_UM),
+            '%-22s %-7s %7s %10s %10s %8s' % ('estimate', 'wires', 'nets', 'median', 'p95 abs', 'sum')]
+
+
+def append_report(path, rows):
     text = '\n'.join(rows) + '\n'
-    with open(arguments.report, 'a') as report:
+    with open(path, 'a') as report:
         report.write(text)
     sys.stdout.write(text)
+
+
+def verify(arguments):
+    """Nets of the estimates that the written values give, against extraction."""
+    rows = verify_header(arguments.out)
+    rows += verify_rows(arguments.def_file, arguments.extracted, arguments.verify)
+    append_report(arguments.report, rows)
+    return 0
+
+
+def verify_pooled(arguments):
+    """The same on each layout, with the estimates in its own folder."""
+    rows = []
+    for def_file, extracted, folder in arguments.layout:
+        rows += verify_header('%s on %s' % (arguments.out, os.path.basename(os.path.normpath(folder))))
+        rows += verify_rows(def_file, extracted, folder)
+    append_report(arguments.report, rows)
     return 0
 
 
