@@ -54,7 +54,7 @@ FIT_LAYOUTS ?=
 FIT_OUT     ?= $(POOLED_DIR)/layer_rc.tcl
 
 pooled_names   := $(notdir $(abspath $(FIT_LAYOUTS)))
-pooled_layouts := $(foreach dir,$(abspath $(FIT_LAYOUTS)), \
+pooled_layouts := $(foreach dir,$(FIT_LAYOUTS), \
     --layout $(dir)/$(TOP).def $(POOLED_DIR)/$(notdir $(dir))/$(TOP).spef $(POOLED_DIR)/$(notdir $(dir)))
 
 # A layout's extraction and estimates are kept while the hashes of its DEF,
@@ -66,7 +66,7 @@ rc-fit-pooled:
 	    { echo "rc-fit-pooled: layout folders need names of their own: $(pooled_names)" >&2; exit 1; }
 	@mkdir -p $(POOLED_DIR)
 	cp $(LAYER_RC) $(POOLED_DIR)/layer_rc_before.tcl
-	for layout in $(abspath $(FIT_LAYOUTS)); do \
+	for layout in $(FIT_LAYOUTS); do \
 	    out=$(POOLED_DIR)/$$(basename $$layout); \
 	    test -f $$layout/$(TOP).def -a -f $$layout/$(TOP).odb || \
 	        { echo "rc-fit-pooled: $$layout lacks $(TOP).def or $(TOP).odb" >&2; exit 1; }; \
@@ -88,7 +88,7 @@ rc-fit-pooled:
 	done
 	python3 flow/fit_layer_rc.py $(pooled_layouts) --current $(POOLED_DIR)/layer_rc_before.tcl \
 	    --out $(FIT_OUT) --report $(POOLED_DIR)/fit.txt
-	for layout in $(abspath $(FIT_LAYOUTS)); do \
+	for layout in $(FIT_LAYOUTS); do \
 	    out=$(POOLED_DIR)/$$(basename $$layout); \
 	    LAYOUT_ODB=$$layout/$(TOP).odb OUT_DIR=$$out LAYER_RC_TCL=$(FIT_OUT) \
 	        $(call run_layout,$$out/write_estimates.log,flow/write_estimates.tcl) > /dev/null; \

@@ -12,8 +12,7 @@ RC fit 04: layer values fitted on several layouts, fit on release 1.3
 RC fit 03 (section 5) left a fit on the nets of two layouts together
 untried. ``make rc-fit-pooled`` now makes that fit on every layout listed
 in ``FIT_LAYOUTS``. Only the final layout of release 1.3 was at hand, as a
-read-only copy of its final folder in
-``/var/cache/windlass-tc/layouts/rel13_final``, written ``LAYOUT`` below.
+copy of its final folder, written ``LAYOUT`` below.
 The runs therefore fitted that layout alone, once by ``make rc-fit`` and
 once through the pooled target, and ran the pooled target on two copies of
 it. Every run used 4 threads and left ``flow/layer_rc.tcl`` as it was.
