@@ -185,8 +185,12 @@ $(ROUTE_ODB): $(ROUTE_DIR)/inputs.sha256
 # ECO on the routed block
 # ===========================================================================
 
+# The ECO times each pass on OpenRCX's extraction of its DEF, as sign-off
+# and the views do.
+EXTRACT_COMMAND := openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl
+
 $(ECO_DIR)/inputs.sha256: $(ROUTE_ODB) FORCE
-	$(call stamp,$(SETUP_TCL) $(ROUTE_ODB) $(FUNC_SDC) $(LAYER_RC) $(MARGINS_TCL) $(LAYOUT_OPTIONS_TCL) flow/eco.tcl flow/port_hold.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(SETUP_TCL) $(ROUTE_ODB) $(FUNC_SDC) $(LAYER_RC) $(MARGINS_TCL) $(LAYOUT_OPTIONS_TCL) flow/eco.tcl flow/port_hold.tcl flow/extract.tcl,$(LAYOUT_VERSION) $(shell openroad -version 2>/dev/null))
 
 # One pass a corner, each on the last one's database. The TT and FF passes
 # load SS beside their own corner, so that their hold cells see setup at SS.
@@ -199,6 +203,7 @@ $(ECO_ODB): $(ECO_DIR)/inputs.sha256
 	for pass in $(ECO_PASSES); do \
 	    rm -rf $(@D)/$$pass; mkdir -p $(@D)/$$pass; \
 	    OUT_DIR=$(@D)/$$pass INPUT_ODB=$$input CORNER=$${pass#*_} PORT_HOLD_TCL=flow/port_hold.tcl \
+	    EXTRACT_COMMAND="$(EXTRACT_COMMAND)" \
 	        $(call run_layout,$(@D)/$$pass/eco.log,flow/eco.tcl); \
 	    input=$(@D)/$$pass/$(TOP).odb; \
 	done; \

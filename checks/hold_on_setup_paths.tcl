@@ -27,20 +27,22 @@ if {$corner eq "SS"} {
     foreach path_end [find_timing_paths -path_delay max -group_path_count $env(PATH_COUNT) \
                           -endpoint_path_count 1 -sort_by_slack] {
         incr rank
+        if {$rank > $env(PATH_COUNT)} break
         set path [$path_end path]
         set end [get_full_name [$path_end pin]]
-        set slack [format %.2f [$path_end slack]]
+        set start [get_full_name [[$path start_path] pin]]
+        set slack [format %.2f [sta::time_sta_ui [$path_end slack]]]
         foreach pin [$path pins] {
             set cell [get_cells -quiet -of_objects $pin]
             if {![llength $cell]} continue
             set name [get_full_name $cell]
             if {![regexp {^hold[0-9]+$} $name]} continue
             if {[get_property $pin direction] ne "output"} continue
-            puts $out [join [list $name [get_property $cell ref_name] $rank $slack $end] "\t"]
+            puts $out [join [list $name [get_property $cell ref_name] $rank $slack $end $start] "\t"]
         }
     }
     close $out
-    puts "hold_on_setup_paths: $rank setup paths read at SS"
+    puts "hold_on_setup_paths: [expr {min($rank, $env(PATH_COUNT))}] setup paths read at SS"
     exit
 }
 
@@ -52,11 +54,12 @@ set in [open $env(LIST_FILE)]
 set rows [split [string trim [read $in]] "\n"]
 close $in
 set out [open $env(REPORT_FILE) w]
-puts $out [format "%-12s %-20s %5s %9s %9s %9s  %s" cell master rank setup hold delay "hold end at $corner"]
+puts $out [format "%-12s %-20s %5s %9s %9s %9s  %-28s %s" cell master rank setup hold delay \
+    "setup start" "hold end at $corner"]
 set seen {}
 foreach row $rows {
     if {$row eq ""} continue
-    lassign [split $row "\t"] name master rank setup end
+    lassign [split $row "\t"] name master rank setup end start
     if {[dict exists $seen $name]} continue
     dict set seen $name 1
     set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
@@ -65,11 +68,12 @@ foreach row $rows {
     set hold_slack ""
     foreach path_end [find_timing_paths -path_delay min -through $output -group_path_count 1] {
         set hold_end [get_full_name [$path_end pin]]
-        set hold_slack [format %.2f [$path_end slack]]
+        set hold_slack [format %.2f [sta::time_sta_ui [$path_end slack]]]
     }
     set delay [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
                          [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
-    puts $out [format "%-12s %-20s %5s %9s %9s %9.2f  %s" $name $master $rank $setup $hold_slack $delay $hold_end]
+    puts $out [format "%-12s %-20s %5s %9s %9s %9.2f  %-28s %s" $name $master $rank $setup $hold_slack $delay \
+        $start $hold_end]
 }
 close $out
 puts "hold_on_setup_paths: [dict size $seen] hold cells on the worst setup paths"

@@ -29,9 +29,14 @@ foreach name $loaded {
 read_db $env(INPUT_ODB)
 set ::clock_tree_built 1
 
+# The parasitics are OpenRCX's, from the DEF, as at sign-off. The layout
+# tool's own extraction read the clock trunks faster, and on one layout put
+# a register's hold at FF 5.1 ps above sign-off's.
 proc extract {name} {
-    extract_parasitics -ext_model_file $::rcx_rules
-    write_spef $::out_dir/$name.spef
+    write_def $::out_dir/$name.def
+    set ::env(LAYOUT_DEF) $::out_dir/$name.def
+    set ::env(SPEF_FILE)  $::out_dir/$name.spef
+    exec {*}$::env(EXTRACT_COMMAND) >& $::out_dir/$name.extract.log
     if {[llength $::loaded] == 1} {
         read_spef $::out_dir/$name.spef
         return
@@ -90,7 +95,33 @@ if {$corner ne "SS"} {
 add_macro_hold_allowance
 lassign [count_misses $out_dir/before.txt] setup hold electrical
 
-if {$setup >= $::setup_margin(route) && $hold >= $eco_hold_margin && $electrical == 0} {
+# Hold cells that the extracted wires no longer need. The stages before
+# repair hold on estimates, and a cell whose hold path keeps the removal
+# margin above the ECO's own without its delay goes. Only passes that see
+# FF and SS together remove cells.
+proc hold_cell_surplus {name} {
+    set cell   [get_cells $name]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set input  [get_pins -of_objects $cell -filter "direction == input"]
+    set delay [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                         [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    expr {[get_property $output slack_min] - $delay}
+}
+
+set surplus {}
+if {$corner eq "FF"} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^hold[0-9]+$} $name]} continue
+        set left [hold_cell_surplus $name]
+        if {$left >= $eco_hold_margin + $::hold_margin(removal)} {
+            lappend surplus [list $name $left]
+        }
+    }
+}
+puts "eco: [llength $surplus] hold cells are not needed alone"
+
+if {$setup >= $::setup_margin(route) && $hold >= $eco_hold_margin && $electrical == 0 && ![llength $surplus]} {
     puts "eco: $corner has nothing to repair (setup [format %.2f $setup] ps,\
         hold [format %.2f $hold] ps, no slew or load miss)"
     write_db  $out_dir/$top.odb
@@ -136,6 +167,26 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 
+# Cells with the most to spare go first, and each is judged again on the
+# timing that the removals before it left. The nets that a removal joins
+# are routed again.
+set removed 0
+set joined {}
+foreach entry [lsort -real -decreasing -index 1 $surplus] {
+    set name [lindex $entry 0]
+    if {[hold_cell_surplus $name] < $eco_hold_margin + $::hold_margin(removal)} continue
+    set inst [$block findInst $name]
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend joined [$net getName]
+        }
+    }
+    remove_buffers $name
+    incr removed
+}
+puts "eco: $removed hold cells removed"
+
 # Hold cells keep every path clear of sign-off's critical ends.
 with_output_to_variable worst {report_worst_slack -max -digits 2}
 set setup_floor [expr {max([lindex $worst end], $::setup_margin(eco)) + $::eco_hold_setup_clearance}]
@@ -167,6 +218,12 @@ foreach inst [$block getInsts] {
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
+    }
+}
+foreach name $joined {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
     }
 }
 dict for {name net} $touched {

@@ -18,17 +18,22 @@ set ::setup_margin(route)   5
 set ::setup_margin(eco)     5
 
 # Hold is handed off with 6 ps to spare at FF, because flat chip timing
-# reads hold inside a block up to 6 ps worse than the block alone. The
-# layout tool's extraction reads hold up to 0.22 ps better than sign-off's,
-# so global route and the ECO repair hold to 1 ps more than the hand-off
-# margin. Its delay calculation also reads the macros' clock buffers 2.0 ps
-# faster than sign-off's, so the macros' clock pins carry 2 ps more hold
-# uncertainty in those stages.
+# reads hold inside a block up to 6 ps worse than the block alone. The ECO
+# times OpenRCX's extraction, as sign-off does, and the two read hold at
+# the same ends within 0.1 ps, so global route and the ECO repair hold to
+# the next whole picosecond above the hand-off margin. The macros' clock
+# pins carry 2 ps more hold uncertainty in those stages, the gap that the
+# layout tool's own extraction left there in release 1.3.
 set ::hold_margin(handoff)    6
 set ::hold_margin(view)       1
 set ::hold_margin(macro_view) 2
 set ::hold_margin(grt)        [expr {$::hold_margin(handoff) + $::hold_margin(view)}]
 set ::hold_margin(eco)        [expr {$::hold_margin(handoff) + $::hold_margin(view)}]
+
+# The ECO removes a hold cell when the hold through it stays this much
+# above the ECO's hold margin without the cell's delay, because the driver
+# then takes the cell's loads and its edge slows.
+set ::hold_margin(removal) 3
 
 # The ECO's hold cells leave every path that they slow this far above the
 # block's worst setup slack at SS, and never below the ECO's own margin.

@@ -66,9 +66,8 @@ proc add_input_hold_allowance {scene} {
     }
 }
 
-# The layout tool's delay calculation reads the macros' clock buffers
-# faster than sign-off's, so the macros' clock pins take the macro view
-# margin on top of the clocks' hold uncertainty.
+# The macros' clock pins take the macro view margin on top of the clocks'
+# hold uncertainty.
 proc add_macro_hold_allowance {} {
     set clock_pins {}
     foreach inst [[ord::get_db_block] getInsts] {
