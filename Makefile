@@ -195,8 +195,7 @@ $(ECO_DIR)/inputs.sha256: $(ROUTE_ODB) FORCE
 # One pass a corner, each on the last one's database. The TT and FF passes
 # load SS beside their own corner, so that their hold cells see setup at SS.
 # FF comes again last, because setup repair at SS can take back some of the
-# hold that FF needs, and its pass returns SLVT cells with slack to spare to
-# LVT.
+# hold that FF needs.
 ECO_PASSES := 1_FF 2_TT 3_SS 4_FF
 
 $(ECO_ODB): $(ECO_DIR)/inputs.sha256
@@ -204,7 +203,7 @@ $(ECO_ODB): $(ECO_DIR)/inputs.sha256
 	for pass in $(ECO_PASSES); do \
 	    rm -rf $(@D)/$$pass; mkdir -p $(@D)/$$pass; \
 	    OUT_DIR=$(@D)/$$pass INPUT_ODB=$$input CORNER=$${pass#*_} PORT_HOLD_TCL=flow/port_hold.tcl \
-	    EXTRACT_COMMAND="$(EXTRACT_COMMAND)" RECOVER_VT=$$([ $$pass = $(lastword $(ECO_PASSES)) ] && echo 1 || echo 0) \
+	    EXTRACT_COMMAND="$(EXTRACT_COMMAND)" \
 	        $(call run_layout,$(@D)/$$pass/eco.log,flow/eco.tcl); \
 	    input=$(@D)/$$pass/$(TOP).odb; \
 	done; \

@@ -121,44 +121,6 @@ if {$corner eq "FF"} {
 }
 puts "eco: [llength $surplus] hold cells are not needed alone"
 
-# SLVT cells that the earlier stages' repairs left on paths with slack to
-# spare go back to LVT. A swap keeps the cell's footprint and wires, and is
-# taken back if the path through it falls below the setup floor or its
-# hold below the ECO's margin. Clock cells keep their flavour.
-proc recover_threshold_voltage {setup_floor hold_floor} {
-    set block [ord::get_db_block]
-    set candidates {}
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {![string match *_ASAP7_75t_SL $master] || [$inst isDoNotTouch]} continue
-        set output [lindex [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
-        if {$output eq "" || [sta::is_clock $output]} continue
-        set slack [get_property $output slack_max]
-        if {$slack > $setup_floor && $slack < 1e6} {
-            lappend candidates [list [$inst getName] $master $slack]
-        }
-    }
-    set swapped 0
-    foreach entry [lsort -real -decreasing -index 2 $candidates] {
-        lassign $entry name master
-        regsub {_SL$} $master {_L} target
-        set cell   [get_cells $name]
-        set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
-        replace_cell $cell [lindex [get_lib_cells */$target] 0]
-        if {[get_property $output slack_max] < $setup_floor || [get_property $output slack_min] < $hold_floor} {
-            replace_cell $cell [lindex [get_lib_cells */$master] 0]
-            continue
-        }
-        incr swapped
-    }
-    puts "eco: $swapped of [llength $candidates] SLVT cells with slack over\
-        [format %.2f $setup_floor] ps went to LVT"
-}
-
-if {[info exists env(RECOVER_VT)] && $env(RECOVER_VT)} {
-    recover_threshold_voltage [expr {max($setup, $::setup_margin(eco)) + $::eco_hold_setup_clearance}] $eco_hold_margin
-}
-
 if {$setup >= $::setup_margin(route) && $hold >= $eco_hold_margin && $electrical == 0 && ![llength $surplus]} {
     puts "eco: $corner has nothing to repair (setup [format %.2f $setup] ps,\
         hold [format %.2f $hold] ps, no slew or load miss)"
