@@ -1,21 +1,22 @@
 .. ===========================================================================
-.. rc_fit_04.rst : pooled layer fit, and the fit on release 1.3
+.. rc_fit_04.rst : layer values fitted on several layouts
 .. ===========================================================================
 
-=======================================================================
-RC fit 04: layer values fitted on several layouts, fit on release 1.3
-=======================================================================
+==================================================
+RC fit 04: layer values fitted on several layouts
+==================================================
 
 1. Runs
 =======
 
 RC fit 03 (section 5) left a fit on the nets of two layouts together
 untried. ``make rc-fit-pooled`` now makes that fit on every layout listed
-in ``FIT_LAYOUTS``. Only the final layout of release 1.3 was at hand, as a
-copy of its final folder, written ``LAYOUT`` below.
-The runs therefore fitted that layout alone, once by ``make rc-fit`` and
-once through the pooled target, and ran the pooled target on two copies of
-it. Every run used 4 threads and left ``flow/layer_rc.tcl`` as it was.
+in ``FIT_LAYOUTS``. When it was written only the final layout of release
+1.3 was at hand, as a copy of its final folder, written ``LAYOUT`` below.
+Runs 1 to 4 therefore fitted that layout alone, once by ``make rc-fit``
+and once through the pooled target, and ran the pooled target on two
+copies of it. They used 4 threads and left ``flow/layer_rc.tcl`` as it
+was. Runs 5 and 6 fitted layouts of release 1.4 (section 5).
 
 The commands and their times are listed below. Run 1 was given a copy of
 the committed values as ``LAYER_RC``, so that its fit was written into the
@@ -35,7 +36,14 @@ Run    Time        Command
                    build/layout-twin/rel13_twin" POOLED_DIR=build/rc-fit-twin``,
                    where the second folder holds links to the same DEF and
                    database
+5      3 min 51 s  ``make rc-fit-pooled FIT_LAYOUTS="RELEASE_1_3 RUN_1"
+                   FIT_OUT=flow/layer_rc.tcl`` at 8 threads, release 1.4
+6      3 min 45 s  ``make rc-fit-pooled FIT_LAYOUTS="RELEASE_1_3 RUN_1
+                   RELEASE_1_4"``, release 1.4
 =====  ==========  ===========================================================
+
+``RELEASE_1_3`` and ``RELEASE_1_4`` are the final layouts of the two
+releases, and ``RUN_1`` that of hold repair run 1.
 
 Extraction took about 1 min of each fresh run and the guide estimates 8 s.
 The rest is the fit script, which reads each DEF and nine SPEF files of 50
@@ -170,17 +178,75 @@ of run 1, and they wrote the same layer values file and report, verify
 step included, byte for byte. Both equal the output of run 1. Run 1's SPEF
 and that of run 2 differ only in their date line.
 
-5. Not checked
+5. Fits of release 1.4
+======================
+
+Release 1.4 fitted the values again, on the pooled nets of several
+layouts of its netlist. Run 5 pooled the release 1.3 layout and hold
+repair run 1 (the first layout of release 1.4, made with the values
+above), and its values were adopted in ``flow/layer_rc.tcl``. Every later
+layout of the release, the release layout among them (hold repair runs 4
+and 7, which are the same layout), was made with them. Run 6 pooled those
+two layouts and the release layout. Both took about 4 minutes at 8 and 4
+threads, with the extraction of a layout already fitted kept.
+
+The single fits and the pooled fits are listed below in kilohm and fF per
+um, with the spread of the single fits, max minus min over mean.
+
+======  ==  ===========  ===========  ===========  ==========  ==========  ======
+Layer       Release 1.3  Run 1        Release 1.4  Pooled, 2   Pooled, 3   Spread
+======  ==  ===========  ===========  ===========  ==========  ==========  ======
+M2      R   0.0310       0.0314       0.0276       0.0312      0.0299      12.5%
+M2      C   0.1821       0.1787       0.1708       0.1804      0.1772      6.4%
+M3      R   0.0352       0.0351       0.0347       0.0352      0.0350      1.5%
+M3      C   0.1331       0.1316       0.1352       0.1323      0.1333      2.8%
+M4      R   0.0199       0.0199       0.0190       0.0199      0.0197      4.5%
+M4      C   0.1708       0.1729       0.1728       0.1719      0.1722      1.2%
+M5      R   0.0227       0.0228       0.0228       0.0227      0.0228      0.8%
+M5      C   0.1524       0.1507       0.1494       0.1516      0.1511      2.0%
+M6      R   0.0120       0.0118       0.0124       0.0119      0.0121      4.9%
+M6      C   0.1594       0.1600       0.1664       0.1597      0.1617      4.3%
+M7      R   0.0188       0.0185       0.0178       0.0186      0.0183      5.5%
+M7      C   0.1551       0.1503       0.1508       0.1527      0.1522      3.2%
+Horiz.  R   0.0188       0.0187       0.0189       0.0187      0.0188      1.3%
+Horiz.  C   0.1976       0.1986       0.2035       0.1981      0.1997      2.9%
+Vert.   R   0.0248       0.0248       0.0237       0.0248      0.0244      4.5%
+Vert.   C   0.1365       0.1345       0.1361       0.1355      0.1359      1.5%
+======  ==  ===========  ===========  ===========  ==========  ==========  ======
+
+The single fits moved by up to 12.5% between layouts (M2's resistance,
+which the release layout puts at 0.0276 and the two others at 0.031), and
+by up to 7.7% from the three-layout pool. The pooled values moved by at
+most 4.2% when the release layout joined (M2's resistance, 0.0312 to
+0.0299), and every other value by 1.8% or less. The pooled values are
+therefore the steadier ones and were kept. The values that made the
+release layout are the two-layout pool. The three-layout pool is not
+adopted, since a layout made with it would be a new release layout.
+
+Both value sets were timed on one layout, hold repair run 2, against its
+extraction (``checks/correlation.tcl`` with each file as ``LAYER_RC``), to
+part the values' effect from the layout's.
+
+==============  ============  ============  ============  ============
+Values          Placement     Worst         Global route  Worst
+==============  ============  ============  ============  ============
+Release 1.1     39 over 5%    -13.90%       11 over 5%    +7.98%
+Pooled, 2       39 over 5%    +13.55%       13 over 5%    +7.57%
+==============  ============  ============  ============  ============
+
+The refit changed the count of paths over the limit by two of the 1,000
+on that layout, so the layer values do not set the correlation figure.
+The paths over it are listed in ``signoff/pending`` with the release run's
+figures.
+
+6. Not checked
 ==============
 
-* No second layout of the netlist existed, so the spread between single
-  fits and what pooling gains over them were not measured. When more
-  layouts are made, the fit on all of them and its spread report are
-  ``make rc-fit-pooled FIT_LAYOUTS="dir1 dir2 ..."``.
-* The committed ``flow/layer_rc.tcl`` was not reproduced by a fit on its
-  own layout, closure run 12, which is no longer kept. The single fit's
+* The three-layout pool was not used to make a layout.
+* The release 1.1 values were not reproduced by a fit on their own
+  layout, closure run 12, which is no longer kept. The single fit's
   code was shown unchanged on release 1.3 instead.
 * The layout folders' own fits are not verified with estimates made from
   them. Only the pooled values are.
-* ``make check-correlation`` was not run with the release 1.3 fit, and no
-  layout was made with it.
+* ``make check-correlation`` was not run with the single fit of release
+  1.3, and no layout was made with it.

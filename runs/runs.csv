@@ -51,3 +51,13 @@ signoff_07,6c2e909,signoff,25.5,0,3.0,,0,12464,62.7,release 1.2 run from a clean
 handoff_01,53857c7 with the margins of 94c04ca,final,9.5,0,7.8,,0,12688,63.5,spares; capture regions; hold repaired to 9 ps; bridge nets at double spacing; sign-off stopped on tie nets named as their tie cells (handoff_01.rst)
 handoff_02,94c04ca,final,9.5,0,7.8,,0,12688,63.5,tie nets named apart; 5 and 5 paths over in the correlation check; grt and route over their stage margins; release 1.3 layout (handoff_01.rst)
 signoff_08,d8cac61,signoff,9.5,0,7.8,,0,12688,63.5,release 1.3 run from a clean checkout: SIGNOFF OPEN with ir open; hold margin 6 ps kept at FF; spares listed and checked; correlation and grt/route stage margins fail as listed; an earlier run from a555393 failed the gating check on the drop gates (signoff_08.rst)
+hold_repair_1,d8a593c,final,28.2,0,6.6,,0,12641,,hold repair sees setup at SS in every stage; every stage within its margin; 16 and 6 paths over the correlation limit (hold_repair_01.rst)
+hold_repair_2,d8a593c with the layer values of RC fit 04 run 5,final,18.4,0,6.4,,0,12770,,pooled layer values; 39 and 13 paths over; the release 1.1 values on the same layout give 39 and 11 (hold_repair_01.rst)
+hold_repair_3,run 2 with hold cell removal in the ECO,final,36.7,0,2.3,,0,12710,,the ECO's own extraction read hold 4.8 ps better than sign-off; clock tree stage over its margin (hold_repair_01.rst)
+hold_repair_4,run 3 with the ECO on OpenRCX's extraction,final,35.6,0,7.1,,0,12718,,ECO and sign-off agree on hold; clock tree stage 88.24 ps against 80 (hold_repair_01.rst)
+hold_repair_5,run 4 with clock tree margin 90 ps,eco,,,1.5,,,,,stopped: the ECO left 32 tpar_ready ends under its hold margin (hold_repair_01.rst)
+hold_repair_6,run 5 with margin 80 and a second hold round,eco,-4.9,,7.1,,,,,stopped: the ECO's hold cells took 102.8 ps of setup on tpar_ready (hold_repair_01.rst)
+hold_repair_7,748721e,final,35.6,0,7.1,,0,12718,63.6,run 4 again from a clean build; release 1.4 layout (hold_repair_01.rst)
+hold_repair_8,bf2b1b8,final,34.1,0,7.2,,0,12718,63.6,threshold recovery in the ECO; logic power 14.36 mW; detailed route 39.47 ps over its margin at new critical ends; taken out (hold_repair_01.rst)
+signoff_09,8d8492f,signoff,35.6,0,7.1,,0,12718,63.6,release 1.4 run from a clean checkout: SIGNOFF OPEN with ir open; stage margins met but the clock tree's; correlation 45 and 28 over; logic power 14.82 mW (signoff_09.rst)
+signoff_10,bf2b1b8,signoff,34.1,0,7.2,,0,12718,63.6,run on hold repair run 8: SIGNOFF OPEN; logic power 14.36 mW; detailed route and clock tree over their margins; not the release (signoff_09.rst)
