@@ -246,7 +246,7 @@ pending list.
   the case would put ``ready`` on the macro's write enable or add a second
   skid register.
 * Three mutants of the sign-off draw survive its mutants check on the
-  release RTL (29 of 30 and 18 of 20 caught in run signoff_08). The
+  release RTL (29 of 30 and 18 of 20 caught in run signoff_09). The
   crossbar's reset mask (14) lets lane 1, 2 or 3 win an outer bin's first
   contention after a core reset ahead of lane 0, an order that the
   specification leaves free. A lane's window mode (90) was proven
@@ -271,18 +271,21 @@ pending list.
   (``make check-readback-proof``). The proof does not cover the netlist
   or a capture after scan shift.
 * Hold at FF was thin on release 1.2 (+2.97 ps at sign-off in run
-  signoff_07). Release 1.3 repairs to a 6 ps hand-off margin plus 3 ps for
-  the router's view and holds +7.77 ps at sign-off in run signoff_08
-  (stage margins, section 5). The router's timer still reads the macros'
-  clock buffers up to 2 ps faster than sign-off's, which the 3 ps covers
-  but which was not explained.
-* Estimated and extracted delay differ by more than 5% on 5 of the 1,000
-  worst paths at placement and 5 at global route on the release 1.3
-  layout (run signoff_08 and the pending list), against 32 and 14 on
-  release 1.2's and 17 and 4 on release 1.1's.
+  signoff_07). Release 1.3 repairs to a 6 ps hand-off margin, and release
+  1.4 repairs with setup at SS in view and times the ECO on OpenRCX's
+  extraction, so that its view of hold equals sign-off's. It holds +7.05 ps
+  at sign-off in run signoff_09 (stage margins, section 5). The hold
+  repair's own check of setup failed once, on a second repair round that
+  was left out (run record Hold repair 01, run 6).
+* Estimated and extracted delay differ by more than 5% on 45 of the
+  1,000 worst paths at placement and 28 at global route on the release
+  1.4 layout (run signoff_09 and the pending list), against 5 and 5 on
+  release 1.3's, 32 and 14 on release 1.2's and 17 and 4 on release
+  1.1's. The clock tree stage loses more than its margin at sign-off's
+  critical ends (stage margins, section 4).
 * The plan's estimate of the gated logic power, 8.7 mW, missed the run by
   6.6 mW, because the clock tree's upper levels and leaf buffers still
-  span the strip to reach the gates (release description, section 2.2).
+  span the strip to reach the gates (release description, section 3.2).
 * The lane-cut proof does not reach the truncation registers' clock gates,
   and neither proof covers scan mode. The gated registers are covered by
   the bench and the gate-level runs, and the gates' duty and shift

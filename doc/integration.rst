@@ -11,13 +11,13 @@ windlass-tc integration notes
 
 ``windlass_tc`` is placed in the trigger processor as a hard block, twelve
 instances to a chip, with ``LANES`` = 4. Each instance is one flat level in
-ASAP7 with 71,732 synthesized cells and 17 macros (run signoff_08). The
+ASAP7 with 71,531 synthesized cells and 17 macros (run signoff_09). The
 views that the chip reads are listed in the hand-off views description
 (windlass-tc hand-off views, section 1).
 
 Unless marked otherwise, every figure below comes from the release run
-signoff_08, the whole sign-off of commit ``a555393`` from a clean checkout,
-whose layout is that of run 2 of the run record Hand-off 01 (release 1.3).
+signoff_09, the whole sign-off of commit ``8d8492f`` from a clean checkout,
+whose layout is that of hold repair run 7 (release 1.4).
 The block is not signed off (section 8).
 
 1.1 Outline
@@ -115,17 +115,17 @@ the two counts against the budget. Sign-off gave the figures below, in ps.
 ============================================  =======  =======  =======
 Figure                                        SS       TT       FF
 ============================================  =======  =======  =======
-Mean arrival, ``clk_core`` port registers     348.2    269.5    225.3
-Port register skew, ``clk_core``              18.2     15.3     14.3
-Mean arrival, ``clk_fabric`` port registers   79.6     60.4     49.3
-Port register skew, ``clk_fabric``            1.0      0.9      0.9
-Core-domain skew, project's check             44.1     40.5     39.4
+Mean arrival, ``clk_core`` port registers     365.6    280.7    232.1
+Port register skew, ``clk_core``              24.3     18.3     15.8
+Mean arrival, ``clk_fabric`` port registers   76.8     57.9     47.2
+Port register skew, ``clk_fabric``            1.1      1.0      1.0
+Core-domain skew, project's check             49.9     40.2     36.8
 ============================================  =======  =======  =======
 
 The core-domain skew covers every flip-flop and macro clock pin of
 ``clk_core``, gated or not, against the specification's 60 ps. The worst
-clock slew was 26.5 ps at TT. The models' clock insertion delays have not been compared
-with the block (hand-off views, section 7), so the chip should use this
+clock slew was 34.9 ps at TT. The models' clock insertion delays have not
+been compared with the block (hand-off views, section 7), so the chip should use this
 table.
 
 3. Resets
@@ -236,7 +236,7 @@ counted from the clock of the logic behind it. The resets have no budget.
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives
 5 fF, in both modes. The timing models are written without the driver, so
 that the chip counts its own (hand-off views, section 1). What the block
-left beyond these budgets in run signoff_08 is given in the hand-off views
+left beyond these budgets in run signoff_09 is given in the hand-off views
 description (section 6).
 
 5. Scan
@@ -245,7 +245,7 @@ description (section 6).
 Every flip-flop except the 12 of the synchronizers is a scan flip-flop.
 The 16 chains are stitched by location after placement, never mix clocks
 and hold at most 2,000 flip-flops each. Chain ``n`` runs from
-``scan_in[n]`` to ``scan_out[n]``. The chains of run signoff_08, traced
+``scan_in[n]`` to ``scan_out[n]``. The chains of run signoff_09, traced
 from its final layout by the scan check, are listed below.
 
 ===========  ==========  =====================  ====================
@@ -256,10 +256,10 @@ Chains       Clock       Flip-flops each        Output inverted
 15           clk_fabric  105                    yes
 ===========  ==========  =====================  ====================
 
-The chains hold 14,773 flip-flops. The 128 spare flip-flops (section 6.4)
+The chains hold 14,773 flip-flops. The 124 spare flip-flops (section 6.4)
 are on no chain. The lengths and inversions depend on the layout, and the
 scan check writes them anew for each one. The shift simulation through
-every chain passed on the release layout in run signoff_08.
+every chain passed on the release layout in run signoff_09.
 
 ``scan_en`` is held at 0 in mode ``func`` and at 1 in mode ``shift``. It also
 drives the test enable of every clock gate, so shift opens every gate.
@@ -288,7 +288,7 @@ VSS    M9     18      1.6 um   21.6 um   10.08 to 377.28 um            1.071 to 
 
 The drop figures below assume an ideal supply along every strap of both
 nets. The chip's grid must therefore reach each of the 36 straps over its
-length. At 31.3 mW (section 7) and 0.70 V one instance draws about 45 mA.
+length. At 31.4 mW (section 7) and 0.70 V one instance draws about 45 mA.
 
 6.2 Static IR drop
 ------------------
@@ -298,24 +298,24 @@ between them. The specification gives the block 3% on each rail, counted
 from its M9 pins, and sets no figure for the chip. The chip's grid up to
 the block's straps must therefore be held to the chip's total limit less
 3%. The project's stand-in (run record IR 01, section 8) gave the block's
-own drop below, on the routed layout of run signoff_08 at the workload's
+own drop below, on the routed layout of run signoff_09 at the workload's
 power, TT and 0.700 V, with each macro at the specification's power.
 
 =====  ============  ================  ============  =====================
 Rail   Block limit   Block drop        Left          Sign-off's check
 =====  ============  ================  ============  =====================
-VDD    3%            1.88% (13.1 mV)   1.12 points   8.98%, open
-VSS    3%            2.42% (16.9 mV)   0.58 points   8.20%, open
+VDD    3%            2.25% (15.8 mV)   0.75 points   8.98%, open
+VSS    3%            1.80% (12.6 mV)   1.20 points   8.20%, open
 =====  ============  ================  ============  =====================
 
 The worst points are leaf buffers of the macros' clock tree,
-``macro_clock_buffer_12`` on VDD and ``macro_clock_buffer_7`` on VSS, the
-latter beside the north edge of the core.
+``macro_clock_buffer_7`` on VDD and ``macro_clock_buffer_5`` on VSS,
+beside the north edge of the core.
 
 Sign-off's own check adds the specification's macro powers to the kit
 macros' Liberty power and judges about 132 mW of macro power. It stays open
 in the pending list as a fault of the check. Given sign-off's macro powers,
-the stand-in reads 9.49% and 8.89%, within 10% of the check. Its figures
+the stand-in reads 9.49% and 8.90%, within 10% of the check. Its figures
 rest on the macros' single Liberty view, and are estimates.
 
 6.3 Routing layers and keep-outs
@@ -335,7 +335,7 @@ ring between the die edge and the core holds the pins.
 ---------------
 
 The block carries spare cells for a late logic fix by a change of metal
-and vias alone. The 32 groups stand beside the units of the data flow and
+and vias alone. The 31 groups stand beside the units of the data flow and
 wherever a register would otherwise be more than 28 um from one (plan,
 section 10.1). ``views/windlass_tc_spares.csv`` gives each spare's instance,
 cell, origin in um and group. Each group holds the cells below, all RVT but
@@ -355,7 +355,7 @@ Scan flip-flop  ``SDFHx1_ASAP7_75t_R``          4
 Tie low         ``TIELOx1_ASAP7_75t_L``         8
 ==============  ==============================  =====
 
-In all there are 1,024 spare cells and 256 tie cells, 143.7 um2. Every
+In all there are 992 spare cells and 248 tie cells, 139.2 um2. Every
 input of a kind's four cells is on that kind's tie cell, on the net
 ``spare_GROUP_KIND_tied``, and every output is open. The flip-flops' clock,
 data, scan input and scan enable are tied low as well, so a fix that uses
@@ -387,28 +387,28 @@ Total               17             16.6 mW
 
 Sign-off's power check ran the testbench's workload, which offers events
 back to back at the full stream rate, in mode ``func`` at TT. It read the
-power below for run signoff_08, beside release 1.1's (run signoff_06) and
-release 1.2's (run signoff_07). The activity comes from a run without cell
+power below for run signoff_09, beside release 1.2's (run signoff_07) and
+release 1.3's (run signoff_08). The activity comes from a run without cell
 delays, so glitch power is left out. Release 1.2 gates the clocks of 12,734
 of the 14,785 registers (plan, section 11.1), and release 1.3 splits and
 moves some of those gates and adds four. The workload is the same in the
 three runs.
 
 ======================================  ===========  ===========  ===========
-Figure                                  Release 1.1  Release 1.2  Release 1.3
+Figure                                  Release 1.2  Release 1.3  Release 1.4
 ======================================  ===========  ===========  ===========
-Clock network                           11.2 mW      8.9 mW       8.4 mW
-Sequential cells                        21.5 mW      4.6 mW       4.5 mW
-Combinational cells                     1.8 mW       1.8 mW       1.8 mW
-Logic, with its leakage                 34.5 mW      15.3 mW      14.7 mW
-Leakage, within the logic               2.4 mW       2.4 mW       2.4 mW
-Macros, kit Liberty plus specification  132.0 mW     132.1 mW     132.1 mW
-Block, sign-off's total                 166.6 mW     147.3 mW     146.8 mW
-Block, at the specification's macros    51.1 mW      31.9 mW      31.3 mW
+Clock network                           8.9 mW       8.4 mW       8.2 mW
+Sequential cells                        4.6 mW       4.5 mW       4.7 mW
+Combinational cells                     1.8 mW       1.8 mW       1.9 mW
+Logic, with its leakage                 15.3 mW      14.7 mW      14.8 mW
+Leakage, within the logic               2.4 mW       2.4 mW       2.5 mW
+Macros, kit Liberty plus specification  132.1 mW     132.1 mW     132.0 mW
+Block, sign-off's total                 147.3 mW     146.8 mW     146.9 mW
+Block, at the specification's macros    31.9 mW      31.3 mW      31.4 mW
 ======================================  ===========  ===========  ===========
 
-The spare cells' leakage, 0.16 uW at TT, is within the logic's and too
-small to show in the table. It is the sum of the 1,280 spare and tie cells'
+The spare cells' leakage, 0.15 uW at TT, is within the logic's and too
+small to show in the table. It is the sum of the 1,240 spare and tie cells'
 rows of sign-off's power report by instance, and they draw nothing else.
 
 The last row is the logic with the macros at 16.6 mW, as the IR stand-in
@@ -428,12 +428,13 @@ or the pending list of sign-off.
   (section 6.2).
 * The project's correlation check is not met on the release layout. Of the
   1,000 worst paths at SS, estimated delay differs from extracted by more
-  than 5% on 5 at placement (worst -7.03%) and on 5 at global route
-  (worst +5.91%). The attempts are recorded in the run records Closure 01,
-  Correlation 02 and Hand-off 01. Global route and detailed route also
-  lose more than their stage margins at sign-off's critical ends, because
-  the ECO adds hold cells after them (stage margins, section 4).
-* Hold at FF has 7.77 ps of slack at sign-off in both modes, which keeps
+  than 5% on 45 at placement (worst -12.11%) and on 28 at global route
+  (worst +9.19%). The attempts are recorded in the run records Closure 01,
+  Correlation 02, Hand-off 01 and RC fit 04. The clock tree stage also
+  loses more than its stage margin at sign-off's critical ends, because the
+  stub writer's input paths take their hold cells at global route (stage
+  margins, section 4).
+* Hold at FF has +7.05 ps of slack at sign-off in both modes, which keeps
   the block's hand-off hold margin of 6 ps (stage margins, section 5), so
   flat timing of the chip can read hold inside the block up to 6 ps worse
   without a miss.

@@ -101,7 +101,12 @@ ECO             5 ps    checked against sign-off
 ==============  ======  ==========================================================
 
 Hold is repaired at global route and in the ECO to the hold margin of
-section 5.
+section 5. Every hold repair keeps setup at SS in view. At the clock tree
+stage and at global route a hold cell must leave its path at the stage's
+setup margin or above. In the ECO it must leave its path 15 ps above the
+block's worst setup slack, and never below the ECO's margin, because
+sign-off's critical ends lie within 10 ps of its worst slack and detailed
+route must predict them within 5 ps.
 
 ``make check-correlation`` checks that every loss of the current layout
 stays within its stage's margin, beside the correlation of estimated and
@@ -110,32 +115,34 @@ extracted delay.
 4. Final layout
 ===============
 
-The losses of the release 1.3 layout are given below in ps, from its
-correlation check (run record Hand-off 01, section 6). Sign-off's setup
-slack there is +9.51 ps. The last columns give the loss at each of
+The losses of the release 1.4 layout are given below in ps, from its
+correlation check (hold repair run 7, the same layout as run 4). Sign-off's
+setup slack there is +35.55 ps. The last columns give the loss at each of
 sign-off's 1,000 worst endpoints, as median, 99th percentile and largest.
 
 ==============  ========  ======  =======  ======  ========  ======  ======  ======  ======  ======
 Stage           Reported  Loss    Retimed  Loss    Critical  Median  P99     Max     Margin  Result
 ==============  ========  ======  =======  ======  ========  ======  ======  ======  ======  ======
-Synthesis       4.00      -5.52   --       --      --        --      --      --      5       met
-Placement       45.69     36.18   45.69    36.17   95.92     49.90   109.94  279.96  145     met
-Clock tree      -1.26     -10.77  -1.26    -10.77  49.98     10.07   58.59   78.07   80      met
-Global route    -0.45     -9.96   -23.65   -33.17  72.07     -6.37   36.30   72.07   40      missed
-Detailed route  -2.20     -11.71  -16.02   -25.53  88.32     -4.21   36.47   88.32   5       missed
-ECO             5.74      -3.77   5.74     -3.77   -3.09     -5.72   2.33    6.31    5       met
+Synthesis       2.34      -33.21  --       --      --        --      --      --      5       met
+Placement       51.34     15.79   51.34    15.80   121.95    27.32   111.87  174.30  145     met
+Clock tree      67.60     32.05   64.84    29.29   88.24     18.15   73.06   88.24   80      missed
+Global route    23.65     -11.90  24.72    -10.83  10.15     -7.36   13.62   52.98   40      met
+Detailed route  16.65     -18.90  12.91    -22.64  -1.50     -6.61   2.97    76.29   5       met
+ECO             34.40     -1.15   28.11    -7.43   -1.59     -5.30   1.33    5.03    5       met
 ==============  ========  ======  =======  ======  ========  ======  ======  ======  ======  ======
 
-Sign-off's critical ends are now inner bin 1's read address, from lane 1's
-reach masks. The ECO's FF pass puts hold cells on the macro's address
-inputs in a session that times FF alone, which takes 91.5 ps of setup at
-SS there after the routed database was judged, and the ECO's SS pass then
-repairs setup to +5.74 ps. The rule of section 2 would give global route
-75 ps and detailed route 90 ps, but neither stage's repair reaches the
-hold cells that the ECO adds after it, so the margins stand as listed and
-the missed items are open in ``signoff/pending``. In release 1.2 (gating
-run 4) every stage lay within its margin, with a largest critical loss of
-101.74 ps at placement.
+The clock tree stage's critical loss is at the outer stub writer's port
+register ``port_data[27]``, whose input paths take their hold cells at
+global route. The clock tree stage's hold repair keeps its 80 ps of setup,
+so its slack does not carry them. By the rule of section 2 the clock tree
+stage would take 90 ps. With that margin (hold repair run 5) the clock
+tree stage left more hold to the later stages, and the ECO could not
+repair 32 ends of the tracklet parameter input above its floor. The margin
+therefore stands at 80 ps, and the missed item is open in
+``signoff/pending``. Global route and detailed route, which release 1.3
+missed by 32 and 83 ps, are now within theirs. The other margins were not
+lowered to the losses of this layout, since a margin is the most lost over
+the runs that derived it.
 
 5. Hold margin
 ==============
@@ -143,50 +150,34 @@ run 4) every stage lay within its margin, with a largest critical loss of
 The block is handed off with at least 6 ps of hold slack at FF in every
 mode, as sign-off times it. Flat timing of a chip can read hold inside a
 block 4 to 6 ps worse than the block timed alone (release description,
-section 2.5), so the block keeps the larger figure as its hand-off hold
+section 3.5), so the block keeps the larger figure as its hand-off hold
 margin, and the chip needs no margin of its own for it.
 
-The stages repair hold in the layout tool's view, which read hold better
-than sign-off on the same layout. On the release 1.2 layout the ECO's last
-pass at FF read +5.19 ps where sign-off read +2.97 ps. The two views were
-compared on that layout, corner by corner, and differ as listed below.
+The ECO times OpenRCX's extraction of its DEF, as sign-off does. The
+layout tool's own extraction, which the ECO used up to release 1.3, read
+the clock trunks faster than OpenRCX, and on one layout put a register's
+hold at FF 5.1 ps above sign-off's (hold repair 01, run 3). With OpenRCX's
+SPEF read before the SDC, the layout tool and sign-off read the same
+hold within 0.01 ps at the worst register and within 0.1 ps at the five
+worst macro inputs (run 4).
 
-==================  ==============================================  ==========
-Source              Finding                                         Hold gap
-==================  ==============================================  ==========
-Parasitics          one set of extraction rules serves every        --
-                    corner in both views, and the layout tool's
-                    extraction read the worst path 0.22 ps better
-                    than OpenRCX's                                  0.22 ps
-Derates             both read the mode's SDC, with 5% OCV and 10%   none
-                    on the macros
-Clock arrivals      the layout tool's delay calculation gave the    2.0 ps
-                    tracklet parameter buffer's macro clock buffer
-                    25.65 ps where sign-off's gave 27.52 ps, on
-                    the same SPEF (50.7 fF on two macro clock
-                    pins)
-Other ends          3,192 hold ends timed by both: flip-flops       0.16 ps
-                    within 0.16 ps, macro inputs 0.29 ps on
-                    average and 2.01 ps at most
-==================  ==============================================  ==========
-
-The layout tool has a single delay calculator, so the gap at the macros'
-clock buffers cannot be removed in its view. The stages therefore repair
-hold to the hand-off margin plus a view margin of 3 ps, the next whole
-picosecond above the largest gap found (2.0 and 0.22 ps).
-
-==================  ======  =============================================
+==================  ======  ==============================================
 Margin              Value   Use
-==================  ======  =============================================
+==================  ======  ==============================================
 Hand-off            6 ps    sign-off's hold slack at FF, in every mode
-View                3 ps    the layout tool's view against sign-off's
-Global route, ECO   9 ps    ``repair_timing -hold -hold_margin`` at global
+View                1 ps    the next whole picosecond above the gap found
+Macro view          2 ps    added to the macros' clock pins' hold
+                            uncertainty, the gap that release 1.3 found
+                            at the macros' clock buffers
+Global route, ECO   7 ps    ``repair_timing -hold -hold_margin`` at global
                             route and in each pass of the ECO
-==================  ======  =============================================
+Removal             3 ps    the ECO removes a hold cell whose hold path
+                            keeps 10 ps without the cell's delay
+==================  ======  ==============================================
 
-On the release 1.3 layout the ECO's last pass at FF read +9.13 ps and
-sign-off +7.77 ps in both modes (release run signoff_08), a gap of
-1.36 ps within the view margin.
+On the release 1.4 layout the ECO's last pass at FF read +7.05 ps and
+sign-off +7.05 ps in both modes. The macro view margin was not found
+again on that layout, but stays, since the layout was made with it.
 
 6. Limits
 =========

@@ -644,9 +644,9 @@ groups go wherever a register is still more than 28 um from a group, each
 at the centre of the registers out of reach around the farthest one, and
 outside the macros. No register may stand more than 30 um from the mean
 origin of a group's cells (``make check-spare-reach``). On the release
-layout this gives 32 groups, 1,280 cells and 143.7 um2, which is 1.1% of
-the 12,688 um2 of standard cells. The utilization of standard cells, taps
-and macros over the core is then 63.5%, against 63.0% without the spares
+layout this gives 31 groups, 1,240 cells and 139.2 um2, which is 1.1% of
+the 12,718 um2 of standard cells. The utilization of standard cells, taps
+and macros over the core is then 63.6%, against 63.1% without the spares
 and the floorplan check's limit of 63.8%.
 
 11. Clocking

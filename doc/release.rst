@@ -6,7 +6,204 @@
 windlass-tc releases
 ====================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 is the hard block ``windlass_tc`` as built from commit
+``8d8492f``, the layout of hold repair run 7 (``runs/hold_repair_01.rst``).
+The release run, signoff_09, is ``make signoff SIGNOFF_ARGS=--record`` from
+a clean clone of that commit. The block is not signed off. Release 1.4 is
+closure work: it repairs hold with setup in view, fits the layer values on
+the current layouts, and makes spare reach a check. The RTL and the
+testbench are those of release 1.3.
+
+1.1 Changes
+-----------
+
+The changes are listed below, each with its reason.
+
+=======================================  ==============================================
+Change                                   Reason
+=======================================  ==============================================
+The ECO's passes at TT and FF load SS    its FF pass put a delay cell of 125 ps at SS
+beside their corner, read the SDC        on inner bin 1's read address after detailed
+after extraction, and keep each path     route had judged it, so global route and
+they slow 15 ps above the worst setup    detailed route missed their stage margins by
+slack                                    32 and 83 ps (Hold repair 01, section 1)
+Hold repair at the clock tree stage and  a hold cell never takes a path below its
+global route keeps the stage's setup     stage's setup margin
+margin
+The ports' hold allowance is measured    the fixed 18 ps of release 1.3 rested on a
+in each session                          register offset that the SDC's read order, not
+                                         the corners, had caused
+The ECO removes hold cells that the      942 of 3,122 hold cells of the first layout
+extracted layout does not need           were not needed alone
+The ECO times OpenRCX's extraction       the layout tool's extraction put a register's
+                                         hold 5.1 ps above sign-off's
+Hold margin 7 ps, 9 ps at the macros     the gap to sign-off is 0.1 ps with OpenRCX in
+(9 ps everywhere in release 1.3)         the ECO (stage margins, section 5)
+Layer values fitted on the release 1.3   single-layout fits moved by up to 12.5%
+layout and the first layout of release   between layouts, the pooled values by 4.2%
+1.4 together                             (RC fit 04)
+Spare reach checked at 30 um, in CI and  it was a report in release 1.3
+sign-off, with a failing copy
+Reports of the hold cells by stage and   to count them and to give each one on the
+kind of end, and of those on the 100     worst setup paths its reason
+worst setup paths
+=======================================  ==============================================
+
+No change needs a metal-only ECO, so none was written. The spare plan's
+rule gives 31 groups and 1,240 cells on this placement, against 32 and
+1,280 on release 1.3. The workload case that sign-off's power check
+simulates is unchanged, so the power figures compare with release 1.3's.
+
+1.2 Figures
+-----------
+
+The main figures of release 1.3 (run signoff_08) and release 1.4 (run
+signoff_09) are compared below.
+
+=============================================  ============  ============
+Figure                                         Release 1.3   Release 1.4
+=============================================  ============  ============
+Setup at SS                                    +9.51 ps      +35.55 ps
+Hold at FF, func and shift                     +7.77 ps      +7.05 ps
+Shift setup and recovery at SS                 +400.3 ps     +406.5 ps
+Logic power at the workload                    14.73 mW      14.82 mW
+Spare cells' leakage at TT                     0.16 uW       0.15 uW
+Standard-cell area                             12,688 um2    12,718 um2
+Utilization                                    63.5%         63.6%
+Synthesized cells                              71,732        71,531
+Clock gates                                    480           480
+Hold cells                                     3,566         2,161
+Core-domain skew at SS, own check              44.1 ps       49.9 ps
+Port register skew at SS                       18.2 ps       24.3 ps
+SLVT share of instances                        15.4%         23.7%
+Line coverage                                  100%          100%
+Branch coverage                                97.1%         97.1%
+Mutants caught, all and control                96.7%, 90.0%  96.7%, 90.0%
+Correlation misses, placement and global       5 and 5       45 and 28
+route
+Stage margins missed                           2             1
+=============================================  ============  ============
+
+Setup rose by 26.0 ps, because no hold cell of the ECO now stands on a
+path that detailed route judged close to critical, and the cells that the
+extracted layout does not need are gone. The synthesized cell count moved
+by 201 because the layer values are an input to synthesis. The core-domain
+skew and the port register skew rose with the new clock tree, within their
+limits. The correlation misses rose because the 1,000 worst paths now
+hold other classes (section 1.5). Release 1.3 missed the margins of
+global route and detailed route, and release 1.4 misses that of the clock
+tree stage.
+
+1.3 Contents
+------------
+
+The release holds the items of release 1.3 (section 2.3), with the views
+rebuilt from the release 1.4 layout, the spare list among them. The pin
+table is unchanged. The GDS, netlist and SPEF stay build products of
+``make views``, with the checksums of run signoff_09 given below.
+
+========================  ==================================================================
+File                      SHA-256
+========================  ==================================================================
+``windlass_tc.gds``       ``32ba30d94f32a861df225d7c1464f2c3fee5984575ef5b14d3c774e68a3e80da``
+``windlass_tc.v``         ``ceb1ecf782d83148942092c55c86f63d324f373abd502b5982900cf5ecb9c302``
+``windlass_tc.spef``      ``ab6ac181668174de05567074f956a6d8b6dadc03e0be315ec634e7bedf00310f``
+SPEF without ``*DATE``    ``e12a760504c35fe09e8d0519ac6d7f3bd9aaa23440325b36c8275332bd3c16b2``
+========================  ==================================================================
+
+1.4 Checks
+----------
+
+The checks of run signoff_09 are listed below with their results. Its
+record is ``runs/signoff_09.rst``.
+
+==============================================  ==========================
+Check                                           Result
+==============================================  ==========================
+Sign-off command, 34 checks                     OPEN: 28 passed, ir open
+                                                under a ``tool:`` row, 5
+                                                with nothing to judge
+Committed views against the built ones          passed, 11 of 11
+Equivalence of the routed netlist with the RTL  passed
+Floorplan targets                               10 of 10 passed
+Pins against the pin plan and committed table   463 of 463 passed
+Spare cells against the spare list              passed, 31 groups
+Spare reach, 30 um                              passed, 28.8 um at most
+Scan shift through every chain                  passed, 16 chains
+SLVT share                                      passed, 23.7%
+Core-domain skew at SS, TT and FF               passed, 49.9 ps at most
+Clock tree cells, x4 and up                     passed
+Clock gates' duty and shift transparency        passed, 480 gates
+Four-state simulation after reset               passed
+IR stand-in at the specified macro powers       passed, 2.25% and 1.80%
+IR stand-in against sign-off's own drop         within 10% on both rails
+Read-back two-cycle proof                       passed
+Lane 3 truncation-half proof                    passed
+Tag hold reset proof                            passed
+Views read back against the block               passed
+Estimated against extracted delay               failed, pending: 45 and
+                                                28 paths over 5%
+Stage margins                                   failed, pending: clock tree
+==============================================  ==========================
+
+The logic power at the workload, 14.82 mW (clock 8.18, sequential 4.72,
+combinational 1.92 mW), is 0.09 mW above release 1.3's 14.73 mW. The
+repairs of the clock tree stage and global route on the refitted layer
+values swapped more cells to SLVT (16.2% after placement, 23.7% in the
+final netlist), and the standard-cell area rose by 29 um2. A threshold
+recovery in the ECO's last pass (Hold repair 01, run 8) returned 17,865 of
+those cells to LVT, and a second release run, signoff_10, from commit
+``bf2b1b8``, read 14.36 mW of logic power, 3.0% SLVT, setup +34.09 ps and
+hold +7.15 ps. There, however, detailed route lost 39.47 ps at sign-off's
+critical ends against its 5 ps margin, and the clock tree stage 88.65 ps,
+because the swaps took paths that detailed route had judged far from
+critical to within 10 ps of the worst. The recovery was taken out, so that
+the stage margins that this release sets out to meet hold, and the logic
+power stays 0.09 mW above release 1.3's.
+
+CI (``make ci`` through ``.ci/run``, on a clean clone with an empty HOME)
+passed 28 of 28 steps on commit ``8d8492f`` in 47 min 13 s, beside the
+release run, the spare reach check and its failing copy among them. The
+commits after it change records, documents and the routed picture, and
+add and take out the recovery with its views.
+
+1.5 Open and not checked
+------------------------
+
+* The static IR check stays open under its ``tool:`` row. Run again in
+  signoff_09 and signoff_10, it read 8.98% on VDD and 8.20% on VSS at
+  ``u_proj_buffer1``, as on releases 1.2 and 1.3.
+* The logic power at the workload is 14.82 mW, 0.09 mW above release
+  1.3's, with 23.7% SLVT (section 1.4).
+* The correlation of estimated and extracted delay misses on 45 and
+  28 paths. With setup at +35.55 ps the 1,000 worst paths hold classes
+  that were not among them before, led by the lane arbiter's projection
+  credits into the lanes at placement and the inner stub valid into the
+  stub writer at global route. The refit of the layer values changed the
+  count by two paths of 1,000 on one layout (RC fit 04, section 5).
+* The clock tree stage loses 88.24 ps at sign-off's critical ends against
+  its 80 ps margin. The margin rule's 90 ps left hold that the ECO could
+  not repair (stage margins, section 4).
+* The hold repair's own check of setup failed once, on a second round that
+  was then left out (Hold repair 01, run 6). The release layout was judged
+  by sign-off after the fact.
+* The macro view margin of 2 ps was not found again with OpenRCX in the
+  ECO, and stays because the layout was made with it.
+* 25 hold cells stand on the 100 worst setup paths, each needed for hold
+  within the removal rule (Hold repair 01, section 5).
+* The timing session that writes the hand-off models reads hold at FF
+  1.8 ps below sign-off's (5.29 against 7.05 ps) and setup at SS 4.4 ps
+  above (39.91 against 35.55 ps), which was not looked into (hand-off
+  views, section 6).
+* The other items of release 1.3's list (section 2.5) still stand, but for
+  the spare reach, now a check, the stage margins of global route and
+  detailed route, now met, and the router's 2 ps at the macros' clock
+  buffers, which was not found again.
+
+2. Release 1.3
 ==============
 
 Release 1.3 is the hard block ``windlass_tc`` as built from commit
@@ -17,7 +214,7 @@ the block ready for hand-off: it carries spare cells, keeps a hold margin
 for flat chip timing, and fixes the three findings of the clock gating
 review. It is not a speed, power or area change.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are listed below, each with its reason.
@@ -49,7 +246,7 @@ Reports of each gate's enable depth,     the review's findings had no report to
 clock lead and enable slack              measure them
 The gating check also runs the random    the drop count's new gates open only when a
 case                                     stub is dropped, which neither the workload
-                                         nor the tables case does (section 1.4)
+                                         nor the tables case does (section 2.4)
 A report of each register's distance     the spare check holds the spares to their
 to the nearest spare group               list, not to the plan's 30 um
 =======================================  ==============================================
@@ -58,7 +255,7 @@ No change needs a metal-only ECO, so none was written. The workload case
 that sign-off's power check simulates is unchanged, so the power figures
 compare with release 1.2's.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The main figures of release 1.2 (run signoff_07) and release 1.3 (run
@@ -90,10 +287,10 @@ stand on the macros' address inputs, whose setup the ECO's FF pass does
 not see (stage margins, section 4). Logic power fell by 0.5 mW, in the
 clock network.
 
-1.3 Contents
+2.3 Contents
 ------------
 
-The release holds the items of release 1.2 (section 2.3), with the views
+The release holds the items of release 1.2 (section 3.3), with the views
 rebuilt from the release 1.3 layout and the spare list
 ``views/windlass_tc_spares.csv``. The pin table is unchanged. The GDS,
 netlist and SPEF stay build products of ``make views``, with the checksums
@@ -114,7 +311,7 @@ its library and structure records: the GDS of the first release run that
 reached the project's checks (run record Sign-off 08) differed from this
 one only there.
 
-1.4 Checks
+2.4 Checks
 ----------
 
 The checks of run signoff_08 are listed below with their results. Its
@@ -161,9 +358,9 @@ tied low, on which the check finds exactly those two gates never open.
 
 The gates' enables were timed apart by ``make gating-slack`` on the
 release layout (Hand-off 01): worst setup +71.5 ps at SS and worst hold
-+62.9 ps at FF. The spare reach report (``make check-spare-reach``) on the
-layout of run signoff_08 put the farthest of the 14,785 registers 28.4 um
-from a spare group.
++62.9 ps at FF. The spare reach report (``make spare-reach``, since made
+a check) on the layout of run signoff_08 put the farthest of the 14,785
+registers 28.4 um from a spare group.
 
 CI (``make ci`` through ``.ci/run``, on a clean clone with an empty HOME)
 passed 26 of 26 steps on commit ``335bcd1`` in 47 min 9 s, beside the
@@ -172,7 +369,7 @@ check with its three failing copies, the spare check and the tag hold
 proof with theirs among them. The commits after ``c06f601`` change only
 records and documents.
 
-1.5 Open and not checked
+2.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. Run again in
@@ -201,10 +398,10 @@ records and documents.
   1.2 ps below sign-off's (6.55 against 7.77 ps) and setup at SS 4.1 ps
   below (5.40 against 9.51 ps), in the layout tool's delay calculation
   (hand-off views, section 6).
-* The other items of release 1.2's list (section 2.5) still stand, but for
+* The other items of release 1.2's list (section 3.5) still stand, but for
   the thin hold at FF and survivor 94.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is the hard block ``windlass_tc`` as built from commit
@@ -213,7 +410,7 @@ Release 1.2 is the hard block ``windlass_tc`` as built from commit
 and its layout equalled gating run 4's byte for byte. The block is not
 signed off.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Sign-off's power check on release 1.1 read 34.5 mW of logic power at the
@@ -244,7 +441,7 @@ Both proofs model the clock gates        the gated registers' clocks were free i
 The testbench and its cases are locked and equal the release 1.1 copies,
 so the workload of both power figures is the same.
 
-2.2 Power
+3.2 Power
 ---------
 
 The figures below are sign-off's power check at the workload, in mW, for
@@ -281,10 +478,10 @@ above the gates drew 7.0 mW against 9.8 mW in release 1.1. The gates drew
 them up. The registers behind the gates came out as estimated:
 sequential cells drew 4.6 mW against about 4 mW in the estimate.
 
-2.3 Contents
+3.3 Contents
 ------------
 
-The release holds the items of release 1.1 (section 3.2), with the gated
+The release holds the items of release 1.1 (section 4.2), with the gated
 RTL, the views rebuilt from gating run 4 and the margins of the margin
 table. The pin table is unchanged. The GDS, netlist and SPEF stay build
 products of ``make views``, with the checksums of run signoff_07 given
@@ -300,7 +497,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``800dc4e9f023bd70a5221afe2a1abb9cc44bbe7109b6e224c9417e7d5fcde973``
 ========================  ==================================================================
 
-2.4 Checks
+3.4 Checks
 ----------
 
 The checks of run signoff_07 are listed below with their results. Its
@@ -344,7 +541,7 @@ passed 22 of 22 steps on commit ``08d94ae`` in 33 min 27 s, the gating check
 and its failing copies among them. The commits after it change only
 records and documents.
 
-2.5 Open and not checked
+3.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row, with the reason
@@ -356,9 +553,9 @@ records and documents.
 * Hold at FF rests on 2.97 ps of slack, at the read address of the
   tracklet parameter buffer's macro. Flat timing of a chip can read hold
   inside a block 4 to 6 ps worse than the block alone, so the chip should
-  time the block flat. Release 1.3 keeps 6 ps in the block (section 1).
+  time the block flat. Release 1.3 keeps 6 ps in the block (section 2).
 * The plan's power estimate missed the run by 6.6 mW, in the tree
-  (section 2.2). The tree's power moved by 1.6 mW between gating runs 2
+  (section 3.2). The tree's power moved by 1.6 mW between gating runs 2
   and 4, which was not looked into.
 * Survivor 94 of sign-off's mutant draw, the reset value of the event
   sequencer's tag hold counters stuck at 1, is new with the gated RTL. It
@@ -367,9 +564,9 @@ records and documents.
 * The lane-cut proof does not cover the truncation registers' gates, which
   lie outside its cone, and neither proof covers scan mode. The bench's
   truncation run covers those registers in simulation.
-* The other items of release 1.1's list (section 3.4) still stand.
+* The other items of release 1.1's list (section 4.4) still stand.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is the hard block ``windlass_tc`` as built from commit
@@ -378,7 +575,7 @@ Release 1.1 is the hard block ``windlass_tc`` as built from commit
 and its layout equalled closure run 13's byte for byte. The block is not
 signed off.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes from release 1.0 are listed below, each with its reason.
@@ -402,10 +599,10 @@ compared by sign-off (``[[rebuilt]]``)   pin table, which must equal what the fl
                                          builds
 =======================================  ==============================================
 
-3.2 Contents
+4.2 Contents
 ------------
 
-The release holds the items of release 1.0 (section 4.1), with the layer
+The release holds the items of release 1.0 (section 5.1), with the layer
 values of RC fit 03 and the committed views. The views that chip
 integration reads are in ``views/``, each with a header that names its
 generator: the LEF abstract, Liberty for each mode at SS, TT and FF, the SDC
@@ -423,7 +620,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``cd8369cdebb28ccb4b238633f27957b5dc301e136a023cbfc22bbfbae720ea7c``
 ========================  ==================================================================
 
-3.3 Checks
+4.3 Checks
 ----------
 
 The checks of run signoff_06 are listed below with their results. Its
@@ -460,7 +657,7 @@ records and documents. On commit ``a64fc4b`` the floorplan check's failing
 copy had passed, because the flipped bin table 0 faced its readers either
 way on the new layout, and it now flips outer bin 0.
 
-3.4 Open and not checked
+4.4 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. It was run again
@@ -476,13 +673,13 @@ way on the new layout, and it now flips outer bin 0.
   hold inside a block 4 to 6 ps worse than the block alone (the sign-off
   command's notes on closing, ASAP7 at 20,000 cells and more), so the chip
   should time the block flat.
-* The other items of release 1.0's list (section 4.3) still stand, but for
+* The other items of release 1.0's list (section 5.3) still stand, but for
   the lock check, which passed in run signoff_06.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Contents
+5.1 Contents
 ------------
 
 Release 1.0 is the hard block ``windlass_tc`` as built from commit
@@ -508,7 +705,7 @@ Testbench, model and cases          ``tb/``, ``model/``, ``tests/``
 Proofs                              ``checks/proofs/``
 ==================================  ==============================================
 
-4.2 Checks
+5.2 Checks
 ----------
 
 The release run, signoff_05, is ``make signoff SIGNOFF_ARGS=--record`` from
@@ -543,7 +740,7 @@ database, and the project's checks that need no whole sign-off run. On
 commit ``219c711``, whose later commits change only records and documents,
 it passed 18 of 18 steps in 31 min 39 s.
 
-4.3 Not checked
+5.3 Not checked
 ---------------
 
 * The macros have a single typical Liberty view, no GDS and a behavioural
