@@ -25,9 +25,10 @@ at SS on a path that had +97.83 ps in the routed database:
 
 The ECO had gone to one corner a session because the port budgets, with
 both corners loaded, counted from another reference register than
-sign-off's (ECO 01). Two things set that register. The helper of the SDC
-picks it when the SDC is read, from the parasitics that are loaded then,
-and the ECO read its SDC before its extraction. With two corners it picks
+sign-off's (ECO 01). Two things set that register. The procedure that the
+SDC calls for its budgets picks it when the SDC is read, from the
+parasitics that are loaded then, and the ECO read its SDC before its
+extraction. With two corners it picks
 the register nearest the mean at both. The second effect alone was
 measured on the release 1.3 routed database: the register chosen for both
 corners lay 0.02 ps from each corner's mean, and in the flow's sessions of
