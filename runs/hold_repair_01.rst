@@ -62,10 +62,13 @@ this release it put the inputs' early arrival at FF between -1.1 and
 3. Runs
 =======
 
-Each run took the flow from synthesis at eight threads, and was judged by
-sign-off's timing and electrical checks (``make signoff-timing``) and by
-``make check-correlation``. The sign-off column gives setup at SS and hold
-at FF; hold was the same in func and shift in every run.
+Each run took the flow from synthesis at eight threads, but runs 4 and 8,
+which redid the ECO on the routed database of the run before. Runs 1 to 4
+and 7 were judged by sign-off's timing and electrical checks
+(``make signoff-timing``) and by ``make check-correlation``, and run 8 by
+its release run. The sign-off column gives setup at SS and hold at FF.
+Hold was the same in func and shift in runs 1, 2, 4, 7 and 8, and was not
+read per mode in run 3.
 
 =====  ====================================================  ==================
 Run    Change from the run before                            Sign-off
@@ -117,9 +120,11 @@ stage would take 90 ps. Run 5 tried that: the clock tree stage then left
 more hold to the later stages, and the ECO could not repair 32 ends on the
 tracklet parameter input above its floor of 51.37 ps (``tpar_ready`` to
 ``u_tpar_buffer.skid_data``, setup 36 to 77 ps, hold +0.60 to +6.3 ps).
-Run 6 let a second round of the ECO's hold repair go down to the ECO's own
-margin, and its first pass put two delay cells on the same input, which
-took 102.8 ps at SS where the repair's floor was 51.90 ps:
+Run 6 gave the ECO a second round of hold repair down to the ECO's own
+margin for the ends that the first could not reach. In its first pass the
+second round found no such end, but the first round, with its floor of
+51.90 ps, had put two delay cells on the same input, which took 102.8 ps
+at SS:
 
 .. code-block:: text
 
@@ -194,7 +199,8 @@ Standard-cell area                             12,688.5 um2  12,717.6 um2
 =============================================  ============  ============
 
 The run 7 figures of sign-off and of the stage check are those of run 4,
-whose final DEF run 7 gave again byte for byte but for its date line. The
+whose final DEF run 7 gave again byte for byte but for its date line, and
+the release run signoff_09 gave them again. The
 ECO of run 7 found 1,051 hold cells not needed alone in its first pass
 and removed 777 of them, 40 more in its last pass, and put in 60, all
 above its setup floor:
