@@ -166,9 +166,11 @@ power stays 0.09 mW above release 1.3's.
 
 CI (``make ci`` through ``.ci/run``, on a clean clone with an empty HOME)
 passed 28 of 28 steps on commit ``8d8492f`` in 47 min 13 s, beside the
-release run, the spare reach check and its failing copy among them. The
-commits after it change records, documents and the routed picture, and
-add and take out the recovery with its views.
+release run, the spare reach check and its failing copy among them, and
+again on commit ``55afeb6`` in 43 min 7 s. The commits after ``8d8492f``
+change records, documents and the routed picture, and add and take out
+the recovery with its views, so that the flow's files are those of
+``8d8492f``.
 
 1.5 Open and not checked
 ------------------------
