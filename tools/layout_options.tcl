@@ -2,9 +2,14 @@
 # layout_options.tcl : laypnr options that the flow scripts pass on
 # ===========================================================================
 
-# Clock tree: buffers only, and a bound on skew, without which the tree
-# builder spends skew on timing.
-set ::tree_options {-no_inverters -max_skew 20}
+# Stage setup repair changes only the cells of failing paths, each change
+# timed, so that the threshold mix follows from those paths.
+set ::setup_repair_options {-few_cells}
+
+# The clock trunk's nets keep to the given layers.
+proc keep_to_layers {nets layers} {
+    set_net_routing -layers $layers {*}$nets
+}
 
 # Hold repair leaves ends that already meet the margin alone. Without this,
 # global route's repair padded 1,247 buffers onto ends that met it, for 15
