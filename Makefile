@@ -153,10 +153,11 @@ $(PLACE_ODB): $(PLACE_DIR)/inputs.sha256
 # ===========================================================================
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_ODB) FORCE
-	$(call stamp,$(SETUP_TCL) $(PLACE_ODB) $(FUNC_SDC) $(LAYER_RC) $(MARGINS) flow/cts.tcl flow/skew.tcl flow/port_hold.tcl $(LAYOUT_OPTIONS_TCL),$(LAYOUT_VERSION))
+	$(call stamp,$(SETUP_TCL) $(PLACE_ODB) $(FLOORPLAN_DIR)/slices.txt $(FUNC_SDC) $(LAYER_RC) $(MARGINS) flow/cts.tcl flow/skew.tcl flow/clock_levels.tcl flow/port_hold.tcl $(LAYOUT_OPTIONS_TCL),$(LAYOUT_VERSION))
 
 $(CTS_ODB): $(CTS_DIR)/inputs.sha256
-	OUT_DIR=$(@D) PLACE_ODB=$(PLACE_ODB) SKEW_TCL=flow/skew.tcl PORT_HOLD_TCL=flow/port_hold.tcl \
+	OUT_DIR=$(@D) PLACE_ODB=$(PLACE_ODB) SLICES_FILE=$(FLOORPLAN_DIR)/slices.txt SKEW_TCL=flow/skew.tcl \
+	    CLOCK_LEVELS_TCL=flow/clock_levels.tcl PORT_HOLD_TCL=flow/port_hold.tcl \
 	    $(call run_layout,$(@D)/cts.log,flow/cts.tcl)
 
 # ===========================================================================

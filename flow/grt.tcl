@@ -105,7 +105,7 @@ report_worst_slack -min >> $out_dir/routed_wns.txt
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::setup_margin(grt)
+repair_timing -setup -setup_margin $::setup_margin(grt) {*}$::setup_repair_options
 add_input_hold_allowance fast
 add_macro_hold_allowance
 unset_dont_use $::hold_cells
