@@ -136,7 +136,7 @@ are the testbench's ``+test=`` names.
 ----------------
 
 The clock gating of release 1.2 changed the clock structure, so plan
-section 11.1, the gating table and the gated RTL were read again against
+section 11.1 (now 11.6), the gating table and the gated RTL were read again against
 the release 1.2 layout (gating run 4) in the same way. No gate misses a
 load of the ungated RTL, no enable comes from the other clock domain, and
 no gate endangers scan or the read-back. Three faults were found, and each
@@ -159,7 +159,7 @@ was fixed in release 1.3.
        to 188 um and the slot, bin and half registers at 284 to 325 um, so
        one gated branch spanned 270 um with 20 buffers in 5 levels. The
        clock reached that gate 156 ps before its last register, against the
-       30 to 60 ps of plan 11.1, and its enable comes from the port
+       30 to 60 ps of plan 11.1 (now 11.6), and its enable comes from the port
        registers, sign-off's critical ends.
      - low
      - ``drop_count`` has a gate of its own (enable ``reset | drop``), and
@@ -176,7 +176,7 @@ was fixed in release 1.3.
        runs since the first release run of release 1.3 found them never
        open (run record Sign-off 08)
    * - G2
-     - Plan 11.1 based the enables' timing on at most four levels of logic
+     - Plan 11.1 (now 11.6) based the enables' timing on at most four levels of logic
        from registers, but lane 1 queue entry 1's enable ran through six
        cells from ``write_pointer[2]``, the ``u_known_gate`` enables five
        from the lane's mode, lane 3's ``u_trunc_gate`` five from the
@@ -186,7 +186,7 @@ was fixed in release 1.3.
      - The queue entries' gates open on the registered write pointer alone,
        ``(push_low | push_high) & (write_pointer == entry | write_pointer ==
        entry - 1 mod 7)``, with each entry's own load condition inside the
-       gate. Plan 11.1 now states the rule that the gating slack supports.
+       gate. Plan 11.6 now states the rule that the gating slack supports.
      - ``make gating-depth``: 220 of 476 gates deeper than four levels on
        release 1.2, 204 of 480 on release 1.3, of which 199 are release
        1.1's configuration and table gates; lane 1 queue entry 1's enable

@@ -390,7 +390,7 @@ back to back at the full stream rate, in mode ``func`` at TT. It read the
 power below for run signoff_09, beside release 1.2's (run signoff_07) and
 release 1.3's (run signoff_08). The activity comes from a run without cell
 delays, so glitch power is left out. Release 1.2 gates the clocks of 12,734
-of the 14,785 registers (plan, section 11.1), and release 1.3 splits and
+of the 14,785 registers (plan, section 11.6), and release 1.3 splits and
 moves some of those gates and adds four. The workload is the same in the
 three runs.
 

@@ -652,14 +652,200 @@ and the floorplan check's limit of 63.8%.
 11. Clocking
 ============
 
-``clk_core`` and ``clk_fabric`` each have a tree of buffers and inverters of
-x4 and up, with wires estimated on M5. The macros' clock pins are balanced
-with the flip-flops, and core-domain skew across flip-flops, gated
-flip-flops and macro clock pins must stay within 60 ps at every corner.
-Clock gates stand only in the ``clock_gate`` wrapper, with their test enable
-on ``scan_en``, so every gate is transparent in shift mode.
+``clk_core`` and ``clk_fabric`` enter at the middle and the upper quarter of
+the west edge (section 10). Every cell on a clock net is a buffer or
+inverter of x4 and up, or a clock gate. Core-domain skew across
+flip-flops, gated flip-flops and macro clock pins must stay within 60 ps at
+every corner, and the registers on port paths within 30 ps of their mean.
+Clock gates stand only in the ``clock_gate`` wrapper, with their test
+enable on ``scan_en``, so every gate is transparent in shift mode.
 
-11.1 Clock gating
+The core clock reaches 14,674 sinks in a strip 389 um long and 78 um high:
+480 gates, 1,940 free-running flip-flops and 30 macro clock pins, and
+12,734 flip-flops behind the gates. A trunk along the strip's long axis
+carries it to taps in every slice, and local trees below the taps reach
+the gates, the macros' clock pins and the free-running registers. The
+clock tree stage (``flow/cts.tcl``) builds both from the placed design and
+finds every object by query. No later repair sizes, moves or buffers a
+tree cell or gate. The layout tool's tree builder is not used.
+
+11.1 Trunk
+----------
+
+The trunk runs along the centre line of the core (y = 38.9 um). A root
+inverter beside the port and three inverters at thirds of the way carry
+the edge 192 um to the middle of the strip. From there the trunk branches
+as a binary tree of equal arms, a quarter of the core's width (96.7 um) to
+the first branch points and an eighth (48.3 um) to the four second branch
+points. Every second branch point is therefore six inverters and about
+337 um of wire from the port, and the even count keeps the edge's polarity. The
+ten trunk cells are INVx13 in SLVT, the fastest inverter of the kit, which
+took 22 ps off the insertion delay at SS against LVT.
+
+The trunk's nets keep to M6 and M7, at double width on those layers and at
+double spacing on M4 to M7 (rule ``clock_trunk``). Double width halves a
+net's resistance, and double spacing keeps the coupling of switching
+neighbours off the clock's edge. The taps' nets take the same rule.
+
+The tree has eight ends, an eighth of the core's width apart, one on each
+side of each second branch point. An end serves the sinks of the slice
+that holds it near it. A slice that holds no end takes the nearest end of
+a slice that holds two, and a slice with one end has it at its middle, so
+that every slice has at least one tap of its own. The regions that result
+on the release netlist are given below.
+
+=================  ==================  ===============  ===================
+Region             Slice               End at x (um)    Branch point (um)
+=================  ==================  ===============  ===================
+``west_0``         west end            9.1              49.4
+``lane0_0``        lane 0              48.5             49.4
+``lane1_0``        lane 1              111.4            146.1
+``centre_west_0``  centre, west half   172.6            146.1
+``centre_east_0``  centre, east half   232.2            242.7
+``lane2_0``        lane 2              266.9            242.7
+``lane2_1``        lane 2              315.2            339.4
+``lane3_0``        lane 3              356.3            339.4
+=================  ==================  ===============  ===================
+
+Each region's drivers and buffered gates (section 11.2) share its taps, up
+to eight loads to a tap. A tap is a buffer at the centre of its loads, fed
+from the region's second branch point. Buffers in place of inverters keep
+the branch points' loads light (2.4 fF a tap against 7.8 fF for an
+INVx13).
+
+11.2 Local trees
+----------------
+
+Below its tap, every register is three cells from the tap: a driver, a
+gate or level-1 buffer, and a leaf. The groups and cells of each level are
+given below.
+
+=====================  ================================================  ==================
+Level                  Group                                             Cell
+=====================  ================================================  ==================
+Leaf, free registers   24 registers, 40 um of half perimeter at most     ``BUF`` x4 to x24
+Leaf, gated registers  32 registers of one gate, 40 um                   ``BUF`` x4 to x24
+Level-1                6 leaves, 40 um                                   ``BUF`` x4 to x24
+Gate                   the leaves of its own registers                   ``ICG`` x2 to x5
+Driver                 gates and level-1 buffers, 35 fF, 60 um           ``BUF`` x4 to x24
+Macro buffer           one macro clock pin, fed from the nearest driver  ``BUF`` x4 to x24
+=====================  ================================================  ==================
+
+A group is halved at the median of its longer side until it meets its
+limits, and its cell stands at its centre. Each cell is sized to its load
+at 2.5 fF for each unit of drive, so that the cells of one level have
+about the same delay. The tree below the trunk is LVT.
+
+Each gate drives the leaves of its own registers. ICGx3 to ICGx5 load the
+clock no more than the wrapper's ICGx2, so every gate is sized to its
+leaves. A gate over 10 um from its leaves' centre moves there if its
+enable, timed with ideal clocks before the tree, keeps the 50 ps gating
+margin after the gate's lead on its registers (100 ps) and 1 ps for each
+um of the move. These allowances are what the event sequencer's gate lost
+when moved 209 um, 315 ps in all. Otherwise the gate stays beside its
+enable logic. A gate whose leaves need more than ICGx5 drives them through
+a buffer of its own and hangs from a tap directly, which makes up for the
+buffer's level. The buffer stands beside a gate that stayed, so that it
+drives the long wire, and at the leaves' centre otherwise. A gate over
+100 um from its leaves, or whose leaves spread over 80 um, drives them
+through two levels of buffers, one for each 40 um group, and hangs from
+the second branch point, two levels above the other gates.
+
+No gate is copied. Release 1.4's tree builder made 2,290 copies of the
+gates' buffers, which served as the gated branches' leaves. The planned
+gated leaves take their place, and no copies are kept.
+
+A macro clock pin loads its buffer as much as a leaf's 24 registers, and
+the buffer stands at the macro's edge, away from the level-1 buffers. Fed
+from a level-1 net it came out 25 ps late at its largest size, so it is
+fed from the nearest driver of its region, a level higher, and sized down.
+
+The fabric clock's 111 registers all lie in the west end. A root buffer at
+its port drives their local tree of drivers, level-1 buffers and leaves.
+
+11.3 Balance
+------------
+
+Regions differ threefold in the density of their sinks, so cells of one
+level carry different loads and wires. Once the tree is built and
+legalized, each level in turn is sized a step at a time until the mean
+arrival at the registers below each cell lies within 3 ps of the level's
+mean at SS: taps in four rounds, then drivers, gates, level-1 buffers and
+gates' buffers in three, and leaves and macro buffers in six.
+
+11.4 Input capture registers
+----------------------------
+
+The port budgets count from the register nearest the mean clock arrival.
+The 698 registers that the data inputs reach take leaves of their own,
+which the balance sets 5 ps before the registers' mean at SS. Each input's
+hold therefore starts from a capture clock that is early against the
+budgets' reference register, whether the register is gated or not, so an
+input needs a hold cell only where its own path is shorter than the hold
+uncertainty less the lead. The lead stays well inside the 30 ps that the
+port registers may spread.
+
+11.5 Insertion delay, skew and power
+------------------------------------
+
+The delay of each level follows from the kit's Liberty views and the
+flow's layer values. The timer computes it on the placed design with the
+tree built as planned, at the clock tree stage of run clock_01. The
+figures below are mean arrivals of the core clock's rising edge in ps,
+midway between early and late, at the output of each level.
+
+=================================  ===========  ===========  ===========
+Output of                          SS           TT           FF
+=================================  ===========  ===========  ===========
+Root (port driver and root)        20.7         14.9         11.8
+Third feed inverter, at the middle 96.1         79.8         72.3
+First branch points                131.6        110.7        100.8
+Second branch points               159.1        133.8        122.0
+Taps                               213.9        175.2        155.8
+Drivers                            257.2        206.4        180.1
+Gates                              288.6        228.4        196.7
+Level-1 buffers                    290.8        230.5        199.0
+Leaves                             327.8        257.4        220.0
+Register and macro clock pins      330.6        259.6        222.0
+Spread over those pins             48.5         46.8         48.5
+=================================  ===========  ===========  ===========
+
+The plan's insertion delay at the ``clk_core`` port registers is the mean
+over all core registers at each corner: 331 ps at SS, 260 ps at TT
+and 222 ps at FF. The trunk is estimated on M5 here, and routed on M6
+and M7 at double width it is faster, so the release layout may come in
+below these figures.
+
+The skew budget splits the 60 ps as follows at SS. The clock tree stage
+of run clock_01 already spends 3.5 ps of the margin.
+
+=========================================  ==========  ================
+Part                                       Budget      Clock tree stage
+=========================================  ==========  ================
+Trunk, from the port to the branch points  15 ps       10.8 ps
+Taps and local trees                       30 ps
+Trunk, taps and local trees                45 ps       48.5 ps
+Routing and extraction                     10 ps
+Margin                                     5 ps
+Total                                      60 ps
+=========================================  ==========  ================
+
+Routing and extraction added 8.4 ps to the spread of release 1.4's tree.
+The leaves drive 24 or 32 registers at most, and sign-off holds the slew at
+the clock pins to 60 ps at TT.
+
+The clock network's power is predicted from the placed design at TT with
+the timer's default activity for both release 1.4's tree and the planned
+one, and scaled to the workload by release 1.4's sign-off figure.
+
+================================  ==============  ===============  ==========
+Clock network                     Release 1.4     Planned          Ratio
+================================  ==============  ===============  ==========
+Default activity, tree stage      12.7 mW         9.2 mW           0.73
+Workload, sign-off                8.18 mW         5.9 mW           0.73
+================================  ==============  ===============  ==========
+
+11.6 Clock gating
 -----------------
 
 Release 1.1 gated the calculator's table entries and the configuration
@@ -820,7 +1006,7 @@ read two core cycles later         started at a bin table's read data, whose
 Clock gates on every register      Sign-off's power check on release 1.1
 bank of 8 or more that loads       (run signoff_06): 166.6 mW at the workload,
 under a condition or behind a      of which 34.5 mW logic, with 11.2 mW in the
-valid bit (section 11.1), and a    clock network and 21.5 mW in sequential
+valid bit (section 11.6), and a    clock network and 21.5 mW in sequential
 drained port register that         cells, nearly all of it clocking 12,583
 follows the calculator on its      registers that kept their value through
 ``in_update`` edge                 feedback multiplexers

@@ -237,7 +237,7 @@ The stub writers' drop count and stage   review finding G1 (plan review, section
 address on gates of their own            1.1)
 Queue entries' gates open on the         review finding G2
 registered write pointer, and plan
-11.1 states a timing rule for enables
+11.6 states a timing rule for enables
 Capture words held in front of their     review finding G3
 bin tables, with a floorplan check item
 The register bridge's long table         the largest class of correlation misses of
@@ -424,7 +424,7 @@ recovery. The changes are listed below, each with its reason.
 Change                                   Reason
 =======================================  ==============================================
 Clock gates on every bank of 8           the power report of release 1.1 (plan,
-registers or more that loads under a     sections 11.1 and 14)
+registers or more that loads under a     sections 11.6 and 14)
 condition or behind a valid bit, 277
 new gates over 10,536 registers
 Macro leaf buffers fed where the         behind the gates, the nearest free flop no
@@ -448,7 +448,7 @@ so the workload of both power figures is the same.
 
 The figures below are sign-off's power check at the workload, in mW, for
 release 1.1 (run signoff_06), the plan's estimate before the first gated
-layout (plan, section 11.1) and release 1.2 (run signoff_07). Areas are in
+layout (plan, section 11.6) and release 1.2 (run signoff_07). Areas are in
 um2 and counts are of the synthesized netlist.
 
 =============================  ============  ==========  ============

@@ -11,7 +11,7 @@ Gating 01: the gated layouts of release 1.2
 
 Release 1.1 drew 34.5 mW of logic power at the workload (run signoff_06),
 nearly all of it in clocking registers that loaded through feedback
-multiplexers. The gating plan of the specification (plan, section 11.1)
+multiplexers. The gating plan of the specification (plan, section 11.6)
 put a clock gate on each bank of 8 registers or more that loads under a
 condition or behind a valid bit: 277 new gates over 10,536 registers,
 476 gates in all. Four layouts were made from the gated RTL, each by the

@@ -124,7 +124,7 @@ mean of early and late. The review's figure of 156 ps came from the clock
 tree log of gating run 4, which the report does not reproduce exactly. On
 run 2, 51 gates still lead their registers by more than 60 ps, because
 every gated branch has two or three levels of buffers below its gate, so
-plan 11.1 now states a rule of timing: every enable keeps 50 ps of setup
+plan 11.6 now states a rule of timing: every enable keeps 50 ps of setup
 slack at SS. The least slack moved to lane 3's queue entries 0 and 6
 (+71.50 and +72.29 ps), whose paths were not looked into.
 Of the 204 deep enables, 199 are release 1.1's configuration and table
