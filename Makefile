@@ -286,7 +286,7 @@ $(VIEWS_DIR)/views.done: $(FINAL_ODB) $(FINAL_GDS) $(VIEW_SDCS) flow/extract.tcl
 	for mode in $(VIEW_MODES); do \
 	    for corner in $(VIEW_CORNERS); do \
 	        OUT_DIR=$(@D) FINAL_ODB=$(FINAL_ODB) SPEF_FILE=$(VIEW_SPEF) VIEW_SDC=$(VIEWS_DIR)/$(TOP)_$$mode.sdc \
-	            SKEW_TCL=flow/skew.tcl MODE=$$mode CORNER=$$corner \
+	            MODE_SDC=constraints/$$mode.sdc SKEW_TCL=flow/skew.tcl MODE=$$mode CORNER=$$corner \
 	            $(call run_layout,$(@D)/views_$${mode}_$$corner.log,flow/views.tcl); \
 	    done; \
 	done

@@ -32,18 +32,35 @@ read_spef $env(SPEF_FILE)
 
 set name ${top}_${mode}_$corner
 write_timing_model -library_name $name $out_dir/$name.lib
+
+# The clock trees are the same in both modes. Their spread comes from the
+# functional sessions, timed as the model sees the clock pins.
+if {$mode eq "func"} {
+    source $env(SKEW_TCL)
+    write_clock_spread clk_core $corner $out_dir/skew_$corner.txt
+}
+
+# ===========================================================================
+# Slack
+# ===========================================================================
+
+# The slack is timed with the mode's port drivers, which the model leaves
+# out. Without them an input's data arrives up to 5 ps early, and hold at
+# FF read 1.8 ps below sign-off's on a path from proj0_ready.
+set constraints [open $env(MODE_SDC)]
+foreach line [split [read $constraints] \n] {
+    if {[regexp {^set_driving_cell} $line]} {
+        eval $line
+    }
+}
+close $constraints
+read_spef $env(SPEF_FILE)
+
 report_worst_slack -max -digits 2 > $out_dir/slack_${mode}_$corner.txt
 report_worst_slack -min -digits 2 >> $out_dir/slack_${mode}_$corner.txt
 
-# The clock trees are the same in both modes. Their spread and the
-# corner-free views come from the functional sessions, the latter from the
-# slow corner's.
-if {$mode ne "func"} {
-    exit
-}
-source $env(SKEW_TCL)
-write_clock_spread clk_core $corner $out_dir/skew_$corner.txt
-if {$corner ne "SS"} {
+# The corner-free views come from the slow functional session.
+if {$mode ne "func" || $corner ne "SS"} {
     exit
 }
 
