@@ -322,7 +322,8 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 # and each runs whatever the others gave.
 PROJECT_CHECKS := equiv check-floorplan check-pins check-spares check-spare-reach check-scan check-vt check-skew \
                   check-clock-cells check-gating four-state ir ir-reproduce \
-                  check-readback-proof check-lane-cut-proof check-tag-hold-proof check-views check-correlation
+                  check-readback-proof check-lane-cut-proof check-tag-hold-proof check-views check-view-latency \
+                  check-correlation
 
 signoff: $(VIEWS_DIR)/views.done $(NETLIST)
 	status=0; \

@@ -507,3 +507,55 @@ check-views-fails: $(VIEW_CHECK_DIR)/ports_func_SS.tsv $(VIEW_CHECK_DIR)/slack_f
 	grep -q '^    fault: M3: .* of the core is open' $(VIEW_BAD)/report.txt && \
 	grep -q '^    fault: tpar_ready setup: model' $(VIEW_BAD)/report.txt
 	@echo "check-views-fails: the moved pin, the open M3 and the short setup were found"
+
+# ===========================================================================
+# Clock insertion of the timing models
+# ===========================================================================
+
+LATENCY_DIR     := $(VIEW_CHECK_DIR)/latency
+LATENCY_BAD     := $(LATENCY_DIR)/bad
+LATENCY_SIGNOFF := $(patsubst %/,%,$(dir $(SIGNOFF_REPORT)))
+
+# view_latency VIEWS SIGNOFF_FOLDER
+view_latency = python3 checks/view_latency.py --top $(TOP) --views $(1) --signoff $(2) \
+    --mode $(firstword $(VIEW_MODES)) --other-modes $(wordlist 2,$(words $(VIEW_MODES)),$(VIEW_MODES))
+
+.PHONY: check-view-latency check-view-latency-fails
+
+# The views and sign-off's folder are read as they stand, as in check-views.
+check-view-latency:
+	@mkdir -p $(LATENCY_DIR)
+	$(call view_latency,$(VIEWS_DIR),$(LATENCY_SIGNOFF)) | tee $(LATENCY_DIR)/report.txt
+
+# A copy of the views whose fast functional model has lost the type line of
+# clk_core's max_clock_tree_path, one whose typical models are the slow
+# ones, and a copy of sign-off's folder whose fast timing is cut short must
+# each fail, the first and last as unread.
+check-view-latency-fails:
+	@rm -rf $(LATENCY_BAD)
+	@mkdir -p $(LATENCY_BAD)/dropped $(LATENCY_BAD)/slow
+	cp $(VIEWS_DIR)/$(TOP)_*_*.lib $(LATENCY_BAD)/dropped/
+	sed -i '/pin("clk_core")/,/pin("clk_fabric")/{/timing_type : max_clock_tree_path;/d}' \
+	    $(LATENCY_BAD)/dropped/$(TOP)_func_FF.lib
+	test $$(diff $(VIEWS_DIR)/$(TOP)_func_FF.lib $(LATENCY_BAD)/dropped/$(TOP)_func_FF.lib | grep -c '^<') -eq 1
+	cp $(VIEWS_DIR)/$(TOP)_*_*.lib $(LATENCY_BAD)/slow/
+	for mode in $(VIEW_MODES); do cp $(VIEWS_DIR)/$(TOP)_$${mode}_SS.lib $(LATENCY_BAD)/slow/$(TOP)_$${mode}_TT.lib; done
+	for corner in $(VIEW_CORNERS); do mkdir -p $(LATENCY_BAD)/cut/timing/func/$$corner; done
+	ln -s $(abspath $(SIGNOFF_REPORT)) $(LATENCY_BAD)/cut/report.json
+	for corner in SS TT; do \
+	    ln -s $(abspath $(LATENCY_SIGNOFF))/timing/func/$$corner/sta.tsv $(LATENCY_BAD)/cut/timing/func/$$corner/; \
+	done
+	sed '$$d' $(LATENCY_SIGNOFF)/timing/func/FF/sta.tsv > $(LATENCY_BAD)/cut/timing/func/FF/sta.tsv
+	for copy in dropped:$(LATENCY_BAD)/dropped:$(LATENCY_SIGNOFF) slow:$(LATENCY_BAD)/slow:$(LATENCY_SIGNOFF) \
+	            cut:$(VIEWS_DIR):$(LATENCY_BAD)/cut; do \
+	    IFS=: read name views signoff <<< "$$copy"; \
+	    status=0; $(call view_latency,$$views,$$signoff) > $(LATENCY_BAD)/$$name.txt || status=$$?; \
+	    grep -E 'fault|cannot run|FAIL' $(LATENCY_BAD)/$$name.txt; \
+	    test $$status -eq 1 || exit 1; \
+	done
+	grep -q '^view latency: cannot run: .*/$(TOP)_func_FF\.lib: clk_core has no max_clock_tree_path$$' \
+	    $(LATENCY_BAD)/dropped.txt
+	grep -q '^    fault: clk_core min_clock_tree_path: SS .* ps, not falling from SS to FF$$' $(LATENCY_BAD)/slow.txt
+	grep -q '^    fault: clk_core max_clock_tree_path: SS .* ps, not falling from SS to FF$$' $(LATENCY_BAD)/slow.txt
+	grep -q '^view latency: cannot run: .*/FF/sta\.tsv is cut short$$' $(LATENCY_BAD)/cut.txt
+	@echo "check-view-latency-fails: the model without max_clock_tree_path, the slow models at TT and the cut timing were found"
