@@ -107,7 +107,7 @@ Clock           func        shift      Uncertainty      Port registers
 ==============  ==========  =========  ===============  =================
 
 The port budgets of section 4 count from the mean clock arrival at the
-block's port registers. The chip's tree should therefore treat each clock
+block's flip-flops. The chip's tree should therefore treat each clock
 pin as a sink with that insertion delay, so that the chip's registers at
 the ports are clocked together with the block's. Any difference between
 the two counts against the budget. Sign-off gave the figures below, in ps.
@@ -115,18 +115,20 @@ the two counts against the budget. Sign-off gave the figures below, in ps.
 ============================================  =======  =======  =======
 Figure                                        SS       TT       FF
 ============================================  =======  =======  =======
-Mean arrival, ``clk_core`` port registers     365.6    280.7    232.1
+Mean arrival, ``clk_core`` flip-flops         365.6    280.7    232.1
 Port register skew, ``clk_core``              24.3     18.3     15.8
-Mean arrival, ``clk_fabric`` port registers   76.8     57.9     47.2
+Mean arrival, ``clk_fabric`` flip-flops       76.8     57.9     47.2
 Port register skew, ``clk_fabric``            1.1      1.0      1.0
 Core-domain skew, project's check             49.9     40.2     36.8
 ============================================  =======  =======  =======
 
 The core-domain skew covers every flip-flop and macro clock pin of
 ``clk_core``, gated or not, against the specification's 60 ps. The worst
-clock slew was 34.9 ps at TT. The models' clock insertion delays have not
-been compared with the block (hand-off views, section 7), so the chip should use this
-table.
+clock slew was 34.9 ps at TT. The mean arrivals include the driver that
+the SDC places at each clock port, which the chip's own tree replaces
+(26.6, 15.7 and 10.0 ps for ``clk_core`` at SS, TT and FF). The models'
+insertion delays start at the pin, and are compared with these figures in
+the hand-off views, section 7.
 
 3. Resets
 =========
