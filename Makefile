@@ -287,7 +287,7 @@ $(VIEWS_DIR)/views.done: $(FINAL_ODB) $(FINAL_GDS) $(VIEW_SDCS) flow/extract.tcl
 	for mode in $(VIEW_MODES); do \
 	    for corner in $(VIEW_CORNERS); do \
 	        OUT_DIR=$(@D) FINAL_ODB=$(FINAL_ODB) SPEF_FILE=$(VIEW_SPEF) VIEW_SDC=$(VIEWS_DIR)/$(TOP)_$$mode.sdc \
-	            SKEW_TCL=flow/skew.tcl MODE=$$mode CORNER=$$corner \
+	            MODE_SDC=constraints/$$mode.sdc SKEW_TCL=flow/skew.tcl MODE=$$mode CORNER=$$corner \
 	            $(call run_layout,$(@D)/views_$${mode}_$$corner.log,flow/views.tcl); \
 	    done; \
 	done
@@ -323,7 +323,8 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 # and each runs whatever the others gave.
 PROJECT_CHECKS := equiv check-floorplan check-pins check-spares check-spare-reach check-scan check-vt check-skew \
                   check-clock-cells check-gating four-state ir ir-reproduce \
-                  check-readback-proof check-lane-cut-proof check-tag-hold-proof check-views check-correlation
+                  check-readback-proof check-lane-cut-proof check-tag-hold-proof check-views check-view-latency \
+                  check-correlation
 
 signoff: $(VIEWS_DIR)/views.done $(NETLIST)
 	status=0; \
