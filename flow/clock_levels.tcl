@@ -39,6 +39,28 @@ proc write_clock_levels {corners file} {
     set sinks [concat $sinks [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter is_clock]]
     dict set outputs sinks [lmap pin $sinks {get_full_name $pin}]
 
+    # Port registers: those that the data inputs reach and those that
+    # drive the outputs, on the core clock
+    set core {}
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        dict set core [get_full_name $pin] 1
+    }
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk_core clk_fabric scan_en rst_core_n rst_fabric_n}} {
+            lappend inputs $port
+        }
+    }
+    set ends [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                     [get_fanin -to [all_outputs] -startpoints_only -flat]]
+    set ports {}
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $ends] -filter is_register_clock] {
+        if {[dict exists $core [get_full_name $pin]]} {
+            dict set ports [get_full_name $pin] 1
+        }
+    }
+    dict set outputs port-registers [dict keys $ports]
+
     set out [open $file w]
     puts $out [format "%-6s %-13s %6s %8s %8s %8s" corner level cells earliest mean latest]
     foreach corner $corners {
