@@ -211,23 +211,39 @@ puts "cts: [dict size $port_registers] registers capture the data inputs"
 # ===========================================================================
 
 # Each gate drives the leaves of its own registers and is sized to them,
-# since ICGx3 to ICGx5 load the clock no more than ICGx2. A gate over
-# 10 um from its leaves' centre moves there if its enable, timed here with
-# ideal clocks, keeps the 50 ps gating margin after the gate's lead on its
-# registers (100 ps) and 1 ps for each um of the move. These are what the
-# event sequencer's gate lost when moved 209 um: 315 ps in all. A gate that
-# stays has its buffer, where it needs one, beside it to drive the long
-# wire, and one over 100 um from its leaves hangs from the trunk's branch
-# point, a level above the taps, for that wire's delay. A gate whose leaves, with the
-# wire to them, need more than ICGx5 drives them through a buffer of its
-# own at their centre and hangs from a tap, a level above the other gates.
+# since ICGx3 to ICGx5 load the clock no more than ICGx2. A gate whose
+# leaves, with the wire to them, need more than ICGx5 drives them through a
+# buffer of its own at their centre and hangs from a tap, a level above the
+# other gates, and is sized for the wire to its buffer. A gate too far for
+# ICGx5 to drive that wire has the buffer beside it, driving the long wire
+# in its place, and one over 100 um from its leaves hangs from the trunk's
+# branch point, a level above the taps, for that wire's delay.
+#
+# A gate over 10 um from its leaves' centre moves there if its enable,
+# timed here with ideal clocks, keeps the 50 ps gating margin after the
+# gate's lead on its registers and 1 ps for each um of the move. The lead
+# is 110 ps at SS, and 160 ps for a gate with a buffer, which hangs a level
+# higher. The event sequencer's gate lost 315 ps when moved 209 um, a
+# table entry's gate 148 ps when moved 42 um, and lane 3's truncation gate
+# 202 ps when moved 42 um with its buffer.
 estimate_parasitics -placement
-set gating_allowance 150
+set gating_allowance 160
+set buffered_allowance 210
 set gated_leaves 0
 set moved        {}
 set far_gates    {}
 set far_gate     100
 set buffered_gates {}
+
+proc gate_size {load} {
+    foreach size $::gate_sizes {
+        if {$size * $::load_per_drive >= $load} {
+            return $size
+        }
+    }
+    return ""
+}
+
 foreach gate [$block getInsts] {
     set master [[$gate getMaster] getName]
     if {![string match ICG* $master]} continue
@@ -243,21 +259,20 @@ foreach gate [$block getInsts] {
     lassign [pin_place [$gate findITerm CLK]] gate_x gate_y
     set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
     set enable_slack [get_property [get_pins [$gate getName]/ENA] slack_max]
-    if {$distance > 10 && $enable_slack > $::gating_allowance + 1.0 * $distance} {
+    set allowance [expr {[gate_size [group_load $leaves]] eq "" ? $buffered_allowance : $gating_allowance}]
+    if {$distance > 10 && $enable_slack > $allowance + 1.0 * $distance} {
         $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         dict set moved $gate 1
+        set distance 0
     }
-    set load [group_load [concat $leaves [list [concat {{}} [pin_place [$gate findITerm GCLK]] 0]]]]
-    set size ""
-    foreach candidate $gate_sizes {
-        if {$candidate * $load_per_drive >= $load} {
-            set size $candidate
-            break
-        }
-    }
+
+    set size [gate_size [group_load [concat $leaves [list [concat {{}} [pin_place [$gate findITerm GCLK]] 0]]]]]
     if {$size eq ""} {
-        if {$distance > 10 && ![dict exists $moved $gate]} {
+        set wire [expr {[dict get $sink_load DRIVER] + $wire_load * $distance}]
+        set size [gate_size $wire]
+        if {$size eq ""} {
             lassign [pin_place [$gate findITerm GCLK]] x y
+            set size [lindex $gate_sizes 0]
             if {$distance > $far_gate} {
                 dict set far_gates [$gate getName] 1
             }
@@ -265,7 +280,6 @@ foreach gate [$block getInsts] {
         set buffer [new_cell gated_clock_driver_[$gate getId] [buffer_for [group_load $leaves]] $x $y]
         drive $buffer [lmap leaf $leaves {lindex $leaf 0}]
         set leaves [list [list [$buffer findITerm A] $x $y 0]]
-        set size [lindex $gate_sizes 0]
         dict set buffered_gates [$gate getName] 1
     }
     $gate swapMaster [[ord::get_db] findMaster [regsub {ICGx[0-9]+_} $master "ICGx${size}_"]]
@@ -558,8 +572,8 @@ set_propagated_clock [all_clocks]
 source $env(LAYER_RC_TCL)
 set_wire_rc -clock -layer M5
 
-proc rising_mid {pin} {
-    with_output_to_variable text {report_arrival -scene slow -digits 2 $pin}
+proc rising_mid {pin {scene slow}} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 2 $pin}
     if {![regexp {\(clk_\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
         error "cts: no rising clock arrival at [get_full_name $pin]"
     }
@@ -596,8 +610,8 @@ proc sinks_below {inst limit} {
     return $sinks
 }
 
-proc mean_below {inst} {
-    set arrivals [lmap sink [sinks_below $inst 24] {rising_mid [get_pins $sink]}]
+proc mean_below {inst {scene slow}} {
+    set arrivals [lmap sink [sinks_below $inst 24] {rising_mid [get_pins $sink] $scene}]
     expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
@@ -611,26 +625,38 @@ proc step_size {inst sizes prefix step} {
     return 1
 }
 
+# A cell's error is the mean of its offsets from the level's mean at SS
+# and at FF, the latter scaled to SS, since wire-heavy branches that meet
+# the mean at SS fall late at FF.
 proc trim {label cells sizes prefix rounds} {
     for {set round 1} {$round <= $rounds} {incr round} {
         estimate_parasitics -placement
-        set means {}
+        set slow {}
+        set fast {}
         foreach cell $cells {
-            dict set means $cell [mean_below $cell]
+            dict set slow $cell [mean_below $cell slow]
+            dict set fast $cell [mean_below $cell fast]
         }
-        set values [dict values $means]
-        set target [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set slow_target [expr {[tcl::mathop::+ {*}[dict values $slow]] / [dict size $slow]}]
+        set fast_target [expr {[tcl::mathop::+ {*}[dict values $fast]] / [dict size $fast]}]
+        set scale [expr {$slow_target / $fast_target}]
+        set errors {}
         set changed 0
-        dict for {cell mean} $means {
-            set aim [expr {[dict exists $::port_leaves $cell] ? $target - $::port_lead : $target}]
-            if {$mean > $aim + $::trim_tolerance} {
+        foreach cell $cells {
+            set error [expr {(([dict get $slow $cell] - $slow_target)
+                              + ([dict get $fast $cell] - $fast_target) * $scale) / 2}]
+            if {[dict exists $::port_leaves $cell]} {
+                set error [expr {$error + $::port_lead}]
+            }
+            lappend errors $error
+            if {$error > $::trim_tolerance} {
                 incr changed [step_size $cell $sizes $prefix 1]
-            } elseif {$mean < $aim - $::trim_tolerance} {
+            } elseif {$error < -$::trim_tolerance} {
                 incr changed [step_size $cell $sizes $prefix -1]
             }
         }
-        puts [format "cts: trim %-12s round %d: %.1f to %.1f ps about %.1f, %d resized" $label $round \
-            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target $changed]
+        puts [format "cts: trim %-12s round %d: %+.1f to %+.1f ps about %.1f at SS, %d resized" $label $round \
+            [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] $slow_target $changed]
     }
 }
 
