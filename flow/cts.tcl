@@ -105,6 +105,12 @@ proc group_load {items} {
     expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 3}]] + $::wire_load * $wire}
 }
 
+proc group_spread {items} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
 proc group_centre {items} {
     set count [llength $items]
     list [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / $count}] \
@@ -217,7 +223,10 @@ puts "cts: [dict size $port_registers] registers capture the data inputs"
 # other gates, and is sized for the wire to its buffer. A gate too far for
 # ICGx5 to drive that wire has the buffer beside it, driving the long wire
 # in its place, and one over 100 um from its leaves hangs from the trunk's
-# branch point, a level above the taps, for that wire's delay.
+# branch point, a level above the taps, for that wire's delay. A buffered
+# gate whose leaves spread over 120 um, such as lane 3's truncation gate
+# (57 to 221 um), drives them through a second level of buffers, one for
+# each 40 um group, and hangs from the branch point too.
 #
 # A gate over 10 um from its leaves' centre moves there if its enable,
 # timed here with ideal clocks, keeps the 50 ps gating margin after the
@@ -233,6 +242,7 @@ set gated_leaves 0
 set moved        {}
 set far_gates    {}
 set far_gate     100
+set wide_gate    120
 set buffered_gates {}
 
 proc gate_size {load} {
@@ -276,6 +286,20 @@ foreach gate [$block getInsts] {
             if {$distance > $far_gate} {
                 dict set far_gates [$gate getName] 1
             }
+        }
+        if {[group_spread $leaves] > $wide_gate} {
+            set branches {}
+            set part 0
+            foreach group [bisect $leaves 1000 $group_span] {
+                lassign [group_centre $group] group_x group_y
+                set branch [new_cell gated_clock_driver_[$gate getId]_$part [buffer_for [group_load $group]] \
+                    $group_x $group_y]
+                drive $branch [lmap leaf $group {lindex $leaf 0}]
+                lappend branches [list [$branch findITerm A] $group_x $group_y [dict get $sink_load BUF]]
+                incr part
+            }
+            set leaves $branches
+            dict set far_gates [$gate getName] 1
         }
         set buffer [new_cell gated_clock_driver_[$gate getId] [buffer_for [group_load $leaves]] $x $y]
         drive $buffer [lmap leaf $leaves {lindex $leaf 0}]
