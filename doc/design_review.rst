@@ -206,6 +206,146 @@ was fixed in release 1.3.
        its table's data pins on release 1.3, where release 1.2 had 22.8,
        103.2 and 171.0 um for tables 1 to 3 (run record Hand-off 01)
 
+1.2 Clock distribution
+----------------------
+
+Release 1.5 replaces the tree builder's clock trees with a planned trunk
+and local trees (plan section 11). Section 11 was reviewed against the
+requirements before the first layout by a reader who had no part in it and
+was given only the requirements and the plan. The reading found fourteen
+faults, which are listed below with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The requirements set their targets at SS with OCV, but the plan's
+       skew takes each arrival midway between early and late. Two
+       registers on either side of the trunk's first branch share 96.1 ps
+       of their 330.6 ps, and 5% on both unshared parts adds 23.5 ps, so
+       the plan's 48.5 ps would read 72 ps with OCV.
+     - high
+     - The 60 ps limit is read as the clock's own spread at each corner,
+       as in every release since 1.0 (plan 11.5 now says so). OCV and the
+       removal of common-path pessimism enter every setup and hold check
+       at sign-off, which is where the derates act on the data. The
+       spread with OCV is reported beside it.
+     - COVER_C1
+   * - C2
+     - The rule for moving a gate to its leaves assumed a lead of 100 ps,
+       but a gate with a buffer of its own hangs from a tap and leads its
+       registers by 117 ps, and a gate on a branch point by 172 ps. Lane
+       3's truncation gate, moved 42 um with its buffer, kept 46.2 ps of
+       enable slack against the 50 ps rule.
+     - high
+     - A gate that needs a buffer moves only with 160 ps of lead in its
+       allowance, what lane 3's truncation gate lost less its move, and
+       gates that hang from a branch point never move.
+     - COVER_C2
+   * - C3
+     - The 10 ps routing allowance comes from release 1.4's tree, whose
+       leaves stood by their registers, while the planned tree has long
+       local nets. A local net routed on M2 or M3 would take 10 to 20 ps
+       more than its estimate on M5.
+     - medium
+     - Clock nets are routed on M4 to M7 only, as in every release
+       (``set_routing_layers -clock``). The routed spread is measured
+       against the clock tree stage's.
+     - COVER_C3
+   * - C4
+     - The balance worked at SS only. Insertion scales by 0.67 from SS to
+       FF, which predicts 32.5 ps of spread at FF, not 48.5 ps: wire-heavy
+       branches balanced at SS fall late at FF.
+     - medium
+     - The balance takes the mean of each cell's offsets at SS and at FF,
+       the latter scaled to SS, and the plan gives the spread at each
+       corner.
+     - COVER_C4
+   * - C5
+     - The port registers stand at the centre, on both sides of the
+       trunk's first branch, and the plan gave no figure for their spread
+       against sign-off's window of 30 ps from their mean, which it stated
+       two ways.
+     - medium
+     - The window is stated once, and the clock level report gives the
+       port registers' spread at each corner.
+     - COVER_C5
+   * - C6
+     - An input's hold counts from the budgets' reference register's early
+       arrival and its capture register's late one, so 5% OCV adds about
+       11 ps at FF, and the 5 ps lead set at SS is about 3 ps at FF. The
+       plan's claim that a hold cell is needed only below 3 ps of input
+       path was wrong.
+     - low
+     - Plan 11.4 gives the hold requirement with OCV and no longer claims
+       to remove the inputs' hold cells. The inputs' hold cells are
+       counted at each stage.
+     - COVER_C6
+   * - C7
+     - A macro buffer fed from a driver must take 73 ps to meet the
+       registers' mean, twice a leaf stage, so it is undersized and its
+       edge slows towards the 60 ps limit at TT.
+     - medium
+     - The macro buffers keep their feed from the drivers. Their slew at
+       TT is measured at the clock tree stage and at sign-off.
+     - COVER_C7
+   * - C8
+     - The crossbar's paths from the outer bins to the lane registers pay
+       OCV on unshared clock: 23.5 ps between the centre's east half and
+       lanes 0 and 1, 17.2 ps between the centre's west half and lane 1.
+       Lane 2 hangs from two branch points, and the other lanes from one.
+     - medium
+     - No change. The crossbar paths are timed with OCV and common-path
+       pessimism removal at sign-off, and their worst slack is reported.
+     - COVER_C8
+   * - C9
+     - Leaf means within 3 ps and a 5 ps lead predict about 20 ps of
+       spread, not 48.5 ps, so the balance does not converge or cannot
+       reach some branches.
+     - medium
+     - The levels are balanced twice over, and the run record gives the
+       residual of each level and the latest and earliest branches.
+     - COVER_C9
+   * - C10
+     - The power prediction scales the default activity by release 1.4's
+       ratio, which depends on how much of the tree stands behind gates.
+     - medium
+     - The prediction stands as an estimate. Sign-off's power check gives
+       the clock network's power at the workload's activity on the
+       release layout.
+     - COVER_C10
+   * - C11
+     - The plan's sink count did not add up: 14,674 is the flip-flops
+       alone.
+     - low
+     - Corrected in plan 11.
+     - plan 11
+   * - C12
+     - The table of tap ends contradicted the text, which did not give the
+       rule by which ends are moved to slice middles.
+     - low
+     - Plan 11.1 states the rule as the script applies it.
+     - plan 11.1
+   * - C13
+     - Electromigration on the trunk and crosstalk on long local clock
+       nets are checked nowhere.
+     - low
+     - Recorded as unchecked in plan 11.1. The trunk and taps' nets run
+       at double width and spacing.
+     - unchecked
+   * - C14
+     - A spare flip-flop's clock was to go to the nearest leaf, most often
+       a gated one that may already drive 32 registers.
+     - low
+     - Plan 10.1 names the nearest free-running leaf.
+     - plan 10.1
+
 2. Budgets checked without a fault
 ==================================
 

@@ -631,7 +631,8 @@ Every input of a kind's cells hangs on that kind's tie cell, and every
 output is left open. The flip-flops' clock, data, scan input and scan
 enable are tied low like any other input, so they stay out of the clock
 tree and the scan chains, and a fix that uses one connects its clock to
-the nearest leaf of the ``clk_core`` tree. The logic and tie cells are
+the nearest leaf of free-running registers (``clock_leaf_*``) of the
+``clk_core`` tree. The logic and tie cells are
 dont_touch, so that no repair sizes or removes them. The flip-flops are
 not, because the clock tree builder stops on a dont_touch flip-flop, and
 every spare is fixed in place after legalisation instead.
@@ -660,9 +661,9 @@ every corner, and the registers on port paths within 30 ps of their mean.
 Clock gates stand only in the ``clock_gate`` wrapper, with their test
 enable on ``scan_en``, so every gate is transparent in shift mode.
 
-The core clock reaches 14,674 sinks in a strip 389 um long and 78 um high:
-480 gates, 1,940 free-running flip-flops and 30 macro clock pins, and
-12,734 flip-flops behind the gates. A trunk along the strip's long axis
+The core clock reaches 14,674 flip-flops and 30 macro clock pins in a strip
+389 um long and 78 um high. Of the flip-flops, 1,940 run free and 12,734
+stand behind 480 gates. A trunk along the strip's long axis
 carries it to taps in every slice, and local trees below the taps reach
 the gates, the macros' clock pins and the free-running registers. The
 clock tree stage (``flow/cts.tcl``) builds both from the placed design and
@@ -685,14 +686,19 @@ took 22 ps off the insertion delay at SS against LVT.
 The trunk's nets keep to M6 and M7, at double width on those layers and at
 double spacing on M4 to M7 (rule ``clock_trunk``). Double width halves a
 net's resistance, and double spacing keeps the coupling of switching
-neighbours off the clock's edge. The taps' nets take the same rule.
+neighbours off the clock's edge. The taps' nets take the same rule, and
+every other clock net is routed on M4 to M7. Electromigration on the trunk
+and crosstalk on the local clock nets are not checked.
 
 The tree has eight ends, an eighth of the core's width apart, one on each
-side of each second branch point. An end serves the sinks of the slice
-that holds it near it. A slice that holds no end takes the nearest end of
-a slice that holds two, and a slice with one end has it at its middle, so
-that every slice has at least one tap of its own. The regions that result
-on the release netlist are given below.
+side of each second branch point. The slices come from the floorplan, with
+the centre slice taken as two halves. Each end belongs to the slice that
+holds it. A slice that holds no end (the west end) takes the end nearest
+its middle from a slice that holds two. An end that is the only one of its
+slice moves to the slice's middle and keeps its branch point. Each region
+so formed serves the sinks of its slice nearest to it, so that every
+slice's sinks hang from taps of their own. The regions on the release
+netlist are given below.
 
 =================  ==================  ===============  ===================
 Region             Slice               End at x (um)    Branch point (um)
@@ -738,18 +744,25 @@ about the same delay. The tree below the trunk is LVT.
 
 Each gate drives the leaves of its own registers. ICGx3 to ICGx5 load the
 clock no more than the wrapper's ICGx2, so every gate is sized to its
-leaves. A gate over 10 um from its leaves' centre moves there if its
-enable, timed with ideal clocks before the tree, keeps the 50 ps gating
-margin after the gate's lead on its registers (100 ps) and 1 ps for each
-um of the move. These allowances are what the event sequencer's gate lost
-when moved 209 um, 315 ps in all. Otherwise the gate stays beside its
-enable logic. A gate whose leaves need more than ICGx5 drives them through
-a buffer of its own and hangs from a tap directly, which makes up for the
-buffer's level. The buffer stands beside a gate that stayed, so that it
-drives the long wire, and at the leaves' centre otherwise. A gate over
-100 um from its leaves, or whose leaves spread over 80 um, drives them
-through two levels of buffers, one for each 40 um group, and hangs from
-the second branch point, two levels above the other gates.
+leaves. A gate whose leaves need more than ICGx5 drives them through a
+buffer of its own at their centre and hangs from a tap directly, which
+makes up for the buffer's level. A gate too far from its leaves for ICGx5
+to drive the wire to that buffer has the buffer beside it, and one over
+100 um away hangs from its region's second branch point for the long
+wire's delay. A gate with a buffer whose leaves spread over 120 um drives
+them through a second level of buffers, one for each 40 um group of
+leaves, and hangs from the branch point too. Lane 3's truncation gate,
+with registers from 57 to 221 um, set the layout's spread at SS before
+this rule (run record Clock 01).
+
+A gate over 10 um from its leaves' centre moves there if its enable,
+timed with ideal clocks before the tree, keeps the 50 ps gating margin
+(section 11.6) after the gate's lead on its registers and 1 ps for each um
+of the move. The lead is taken as 110 ps at SS, and as 160 ps for a gate
+with a buffer of its own, which hangs a level higher. These are what a
+table entry's gate lost when moved 42 um (148 ps in all) and lane 3's
+truncation gate when moved 42 um with its buffer (202 ps). Otherwise the
+gate stays beside its enable logic.
 
 No gate is copied. Release 1.4's tree builder made 2,290 copies of the
 gates' buffers, which served as the gated branches' leaves. The planned
@@ -770,27 +783,36 @@ Regions differ threefold in the density of their sinks, so cells of one
 level carry different loads and wires. Once the tree is built and
 legalized, each level in turn is sized a step at a time until the mean
 arrival at the registers below each cell lies within 3 ps of the level's
-mean at SS: taps in four rounds, then drivers, gates, level-1 buffers and
-gates' buffers in three, and leaves and macro buffers in six.
+mean. A cell's offset is the mean of its offsets at SS and at FF, the
+latter scaled to SS, since wire-heavy branches that meet the mean at SS
+fall late at FF. The taps take four rounds, the drivers, gates, level-1
+buffers and gates' buffers three, and the leaves and macro buffers four,
+and the whole is done twice, since the upper levels' loads change as the
+lower levels are sized. The leaves then take six rounds more.
 
 11.4 Input capture registers
 ----------------------------
 
 The port budgets count from the register nearest the mean clock arrival.
-The 698 registers that the data inputs reach take leaves of their own,
-which the balance sets 5 ps before the registers' mean at SS. Each input's
-hold therefore starts from a capture clock that is early against the
-budgets' reference register, whether the register is gated or not, so an
-input needs a hold cell only where its own path is shorter than the hold
-uncertainty less the lead. The lead stays well inside the 30 ps that the
-port registers may spread.
+An input's hold starts from that register's early arrival and ends at the
+capture register's late one, so at FF the 5% derates alone ask about
+11 ps of the input's path, besides the 8 ps of hold uncertainty and the
+capture flip-flop's hold time. The 698 registers that the data inputs
+reach take leaves of their own, which the balance sets 5 ps before the
+registers' mean at SS (about 3 ps at FF). This lead takes a part of that
+requirement off every input's path, whether its register is gated or not.
 
 11.5 Insertion delay, skew and power
 ------------------------------------
 
+Skew is the spread of the clock pins' arrivals at each corner, each taken
+midway between its early and late value, as in every release. The 5%
+derates act on every setup and hold check at sign-off, with the common
+path's pessimism removed, and not on this figure.
+
 The delay of each level follows from the kit's Liberty views and the
 flow's layer values. The timer computes it on the placed design with the
-tree built as planned, at the clock tree stage of run clock_01. The
+tree built as planned, at the clock tree stage of run clock_01b. The
 figures below are mean arrivals of the core clock's rising edge in ps,
 midway between early and late, at the output of each level.
 
@@ -800,37 +822,41 @@ Output of                          SS           TT           FF
 Root (port driver and root)        20.7         14.9         11.8
 Third feed inverter, at the middle 96.1         79.8         72.3
 First branch points                131.6        110.7        100.8
-Second branch points               159.1        133.8        122.0
-Taps                               213.9        175.2        155.8
-Drivers                            257.2        206.4        180.1
-Gates                              288.6        228.4        196.7
-Level-1 buffers                    290.8        230.5        199.0
-Leaves                             327.8        257.4        220.0
-Register and macro clock pins      330.6        259.6        222.0
-Spread over those pins             48.5         46.8         48.5
+Second branch points               160.6        134.7        122.6
+Taps                               219.2        179.6        159.7
+Drivers                            260.7        209.3        182.6
+Gates                              291.0        230.3        198.3
+Level-1 buffers                    293.7        232.9        200.9
+Leaves                             332.7        261.2        223.1
+Register and macro clock pins      335.5        263.2        224.7
+Port registers                     334.3        263.8        226.7
+Spread over the clock pins         52.8         53.9         56.5
 =================================  ===========  ===========  ===========
 
-The plan's insertion delay at the ``clk_core`` port registers is the mean
-over all core registers at each corner: 331 ps at SS, 260 ps at TT
-and 222 ps at FF. The trunk is estimated on M5 here, and routed on M6
+The plan's insertion delay is the mean arrival at the ``clk_core`` port
+registers, those that the data inputs reach or that drive the outputs:
+334 ps at SS, 264 ps at TT and 227 ps at FF. The port registers lie
+within 17.5 ps of their mean at SS. The trunk is estimated on M5 here, and routed on M6
 and M7 at double width it is faster, so the release layout may come in
 below these figures.
 
 The skew budget splits the 60 ps as follows at SS. The clock tree stage
-of run clock_01 already spends 3.5 ps of the margin.
+of run clock_01b already spends 7.8 ps of the routing allowance and the
+margin.
 
 =========================================  ==========  ================
 Part                                       Budget      Clock tree stage
 =========================================  ==========  ================
-Trunk, from the port to the branch points  15 ps       10.8 ps
+Trunk, from the port to the branch points  15 ps       12.2 ps
 Taps and local trees                       30 ps
-Trunk, taps and local trees                45 ps       48.5 ps
+Trunk, taps and local trees                45 ps       52.8 ps
 Routing and extraction                     10 ps
 Margin                                     5 ps
 Total                                      60 ps
 =========================================  ==========  ================
 
-Routing and extraction added 8.4 ps to the spread of release 1.4's tree.
+Routing and extraction added 8.4 ps to the spread of release 1.4's tree, and
+took 2.9 ps off that of run clock_01b (52.8 to 49.9 ps at SS).
 The leaves drive 24 or 32 registers at most, and sign-off holds the slew at
 the clock pins to 60 ps at TT.
 
@@ -841,8 +867,8 @@ one, and scaled to the workload by release 1.4's sign-off figure.
 ================================  ==============  ===============  ==========
 Clock network                     Release 1.4     Planned          Ratio
 ================================  ==============  ===============  ==========
-Default activity, tree stage      12.7 mW         9.2 mW           0.73
-Workload, sign-off                8.18 mW         5.9 mW           0.73
+Default activity, tree stage      12.7 mW         9.5 mW           0.75
+Workload, sign-off                8.18 mW         6.1 mW           0.75
 ================================  ==============  ===============  ==========
 
 11.6 Clock gating
