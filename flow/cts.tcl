@@ -150,9 +150,11 @@ proc new_cell {name master x y} {
     return $inst
 }
 
-# The cell's output net, named after it, takes the given input pins.
+# The cell's output net takes the given input pins. It is named after the
+# cell with _clock added, because a netlist may not give a wire and an
+# instance one name.
 proc drive {cell loads} {
-    set net [odb::dbNet_create $::block [$cell getName]]
+    set net [odb::dbNet_create $::block [$cell getName]_clock]
     $net setSigType CLOCK
     [$cell findITerm Y] connect $net
     foreach pin $loads {
