@@ -197,6 +197,81 @@ set_dont_touch $port_buffers
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_floor {*}$::hold_repair_options
 unset_dont_touch $port_buffers
 set_dont_use $::hold_cells
+
+# A hold end that the hold cells leave short, because each cell takes more
+# setup at SS than the path has to spare, is mended by threshold: a cell on
+# its hold path whose setup paths all have room goes to the next slower
+# flavour, SLVT to LVT or LVT to RVT. The cell with the most setup to spare
+# goes first, and the swap stays only if setup at SS through it keeps its
+# floor and the end's hold gains. On run clock_01b's layout the
+# tpar_ready input reached 35 skid register bits through one OR2 gate with
+# 52.7 ps of setup to spare, where a hold cell would have cost about 40 ps,
+# and their hold ends stayed at 1.5 ps. A swap keeps the footprint and the
+# wires.
+proc slower_flavour {master} {
+    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+        if {[regsub "${from}\$" $master $to slower]} {
+            return $slower
+        }
+    }
+    return ""
+}
+
+proc hold_by_threshold {scene margin floor rounds} {
+    set port_buffers [lmap cell [port_buffer_cells] {get_full_name $cell}]
+    set swaps 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set ends [find_timing_paths -path_delay min -scene $scene -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+        set swapped 0
+        foreach path_end $ends {
+            set end [$path_end pin]
+            set hold [get_property $end slack_min]
+            if {$hold >= $margin} continue
+            set candidates {}
+            foreach pin [[$path_end path] pins] {
+                if {[get_property $pin direction] ne "output"} continue
+                set cell [get_cells -of_objects $pin]
+                set name [get_full_name $cell]
+                if {$name in $port_buffers || [get_property $cell is_sequential]
+                    || [get_property $cell is_memory] || [[$::block findInst $name] isDoNotTouch]} continue
+                set slower [slower_flavour [get_property $cell ref_name]]
+                if {$slower eq ""} continue
+                set room [get_property $pin slack_max]
+                if {$room >= $floor} {
+                    lappend candidates [list $name $slower $room [get_full_name $pin]]
+                }
+            }
+            foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+                lassign $candidate name slower room output
+                set master [get_property [get_cells $name] ref_name]
+                replace_cell $name $slower
+                set setup [get_property [get_pins $output] slack_max]
+                set gained [get_property $end slack_min]
+                if {$setup >= $floor && $gained > $hold} {
+                    puts [format "eco: %s %s to %s, hold at %s %.2f to %.2f ps, setup through it %.2f to %.2f ps" \
+                        $name $master $slower [get_full_name $end] $hold $gained $room $setup]
+                    incr swaps
+                    incr swapped
+                    break
+                }
+                replace_cell $name $master
+            }
+        }
+        if {!$swapped} break
+    }
+    return $swaps
+}
+
+# A swap slows only paths that detailed route has timed, so it may take them
+# closer to the block's worst setup slack than a hold cell may: to the ECO's
+# own setup margin above it.
+set swap_floor [expr {max([lindex $worst end], $::setup_margin(eco)) + $::setup_margin(eco)}]
+if {$corner ne "SS"} {
+    puts "eco: threshold swaps leave setup at SS at [format %.2f $swap_floor] ps or more"
+    set swaps [hold_by_threshold [dict get $scenes $corner] $eco_hold_margin $swap_floor 6]
+    puts "eco: $swaps cells swapped to a slower threshold for hold"
+}
 buffer_delay_cell_nets 10 BUFx2_ASAP7_75t_R
 detailed_placement
 
