@@ -328,8 +328,84 @@ if {[catch $route message]} {
     eval $route
 }
 
+# ===========================================================================
+# Threshold recovery
+# ===========================================================================
+
+# An SLVT cell whose setup paths at SS all keep the recovery clearance above
+# the block's worst setup slack goes to LVT, which leaks less and gives the
+# hold paths through it more delay. Sign-off's critical ends lie within 10
+# ps of its worst slack, so no swapped cell lies on one, and detailed route
+# keeps its judgement of them. The swaps come after detailed route and its
+# extraction: a swap keeps the footprint and the wires, so the extraction
+# holds for the swapped block.
+# Release 1.4's recovery in the ECO (Hold repair 01, run 8) took paths to
+# within 10 ps of the worst and was taken out. Clock cells, registers,
+# gates, spares and the ports' buffers keep their flavour.
+set recovery_clearance 50
+proc recover_thresholds {floor} {
+    set port_buffers [lmap cell [port_buffer_cells] {get_full_name $cell}]
+    set swapped {}
+    foreach inst [$::block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_SL $master] || [$inst isDoNotTouch]} continue
+        set name [$inst getName]
+        set cell [get_cells $name]
+        if {$name in $port_buffers || [get_property $cell is_sequential] || [string match ICG* $master]} continue
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        set clock 0
+        set room 1e9
+        foreach pin $outputs {
+            set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+            set room [expr {min($room, [get_property $pin slack_max])}]
+        }
+        if {!$clock && $room >= $floor + 10} {
+            dict set swapped $name $master
+        }
+    }
+    dict for {name master} $swapped {
+        replace_cell $name [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
+    }
+    puts "eco: [dict size $swapped] SLVT cells with room swapped to LVT"
+    # A path through several swapped cells can lose more than one cell's
+    # delay, so every swapped cell whose paths fall below the floor goes
+    # back, until none does.
+    for {set round 1} {$round <= 10} {incr round} {
+        set back {}
+        dict for {name master} $swapped {
+            foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+                if {[get_property $pin slack_max] < $floor} {
+                    lappend back $name
+                    break
+                }
+            }
+        }
+        if {![llength $back]} break
+        foreach name $back {
+            replace_cell $name [dict get $swapped $name]
+            dict unset swapped $name
+        }
+        puts "eco: recovery round $round: [llength $back] cells back to SLVT"
+    }
+    return [dict size $swapped]
+}
+
 write_db  $out_dir/$top.odb
 write_def $out_dir/$top.def
-
 extract repaired
+
+# The recovery times the repaired block's extraction, which the swaps keep.
+if {$corner eq "FF"} {
+    with_output_to_variable worst {report_worst_slack -max -digits 2}
+    set recovery_floor [expr {max([lindex $worst end], $::setup_margin(eco)) + $recovery_clearance}]
+    set recovered [recover_thresholds $recovery_floor]
+    with_output_to_variable worst {report_worst_slack -max -digits 2}
+    puts [format "eco: %d SLVT cells to LVT with setup at SS %.2f ps or more through them;\
+        worst setup slack %.2f ps" $recovered $recovery_floor [lindex $worst end]]
+    write_db  $out_dir/$top.odb
+    write_def $out_dir/$top.def
+}
 count_misses $out_dir/after.txt
