@@ -236,7 +236,10 @@ faults, which are listed below with their fixes.
        removal of common-path pessimism enter every setup and hold check
        at sign-off, which is where the derates act on the data. The
        spread with OCV is reported beside it.
-     - COVER_C1
+     - Release run signoff_13: sign-off's setup at SS +13.76 ps and hold
+       at FF +6.68 ps, with OCV and common-path pessimism removal. The
+       spread with OCV was not written beside the midway spread (open,
+       release description section 1.5)
    * - C2
      - The rule for moving a gate to its leaves assumed a lead of 100 ps,
        but a gate with a buffer of its own hangs from a tap and leads its
@@ -247,7 +250,10 @@ faults, which are listed below with their fixes.
      - A gate that needs a buffer moves only with 160 ps of lead in its
        allowance, what lane 3's truncation gate lost less its move, and
        gates that hang from a branch point never move.
-     - COVER_C2
+     - ``make gating-slack`` on the release layout: the truncation gates
+       of lanes 1, 2, 0 and 3 keep 27.99, 31.90, 42.14 and 48.55 ps of
+       enable slack at SS, below the plan's 50 ps (open in
+       ``signoff/pending``); every other gate keeps 58.55 ps or more
    * - C3
      - The 10 ps routing allowance comes from release 1.4's tree, whose
        leaves stood by their registers, while the planned tree has long
@@ -257,7 +263,8 @@ faults, which are listed below with their fixes.
      - Clock nets are routed on M4 to M7 only, as in every release
        (``set_routing_layers -clock``). The routed spread is measured
        against the clock tree stage's.
-     - COVER_C3
+     - Run clock_01b: routing took the spread at SS from 52.8 ps at the
+       clock tree stage to 49.9 ps (plan 11.5)
    * - C4
      - The balance worked at SS only. Insertion scales by 0.67 from SS to
        FF, which predicts 32.5 ps of spread at FF, not 48.5 ps: wire-heavy
@@ -266,7 +273,8 @@ faults, which are listed below with their fixes.
      - The balance takes the mean of each cell's offsets at SS and at FF,
        the latter scaled to SS, and the plan gives the spread at each
        corner.
-     - COVER_C4
+     - ``make check-skew`` in run signoff_13: 49.9, 50.6 and 52.4 ps at
+       SS, TT and FF, against the plan's 52.8, 53.9 and 56.5 ps
    * - C5
      - The port registers stand at the centre, on both sides of the
        trunk's first branch, and the plan gave no figure for their spread
@@ -275,7 +283,9 @@ faults, which are listed below with their fixes.
      - medium
      - The window is stated once, and the clock level report gives the
        port registers' spread at each corner.
-     - COVER_C5
+     - The clock level report on the release layout gives the port
+       registers' spread as 32.1, 29.4 and 28.7 ps at SS, TT and FF, and
+       sign-off's ``port_skew_ns`` is 19.2 ps (run signoff_13)
    * - C6
      - An input's hold counts from the budgets' reference register's early
        arrival and its capture register's late one, so 5% OCV adds about
@@ -286,7 +296,9 @@ faults, which are listed below with their fixes.
      - Plan 11.4 gives the hold requirement with OCV and no longer claims
        to remove the inputs' hold cells. The inputs' hold cells are
        counted at each stage.
-     - COVER_C6
+     - ``make hold-cells`` on the release layout: 276 hold cells on
+       input paths, against 162 in release 1.4 (open in
+       ``signoff/pending``)
    * - C7
      - A macro buffer fed from a driver must take 73 ps to meet the
        registers' mean, twice a leaf stage, so it is undersized and its
@@ -294,7 +306,9 @@ faults, which are listed below with their fixes.
      - medium
      - The macro buffers keep their feed from the drivers. Their slew at
        TT is measured at the clock tree stage and at sign-off.
-     - COVER_C7
+     - Run signoff_13: the macro clock pins spread over 18.2, 12.3 and
+       14.2 ps at SS, TT and FF (``make check-skew``), and sign-off's
+       worst clock slew is 51.5 ps at TT, within its 60 ps
    * - C8
      - The crossbar's paths from the outer bins to the lane registers pay
        OCV on unshared clock: 23.5 ps between the centre's east half and
@@ -303,7 +317,11 @@ faults, which are listed below with their fixes.
      - medium
      - No change. The crossbar paths are timed with OCV and common-path
        pessimism removal at sign-off, and their worst slack is reported.
-     - COVER_C8
+     - Run signoff_13: sign-off's worst setup paths at SS run from
+       ``tpar_ready`` into the tracklet parameter buffer. Timed on the
+       release layout and its SPEF at SS, the worst path through the
+       crossbar keeps 97.97 ps (into lane 0's ``room``) and the worst from
+       an outer bin into a lane's words 191.97 ps
    * - C9
      - Leaf means within 3 ps and a 5 ps lead predict about 20 ps of
        spread, not 48.5 ps, so the balance does not converge or cannot
@@ -311,7 +329,12 @@ faults, which are listed below with their fixes.
      - medium
      - The levels are balanced twice over, and the run record gives the
        residual of each level and the latest and earliest branches.
-     - COVER_C9
+     - Run clock_01b's clock tree log: after the last round the levels
+       lie within -11.4 to +15.1 ps of their mean at SS (taps), -8.4 to
+       +21.3 (drivers), -20.1 to +26.8 (gates), -9.9 to +9.1 (level-1),
+       -28.2 to +25.8 (gate buffers) and -23.1 to +43.7 ps (leaves), so
+       the trim does not converge on every branch; the spread stays within
+       60 ps
    * - C10
      - The power prediction scales the default activity by release 1.4's
        ratio, which depends on how much of the tree stands behind gates.
@@ -319,7 +342,8 @@ faults, which are listed below with their fixes.
      - The prediction stands as an estimate. Sign-off's power check gives
        the clock network's power at the workload's activity on the
        release layout.
-     - COVER_C10
+     - Run signoff_13: the clock network draws 5.29 mW at the
+       workload, against the plan's 6.1 mW
    * - C11
      - The plan's sink count did not add up: 14,674 is the flip-flops
        alone.
@@ -386,7 +410,7 @@ pending list.
   the case would put ``ready`` on the macro's write enable or add a second
   skid register.
 * Three mutants of the sign-off draw survive its mutants check on the
-  release RTL (29 of 30 and 18 of 20 caught in run signoff_09). The
+  release RTL (29 of 30 and 18 of 20 caught in run signoff_13). The
   crossbar's reset mask (14) lets lane 1, 2 or 3 win an outer bin's first
   contention after a core reset ahead of lane 0, an order that the
   specification leaves free. A lane's window mode (90) was proven
@@ -413,19 +437,23 @@ pending list.
 * Hold at FF was thin on release 1.2 (+2.97 ps at sign-off in run
   signoff_07). Release 1.3 repairs to a 6 ps hand-off margin, and release
   1.4 repairs with setup at SS in view and times the ECO on OpenRCX's
-  extraction, so that its view of hold equals sign-off's. It holds +7.05 ps
+  extraction, so that its view of hold equals sign-off's. It held +7.05 ps
   at sign-off in run signoff_09 (stage margins, section 5). The hold
   repair's own check of setup failed once, on a second repair round that
-  was left out (run record Hold repair 01, run 6).
-* Estimated and extracted delay differ by more than 5% on 45 of the
-  1,000 worst paths at placement and 28 at global route on the release
-  1.4 layout (run signoff_09 and the pending list), against 5 and 5 on
-  release 1.3's, 32 and 14 on release 1.2's and 17 and 4 on release
-  1.1's. The clock tree stage loses more than its margin at sign-off's
-  critical ends (stage margins, section 4).
+  was left out (run record Hold repair 01, run 6). On release 1.5's first
+  layout hold fell to +3.84 ps at the input ``tpar_ready``, where each hold
+  cell took more setup than the paths had, and the ECO now swaps cells on
+  such paths to a slower threshold: +6.68 ps in run signoff_13, 0.68 ps
+  above the hand-off margin.
+* Estimated and extracted delay differ by more than 5% on 8 of the
+  1,000 worst paths at placement and 6 at global route on the release
+  1.5 layout (run signoff_13 and the pending list), against 45 and 28 on
+  release 1.4's, 5 and 5 on release 1.3's, 32 and 14 on release 1.2's and
+  17 and 4 on release 1.1's. Every stage keeps its margin at sign-off's
+  critical ends on release 1.5 (stage margins, section 4).
 * The plan's estimate of the gated logic power, 8.7 mW, missed the run by
   6.6 mW, because the clock tree's upper levels and leaf buffers still
-  span the strip to reach the gates (release description, section 3.2).
+  span the strip to reach the gates (release description, section 4.2).
 * The lane-cut proof does not reach the truncation registers' clock gates,
   and neither proof covers scan mode. The gated registers are covered by
   the bench and the gate-level runs, and the gates' duty and shift
@@ -434,6 +462,29 @@ pending list.
   tree stage. On gating run 4 the macros' spread at SS was 29.3 ps, but a
   layout in which no leaf buffer lies within 60 um of a macro keeps the
   old feed, and the skew check would then have to catch it.
+* The planned clock's port registers do not lead the flip-flops' mean as
+  plan 11.4 sets them: on the routed layout they clock 1.8 ps after it at
+  SS and 3.8 ps at FF, and the input paths carry 276 hold cells against
+  release 1.4's 162. The 60 ps skew limit bounds the lead that would
+  remove them (plan 11.4).
+* The core clock's mean arrival at SS, 335.9 ps, misses release 1.5's
+  300 ps target, which the trunk from the west-edge port and four local
+  levels set (run record Clock 01, section 6).
+* The level trim does not converge on every branch: after its last round
+  the leaves lie within -23.1 to +43.7 ps of their mean at SS at the clock
+  tree stage (C9). The spread on the routed layout stays within 60 ps.
+* The clock's spread with OCV is not reported beside the midway spread,
+  which the fix of C1 said it would be.
+* The truncation gates of lanes 0 to 3 keep 27.99 to 48.55 ps of enable
+  slack at SS, below the plan's 50 ps (C2).
+* The layout tool's timer reads the state-dependent arcs of some AO22
+  gates faster than OpenSTA, by 2.4 ps on one path of run clock_01b, so the
+  ECO and the model session can read hold below sign-off on such paths
+  (hand-off views, section 6.2).
+* ``make check-views`` failed in the release run: the views' netlist and
+  SPEF read setup at SS 1.45 ps below sign-off's, over its 1 ps tolerance,
+  because the two sessions count the port budgets from different
+  registers near the mean (hand-off views, section 6).
 * The testbench holds the bridge to the edge counts of plan 8.1 and the
   drained outputs to the rule of the interface description (section 1.2).
   Both were taken from the RTL when the survivors were answered, and were

@@ -110,25 +110,36 @@ The port budgets of section 4 count from the mean clock arrival at the
 block's flip-flops. The chip's tree should therefore treat each clock
 pin as a sink with that insertion delay, so that the chip's registers at
 the ports are clocked together with the block's. Any difference between
-the two counts against the budget. Sign-off gave the figures below, in ps.
+the two counts against the budget. Sign-off's release run of release 1.5,
+signoff_13, gave the figures below, in ps, but for the spreads marked as
+the project's, which come from the layout tool's timing of the same
+layout and SPEF.
 
-============================================  =======  =======  =======
-Figure                                        SS       TT       FF
-============================================  =======  =======  =======
-Mean arrival, ``clk_core`` flip-flops         365.6    280.7    232.1
-Port register skew, ``clk_core``              24.3     18.3     15.8
-Mean arrival, ``clk_fabric`` flip-flops       76.8     57.9     47.2
-Port register skew, ``clk_fabric``            1.1      1.0      1.0
-Core-domain skew, project's check             49.9     40.2     36.8
-============================================  =======  =======  =======
+================================================  =======  =======  =======
+Figure                                            SS       TT       FF
+================================================  =======  =======  =======
+Mean arrival, ``clk_core`` flip-flops             335.9    264.1    226.1
+Earliest and latest ``clk_core`` flip-flop        311.5,   243.1,   206.3,
+                                                  361.3    293.6    258.7
+Port registers' spread, ``clk_core``, project's   32.1     29.4     28.7
+Mean arrival, ``clk_fabric`` flip-flops           113.4    82.9     65.6
+Earliest and latest ``clk_fabric`` flip-flop      104.3,   75.8,    59.8,
+                                                  118.9    87.3     69.2
+Core-domain skew, project's check                 49.9     50.6     52.4
+================================================  =======  =======  =======
 
-The core-domain skew covers every flip-flop and macro clock pin of
-``clk_core``, gated or not, against the specification's 60 ps. The worst
-clock slew was 34.9 ps at TT. The mean arrivals include the driver that
-the SDC places at each clock port, which the chip's own tree replaces
-(26.6, 15.7 and 10.0 ps for ``clk_core`` at SS, TT and FF). The models'
-insertion delays start at the pin, and are compared with these figures in
-the hand-off views, section 7.
+Sign-off's port skew, the largest distance of a register on a port path
+from its clock's mean, is 19.2 ps. The core-domain skew covers every
+flip-flop and macro clock pin of ``clk_core``, gated or not, against the
+specification's 60 ps. The worst clock slew was 51.5 ps at TT. The mean
+arrivals include the driver that the SDC places at each clock port, which
+the chip's own tree replaces: 16.4, 10.7 and 7.8 ps for ``clk_core`` at SS,
+TT and FF, timed on the release 1.5 layout over its flip-flops and macro
+clock pins (26.6, 15.7 and 10.0 ps with release 1.4's tree). The fabric
+clock's mean arrival rose from 76.8 ps at SS in release 1.4 to 113.4 ps,
+and its registers now sit behind four cells: a root buffer at the port, a
+driver, a level-1 buffer and a leaf (plan section 11.2). The models' insertion delays start at the pin,
+and are compared with these figures in the hand-off views, section 7.
 
 3. Resets
 =========

@@ -115,34 +115,43 @@ extracted delay.
 4. Final layout
 ===============
 
-The losses of the release 1.4 layout are given below in ps, from its
-correlation check (hold repair run 7, the same layout as run 4). Sign-off's
-setup slack there is +35.55 ps. The last columns give the loss at each of
-sign-off's 1,000 worst endpoints, as median, 99th percentile and largest.
+The losses of the release 1.5 layout are given below in ps, from the
+correlation check of its release run, signoff_13 (run clock_01d).
+Sign-off's setup slack there is +13.76 ps, and 17 of its endpoints lie
+within 10 ps of it. The last columns give the loss at each of sign-off's
+1,000 worst endpoints, as median, 99th percentile and largest.
 
 ==============  ========  ======  =======  ======  ========  ======  ======  ======  ======  ======
 Stage           Reported  Loss    Retimed  Loss    Critical  Median  P99     Max     Margin  Result
 ==============  ========  ======  =======  ======  ========  ======  ======  ======  ======  ======
-Synthesis       2.34      -33.21  --       --      --        --      --      --      5       met
-Placement       51.34     15.79   51.34    15.80   121.95    27.32   111.87  174.30  145     met
-Clock tree      67.60     32.05   64.84    29.29   88.24     18.15   73.06   88.24   80      missed
-Global route    23.65     -11.90  24.72    -10.83  10.15     -7.36   13.62   52.98   40      met
-Detailed route  16.65     -18.90  12.91    -22.64  -1.50     -6.61   2.97    76.29   5       met
-ECO             34.40     -1.15   28.11    -7.43   -1.59     -5.30   1.33    5.03    5       met
+Synthesis       2.34      -11.42  --       --      --        --      --      --      5       met
+Placement       51.34     37.58   51.34    37.58   64.95     59.89   121.13  300.73  145     met
+Clock tree      6.27      -7.49   6.27     -7.49   -0.26     30.74   61.40   77.95   80      met
+Global route    -28.92    -42.68  -28.92   -42.69  -11.97    0.56    43.61   51.50   40      met
+Detailed route  -14.06    -27.82  -17.58   -31.34  -3.52     -3.23   45.50   56.24   5       met
+ECO             12.88     -0.88   11.95    -1.81   0.55      -4.36   1.09    6.60    5       met
 ==============  ========  ======  =======  ======  ========  ======  ======  ======  ======  ======
 
-The clock tree stage's critical loss is at the outer stub writer's port
-register ``port_data[27]``, whose input paths take their hold cells at
-global route. The clock tree stage's hold repair keeps its 80 ps of setup,
-so its slack does not carry them. By the rule of section 2 the clock tree
-stage would take 90 ps. With that margin (hold repair run 5) the clock
-tree stage left more hold to the later stages, and the ECO could not
-repair 32 ends of the tracklet parameter input above its floor. The margin
-therefore stands at 80 ps, and the missed item is open in
-``signoff/pending``. Global route and detailed route, which release 1.3
-missed by 32 and 83 ps, are now within theirs. The other margins were not
-lowered to the losses of this layout, since a margin is the most lost over
-the runs that derived it.
+Every stage keeps its margin at sign-off's critical ends, which are the
+tracklet parameter input's skid registers. The clock tree stage, which lost
+88.24 ps at the outer stub writer's port register on release 1.4, loses
+-0.26 ps at them. Global
+route and detailed route read these ends below sign-off, and the ECO's TT
+pass mends their setup misses. No margin was derived again, since the
+losses stayed within every margin and a margin is the most lost over the
+runs that derived it.
+
+On release 1.4 (hold repair run 7), the clock tree stage lost 88.24 ps at
+its critical ends against its 80 ps. By the rule of section 2 it would
+have taken 90 ps, but with that margin (hold repair run 5) the ECO could
+not repair 32 ends of the tracklet parameter input above its floor, so
+the margin stayed at 80 ps.
+
+The ECO's threshold recovery of release 1.5 moves an SLVT cell to LVT only
+where its setup paths keep 50 ps above the worst slack, so it makes no
+critical end, and detailed route's loss at those ends stays its own. The
+recovery of release 1.4 (hold repair run 8) had no such clearance, and
+detailed route lost 39.47 ps there.
 
 5. Hold margin
 ==============
@@ -150,7 +159,7 @@ the runs that derived it.
 The block is handed off with at least 6 ps of hold slack at FF in every
 mode, as sign-off times it. Flat timing of a chip can read hold inside a
 block 4 to 6 ps worse than the block timed alone (release description,
-section 3.5), so the block keeps the larger figure as its hand-off hold
+section 4.5), so the block keeps the larger figure as its hand-off hold
 margin, and the chip needs no margin of its own for it.
 
 The ECO times OpenRCX's extraction of its DEF, as sign-off does. The
@@ -178,6 +187,17 @@ Removal             3 ps    the ECO removes a hold cell whose hold path
 On the release 1.4 layout the ECO's last pass at FF read +7.05 ps and
 sign-off +7.05 ps in both modes. The macro view margin was not found
 again on that layout, but stays, since the layout was made with it.
+
+On the release 1.5 layout the two differ on some paths of ``tpar_ready``,
+which end in AO22 gates whose arcs depend on the state of their other
+inputs: the layout tool's timer read such a gate 2.4 ps faster than
+OpenSTA from the same slew and load on run clock_01b (hand-off views,
+section 6.2). The ECO's last pass read +6.79 ps at FF, short of its 7 ps
+where neither a hold cell nor a swap kept the setup floors, and sign-off
++6.68 ps at ``skid_data[23]``. Where the hold cells
+could not reach the margin without taking too much setup, the ECO swaps
+cells on the hold path to a slower threshold (``flow/eco.tcl``); on run
+clock_01c that took sign-off's hold at FF from +3.84 to +7.09 ps.
 
 6. Limits
 =========

@@ -802,6 +802,18 @@ reach take leaves of their own, which the balance sets 5 ps before the
 registers' mean at SS (about 3 ps at FF). This lead takes a part of that
 requirement off every input's path, whether its register is gated or not.
 
+On the release layout the lead was not reached. Timed on the routed
+layout and its SPEF, the port registers' mean arrival lies 1.8 ps after
+the flip-flops' at SS and 3.8 ps after it at FF. The balance sets the
+lead only through the leaves' sizes, and the leaves of the tracklet
+parameter buffer's skid registers are already the largest buffer
+(``BUFx24``). Sign-off reads an input's capture register
+late and the budgets' register early, up to 55 ps apart at FF on the
+tracklet parameter buffer's skid registers, and the inputs carry 276 hold
+cells against release 1.4's 162 (run record Clock 01, section 6). A lead
+large enough to remove them would take the core clock's spread past the
+60 ps limit, which it reaches to within 7.6 ps at FF.
+
 11.5 Insertion delay, skew and power
 ------------------------------------
 
@@ -816,22 +828,22 @@ tree built as planned, at the clock tree stage of run clock_01b. The
 figures below are mean arrivals of the core clock's rising edge in ps,
 midway between early and late, at the output of each level.
 
-=================================  ===========  ===========  ===========
-Output of                          SS           TT           FF
-=================================  ===========  ===========  ===========
-Root (port driver and root)        20.7         14.9         11.8
-Third feed inverter, at the middle 96.1         79.8         72.3
-First branch points                131.6        110.7        100.8
-Second branch points               160.6        134.7        122.6
-Taps                               219.2        179.6        159.7
-Drivers                            260.7        209.3        182.6
-Gates                              291.0        230.3        198.3
-Level-1 buffers                    293.7        232.9        200.9
-Leaves                             332.7        261.2        223.1
-Register and macro clock pins      335.5        263.2        224.7
-Port registers                     334.3        263.8        226.7
-Spread over the clock pins         52.8         53.9         56.5
-=================================  ===========  ===========  ===========
+====================================  ===========  ===========  ===========
+Output of                             SS           TT           FF
+====================================  ===========  ===========  ===========
+Root (port driver and root)           20.7         14.9         11.8
+Third feed inverter, at the middle    96.1         79.8         72.3
+First branch points                   131.6        110.7        100.8
+Second branch points                  160.6        134.7        122.6
+Taps                                  219.2        179.6        159.7
+Drivers                               260.7        209.3        182.6
+Gates                                 291.0        230.3        198.3
+Level-1 buffers                       293.7        232.9        200.9
+Leaves                                332.7        261.2        223.1
+Register and macro clock pins         335.5        263.2        224.7
+Port registers                        334.3        263.8        226.7
+Spread over the clock pins            52.8         53.9         56.5
+====================================  ===========  ===========  ===========
 
 The plan's insertion delay is the mean arrival at the ``clk_core`` port
 registers, those that the data inputs reach or that drive the outputs:
@@ -859,6 +871,14 @@ Routing and extraction added 8.4 ps to the spread of release 1.4's tree, and
 took 2.9 ps off that of run clock_01b (52.8 to 49.9 ps at SS).
 The leaves drive 24 or 32 registers at most, and sign-off holds the slew at
 the clock pins to 60 ps at TT.
+
+Sign-off's release run of release 1.5, signoff_13, gave a mean arrival of
+335.9, 264.1 and 226.1 ps at SS, TT and FF, within 1% of the figures
+above, a spread of 49.9, 50.6 and 52.4 ps on the routed layout, and a
+clock network of 5.29 mW at the workload against the 6.1 mW predicted
+below (run record Clock 01, section 5). The 300 ps insertion target of
+release 1.5 is not met: the trunk reaches the first branch points at
+131.6 ps at SS, and the local levels below the taps add about 200 ps.
 
 The clock network's power is predicted from the placed design at TT with
 the timer's default activity for both release 1.4's tree and the planned

@@ -6,7 +6,203 @@
 windlass-tc releases
 ====================
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 is the hard block ``windlass_tc`` as built from commit
+``2337fa6``, the layout of run clock_01d (``runs/clock_01.rst``). The
+release run, signoff_13, is ``make signoff SIGNOFF_ARGS=--record`` from a
+clean clone of that commit (``runs/signoff_11.rst``). The block is not
+signed off. Release 1.5 gives the block a clock distribution designed for
+the strip (plan section 11) in place of the tree builder's trees, to cut
+the clock network's power, and mends hold and recovers thresholds in the
+ECO. The RTL, the testbench and the placement are those of release 1.4.
+
+1.1 Changes
+-----------
+
+The changes are listed below, each with its reason.
+
+=======================================  ==============================================
+Change                                   Reason
+=======================================  ==============================================
+An SLVT inverter trunk along the         the tree builder's buffers above the gates
+strip to eight tree ends, taps per       drew 6.00 mW of release 1.4's 8.18 mW clock
+slice, and local trees of drivers,       network, and reached the flip-flops at
+gates, level-1 buffers and leaves,       365.6 ps at SS
+sized level by level to a common
+arrival at SS and FF
+Gates sized to their leaves (ICGx2 to    each gate drives its own leaves, and the
+ICGx5), moved to them where the          tree builder's copies of the gates' buffers
+enable allows, with a buffer of their    are gone
+own where the leaves need more
+Input capture registers on leaves of     to clock them against the budgets'
+their own, set 5 ps early at SS          reference register on purpose
+No repair touches a tree cell or gate    the tree stays as planned
+Stage setup repair changes failing       the clock tree stage's repair resized 50,251
+paths only                               instances of release 1.4, 42,174 of them by
+                                         threshold
+Clock nets named after their driver      sign-off's netlist reader refused an
+with ``_clock``                          instance and a wire of one name
+The ECO swaps cells on a hold path to a  on the first layout each hold cell there cost
+slower threshold where hold cells would  about 2.3 ps of setup at SS for each ps of
+take too much setup                      hold at FF, and sign-off read hold at FF
+                                         +3.84 ps (run signoff_11)
+The ECO's FF passes move SLVT cells      15.46% of the instances were SLVT, against
+with 50 ps of setup to spare to LVT      the target's 15.4%
+after detailed route
+The views session times its slack        it read hold at FF 1.8 ps below sign-off's
+report with the ports' drivers           on release 1.4
+``make check-view-latency``              the models' clock insertion delays had not
+                                         been compared with the block
+=======================================  ==============================================
+
+No change needs a metal-only ECO, so none was written. The spare list and
+the pin table are unchanged. The workload case that sign-off's power check
+simulates is unchanged, so the power figures compare with release 1.4's.
+
+1.2 Figures
+-----------
+
+The main figures of release 1.4 (run signoff_09) and release 1.5 (run
+signoff_13) are compared below. The run record Clock 01 (section 5) gives
+the clock network's split and the plan's predictions beside them.
+
+=============================================  ============  ============
+Figure                                         Release 1.4   Release 1.5
+=============================================  ============  ============
+Clock network power at the workload            8.18 mW       5.29 mW
+Logic power at the workload                    14.82 mW      11.63 mW
+Power at the workload                          146.87 mW     143.67 mW
+Mean clock arrival of ``clk_core``, SS         365.6 ps      335.9 ps
+Mean clock arrival of ``clk_core``, TT         280.7 ps      264.1 ps
+Mean clock arrival of ``clk_core``, FF         232.1 ps      226.1 ps
+Core-domain skew at SS, TT and FF, own check   49.9, 40.2,   49.9, 50.6,
+                                               36.8 ps       52.4 ps
+Sign-off's port skew                           24.3 ps       19.2 ps
+Clock slew at TT                               34.9 ps       51.5 ps
+Setup at SS                                    +35.55 ps     +13.76 ps
+Hold at FF, func and shift                     +7.05 ps      +6.68 ps
+Shift setup and recovery at SS                 +406.5 ps     +384.9 ps
+Hold cells, final                              2,161         2,538
+Hold cells on input paths                      162           276
+SLVT share of instances                        23.7%         9.95%
+Instances                                      86,234        83,768
+Standard-cell area                             12,718 um2    12,256 um2
+Utilization                                    63.6%         62.0%
+Synthesized cells                              71,531        71,531
+Correlation misses, placement and global       45 and 28     8 and 6
+route
+Stage margins missed                           1             0
+=============================================  ============  ============
+
+The clock network fell by 2.89 mW, of which 2.18 mW is the tree above the
+gates and 0.71 mW the gates, now sized to their leaves. The logic power
+fell by 3.19 mW. Setup at SS fell by 21.8 ps, because the input
+``tpar_ready`` now limits it with its hold cells (section 1.5), and hold
+at FF is held at the hand-off margin by the ECO's threshold swaps. The
+clock slew rose with the longer local nets of the planned tree, within
+sign-off's 60 ps.
+
+1.3 Contents
+------------
+
+The release holds the items of release 1.4 (section 2.3), with the Liberty
+views rebuilt from the release 1.5 layout. The LEF, the SDCs, the pin
+table and the spare list are unchanged. The GDS, netlist and SPEF stay
+build products of ``make views``, with the checksums of run signoff_13
+given below.
+
+========================  ==================================================================
+File                      SHA-256
+========================  ==================================================================
+``windlass_tc.gds``       ``6d6ba9c44851b973c241da60b649e1617e3921fac69a61e710a5e18e1567c352``
+``windlass_tc.v``         ``3afc7bbdc3494793996e2e304be4d838f0d8a1005b385a1327745eb97f2e87ae``
+``windlass_tc.spef``      ``27e7a73fe4c993920b0b4f3e9b688eff5366ce574058a05f02581c54b0d90804``
+SPEF without ``*DATE``    ``1474fd17ee85ad37d73aca37b559300c95e225039459a9edc4074b6f09e5020c``
+========================  ==================================================================
+
+1.4 Checks
+----------
+
+The checks of run signoff_13 are listed below with their results. Its
+record is ``runs/signoff_11.rst``.
+
+==============================================  ==========================
+Check                                           Result
+==============================================  ==========================
+Sign-off command, 34 checks                     OPEN: 28 passed, ir open
+                                                under a ``tool:`` row, 5
+                                                with nothing to judge
+Committed views against the built ones          passed, 11 of 11
+Equivalence of the routed netlist with the RTL  passed
+Floorplan targets                               10 of 10 passed
+Pins against the pin plan and committed table   463 of 463 passed
+Spare cells against the spare list              passed, 31 groups
+Spare reach, 30 um                              passed, 28.8 um at most
+Scan shift through every chain                  passed, 16 chains
+SLVT share                                      passed, 10.0%
+Core-domain skew at SS, TT and FF               passed, 52.4 ps at most
+Clock tree cells, x4 and up                     passed, 1,187 cells and
+                                                480 gates
+Clock gates' duty and shift transparency        passed, 480 gates
+Four-state simulation after reset               passed
+IR stand-in at the specified macro powers       passed, 1.72% and 1.43%
+IR stand-in against sign-off's own drop         within 10% on both rails
+Read-back two-cycle proof                       passed
+Lane 3 truncation-half proof                    passed
+Tag hold reset proof                            passed
+Views read back against the block               failed, pending: setup at
+                                                SS 1.45 ps from sign-off's
+Models' insertion against sign-off's arrivals   passed
+Estimated against extracted delay               failed, pending: 8 and 6
+                                                paths over 5%
+Stage margins                                   passed
+==============================================  ==========================
+
+CI (``make ci`` through ``.ci/run``, on a clean clone with an empty HOME)
+is run on the final commit when the session ends; its result is not part
+of this description.
+
+1.5 Open and not checked
+------------------------
+
+* The static IR check stays open under its ``tool:`` row. Run again in
+  signoff_13, it read 8.96% on VDD and 8.19% on VSS at
+  ``u_proj_buffer1``.
+* The mean arrival of ``clk_core`` at SS is 335.9 ps against release
+  1.5's 300 ps target, after three structures were tried (``signoff/pending``
+  and the run record Clock 01, section 6).
+* Setup at SS is +13.76 ps against the 30 ps target, at ``tpar_ready``
+  into ``u_tpar_buffer.skid_data[30]``. The input's paths carry 27 hold
+  cells among sign-off's 100 worst setup paths, each needed for hold at FF
+  (run record Clock 01, section 4.1).
+* The input paths carry 276 hold cells, against 162 in release 1.4. The
+  port registers clock 1.8 to 3.8 ps after the flip-flops' mean on the
+  routed layout, not 5 ps before it as the plan set them.
+* The truncation gates of lanes 0 to 3 keep 27.99 to 48.55 ps of enable
+  slack at SS, below the plan's 50 ps.
+* The views' netlist and SPEF read setup at SS 1.45 ps below sign-off's,
+  over the check's 1 ps, because the two sessions count the port budgets
+  from different registers near the mean arrival (``signoff/pending``).
+* The model session reads hold at FF up to 2.4 ps below sign-off's on
+  paths that end in an AO22 gate, whose state-dependent arcs the layout
+  tool's timer reads faster than OpenSTA (hand-off views, section 6.2). The
+  gap was not closed.
+* The correlation of estimated and extracted delay misses on 8 and 6
+  paths; no new attempt was made.
+* Shift setup at SS fell from +406.5 to +384.9 ps, and is met.
+* The clock's spread with OCV is not reported beside the midway spread,
+  as the plan's review asked (design review, C1).
+* The level trim leaves the leaves within -23.1 to +43.7 ps of their mean
+  at SS at the clock tree stage, and does not converge on every branch
+  (design review, C9).
+* The other items of release 1.4's list (section 2.5) still stand, but
+  for the clock tree stage's margin, now met, the logic power, now below
+  release 1.3's, and the model session's hold gap of release 1.4, whose
+  cause was found and removed (hand-off views, section 6.1).
+
+2. Release 1.4
 ==============
 
 Release 1.4 is the hard block ``windlass_tc`` as built from commit
@@ -17,7 +213,7 @@ closure work: it repairs hold with setup in view, fits the layer values on
 the current layouts, and makes spare reach a check. The RTL and the
 testbench are those of release 1.3.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are listed below, each with its reason.
@@ -57,7 +253,7 @@ rule gives 31 groups and 1,240 cells on this placement, against 32 and
 1,280 on release 1.3. The workload case that sign-off's power check
 simulates is unchanged, so the power figures compare with release 1.3's.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The main figures of release 1.3 (run signoff_08) and release 1.4 (run
@@ -93,14 +289,14 @@ extracted layout does not need are gone. The synthesized cell count moved
 by 201 because the layer values are an input to synthesis. The core-domain
 skew and the port register skew rose with the new clock tree, within their
 limits. The correlation misses rose because the 1,000 worst paths now
-hold other classes (section 1.5). Release 1.3 missed the margins of
+hold other classes (section 2.5). Release 1.3 missed the margins of
 global route and detailed route, and release 1.4 misses that of the clock
 tree stage.
 
-1.3 Contents
+2.3 Contents
 ------------
 
-The release holds the items of release 1.3 (section 2.3), with the views
+The release holds the items of release 1.3 (section 3.3), with the views
 rebuilt from the release 1.4 layout, the spare list among them. The pin
 table is unchanged. The GDS, netlist and SPEF stay build products of
 ``make views``, with the checksums of run signoff_09 given below.
@@ -114,7 +310,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``e12a760504c35fe09e8d0519ac6d7f3bd9aaa23440325b36c8275332bd3c16b2``
 ========================  ==================================================================
 
-1.4 Checks
+2.4 Checks
 ----------
 
 The checks of run signoff_09 are listed below with their results. Its
@@ -172,14 +368,14 @@ change records, documents and the routed picture, and add and take out
 the recovery with its views, so that the flow's files are those of
 ``8d8492f``.
 
-1.5 Open and not checked
+2.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. Run again in
   signoff_09 and signoff_10, it read 8.98% on VDD and 8.20% on VSS at
   ``u_proj_buffer1``, as on releases 1.2 and 1.3.
 * The logic power at the workload is 14.82 mW, 0.09 mW above release
-  1.3's, with 23.7% SLVT (section 1.4).
+  1.3's, with 23.7% SLVT (section 2.4).
 * The correlation of estimated and extracted delay misses on 45 and
   28 paths. With setup at +35.55 ps the 1,000 worst paths hold classes
   that were not among them before, led by the lane arbiter's projection
@@ -200,12 +396,12 @@ the recovery with its views, so that the flow's files are those of
   1.8 ps below sign-off's (5.29 against 7.05 ps) and setup at SS 4.4 ps
   above (39.91 against 35.55 ps), which was not looked into (hand-off
   views, section 6).
-* The other items of release 1.3's list (section 2.5) still stand, but for
+* The other items of release 1.3's list (section 3.5) still stand, but for
   the spare reach, now a check, the stage margins of global route and
   detailed route, now met, and the router's 2 ps at the macros' clock
   buffers, which was not found again.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 is the hard block ``windlass_tc`` as built from commit
@@ -216,7 +412,7 @@ the block ready for hand-off: it carries spare cells, keeps a hold margin
 for flat chip timing, and fixes the three findings of the clock gating
 review. It is not a speed, power or area change.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are listed below, each with its reason.
@@ -248,7 +444,7 @@ Reports of each gate's enable depth,     the review's findings had no report to
 clock lead and enable slack              measure them
 The gating check also runs the random    the drop count's new gates open only when a
 case                                     stub is dropped, which neither the workload
-                                         nor the tables case does (section 2.4)
+                                         nor the tables case does (section 3.4)
 A report of each register's distance     the spare check holds the spares to their
 to the nearest spare group               list, not to the plan's 30 um
 =======================================  ==============================================
@@ -257,7 +453,7 @@ No change needs a metal-only ECO, so none was written. The workload case
 that sign-off's power check simulates is unchanged, so the power figures
 compare with release 1.2's.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The main figures of release 1.2 (run signoff_07) and release 1.3 (run
@@ -289,10 +485,10 @@ stand on the macros' address inputs, whose setup the ECO's FF pass does
 not see (stage margins, section 4). Logic power fell by 0.5 mW, in the
 clock network.
 
-2.3 Contents
+3.3 Contents
 ------------
 
-The release holds the items of release 1.2 (section 3.3), with the views
+The release holds the items of release 1.2 (section 4.3), with the views
 rebuilt from the release 1.3 layout and the spare list
 ``views/windlass_tc_spares.csv``. The pin table is unchanged. The GDS,
 netlist and SPEF stay build products of ``make views``, with the checksums
@@ -313,7 +509,7 @@ its library and structure records: the GDS of the first release run that
 reached the project's checks (run record Sign-off 08) differed from this
 one only there.
 
-2.4 Checks
+3.4 Checks
 ----------
 
 The checks of run signoff_08 are listed below with their results. Its
@@ -371,7 +567,7 @@ check with its three failing copies, the spare check and the tag hold
 proof with theirs among them. The commits after ``c06f601`` change only
 records and documents.
 
-2.5 Open and not checked
+3.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. Run again in
@@ -400,10 +596,10 @@ records and documents.
   1.2 ps below sign-off's (6.55 against 7.77 ps) and setup at SS 4.1 ps
   below (5.40 against 9.51 ps), in the layout tool's delay calculation
   (hand-off views, section 6).
-* The other items of release 1.2's list (section 3.5) still stand, but for
+* The other items of release 1.2's list (section 4.5) still stand, but for
   the thin hold at FF and survivor 94.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 is the hard block ``windlass_tc`` as built from commit
@@ -412,7 +608,7 @@ Release 1.2 is the hard block ``windlass_tc`` as built from commit
 and its layout equalled gating run 4's byte for byte. The block is not
 signed off.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Sign-off's power check on release 1.1 read 34.5 mW of logic power at the
@@ -443,7 +639,7 @@ Both proofs model the clock gates        the gated registers' clocks were free i
 The testbench and its cases are locked and equal the release 1.1 copies,
 so the workload of both power figures is the same.
 
-3.2 Power
+4.2 Power
 ---------
 
 The figures below are sign-off's power check at the workload, in mW, for
@@ -480,10 +676,10 @@ above the gates drew 7.0 mW against 9.8 mW in release 1.1. The gates drew
 them up. The registers behind the gates came out as estimated:
 sequential cells drew 4.6 mW against about 4 mW in the estimate.
 
-3.3 Contents
+4.3 Contents
 ------------
 
-The release holds the items of release 1.1 (section 4.2), with the gated
+The release holds the items of release 1.1 (section 5.2), with the gated
 RTL, the views rebuilt from gating run 4 and the margins of the margin
 table. The pin table is unchanged. The GDS, netlist and SPEF stay build
 products of ``make views``, with the checksums of run signoff_07 given
@@ -499,7 +695,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``800dc4e9f023bd70a5221afe2a1abb9cc44bbe7109b6e224c9417e7d5fcde973``
 ========================  ==================================================================
 
-3.4 Checks
+4.4 Checks
 ----------
 
 The checks of run signoff_07 are listed below with their results. Its
@@ -543,7 +739,7 @@ passed 22 of 22 steps on commit ``08d94ae`` in 33 min 27 s, the gating check
 and its failing copies among them. The commits after it change only
 records and documents.
 
-3.5 Open and not checked
+4.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row, with the reason
@@ -557,7 +753,7 @@ records and documents.
   inside a block 4 to 6 ps worse than the block alone, so the chip should
   time the block flat. Release 1.3 keeps 6 ps in the block (section 2).
 * The plan's power estimate missed the run by 6.6 mW, in the tree
-  (section 3.2). The tree's power moved by 1.6 mW between gating runs 2
+  (section 4.2). The tree's power moved by 1.6 mW between gating runs 2
   and 4, which was not looked into.
 * Survivor 94 of sign-off's mutant draw, the reset value of the event
   sequencer's tag hold counters stuck at 1, is new with the gated RTL. It
@@ -566,9 +762,9 @@ records and documents.
 * The lane-cut proof does not cover the truncation registers' gates, which
   lie outside its cone, and neither proof covers scan mode. The bench's
   truncation run covers those registers in simulation.
-* The other items of release 1.1's list (section 4.4) still stand.
+* The other items of release 1.1's list (section 5.4) still stand.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 is the hard block ``windlass_tc`` as built from commit
@@ -577,7 +773,7 @@ Release 1.1 is the hard block ``windlass_tc`` as built from commit
 and its layout equalled closure run 13's byte for byte. The block is not
 signed off.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes from release 1.0 are listed below, each with its reason.
@@ -601,10 +797,10 @@ compared by sign-off (``[[rebuilt]]``)   pin table, which must equal what the fl
                                          builds
 =======================================  ==============================================
 
-4.2 Contents
+5.2 Contents
 ------------
 
-The release holds the items of release 1.0 (section 5.1), with the layer
+The release holds the items of release 1.0 (section 6.1), with the layer
 values of RC fit 03 and the committed views. The views that chip
 integration reads are in ``views/``, each with a header that names its
 generator: the LEF abstract, Liberty for each mode at SS, TT and FF, the SDC
@@ -622,7 +818,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``cd8369cdebb28ccb4b238633f27957b5dc301e136a023cbfc22bbfbae720ea7c``
 ========================  ==================================================================
 
-4.3 Checks
+5.3 Checks
 ----------
 
 The checks of run signoff_06 are listed below with their results. Its
@@ -659,7 +855,7 @@ records and documents. On commit ``a64fc4b`` the floorplan check's failing
 copy had passed, because the flipped bin table 0 faced its readers either
 way on the new layout, and it now flips outer bin 0.
 
-4.4 Open and not checked
+5.4 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. It was run again
@@ -675,13 +871,13 @@ way on the new layout, and it now flips outer bin 0.
   hold inside a block 4 to 6 ps worse than the block alone (the sign-off
   command's notes on closing, ASAP7 at 20,000 cells and more), so the chip
   should time the block flat.
-* The other items of release 1.0's list (section 5.3) still stand, but for
+* The other items of release 1.0's list (section 6.3) still stand, but for
   the lock check, which passed in run signoff_06.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Contents
+6.1 Contents
 ------------
 
 Release 1.0 is the hard block ``windlass_tc`` as built from commit
@@ -707,7 +903,7 @@ Testbench, model and cases          ``tb/``, ``model/``, ``tests/``
 Proofs                              ``checks/proofs/``
 ==================================  ==============================================
 
-5.2 Checks
+6.2 Checks
 ----------
 
 The release run, signoff_05, is ``make signoff SIGNOFF_ARGS=--record`` from
@@ -742,7 +938,7 @@ database, and the project's checks that need no whole sign-off run. On
 commit ``219c711``, whose later commits change only records and documents,
 it passed 18 of 18 steps in 31 min 39 s.
 
-5.3 Not checked
+6.3 Not checked
 ---------------
 
 * The macros have a single typical Liberty view, no GDS and a behavioural

@@ -61,3 +61,12 @@ hold_repair_7,748721e,final,35.6,0,7.1,,0,12718,63.6,run 4 again from a clean bu
 hold_repair_8,bf2b1b8,final,34.1,0,7.2,,0,12718,63.6,threshold recovery in the ECO; logic power 14.36 mW; detailed route 39.47 ps over its margin at new critical ends; taken out (hold_repair_01.rst)
 signoff_09,8d8492f,signoff,35.6,0,7.1,,0,12718,63.6,release 1.4 run from a clean checkout: SIGNOFF OPEN with ir open; stage margins met but the clock tree's; correlation 45 and 28 over; logic power 14.82 mW (signoff_09.rst)
 signoff_10,bf2b1b8,signoff,34.1,0,7.2,,0,12718,63.6,run on hold repair run 8: SIGNOFF OPEN; logic power 14.36 mW; detailed route and clock tree over their margins; not the release (signoff_09.rst)
+clock_01a,c624afe,final,28.1,,5.4,,,,,planned clock tree after the plan's review: spread 62.3/57.8/57.4 ps over 60 at SS (clock_01.rst)
+clock_01b,a836e9e,final,12.9,,1.5,,,,,wide gates get a second level of buffers: spread 49.9/50.6/52.4 ps; clock network 5.29 mW (clock_01.rst)
+signoff_11,ab4aa34,signoff,12.8,0,3.8,,0,12257,62.0,release 1.5 run on run clock_01b: SIGNOFF OPEN with ir open; hold at FF below the 6 ps hand-off margin; stage margins met; correlation 15 and 20 over (signoff_11.rst)
+clock_01c,edb9c62,final,12.7,0,6.8,,0,12257,62.0,ECO threshold swaps on hold paths that hold cells leave short: 22 cells (clock_01.rst)
+clock_01_trial_a,edb9c62 with the worst setup paths' hold cells taken out,eco,17.5,,3.5,,,,,hold repaired again with cells and 127 swaps; hold short; not kept (clock_01.rst)
+clock_01_trial_b,edb9c62 with swaps before hold cells at the clock tree stage and global route,final,3.9,,7.1,,0,12262,,2607 hold cells and 288 on inputs against 2557 and 277; not kept (clock_01.rst)
+signoff_12,edb9c62,signoff,12.8,0,7.1,,0,12257,62.0,run on clock_01c: SIGNOFF OPEN with ir open; SLVT 15.44%; correlation 15 and 21 over (signoff_11.rst)
+clock_01d,2337fa6,final,12.7,0,6.8,,0,12256,62.0,ECO threshold recovery of SLVT cells with 50 ps to spare: SLVT 9.95% (clock_01.rst)
+signoff_13,2337fa6,signoff,13.8,0,6.7,,0,12256,62.0,release 1.5 run: SIGNOFF OPEN with ir open; stage margins met; correlation 8 and 6 over; check-views 1.45 ps over its tolerance at SS; logic power 11.63 mW (signoff_11.rst)

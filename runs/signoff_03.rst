@@ -2,9 +2,9 @@
 .. signoff_03.rst : setup at SS closed, port paths and long nets
 .. ===========================================================================
 
-=================================================
+=====================================================
 Sign-off 03: setup at SS closed, inputs and long nets
-=================================================
+=====================================================
 
 1. Runs
 =======
