@@ -568,9 +568,6 @@ set fabric_root [new_cell clock_fabric_root BUFx16f_ASAP7_75t_$tree_flavour [exp
 [$fabric_root findITerm A] connect $fabric_net
 drive $fabric_root [lmap item [build_local_tree fabric $fabric_sinks] {lindex $item 0}]
 
-# The new cells join the supply nets by the power grid's connection rules.
-global_connect
-
 # ===========================================================================
 # Trunk wiring
 # ===========================================================================

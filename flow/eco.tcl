@@ -29,6 +29,14 @@ foreach name $loaded {
 read_db $env(INPUT_ODB)
 set ::clock_tree_built 1
 
+# The clock tree stage's cells join the supply nets here, by the power
+# grid's connection rules, so that the routed database has no supply pin
+# unconnected. Joined at the clock tree stage (run clock_01e), they changed
+# the rail-aware repairs of the clock tree stage and global route, and that
+# stage then lost 105.56 ps at sign-off's critical ends against its 80 ps
+# margin. The ECO makes no rail-aware move.
+global_connect
+
 # The parasitics are OpenRCX's, from the DEF, as at sign-off. The layout
 # tool's own extraction read the clock trunks faster, and on one layout put
 # a register's hold at FF 5.1 ps above sign-off's.
