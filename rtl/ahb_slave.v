@@ -38,6 +38,7 @@ module ahb_slave (
     localparam [2:0] STATE_CORE_BUSY    = 3'd2;
     localparam [2:0] STATE_ERROR_FIRST  = 3'd3;
     localparam [2:0] STATE_ERROR_SECOND = 3'd4;
+    localparam [2:0] STATE_HELD         = 3'd5;
 
     reg [2:0] state;
 
@@ -45,16 +46,28 @@ module ahb_slave (
     // Address phase decode
     // -----------------------------------------------------------------------
 
+    // ahb_hready may come from another slave's data phase, so a transfer can
+    // be offered on any edge on which this slave owns no data phase, the
+    // edges of its own reset included. In reset such a transfer is held
+    // (see Response).
     wire transfer = ahb_hsel & ahb_hready & ahb_htrans[1];
 
     wire can_take    = (state == STATE_IDLE) | (state == STATE_ERROR_SECOND);
     wire taken       = can_take & transfer;
+    wire captured    = transfer & (can_take | reset);
     wire fabric_page = (ahb_haddr[15:8] == 8'h00);
     wire fabric_hit  = fabric_page & (ahb_haddr[7:3] == 5'd0);
     wire illegal     = (ahb_hsize != 3'd2) | (ahb_haddr[1:0] != 2'd0) | (fabric_page & ~fabric_hit);
 
     wire [31:0] bridge_status = {30'd0, fabric_ready, core_ready};
     wire [31:0] fabric_value  = ahb_haddr[2] ? bridge_status : ID_VALUE;
+
+    // A held transfer's decode: its address is in access_address, and
+    // held_error, a data register that STATE_HELD qualifies, keeps whether
+    // it is refused.
+    reg         held_error;
+    wire        held_fabric = (access_address[15:8] == 8'h00);
+    wire [31:0] held_value  = access_address[2] ? bridge_status : ID_VALUE;
 
     // -----------------------------------------------------------------------
     // Core-side access
@@ -66,9 +79,10 @@ module ahb_slave (
     assign access_write_data = ahb_hwdata;
 
     always @(posedge clk) begin
-        if (taken) begin
+        if (captured) begin
             access_address <= ahb_haddr[15:2];
             access_write   <= ahb_hwrite;
+            held_error     <= illegal;
         end
     end
 
@@ -76,16 +90,74 @@ module ahb_slave (
     // Response
     // -----------------------------------------------------------------------
 
-    // ahb_hreadyout is low while the fabric side is in reset, so that no
-    // transfer is accepted then. A transfer offered in the first cycles
-    // after rst_fabric_n rises waits until the synchronized reset ends.
+    // While the fabric side is in reset no transfer is accepted, and
+    // ahb_hreadyout is low but in the last cycle of an ERROR response.
+    //
+    // A transfer taken on an edge of the reset is held in STATE_HELD. The
+    // synchronized reset lasts two edges after rst_fabric_n rises, so a
+    // transfer taken on either of them is held until the reset ends and then
+    // runs as if its address phase came then. One that is still held on the
+    // second edge after it was taken was taken while rst_fabric_n was low,
+    // and ends with ERROR within the reset. A data phase that the reset cuts
+    // short also ends with ERROR within the reset.
+    //
+    // In reset the next state follows from the bus, the flags below and,
+    // on the reset's first edge alone, the state before it. The flags follow
+    // from the bus and the reset alone, so four edges of reset bring the
+    // slave to idle from any state.
+    reg reset_last;
+    reg held_once;
+    reg held_twice;
+    reg error_begun;
+
+    wire reset_first = reset & ~reset_last;
+    wire owned       = (state == STATE_CORE_WAIT) | (state == STATE_CORE_BUSY) | (state == STATE_HELD);
+    wire cut_short   = reset_first & owned;
+    wire hold        = transfer | held_once;
+    wire error_start = ~hold & (held_twice | cut_short);
+    wire error_end   = error_begun | (reset_first & (state == STATE_ERROR_FIRST));
+
+    always @(posedge clk) begin
+        reset_last  <= reset;
+        held_once   <= reset & transfer;
+        held_twice  <= reset & held_once;
+        error_begun <= reset & error_start;
+    end
+
     always @(posedge clk) begin
         if (reset) begin
-            state         <= STATE_IDLE;
-            ahb_hreadyout <= 1'b0;
-            ahb_hresp     <= 1'b0;
+            if (hold) begin
+                state         <= STATE_HELD;
+                ahb_hreadyout <= 1'b0;
+                ahb_hresp     <= 1'b0;
+            end else if (error_start) begin
+                state         <= STATE_ERROR_FIRST;
+                ahb_hreadyout <= 1'b0;
+                ahb_hresp     <= 1'b1;
+            end else if (error_end) begin
+                state         <= STATE_ERROR_SECOND;
+                ahb_hreadyout <= 1'b1;
+                ahb_hresp     <= 1'b1;
+            end else begin
+                state         <= STATE_IDLE;
+                ahb_hreadyout <= 1'b0;
+                ahb_hresp     <= 1'b0;
+            end
         end else begin
             case (state)
+                // A transfer held through the reset
+                STATE_HELD: begin
+                    if (held_error) begin
+                        state     <= STATE_ERROR_FIRST;
+                        ahb_hresp <= 1'b1;
+                    end else if (!held_fabric) begin
+                        state <= STATE_CORE_WAIT;
+                    end else begin
+                        state         <= STATE_IDLE;
+                        ahb_hreadyout <= 1'b1;
+                    end
+                end
+
                 // An access is held while the bridge finishes the previous
                 // handshake or recovers from a fabric reset.
                 STATE_CORE_WAIT: begin
@@ -135,6 +207,8 @@ module ahb_slave (
     always @(posedge clk) begin
         if (taken && fabric_hit && !illegal && !ahb_hwrite) begin
             ahb_hrdata <= fabric_value;
+        end else if (state == STATE_HELD && !reset && !held_error && held_fabric && !access_write) begin
+            ahb_hrdata <= held_value;
         end else if (state == STATE_CORE_BUSY && access_done) begin
             ahb_hrdata <= access_read_data;
         end

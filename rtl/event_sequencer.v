@@ -181,11 +181,13 @@ module event_sequencer #(
     // Status and EVENTS
     // -----------------------------------------------------------------------
 
+    // idle falls on the edge on which a window opens, together with
+    // window_read, so that STATUS never shows both.
     always @(posedge clk) begin
         if (reset) begin
             idle <= 1'b1;
         end else begin
-            idle <= ~window_read & (&lane_idle) & arbiter_empty & calc_empty;
+            idle <= ~window_read & ~window_opening & (&lane_idle) & arbiter_empty & calc_empty;
         end
     end
 

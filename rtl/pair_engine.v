@@ -437,12 +437,17 @@ module pair_engine #(
     reg        aligned_low;
     reg        aligned_high;
 
-    // A read is in flight from its grant until its pair test, so the queue
-    // must hold two tracklets for each of those reads and the new one, as
-    // well as the results being written. The check is made a cycle ahead
-    // into a flip-flop, with the grant, the pop and the test results of the
-    // cycle chosen last, so that the request leaves from flip-flops.
+    // A read is in flight from its grant until its pair test. The queue,
+    // counted after the edge on which the read is granted and without the
+    // tracklet that the lane arbiter takes on that edge, must hold two
+    // tracklets for each read in flight, the new one included. The sums are
+    // made a cycle ahead into two flip-flops, one for either outcome of the
+    // arbiter's pick on the grant's edge, with the grant, the pop and the
+    // test results of that earlier cycle chosen last. Only the pick of the
+    // request's own cycle selects between them, so that the request leaves
+    // from flip-flops and one gate.
     reg room;
+    reg room_popped;
 
     wire pass_low;
     wire pass_high;
@@ -452,39 +457,46 @@ module pair_engine #(
     wire [6:0] early  = {2'd0, occupancy} + {6'd0, aligned_low} + {6'd0, aligned_high}
                       + {5'd0, read_valid, 1'b0} + 7'd2;
 
-    // fits[n]: a reservation of early + n - 1 fits, for n = 0 to 5
-    wire [5:0] fits;
+    // fits[n]: a reservation of early + n - 2 fits, for n = 0 to 6
+    wire [6:0] fits;
 
     genvar step;
     generate
-        for (step = 0; step < 6; step = step + 1) begin : fit
-            assign fits[step] = (early + step <= QUEUE_DEPTH + 1);
+        for (step = 0; step < 7; step = step + 1) begin : fit
+            assign fits[step] = (early + step <= QUEUE_DEPTH + 2);
         end
     endgenerate
 
     // The test results come last, from the bin table's read data through
-    // the pair test, so they only select among three reservations that are
-    // worked out without them.
+    // the pair test, so they only select among reservations that are worked
+    // out without them. A pop on the grant's edge frees one entry more.
     wire [2:0] late       = {1'b0, grant, 1'b0} + {2'd0, ~popped};
-    wire       fits_none  = fits[late];
-    wire       fits_one   = fits[late + 3'd1];
-    wire       fits_two   = fits[late + 3'd2];
+    wire       fits_none  = fits[late + 3'd1];
+    wire       fits_one   = fits[late + 3'd2];
+    wire       fits_two   = fits[late + 3'd3];
+    wire       freed_none = fits[late];
+    wire       freed_one  = fits[late + 3'd1];
+    wire       freed_two  = fits[late + 3'd2];
     wire       passed_two = (tested == 2'd2);
     wire       passed_one = (tested == 2'd1);
 
     always @(posedge clk) begin
         if (reset) begin
-            room <= 1'b1;
+            room        <= 1'b1;
+            room_popped <= 1'b1;
         end else if (passed_two) begin
-            room <= fits_two;
+            room        <= fits_two;
+            room_popped <= freed_two;
         end else if (passed_one) begin
-            room <= fits_one;
+            room        <= fits_one;
+            room_popped <= freed_one;
         end else begin
-            room <= fits_none;
+            room        <= fits_none;
+            room_popped <= freed_none;
         end
     end
 
-    assign request_valid = source_ready & window_read & room;
+    assign request_valid = source_ready & window_read & (room | (room_popped & popped));
     assign request_bin   = source_outer;
     assign request_word  = source_word;
 
