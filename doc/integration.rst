@@ -200,7 +200,8 @@ The rules that the chip's neighbours must keep are the following.
 * ``stub_*_last`` marks the last stub of an event on each stream. An event
   with no stub on a layer is sent as one word with ``_last`` set and the
   present bit (bit 31) clear.
-* The two stub streams may be up to one event apart. On the full-rate
+* The two stub streams may be up to one event apart, and a stream further
+  ahead is held (plan 5.1). On the full-rate
   workload both streams send an event of 512 stubs every 512 cycles, and
   ``ready`` never falls. A bin holds 128 stubs of an event, and further
   stubs of that bin are dropped and counted.

@@ -87,7 +87,9 @@ are high. Fabric-side registers answer with no wait state. Core-side
 registers take wait states until the handshake ends. An ERROR response takes
 two cycles, as AHB-Lite defines. A transfer with ``ahb_hsize`` other than 2,
 an address that is not a multiple of 4, or an unmapped address ends with
-ERROR and has no effect. A write to a read-only register has no effect and
+ERROR and has no effect. Unmapped addresses from 0x0100 up end with ERROR
+after the handshake's wait states, and other refused transfers with no wait
+state. A write to a read-only register has no effect and
 ends with OKAY.
 
 1.4 Clocks, resets and scan

@@ -84,7 +84,9 @@ holds ``scan_en`` at 0. Mode ``shift`` holds it at 1 and runs both clocks at
 Each reset input is asserted low, asynchronously, and is released through a
 two-flop ``reset_sync`` in its own domain. Its output is the only reset of the
 domain and acts synchronously, because the kit's scan flip-flops have no
-asynchronous reset. Clocks run during reset. Control flip-flops have a
+asynchronous reset. A reset acts from the first rising edge of its clock
+after the input falls, and a stub word taken on that edge is discarded with
+its event. Clocks run during reset. Control flip-flops have a
 synchronous reset. Data registers that a valid bit qualifies, the tables held
 in flip-flops and the bridge's holding registers have no reset.
 
@@ -203,7 +205,9 @@ in the stage register at ``A+1`` and is written into its macro on edge
 A stream's last word ends its part of the event, and the stream moves to the
 other half. A stream holds ``ready`` low only while the half that its next
 word goes to is still in use by a window that has more than two read cycles
-left. The two streams may be up to one event apart. An event is complete when
+left. The two streams may be up to one event apart. A stream that has ended
+an event in each half is held with ``ready`` low until the earlier half is
+released. An event is complete when
 both streams have ended it. On the full-rate workload both streams send an
 event of 512 stubs every 512 cycles and ``ready`` never falls.
 
@@ -220,7 +224,9 @@ opens on edge ``W+1`` when all of the following hold: the previous window has
 closed, ``run`` = 1, and event ``N``'s tag is free (section 5.7). The window
 holds 512 read cycles, the edges ``W+1`` to ``W+512`` when it opens at once.
 It closes after its 512th read cycle, or one cycle after every lane has
-issued its last read. A closed window's tag stays in use for seven more
+issued its last read. A window that closes early releases its half on its
+closing edge. The next window can open on that edge, and its first read and
+the first word taken for the released half are on the edge after it. A closed window's tag stays in use for seven more
 edges, because the last tracklets reach the tag tracker three edges after the
 close. A window that opens late keeps its 512 read cycles, and the
 writer waits for it (section 5.1).
@@ -288,7 +294,11 @@ entries, up to two a cycle. A read is in flight from its issue until its pair
 test, so at most three reads are in flight, the new one included. A lane
 issues a read only when the queue has room for two tracklets for every read
 in flight, so no stage after the read stalls, and a lane with up to two
-tracklets queued still reads in every cycle. When a window closes after its 512th read cycle, ``TRUNCl`` adds two
+tracklets queued still reads in every cycle. The queue is counted after the
+edge on which the read is granted, without the tracklet that the lane arbiter
+takes on that edge.
+
+When a window closes after its 512th read cycle, ``TRUNCl`` adds two
 (comparator slots) for each word read that lane ``l`` still had to issue: the
 rest of the stub being read, including the word of the last read cycle unless
 it was granted, and every word of each later live stub of the window whose
@@ -478,6 +488,8 @@ Core side performs the access                   third core      ``req`` rising
 Core side raises ``ack``                        fifth core      ``req`` rising
 Fabric side drops ``req``, loads the response   third fabric    ``ack`` rising
 AHB data phase ends (``ahb_hreadyout`` high)    fourth fabric   ``ack`` rising
+                                                (fifth for an
+                                                ERROR)
 Core side drops ``ack``                         third core      ``req`` falling
 Fabric side returns to idle                     third fabric    ``ack`` falling
 ==============================================  ==============  =====================
