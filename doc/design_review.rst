@@ -236,7 +236,7 @@ faults, which are listed below with their fixes.
        removal of common-path pessimism enter every setup and hold check
        at sign-off, which is where the derates act on the data. The
        spread with OCV is reported beside it.
-     - Release run signoff_13: sign-off's setup at SS +13.76 ps and hold
+     - Release run signoff_15: sign-off's setup at SS +13.76 ps and hold
        at FF +6.68 ps, with OCV and common-path pessimism removal. The
        spread with OCV was not written beside the midway spread (open,
        release description section 1.5)
@@ -273,7 +273,7 @@ faults, which are listed below with their fixes.
      - The balance takes the mean of each cell's offsets at SS and at FF,
        the latter scaled to SS, and the plan gives the spread at each
        corner.
-     - ``make check-skew`` in run signoff_13: 49.9, 50.6 and 52.4 ps at
+     - ``make check-skew`` in run signoff_15: 49.9, 50.6 and 52.4 ps at
        SS, TT and FF, against the plan's 52.8, 53.9 and 56.5 ps
    * - C5
      - The port registers stand at the centre, on both sides of the
@@ -285,7 +285,7 @@ faults, which are listed below with their fixes.
        port registers' spread at each corner.
      - The clock level report on the release layout gives the port
        registers' spread as 32.1, 29.4 and 28.7 ps at SS, TT and FF, and
-       sign-off's ``port_skew_ns`` is 19.2 ps (run signoff_13)
+       sign-off's ``port_skew_ns`` is 19.2 ps (run signoff_15)
    * - C6
      - An input's hold counts from the budgets' reference register's early
        arrival and its capture register's late one, so 5% OCV adds about
@@ -306,7 +306,7 @@ faults, which are listed below with their fixes.
      - medium
      - The macro buffers keep their feed from the drivers. Their slew at
        TT is measured at the clock tree stage and at sign-off.
-     - Run signoff_13: the macro clock pins spread over 18.2, 12.3 and
+     - Run signoff_15: the macro clock pins spread over 18.2, 12.3 and
        14.2 ps at SS, TT and FF (``make check-skew``), and sign-off's
        worst clock slew is 51.5 ps at TT, within its 60 ps
    * - C8
@@ -317,7 +317,7 @@ faults, which are listed below with their fixes.
      - medium
      - No change. The crossbar paths are timed with OCV and common-path
        pessimism removal at sign-off, and their worst slack is reported.
-     - Run signoff_13: sign-off's worst setup paths at SS run from
+     - Run signoff_15: sign-off's worst setup paths at SS run from
        ``tpar_ready`` into the tracklet parameter buffer. Timed on the
        release layout and its SPEF at SS, the worst path through the
        crossbar keeps 97.97 ps (into lane 0's ``room``) and the worst from
@@ -342,7 +342,7 @@ faults, which are listed below with their fixes.
      - The prediction stands as an estimate. Sign-off's power check gives
        the clock network's power at the workload's activity on the
        release layout.
-     - Run signoff_13: the clock network draws 5.29 mW at the
+     - Run signoff_15: the clock network draws 5.29 mW at the
        workload, against the plan's 6.1 mW
    * - C11
      - The plan's sink count did not add up: 14,674 is the flip-flops
@@ -410,7 +410,7 @@ pending list.
   the case would put ``ready`` on the macro's write enable or add a second
   skid register.
 * Three mutants of the sign-off draw survive its mutants check on the
-  release RTL (29 of 30 and 18 of 20 caught in run signoff_13). The
+  release RTL (29 of 30 and 18 of 20 caught in run signoff_15). The
   crossbar's reset mask (14) lets lane 1, 2 or 3 win an outer bin's first
   contention after a core reset ahead of lane 0, an order that the
   specification leaves free. A lane's window mode (90) was proven
@@ -443,11 +443,11 @@ pending list.
   was left out (run record Hold repair 01, run 6). On release 1.5's first
   layout hold fell to +3.84 ps at the input ``tpar_ready``, where each hold
   cell took more setup than the paths had, and the ECO now swaps cells on
-  such paths to a slower threshold: +6.68 ps in run signoff_13, 0.68 ps
+  such paths to a slower threshold: +6.68 ps in run signoff_15, 0.68 ps
   above the hand-off margin.
 * Estimated and extracted delay differ by more than 5% on 8 of the
   1,000 worst paths at placement and 6 at global route on the release
-  1.5 layout (run signoff_13 and the pending list), against 45 and 28 on
+  1.5 layout (run signoff_15 and the pending list), against 45 and 28 on
   release 1.4's, 5 and 5 on release 1.3's, 32 and 14 on release 1.2's and
   17 and 4 on release 1.1's. Every stage keeps its margin at sign-off's
   critical ends on release 1.5 (stage margins, section 4).

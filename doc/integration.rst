@@ -111,7 +111,7 @@ block's flip-flops. The chip's tree should therefore treat each clock
 pin as a sink with that insertion delay, so that the chip's registers at
 the ports are clocked together with the block's. Any difference between
 the two counts against the budget. Sign-off's release run of release 1.5,
-signoff_13, gave the figures below, in ps, but for the spreads marked as
+signoff_15, gave the figures below, in ps, but for the spreads marked as
 the project's, which come from the layout tool's timing of the same
 layout and SPEF.
 

@@ -116,7 +116,7 @@ extracted delay.
 ===============
 
 The losses of the release 1.5 layout are given below in ps, from the
-correlation check of its release run, signoff_13 (run clock_01d).
+correlation check of its release run, signoff_15 (run clock_01f).
 Sign-off's setup slack there is +13.76 ps, and 17 of its endpoints lie
 within 10 ps of it. The last columns give the loss at each of sign-off's
 1,000 worst endpoints, as median, 99th percentile and largest.

@@ -884,7 +884,7 @@ took 2.9 ps off that of run clock_01b (52.8 to 49.9 ps at SS).
 The leaves drive 24 or 32 registers at most, and sign-off holds the slew at
 the clock pins to 60 ps at TT.
 
-Sign-off's release run of release 1.5, signoff_13, gave a mean arrival of
+Sign-off's release run of release 1.5, signoff_15, gave a mean arrival of
 335.9, 264.1 and 226.1 ps at SS, TT and FF, within 1% of the figures
 above, a spread of 49.9, 50.6 and 52.4 ps on the routed layout, and a
 clock network of 5.29 mW at the workload against the 6.1 mW predicted

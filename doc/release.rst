@@ -10,8 +10,9 @@ windlass-tc releases
 ==============
 
 Release 1.5 is the hard block ``windlass_tc`` as built from commit
-``2337fa6``, the layout of run clock_01d (``runs/clock_01.rst``). The
-release run, signoff_13, is ``make signoff SIGNOFF_ARGS=--record`` from a
+``808023d``, the layout of run clock_01f (``runs/clock_01.rst``), which
+equals run clock_01d's. The
+release run, signoff_15, is ``make signoff SIGNOFF_ARGS=--record`` from a
 clean clone of that commit (``runs/signoff_11.rst``). The block is not
 signed off. Release 1.5 gives the block a clock distribution designed for
 the strip (plan section 11) in place of the tree builder's trees, to cut
@@ -51,6 +52,12 @@ take too much setup                      hold at FF, and sign-off read hold at F
 The ECO's FF passes move SLVT cells      15.46% of the instances were SLVT, against
 with 50 ps of setup to spare to LVT      the target's 15.4%
 after detailed route
+The ECO joins the clock tree's cells to   they stayed unconnected on the routed
+the supply nets at the start of each     database until the finishing stage; joined
+pass                                     at the clock tree stage they changed that
+                                         stage's rail-aware repairs, and it lost
+                                         105.56 ps against its 80 ps margin (run
+                                         clock_01e)
 The views session times its slack        it read hold at FF 1.8 ps below sign-off's
 report with the ports' drivers           on release 1.4
 ``make check-view-latency``              the models' clock insertion delays had not
@@ -65,7 +72,7 @@ simulates is unchanged, so the power figures compare with release 1.4's.
 -----------
 
 The main figures of release 1.4 (run signoff_09) and release 1.5 (run
-signoff_13) are compared below. The run record Clock 01 (section 5) gives
+signoff_15) are compared below. The run record Clock 01 (section 5) gives
 the clock network's split and the plan's predictions beside them.
 
 =============================================  ============  ============
@@ -110,22 +117,24 @@ sign-off's 60 ps.
 The release holds the items of release 1.4 (section 2.3), with the Liberty
 views rebuilt from the release 1.5 layout. The LEF, the SDCs, the pin
 table and the spare list are unchanged. The GDS, netlist and SPEF stay
-build products of ``make views``, with the checksums of run signoff_13
-given below.
+build products of ``make views``, with the checksums of run signoff_15
+given below. The GDS and the SPEF hold the time at which they were
+written, so only the netlist and the SPEF without its ``*DATE`` line
+repeat from build to build.
 
 ========================  ==================================================================
 File                      SHA-256
 ========================  ==================================================================
-``windlass_tc.gds``       ``6d6ba9c44851b973c241da60b649e1617e3921fac69a61e710a5e18e1567c352``
+``windlass_tc.gds``       ``090c06dc29d82d87bae9a3fa78d3d489ad4a1eef1018dead76d826f4fdd0ae93``
 ``windlass_tc.v``         ``3afc7bbdc3494793996e2e304be4d838f0d8a1005b385a1327745eb97f2e87ae``
-``windlass_tc.spef``      ``27e7a73fe4c993920b0b4f3e9b688eff5366ce574058a05f02581c54b0d90804``
+``windlass_tc.spef``      ``c677c8b0e1f8461a3a98243e043aa7395d50e0a89eff9b58265b4aa151f9cde1``
 SPEF without ``*DATE``    ``1474fd17ee85ad37d73aca37b559300c95e225039459a9edc4074b6f09e5020c``
 ========================  ==================================================================
 
 1.4 Checks
 ----------
 
-The checks of run signoff_13 are listed below with their results. Its
+The checks of run signoff_15 are listed below with their results. Its
 record is ``runs/signoff_11.rst``.
 
 ==============================================  ==========================
@@ -161,14 +170,15 @@ Stage margins                                   passed
 ==============================================  ==========================
 
 CI (``make ci`` through ``.ci/run``, on a clean clone with an empty HOME)
-is run on the final commit when the session ends; its result is not part
-of this description.
+passed on commit ``808023d`` in 33 min 17 s. A CI run on ``9c457e7`` had
+failed the flow's route check on 2,374 supply pins of the clock tree's
+cells, which the ECO's supply join (section 1.1) mends.
 
 1.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. Run again in
-  signoff_13, it read 8.96% on VDD and 8.19% on VSS at
+  signoff_15, it read 8.96% on VDD and 8.19% on VSS at
   ``u_proj_buffer1``.
 * The mean arrival of ``clk_core`` at SS is 335.9 ps against release
   1.5's 300 ps target, after three structures were tried (``signoff/pending``

@@ -116,8 +116,9 @@ Each hold cell that the ECO could place costs about 2.3 ps of setup at SS
 for each picosecond of hold at FF, and the OR2 gate's net reaches 35
 registers, so no cell kept the hold cells' setup floor of 27.68 ps. A
 threshold swap on that gate costs setup only on the paths through it, and
-the OR2 gate had 52.67 ps to spare. The runs below were made from run
-clock_01b's routed database, and change the ECO alone.
+the OR2 gate had 52.67 ps to spare. The runs below change the ECO alone,
+from run clock_01b's routed database, but for run clock_01e, which changes
+the clock tree stage.
 
 ==========  ========  ====================================================  ==========  ==========  =======
 Run         Commit    Change in the ECO                                     Setup SS    Hold FF     SLVT
@@ -131,6 +132,10 @@ trial B     --        clock_01c with swaps before the hold cells at the     +3.8
                       clock tree stage and global route
 clock_01d   2337fa6   clock_01c with threshold recovery after detailed      +12.73 ps   +6.79 ps    9.95%
                       route: SLVT cells with 50 ps to spare go to LVT
+clock_01e   a68b2bf   clock_01d with the tree's cells joined to the         +11.00 ps   +7.05 ps    10.75%
+                      supply nets at the clock tree stage
+clock_01f   808023d   clock_01d with the tree's cells joined to the         +12.73 ps   +6.79 ps    9.95%
+                      supply nets at the start of each ECO pass
 ==========  ========  ====================================================  ==========  ==========  =======
 
 Setup and hold are the ECO's last pass on OpenRCX's extraction, but for
@@ -160,12 +165,29 @@ paths then fall below that goes back. The first FF pass kept 4,228 swaps
 of 8,122 and the last 370 of 2,830, and the worst setup slack did not
 move. The release 1.4 recovery (Hold repair 01, run 8) had taken paths to
 within 10 ps of the worst, where detailed route's judgement of them no
-longer held, and was taken out.
+longer held, and was taken out. Its release run, signoff_13, read setup at
+SS +13.76 ps, hold at FF +6.68 ps and 11.63 mW of logic power.
+
+CI's route check then found the 2,374 supply pins of the tree's 1,187
+cells unconnected on the routed database: the clock tree stage made them
+without joining them to the supply nets, which only the finishing stage
+did. Run clock_01e joins them at the clock tree stage. The layout tool's
+repairs move cells off the rails that sag most, and with the tree's cells
+on the rails they moved 13 cells at the clock tree stage where they had
+moved 10, so every later stage differs. The ECO's first FF pass recovered
+3,872 cells and its last 85, and swapped none for hold. Its release run,
+signoff_14, read setup at SS +9.34 ps and hold at FF +7.04 ps, but the
+clock tree stage lost 105.56 ps at sign-off's 82 critical ends against
+its 80 ps margin, so it was not kept. Run clock_01f joins the tree's cells
+to the supply nets at the start of each ECO pass instead, where no repair
+moves cells by their rails. Its final layout equals run clock_01d's, and
+it is the release layout; its release run is signoff_15
+(``runs/signoff_11.rst``).
 
 4.1 Hold cells on the worst setup paths
 ---------------------------------------
 
-On run clock_01d's layout (the release layout), 27 hold cells stand on
+On the release layout (runs clock_01d and clock_01f), 27 hold cells stand on
 sign-off's 100 worst setup paths at SS (``checks/hold_on_setup_paths.tcl``
 with the views' SPEF). Every one is on a path from ``tpar_ready`` into the
 tracklet parameter buffer. Two stand on the input's shared part, before
@@ -214,7 +236,8 @@ hold20657     BUFx4_ASAP7_75t_R         98    31.45     9.72    18.12  ``u_tpar_
 ===================
 
 The table compares release 1.4's release run, signoff_09, with release
-1.5's, signoff_13 (run clock_01d's layout), beside the plan's prediction
+1.5's, signoff_15 (run clock_01f's layout, equal to clock_01d's), beside
+the plan's prediction
 (plan section 11.5). Power is sign-off's at the workload. The split of the
 clock network is sign-off's power by instance: a cell that drives a clock
 net counts as a tree cell above the gates unless a gate lies between it

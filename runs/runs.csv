@@ -69,4 +69,8 @@ clock_01_trial_a,edb9c62 with the worst setup paths' hold cells taken out,eco,17
 clock_01_trial_b,edb9c62 with swaps before hold cells at the clock tree stage and global route,final,3.9,,7.1,,0,12262,,2607 hold cells and 288 on inputs against 2557 and 277; not kept (clock_01.rst)
 signoff_12,edb9c62,signoff,12.8,0,7.1,,0,12257,62.0,run on clock_01c: SIGNOFF OPEN with ir open; SLVT 15.44%; correlation 15 and 21 over (signoff_11.rst)
 clock_01d,2337fa6,final,12.7,0,6.8,,0,12256,62.0,ECO threshold recovery of SLVT cells with 50 ps to spare: SLVT 9.95% (clock_01.rst)
-signoff_13,2337fa6,signoff,13.8,0,6.7,,0,12256,62.0,release 1.5 run: SIGNOFF OPEN with ir open; stage margins met; correlation 8 and 6 over; check-views 1.45 ps over its tolerance at SS; logic power 11.63 mW (signoff_11.rst)
+signoff_13,2337fa6,signoff,13.8,0,6.7,,0,12256,62.0,first run on the release layout: SIGNOFF OPEN with ir open; stage margins met; correlation 8 and 6 over; check-views 1.45 ps over its tolerance at SS; logic power 11.63 mW (signoff_11.rst)
+clock_01e,a68b2bf,final,11.0,0,7.1,,0,12262,62.0,tree cells joined to the supply nets at the clock tree stage: rail-aware repairs changed every later stage; not kept (clock_01.rst)
+signoff_14,a68b2bf,signoff,9.3,0,7.0,,0,12262,62.0,run on clock_01e: SIGNOFF OPEN with ir open; clock tree stage 105.56 ps over its 80 ps margin; correlation 8 and 4 over (signoff_11.rst)
+clock_01f,808023d,final,12.7,0,6.8,,0,12256,62.0,tree cells joined to the supply nets at the start of each ECO pass; final DEF equal to clock_01d's (clock_01.rst)
+signoff_15,808023d,signoff,13.8,0,6.7,,0,12256,62.0,release 1.5 run on clock_01f: figures and final DEF equal to signoff_13; SIGNOFF OPEN with ir open (signoff_11.rst)

@@ -17,8 +17,9 @@ from it, and each committed view in ``views/``, the spare list among them,
 equalled the built one. The sign-off command ran every check, and the
 project's checks followed. ``--record`` wrote the run's figures to
 ``runs/signoff.csv``. Runs signoff_11 and signoff_12 shared the machine
-with layout runs of the run record Clock 01, so their times are not those
-of a run alone.
+with layout runs of the run record Clock 01, run signoff_14 with a CI run,
+and run signoff_15 with a layout run of the next release, so their times
+are not those of a run alone.
 
 ==========  ===========  ============  ===========  ====================================
 Run         Commit       Time          Layout       Result
@@ -26,43 +27,53 @@ Run         Commit       Time          Layout       Result
 signoff_11  ``ab4aa34``  36 min 11 s   clock_01b    SIGNOFF OPEN; hold at FF +3.84 ps,
                                                     below the 6 ps hand-off margin
 signoff_12  ``edb9c62``  40 min 43 s   clock_01c    SIGNOFF OPEN; SLVT 15.44%
-signoff_13  ``2337fa6``  42 min 23 s   clock_01d    SIGNOFF OPEN, the release run
+signoff_13  ``2337fa6``  42 min 23 s   clock_01d    SIGNOFF OPEN; the views' setup at SS
+                                                    1.45 ps from sign-off's
+signoff_14  ``a68b2bf``  39 min 35 s   clock_01e    SIGNOFF OPEN; the clock tree stage
+                                                    105.56 ps over its margin
+signoff_15  ``808023d``  75 min 50 s   clock_01f    SIGNOFF OPEN, the release run
 ==========  ===========  ============  ===========  ====================================
 
-=============================================  ============  ============  ============
-Figure                                         signoff_11    signoff_12    signoff_13
-=============================================  ============  ============  ============
-Setup at SS, func                              +12.77 ps     +12.81 ps     +13.76 ps
-Hold at FF, func and shift                     +3.84 ps      +7.09 ps      +6.68 ps
-Shift setup and recovery at SS                 +392.0 ps     +392.0 ps     +384.9 ps
-Logic power at the workload                    11.70 mW      11.70 mW      11.63 mW
-Clock network at the workload                  5.29 mW       5.29 mW       5.29 mW
-SLVT share of instances                        15.46%        15.44%        9.95%
-Correlation misses, placement and global       15 and 20     15 and 21     8 and 6
-route
-Stage margins                                  met           met           met
-``make check-views``                           passed        passed        failed
-=============================================  ============  ============  ============
+=======================================  ==========  ==========  ==========  ==========  ==========
+Figure                                   signoff_11  signoff_12  signoff_13  signoff_14  signoff_15
+=======================================  ==========  ==========  ==========  ==========  ==========
+Setup at SS, func, ps                    +12.77      +12.81      +13.76      +9.34       +13.76
+Hold at FF, func and shift, ps           +3.84       +7.09       +6.68       +7.04       +6.68
+Shift setup and recovery at SS, ps       +392.0      +392.0      +384.9      +383.7      +384.9
+Logic power at the workload, mW          11.70       11.70       11.63       11.64       11.63
+Clock network at the workload, mW        5.29        5.29        5.29        5.29        5.29
+SLVT share of instances                  15.46%      15.44%      9.95%       10.75%      9.95%
+Correlation misses, placement and        15 and 20   15 and 21   8 and 6     8 and 4     8 and 6
+global route
+Stage margins                            met         met         met         clock tree  met
+                                                                             missed
+``make check-views``                     passed      passed      failed      passed      failed
+=======================================  ==========  ==========  ==========  ==========  ==========
 
-Run signoff_13 is the release run. Its final DEF has the SHA-256
-``2b0c5bd031789b7d256a5b69d6c24529f570d5774908862bf259aab85dbbc203`` and
-equals that of the flow's own build of commit ``2337fa6``.
+Run signoff_15 is the release run. Its final DEF has the SHA-256
+``2b0c5bd031789b7d256a5b69d6c24529f570d5774908862bf259aab85dbbc203``,
+the same as run signoff_13's: the commits between them join the clock
+tree's cells to the supply nets at the start of each ECO pass, where no
+repair moves cells by their rails. Run signoff_14 joined them at the clock
+tree stage, where the rail-aware repairs then moved other cells, and its
+clock tree stage lost 105.56 ps at sign-off's 82 critical ends against its
+80 ps margin.
 
 2. Sign-off command
 ===================
 
-The command's summary lines of run signoff_13 are given below.
+The command's summary lines of run signoff_15 are given below.
 
 .. code-block:: text
 
-   PASS  rebuilt      11 of 11 items passed, 4 s
-   PASS  lock         3 of 3 items passed, 4 s
-   PASS  lvs          7 of 7 items passed, 391 s
-   PASS  drc          3 of 3 items passed, 797 s
-   PASS  clocks       16 of 16 items passed, 923 s
-   PASS  mutants      2 of 2 items passed, 924 s
-   PASS  power        4 of 4 items passed, 1029 s
-   OPEN  ir           0 of 2 items passed, 1132 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      11 of 11 items passed, 5 s
+   PASS  lvs          7 of 7 items passed, 838 s
+   PASS  drc          3 of 3 items passed, 1624 s
+   PASS  mutants      2 of 2 items passed, 1752 s
+   PASS  power        4 of 4 items passed, 1985 s
+   PASS  clocks       16 of 16 items passed, 2158 s
+   OPEN  ir           0 of 2 items passed, 2162 s
            fail drop/VDD: 8.964 % (at most 3), 62.7 mV at u_proj_buffer1.g_ram.u_fifo_ram.u_macro (171.142, 9.648)
            fail drop/VSS: 8.1874 % (at most 3), 57.3 mV at u_proj_buffer1.g_ram.u_fifo_ram.u_macro (171.142, 8.88)
    SIGNOFF OPEN windlass_tc (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, levels, faults, record
@@ -89,8 +100,8 @@ review, section 3).
 
 Every project check passed but the correlation of estimated and extracted
 delay and the check of the views. The routed netlist was proven equal to
-the RTL in 20 s, the read-back proof passed in 18 s, the lane-cut proof in
-197 s and the tag hold proof in 30 s. The other checks' main lines are
+the RTL in 36 s, the read-back proof passed in 24 s, the lane-cut proof in
+320 s and the tag hold proof in 68 s. The other checks' main lines are
 given below.
 
 .. code-block:: text
