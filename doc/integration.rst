@@ -159,13 +159,15 @@ below, and the plan gives both cases cycle by cycle (plan 3.2 and 8.2).
    * - Ports during reset
      - ``stub_*_ready`` and every output valid are low. Core-side AHB
        accesses end with ERROR. ``ID`` and ``BRIDGE_STATUS`` still answer.
-     - ``ahb_hreadyout`` is low, so no transfer is taken. The streams run
-       on.
+     - No transfer is accepted, and ``ahb_hreadyout`` is low except in
+       the second cycle of an ERROR. A transfer taken on either of the two
+       edges after ``rst_fabric_n`` rises is held and runs after the reset.
+       One taken while ``rst_fabric_n`` is low, and one that the reset cuts
+       short, ends with ERROR. The streams run on.
    * - Cleared
      - Buffered words, events and windows, counters, tags, ``run``, the
        radii and ``DPHI_MAX``.
-     - The bridge request, ``fabric_ready`` and the AHB transfer in
-       progress.
+     - The bridge request and ``fabric_ready``.
    * - Kept
      - The bin tables, ``RECIP`` and ``CORR``.
      - The whole core domain and the bridge's holding registers.
@@ -174,7 +176,8 @@ below, and the plan gives both cases cycle by cycle (plan 3.2 and 8.2).
        release (plan 5.1). ``core_ready`` is set once the fabric side has
        seen it low (abort rule).
      - ``ahb_hreadyout`` rises on the first edge after the synchronized
-       reset ends. Core-side accesses wait until ``fabric_ready`` is set.
+       reset ends, unless a transfer is held. Core-side accesses wait until
+       ``fabric_ready`` is set.
 
 Under the abort rule a side ignores the other's request or acknowledge
 after its reset until it has seen it low, so both sides agree on the

@@ -107,11 +107,17 @@ A core reset alone does the following.
   streams at an event boundary. The block cannot tell two events apart on one
   stream, so this is a rule of the interface.
 
-A fabric reset alone leaves the core domain running. The AHB slave holds
-``ahb_hreadyout`` low during the reset and returns to idle with it high on
-the first edge after the synchronized reset ends. An access that the core side has already
-taken completes there, and its response is dropped. An access not yet taken
-is not performed.
+A fabric reset alone leaves the core domain running. The fabric side is in
+reset until the second fabric edge after ``rst_fabric_n`` rises. Meanwhile
+the AHB slave accepts no transfer, and ``ahb_hreadyout`` is low except in
+the second cycle of an ERROR. A transfer whose address phase is sampled on
+either of the two edges after ``rst_fabric_n`` rises is held with
+``ahb_hreadyout`` low and runs when the reset ends. One sampled while
+``rst_fabric_n`` is low ends with ERROR and has no effect. A data phase of
+the slave that the reset cuts short ends with ERROR within the reset. Its
+access completes if the core side had already taken it, and is otherwise
+not performed. Outside these cases the slave returns to idle with
+``ahb_hreadyout`` high on the first edge after the reset.
 
 4. Word formats
 ===============
@@ -528,15 +534,15 @@ software rewrites the entry after an ERROR. An access that starts while
 
 A fabric reset during an access, cycle by cycle:
 
-1. The fabric reset clears ``req`` and ``fabric_ready``. The AHB slave drops
-   the transfer and holds ``ahb_hreadyout`` low while the fabric side is in
-   reset, so that no transfer is taken then.
+1. The fabric reset clears ``req`` and ``fabric_ready``. The AHB slave ends
+   the transfer with ERROR within the reset (section 3.2).
 2. If the core side had already taken the request, it completes the access,
    raises ``ack``, sees ``req`` low and drops ``ack``. Otherwise it never
    takes it.
 3. The fabric side waits for two fabric edges after its reset and for ``ack``
    low, and then sets ``fabric_ready``. A core-side AHB access that arrives
-   before that is held with ``ahb_hreadyout`` low and then runs normally.
+   before that, or was held through the reset, is held with
+   ``ahb_hreadyout`` low and then runs normally.
    ``ID`` and ``BRIDGE_STATUS`` answer with no wait state at any time outside
    reset.
 
@@ -1073,6 +1079,18 @@ its stage address registers have   review, section 1.1, G1 and G2): one gate
 gates of their own, and each       clocked two banks across 270 um of the
 tracklet queue entry's gate opens  strip, and the queue entries' enables ran
 on the registered write pointer    through six cells from the write pointer
+A second ``room`` flip-flop holds  A lane that got one tracklet from every
+the reservation with the pop of    word read five words in six cycles, and 85
+the grant's edge credited, and     of its 512 reads went to ``TRUNC``, because
+the lane arbiter's pick in the     the room counted the tracklet that the lane
+request's cycle selects it         arbiter takes on the grant's edge
+                                   (section 5.4)
+``idle`` falls on the edge on      ``STATUS`` read 0x3 in the first cycle of
+which a window opens               every window (interface 2.2, section 5.2)
+The AHB slave holds or refuses a   Such a transfer was dropped and answered
+transfer taken in a fabric reset,  OKAY on a bus whose ready comes from
+and refuses a data phase that the  another slave (section 3.2)
+reset cuts short
 =================================  =============================================
 
 The first two changes do not alter the function from reset. The third adds
@@ -1083,7 +1101,8 @@ until its valid bit is set. A stage of the calculator holds its last word
 instead of taking the word behind it, which the ports show only through
 the drained port register's tag and index, and those stay the last
 tracklet's. The fifth adds four clock gates and keeps every register's own
-load condition. The netlist of each is proven equal to its RTL, and the
+load condition. The last three change the behaviour at the ports as their
+reasons say. They add one register to each lane, none, and five registers. of each is proven equal to its RTL, and the
 outline stays as fixed.
 
 15. Verification
