@@ -216,9 +216,9 @@ def certain_lanes(config, result):
 
 
 class Expected:
-    def __init__(self, config, event):
+    def __init__(self, config, event, full_rate=False):
         self.result = model.run_event(config, event.inner, event.outer, lanes=4)
-        self.certain = certain_lanes(config, self.result)
+        self.certain = 0xF if full_rate else certain_lanes(config, self.result)
         self.lanes_free = True
         reference = payload_set(self.result)
         for lanes in (2, 3):
@@ -227,7 +227,8 @@ class Expected:
                 self.lanes_free = False
         if any(self.result.slots_truncated(lane) for lane in range(4)):
             self.lanes_free = False
-        self.check_robust()
+        if not full_rate:
+            self.check_robust()
 
     def check_robust(self):
         """Tracklets of a lane whose timing is uncertain must sit well before its last reads."""
@@ -291,11 +292,11 @@ def stream_words(events, side):
     return [len(words)] + words
 
 
-def write_run(folder, phases, events, readback=False, extra_entries=None):
+def write_run(folder, phases, events, readback=False, extra_entries=None, full_rate=False):
     extra_entries = extra_entries or {}
     os.makedirs(folder, exist_ok=True)
     configs = [phase.config() for phase in phases]
-    expected = [Expected(configs[event.phase], event) for event in events]
+    expected = [Expected(configs[event.phase], event, full_rate) for event in events]
 
     config_words = [len(phases)]
     for phase in phases:
@@ -756,6 +757,50 @@ def run_skip(rng):
     return [phase], [Event(inner, outer), Event(list(inner), list(outer)).random_gaps(rng)]
 
 
+def run_lane_rate(rng):
+    phase = physics_phase(rng, dphi_max=8)
+    fill_tables(phase, rng, lambda inner_bin, address: 1 << inner_bin,
+                lambda inner_bin, address, outer_bin: open_window())
+
+    # Bin 2 alone: 8 inner stubs each read 64 outer words, and only the low
+    # slot of every word passes, so the lane builds one tracklet a read cycle
+    events = []
+    for _ in range(2):
+        inner = [model.stub_word(2 << 12 | 2048 + rng.randrange(-4, 5), rng.randrange(-150, 151),
+                                 rng.randrange(8), 0) for _ in range(8)]
+        outer = []
+        for _ in range(64):
+            outer.append(model.stub_word(2 << 12 | 2048, rng.randrange(-300, 301), rng.randrange(8), 0))
+            outer.append(model.stub_word(2 << 12 | rng.choice((100, 4000)), rng.randrange(-300, 301),
+                                         rng.randrange(8), 0))
+        events.append(Event(inner, outer))
+    return [phase], events
+
+
+def run_status_window(rng):
+    phase = physics_phase(rng, dphi_max=24)
+    fill_tables(phase, rng, lambda inner_bin, address: 1 << inner_bin,
+                lambda inner_bin, address, outer_bin: open_window())
+    config = phase.config()
+
+    # Four inner stubs of bin 1 read 24 words each, so the window stays open
+    # for about 100 cycles
+    inner = [random_stub(rng, 1) for _ in range(4)]
+    outer = [random_stub(rng, 1) for _ in range(44)]
+    for word in inner[:2]:
+        match = None
+        while match is None:
+            match = partner(rng, config, word, prefer_own=1.0)
+        outer.append(match)
+    rng.shuffle(outer)
+    return [phase], [Event(inner, outer)]
+
+
+def run_fabric_restart(rng):
+    phase = light_phase(rng)
+    return [phase], light_events(rng, phase, 1)
+
+
 RUNS = (
     ("smoke", 1, run_smoke),
     ("random", 2, run_random),
@@ -769,7 +814,12 @@ RUNS = (
     ("dense", 10, run_dense),
     ("out_of_range", 11, run_out_of_range),
     ("skip", 12, run_skip),
+    ("lane_rate", 13, run_lane_rate),
+    ("status_window", 14, run_status_window),
+    ("fabric_restart", 15, run_fabric_restart),
 )
+
+FULL_RATE_RUNS = ("lane_rate",)
 
 
 def generate(root, verbose=False):
@@ -780,7 +830,7 @@ def generate(root, verbose=False):
         if name == "tables":
             extra = {0: [(0, address) for address in range(256)]}
         expected = write_run(os.path.join(root, name), phases, events, readback=(name == "tables"),
-                             extra_entries=extra)
+                             extra_entries=extra, full_rate=(name in FULL_RATE_RUNS))
         if verbose:
             summarize(name, events, expected)
 
