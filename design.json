@@ -69,18 +69,18 @@
     ],
     "seconds": 15,
     "plusargs": [
-      "+test=smoke",
+      "+test=smoke,contention,out_of_range,skip",
       "+test=random",
       "+test=backpressure",
-      "+test=contention",
       "+test=truncation",
       "+test=tables",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=workload",
       "+test=dense",
-      "+test=out_of_range",
-      "+test=skip"
+      "+test=lane_rate",
+      "+test=status_window",
+      "+test=fabric_restart"
     ]
   },
   "spec": "doc/plan.rst",
