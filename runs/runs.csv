@@ -74,3 +74,7 @@ clock_01e,a68b2bf,final,11.0,0,7.1,,0,12262,62.0,tree cells joined to the supply
 signoff_14,a68b2bf,signoff,9.3,0,7.0,,0,12262,62.0,run on clock_01e: SIGNOFF OPEN with ir open; clock tree stage 105.56 ps over its 80 ps margin; correlation 8 and 4 over (signoff_11.rst)
 clock_01f,808023d,final,12.7,0,6.8,,0,12256,62.0,tree cells joined to the supply nets at the start of each ECO pass; final DEF equal to clock_01d's (clock_01.rst)
 signoff_15,808023d,signoff,13.8,0,6.7,,0,12256,62.0,release 1.5 run on clock_01f: figures and final DEF equal to signoff_13; SIGNOFF OPEN with ir open (signoff_11.rst)
+layout_02a,9cd3064,final,5.6,0,7.1,,0,12295,62.2,new layout of the three RTL mends from synthesis: core skew 70.2 ps at SS over 60; the release layout (faults_01.rst)
+layout_02b,9cd3064 with six trim rounds for the gates' buffers,final,17.6,,3.0,,,,,skew 73.1 ps at SS and hold short; not kept (faults_01.rst)
+signoff_16,5e82c24,signoff,5.6,0,7.1,,0,12295,62.2,SIGNOFF FAIL: gatesim from random states met the testbench's reset monitor in the power-on reset's fourth edge; skew 70.2 ps (faults_01.rst)
+signoff_17,2994fdb,signoff,5.6,0,7.1,,0,12295,62.2,release 1.6 run on layout_02a: SIGNOFF OPEN with ir open; skew 70.2 ps at SS over 60; correlation 27 and 4; placement and ECO stage margins missed (faults_01.rst)
