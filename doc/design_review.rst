@@ -236,8 +236,8 @@ faults, which are listed below with their fixes.
        removal of common-path pessimism enter every setup and hold check
        at sign-off, which is where the derates act on the data. The
        spread with OCV is reported beside it.
-     - Release run signoff_15: sign-off's setup at SS +13.76 ps and hold
-       at FF +6.68 ps, with OCV and common-path pessimism removal. The
+     - Release run signoff_17: sign-off's setup at SS +5.63 ps and hold
+       at FF +7.12 ps, with OCV and common-path pessimism removal. The
        spread with OCV was not written beside the midway spread (open,
        release description section 1.5)
    * - C2
@@ -250,10 +250,11 @@ faults, which are listed below with their fixes.
      - A gate that needs a buffer moves only with 160 ps of lead in its
        allowance, what lane 3's truncation gate lost less its move, and
        gates that hang from a branch point never move.
-     - ``make gating-slack`` on the release layout: the truncation gates
-       of lanes 1, 2, 0 and 3 keep 27.99, 31.90, 42.14 and 48.55 ps of
-       enable slack at SS, below the plan's 50 ps (open in
-       ``signoff/pending``); every other gate keeps 58.55 ps or more
+     - ``make gating-slack`` on the release 1.6 layout: the truncation
+       gates of lanes 2, 0, 3 and 1 keep 10.03, 25.35, 40.02 and 47.95 ps
+       of enable slack at SS, and the window gate and lane 2's queue entry
+       4 keep 37.62 and 47.21 ps, below the plan's 50 ps (open in
+       ``signoff/pending``)
    * - C3
      - The 10 ps routing allowance comes from release 1.4's tree, whose
        leaves stood by their registers, while the planned tree has long
@@ -273,8 +274,10 @@ faults, which are listed below with their fixes.
      - The balance takes the mean of each cell's offsets at SS and at FF,
        the latter scaled to SS, and the plan gives the spread at each
        corner.
-     - ``make check-skew`` in run signoff_15: 49.9, 50.6 and 52.4 ps at
-       SS, TT and FF, against the plan's 52.8, 53.9 and 56.5 ps
+     - ``make check-skew`` in run signoff_17: 70.2, 63.2 and 62.9 ps at
+       SS, TT and FF, against the plan's 52.8, 53.9 and 56.5 ps and the
+       60 ps limit (open in ``signoff/pending``). Release 1.5 read 49.9,
+       50.6 and 52.4 ps
    * - C5
      - The port registers stand at the centre, on both sides of the
        trunk's first branch, and the plan gave no figure for their spread
@@ -283,9 +286,9 @@ faults, which are listed below with their fixes.
      - medium
      - The window is stated once, and the clock level report gives the
        port registers' spread at each corner.
-     - The clock level report on the release layout gives the port
-       registers' spread as 32.1, 29.4 and 28.7 ps at SS, TT and FF, and
-       sign-off's ``port_skew_ns`` is 19.2 ps (run signoff_15)
+     - The clock tree stage's level report on the release 1.6 layout
+       gives the port registers' spread as 39.5 ps at SS and 34.3 ps at
+       FF, and sign-off's ``port_skew_ns`` is 29.9 ps (run signoff_17)
    * - C6
      - An input's hold counts from the budgets' reference register's early
        arrival and its capture register's late one, so 5% OCV adds about
@@ -296,9 +299,9 @@ faults, which are listed below with their fixes.
      - Plan 11.4 gives the hold requirement with OCV and no longer claims
        to remove the inputs' hold cells. The inputs' hold cells are
        counted at each stage.
-     - ``make hold-cells`` on the release layout: 276 hold cells on
-       input paths, against 162 in release 1.4 (open in
-       ``signoff/pending``)
+     - ``make hold-cells`` on the release 1.6 layout: 198 hold cells on
+       input paths, against 162 in release 1.4 and 276 in release 1.5
+       (open in ``signoff/pending``)
    * - C7
      - A macro buffer fed from a driver must take 73 ps to meet the
        registers' mean, twice a leaf stage, so it is undersized and its
@@ -306,9 +309,9 @@ faults, which are listed below with their fixes.
      - medium
      - The macro buffers keep their feed from the drivers. Their slew at
        TT is measured at the clock tree stage and at sign-off.
-     - Run signoff_15: the macro clock pins spread over 18.2, 12.3 and
-       14.2 ps at SS, TT and FF (``make check-skew``), and sign-off's
-       worst clock slew is 51.5 ps at TT, within its 60 ps
+     - Run signoff_17: the macro clock pins spread over 21.8, 22.4 and
+       30.9 ps at SS, TT and FF (``make check-skew``), and sign-off's
+       worst clock slew is 51.6 ps at TT, within its 60 ps
    * - C8
      - The crossbar's paths from the outer bins to the lane registers pay
        OCV on unshared clock: 23.5 ps between the centre's east half and
@@ -317,11 +320,13 @@ faults, which are listed below with their fixes.
      - medium
      - No change. The crossbar paths are timed with OCV and common-path
        pessimism removal at sign-off, and their worst slack is reported.
-     - Run signoff_15: sign-off's worst setup paths at SS run from
-       ``tpar_ready`` into the tracklet parameter buffer. Timed on the
-       release layout and its SPEF at SS, the worst path through the
-       crossbar keeps 97.97 ps (into lane 0's ``room``) and the worst from
-       an outer bin into a lane's words 191.97 ps
+     - Run signoff_17: sign-off's worst setup paths at SS run from
+       ``tpar_ready`` into the tracklet parameter buffer. On release 1.5's
+       layout and SPEF at SS the worst path through the crossbar kept
+       97.97 ps (into lane 0's ``room``) and the worst from an outer bin
+       into a lane's words 191.97 ps. On release 1.6's, the worst path
+       through any lane's ``room_popped`` keeps 86.16 ps, and the other
+       crossbar paths were not timed again
    * - C9
      - Leaf means within 3 ps and a 5 ps lead predict about 20 ps of
        spread, not 48.5 ps, so the balance does not converge or cannot
@@ -333,8 +338,8 @@ faults, which are listed below with their fixes.
        lie within -11.4 to +15.1 ps of their mean at SS (taps), -8.4 to
        +21.3 (drivers), -20.1 to +26.8 (gates), -9.9 to +9.1 (level-1),
        -28.2 to +25.8 (gate buffers) and -23.1 to +43.7 ps (leaves), so
-       the trim does not converge on every branch; the spread stays within
-       60 ps
+       the trim does not converge on every branch. The spread stayed
+       within 60 ps on release 1.5 but not on release 1.6 (C4)
    * - C10
      - The power prediction scales the default activity by release 1.4's
        ratio, which depends on how much of the tree stands behind gates.
@@ -342,7 +347,7 @@ faults, which are listed below with their fixes.
      - The prediction stands as an estimate. Sign-off's power check gives
        the clock network's power at the workload's activity on the
        release layout.
-     - Run signoff_15: the clock network draws 5.29 mW at the
+     - Run signoff_17: the clock network draws 5.14 mW at the
        workload, against the plan's 6.1 mW
    * - C11
      - The plan's sink count did not add up: 14,674 is the flip-flops
@@ -410,12 +415,12 @@ pending list.
   the case would put ``ready`` on the macro's write enable or add a second
   skid register.
 * Three mutants of the sign-off draw survive its mutants check on the
-  release RTL (29 of 30 and 18 of 20 caught in run signoff_15). The
+  release RTL (29 of 30 and 18 of 20 caught in run signoff_17). The
   crossbar's reset mask (14) lets lane 1, 2 or 3 win an outer bin's first
   contention after a core reset ahead of lane 0, an order that the
   specification leaves free. A lane's window mode (90) was proven
   equivalent on the lane before the clock gates, and the argument still
-  holds on the gated RTL. The third (94), the reset value of the event
+  holds on the gated RTL. The third (95), the reset value of the event
   sequencer's tag hold counters stuck at 1, is new with the gated RTL of
   release 1.2. It holds each tag for one cycle after a reset, before any
   window can open, and the writer and sequencer are proven to give the same
@@ -443,17 +448,26 @@ pending list.
   was left out (run record Hold repair 01, run 6). On release 1.5's first
   layout hold fell to +3.84 ps at the input ``tpar_ready``, where each hold
   cell took more setup than the paths had, and the ECO now swaps cells on
-  such paths to a slower threshold: +6.68 ps in run signoff_15, 0.68 ps
-  above the hand-off margin.
-* Estimated and extracted delay differ by more than 5% on 8 of the
-  1,000 worst paths at placement and 6 at global route on the release
-  1.5 layout (run signoff_15 and the pending list), against 45 and 28 on
-  release 1.4's, 5 and 5 on release 1.3's, 32 and 14 on release 1.2's and
-  17 and 4 on release 1.1's. Every stage keeps its margin at sign-off's
-  critical ends on release 1.5 (stage margins, section 4).
+  such paths to a slower threshold: +6.68 ps in run signoff_15 and
+  +7.12 ps on release 1.6 in run signoff_17.
+* Estimated and extracted delay differ by more than 5% on 27 of the
+  1,000 worst paths at placement and 4 at global route on the release
+  1.6 layout (run signoff_17 and the pending list), against 8 and 6 on
+  release 1.5's, 45 and 28 on release 1.4's, 5 and 5 on release 1.3's, 32
+  and 14 on release 1.2's and 17 and 4 on release 1.1's. Every stage kept
+  its margin at sign-off's critical ends on release 1.5, and on release
+  1.6 placement and the ECO miss theirs (stage margins, section 4, and
+  the pending list).
+* The testbench's ``status_window`` run finds the window open one core
+  edge earlier than the edge counts of plan 5.1, 5.2 and 8.1 give for
+  its read. The run accepts either value at the edges where the counts
+  leave it open, and the difference was not traced.
+* The AHB slave's outputs are undefined for the first four fabric edges of
+  a reset that starts from an unknown state, so the testbench checks them
+  from the fifth edge of its power-on reset.
 * The plan's estimate of the gated logic power, 8.7 mW, missed the run by
   6.6 mW, because the clock tree's upper levels and leaf buffers still
-  span the strip to reach the gates (release description, section 4.2).
+  span the strip to reach the gates (release description, section 5.2).
 * The lane-cut proof does not reach the truncation registers' clock gates,
   and neither proof covers scan mode. The gated registers are covered by
   the bench and the gate-level runs, and the gates' duty and shift

@@ -110,33 +110,36 @@ The port budgets of section 4 count from the mean clock arrival at the
 block's flip-flops. The chip's tree should therefore treat each clock
 pin as a sink with that insertion delay, so that the chip's registers at
 the ports are clocked together with the block's. Any difference between
-the two counts against the budget. Sign-off's release run of release 1.5,
-signoff_15, gave the figures below, in ps, but for the spreads marked as
-the project's, which come from the layout tool's timing of the same
-layout and SPEF.
+the two counts against the budget. Sign-off's release run of release 1.6,
+signoff_17, gave the figures below, in ps, but for the spreads marked as
+the project's. The core-domain skew comes from the layout tool's timing
+of the same layout and SPEF, and the port registers' spread from the
+clock tree stage's report, which times the slow and fast corners only.
 
 ================================================  =======  =======  =======
 Figure                                            SS       TT       FF
 ================================================  =======  =======  =======
-Mean arrival, ``clk_core`` flip-flops             335.9    264.1    226.1
-Earliest and latest ``clk_core`` flip-flop        311.5,   243.1,   206.3,
-                                                  361.3    293.6    258.7
-Port registers' spread, ``clk_core``, project's   32.1     29.4     28.7
-Mean arrival, ``clk_fabric`` flip-flops           113.4    82.9     65.6
-Earliest and latest ``clk_fabric`` flip-flop      104.3,   75.8,    59.8,
-                                                  118.9    87.3     69.2
-Core-domain skew, project's check                 49.9     50.6     52.4
+Mean arrival, ``clk_core`` flip-flops             342.5    268.9    230.2
+Earliest and latest ``clk_core`` flip-flop        310.4,   241.8,   205.8,
+                                                  380.6    305.0    268.6
+Port registers' spread, ``clk_core``, project's   39.5     --       34.3
+Mean arrival, ``clk_fabric`` flip-flops           119.8    87.4     68.9
+Earliest and latest ``clk_fabric`` flip-flop      114.6,   83.4,    65.6,
+                                                  124.9    90.9     71.5
+Core-domain skew, project's check                 70.2     63.2     62.9
 ================================================  =======  =======  =======
 
 Sign-off's port skew, the largest distance of a register on a port path
-from its clock's mean, is 19.2 ps. The core-domain skew covers every
+from its clock's mean, is 29.9 ps. The core-domain skew covers every
 flip-flop and macro clock pin of ``clk_core``, gated or not, against the
-specification's 60 ps. The worst clock slew was 51.5 ps at TT. The mean
+specification's 60 ps, which release 1.6 misses at every corner
+(``signoff/pending``). The worst clock slew was 51.6 ps at TT. The mean
 arrivals include the driver that the SDC places at each clock port, which
 the chip's own tree replaces: 16.4, 10.7 and 7.8 ps for ``clk_core`` at SS,
 TT and FF, timed on the release 1.5 layout over its flip-flops and macro
 clock pins (26.6, 15.7 and 10.0 ps with release 1.4's tree). The fabric
-clock's mean arrival rose from 76.8 ps at SS in release 1.4 to 113.4 ps,
+clock's mean arrival rose from 76.8 ps at SS in release 1.4 to 113.4 ps in
+release 1.5 and 119.8 ps in release 1.6,
 and its registers now sit behind four cells: a root buffer at the port, a
 driver, a level-1 buffer and a leaf (plan section 11.2). The models' insertion delays start at the pin,
 and are compared with these figures in the hand-off views, section 7.
@@ -187,7 +190,8 @@ After a core reset, software should wait for ``BRIDGE_STATUS.core_ready``,
 reload the radii and ``DPHI_MAX``, and set ``run`` again. A bin table write
 that ended with ERROR across a core reset may still have reached the macro,
 so the entry must be written again. The macros and the registers without a
-reset hold no defined value after power-up.
+reset hold no defined value after power-up. At power-up the AHB slave's
+outputs are defined after the fourth ``clk_fabric`` edge of reset.
 
 4. Streams and port budgets
 ===========================

@@ -115,31 +115,29 @@ extracted delay.
 4. Final layout
 ===============
 
-The losses of the release 1.5 layout are given below in ps, from the
-correlation check of its release run, signoff_15 (run clock_01f).
-Sign-off's setup slack there is +13.76 ps, and 17 of its endpoints lie
+The losses of the release 1.6 layout are given below in ps, from the
+correlation check of its release run, signoff_17 (run layout_02a).
+Sign-off's setup slack there is +5.63 ps, and 112 of its endpoints lie
 within 10 ps of it. The last columns give the loss at each of sign-off's
 1,000 worst endpoints, as median, 99th percentile and largest.
 
 ==============  ========  ======  =======  ======  ========  ======  ======  ======  ======  ======
 Stage           Reported  Loss    Retimed  Loss    Critical  Median  P99     Max     Margin  Result
 ==============  ========  ======  =======  ======  ========  ======  ======  ======  ======  ======
-Synthesis       2.34      -11.42  --       --      --        --      --      --      5       met
-Placement       51.34     37.58   51.34    37.58   64.95     59.89   121.13  300.73  145     met
-Clock tree      6.27      -7.49   6.27     -7.49   -0.26     30.74   61.40   77.95   80      met
-Global route    -28.92    -42.68  -28.92   -42.69  -11.97    0.56    43.61   51.50   40      met
-Detailed route  -14.06    -27.82  -17.58   -31.34  -3.52     -3.23   45.50   56.24   5       met
-ECO             12.88     -0.88   11.95    -1.81   0.55      -4.36   1.09    6.60    5       met
+Synthesis       1.79      -3.85   --       --      --        --      --      --      5       met
+Placement       37.82     32.19   37.82    32.19   262.61    62.29   140.45  305.81  145     missed
+Clock tree      3.56      -2.07   3.56     -2.08   23.88     10.31   72.36   84.26   80      met
+Global route    -12.63    -18.26  -17.21   -22.85  -8.27     -12.31  40.13   41.37   40      met
+Detailed route  -32.11    -37.74  -32.11   -37.74  -7.75     -7.40   22.13   71.39   5       met
+ECO             6.39      0.76    5.22     -0.41   5.45      -2.92   5.28    7.01    5       missed
 ==============  ========  ======  =======  ======  ========  ======  ======  ======  ======  ======
 
-Every stage keeps its margin at sign-off's critical ends, which are the
-tracklet parameter input's skid registers. The clock tree stage, which lost
-88.24 ps at the outer stub writer's port register on release 1.4, loses
--0.26 ps at them. Global
-route and detailed route read these ends below sign-off, and the ECO's TT
-pass mends their setup misses. No margin was derived again, since the
-losses stayed within every margin and a margin is the most lost over the
-runs that derived it.
+Placement and the ECO miss their margins at sign-off's critical ends, by
+117.61 ps and 0.45 ps. On release 1.5, whose worst slack was +13.76 ps
+with 17 critical ends at the tracklet parameter input's skid registers,
+every stage kept its margin, and the placement stage lost 64.95 ps there.
+Which of release 1.6's 112 critical ends carry the placement loss was not
+traced, and no margin was derived again (``signoff/pending``).
 
 On release 1.4 (hold repair run 7), the clock tree stage lost 88.24 ps at
 its critical ends against its 80 ps. By the rule of section 2 it would

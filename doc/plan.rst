@@ -117,7 +117,9 @@ either of the two edges after ``rst_fabric_n`` rises is held with
 the slave that the reset cuts short ends with ERROR within the reset. Its
 access completes if the core side had already taken it, and is otherwise
 not performed. Outside these cases the slave returns to idle with
-``ahb_hreadyout`` high on the first edge after the reset.
+``ahb_hreadyout`` high on the first edge after the reset. From an unknown
+state, as at power-up, the slave's outputs are defined after the fourth
+fabric edge of reset.
 
 4. Word formats
 ===============
@@ -890,13 +892,15 @@ took 2.9 ps off that of run clock_01b (52.8 to 49.9 ps at SS).
 The leaves drive 24 or 32 registers at most, and sign-off holds the slew at
 the clock pins to 60 ps at TT.
 
-Sign-off's release run of release 1.5, signoff_15, gave a mean arrival of
-335.9, 264.1 and 226.1 ps at SS, TT and FF, within 1% of the figures
-above, a spread of 49.9, 50.6 and 52.4 ps on the routed layout, and a
-clock network of 5.29 mW at the workload against the 6.1 mW predicted
-below (run record Clock 01, section 5). The 300 ps insertion target of
-release 1.5 is not met: the trunk reaches the first branch points at
-131.6 ps at SS, and the local levels below the taps add about 200 ps.
+Sign-off's release run of release 1.6, signoff_17, gave a mean arrival of
+342.5, 268.9 and 230.2 ps at SS, TT and FF, within 2.6% of the figures
+above, a spread of 70.2, 63.2 and 62.9 ps on the routed layout, over the
+60 ps limit (release 1.5 read 49.9, 50.6 and 52.4 ps), and a clock network
+of 5.14 mW at the workload against the 6.1 mW predicted below (run record
+Clock 01, section 5, and run record Faults 01). The 300 ps insertion
+target of release 1.5 is not met: the trunk reaches the first branch
+points at 131.6 ps at SS, and the local levels below the taps add about
+200 ps.
 
 The clock network's power is predicted from the placed design at TT with
 the timer's default activity for both release 1.4's tree and the planned

@@ -6,7 +6,194 @@
 windlass-tc releases
 ====================
 
-1. Release 1.5
+1. Release 1.6
+==============
+
+Release 1.6 is the hard block ``windlass_tc`` as built from commit
+``2994fdb``, the layout of run layout_02a (``runs/faults_01.rst``). The
+release run, signoff_17, is ``make signoff SIGNOFF_ARGS=--record`` from a
+clean clone of that commit. The block is not signed off. Release 1.6
+mends three faults of the RTL that were found from the ports, and lays
+the block out again from synthesis with the flow of release 1.5.
+
+1.1 Changes
+-----------
+
+The changes are listed below, each with its reason.
+
+=======================================  ==============================================
+Change                                   Reason
+=======================================  ==============================================
+A lane's read room counts the queue      a lane that got one tracklet from every word
+after the grant's edge, without the      read five words in six cycles and lost 85 of
+tracklet that the lane arbiter takes     its 512 reads to ``TRUNC``
+on it (plan 5.4)
+``idle`` falls on the edge on which a    ``STATUS`` read 0x3 in the first cycle of
+window opens                             every window
+The AHB slave holds a transfer taken on  such a transfer was dropped and ended OKAY
+the two edges after ``rst_fabric_n``     on a bus whose ready comes from another
+rises and runs it after the reset, and   slave, and so was a data phase that the reset
+refuses one taken while the input is     cut short
+low, or cut short by the reset, with
+ERROR (plan 3.2)
+Testbench runs ``lane_rate``,            each fails on release 1.5's RTL and passes
+``status_window`` and                    on release 1.6's
+``fabric_restart``
+An AHB interconnect in the testbench     the testbench tied ``ahb_hready`` to
+with a second, always-ready slave        ``ahb_hreadyout``, which holds on a bus of
+                                         one slave only
+Four stream runs share one run of the    sign-off takes at most 12 runs
+testbench
+The testbench's checks start on the      the slave's outputs settle within four reset
+fifth edge of its power-on reset         edges from an unknown state
+Six points of the specification stated   a reader verifying from the ports had to
+(plan 3.2, 5.1, 5.2, 5.4 and 8.1, and    guess them
+interface 1.3)
+=======================================  ==============================================
+
+The layout was built again from synthesis, so the views, the spare list
+and the pictures follow the new placement. The outline and the 463 pins
+are those of release 1.5. No change was made by a functional or
+metal-only ECO, so no such script or patch exists, and the flow's own ECO
+stage is the one of release 1.5.
+
+1.2 Figures
+-----------
+
+The main figures of release 1.5 (run signoff_15) and release 1.6 (run
+signoff_17) are compared below. The run record Faults 01 gives the causes
+of the figures that moved.
+
+=============================================  ============  ============
+Figure                                         Release 1.5   Release 1.6
+=============================================  ============  ============
+Cycles an event, pair tests a lane, latency    512, 1,024,   512, 1,024,
+                                               16            16
+Setup at SS                                    +13.76 ps     +5.63 ps
+Hold at FF, func and shift                     +6.68 ps      +7.12 ps
+Shift setup and recovery at SS                 +384.9 ps     +182.2 ps
+Mean clock arrival of ``clk_core``, SS         335.9 ps      342.5 ps
+Core-domain skew at SS, TT and FF, own check   49.9, 50.6,   70.2, 63.2,
+                                               52.4 ps       62.9 ps
+Sign-off's port skew                           19.2 ps       29.9 ps
+Clock network power at the workload            5.29 mW       5.14 mW
+Logic power at the workload                    11.63 mW      11.70 mW
+Power at the workload                          143.67 mW     143.73 mW
+Hold cells, final                              2,538         2,582
+Hold cells on input paths                      276           198
+SLVT share of instances                        9.95%         11.1%
+Standard-cell area                             12,256 um2    12,295 um2
+Utilization                                    62.0%         62.2%
+Synthesized cells                              71,531        71,313
+Correlation misses, placement and global       8 and 6       27 and 4
+route
+Stage margins missed                           0             2
+Line and branch coverage                       100%, 97.1%   100%, 97.2%
+=============================================  ============  ============
+
+Every figure that release 1.5 met for the specification holds but the
+core-domain skew, which rose over the 60 ps limit at every corner. Setup
+at SS stays limited by the input ``tpar_ready``, now into
+``u_tpar_buffer.fetched_valid``, and the shift recovery by the core reset
+synchronizer, which the placer moved 89 um further from its port. The
+lanes' gated banks arrive up to 37 ps later than on release 1.5, which
+sets the skew, and the cause in the new placement was not traced
+(``signoff/pending``).
+
+1.3 Contents
+------------
+
+The release holds the items of release 1.5 (section 2.3), with the LEF,
+the Liberty views and the spare list rebuilt from the release 1.6 layout.
+The LEF's outline and pins and the SDCs are unchanged. The GDS, netlist
+and SPEF stay build products of ``make views``, with the checksums of run
+signoff_17 given below. The GDS and the SPEF hold the time at which they
+were written, so only the netlist and the SPEF without its ``*DATE`` line
+repeat from build to build.
+
+========================  ==================================================================
+File                      SHA-256
+========================  ==================================================================
+``windlass_tc.gds``       ``abf8b6dd83d85cff7674d4f6913a8c2df30647135139cae1cc7f3b02146b09d2``
+``windlass_tc.v``         ``bfea95dd64c50d20355a19c5bd354b967cc196f291f8d0cb39b3e4dd756df8a1``
+``windlass_tc.spef``      ``9b47298e8be340ccb924ae7222dac143774134231f33f8331eb579769f7e3793``
+SPEF without ``*DATE``    ``fbf715e84ba1ac8d2f20abc77d2ab48745dff95c3ace4eda1350401174b2f335``
+========================  ==================================================================
+
+1.4 Checks
+----------
+
+The checks of run signoff_17 are listed below with their results. Its
+record is ``runs/faults_01.rst``.
+
+==============================================  ==========================
+Check                                           Result
+==============================================  ==========================
+Sign-off command, 34 checks                     OPEN: 28 passed, ir open
+                                                under a ``tool:`` row, 5
+                                                with nothing to judge
+Committed views against the built ones          passed, 11 of 11
+Equivalence of the routed netlist with the RTL  passed
+Floorplan targets                               10 of 10 passed
+Pins against the pin plan and committed table   463 of 463 passed
+Spare cells against the spare list              passed, 31 groups
+Spare reach, 30 um                              passed, 29.7 um at most
+Scan shift through every chain                  passed, 16 chains
+SLVT share                                      passed, 11.1%
+Core-domain skew at SS, TT and FF               failed, pending: 70.2,
+                                                63.2 and 62.9 ps
+Clock tree cells, x4 and up                     passed, 1,201 cells and
+                                                480 gates
+Clock gates' duty and shift transparency        passed, 480 gates
+Four-state simulation after reset               passed
+IR stand-in at the specified macro powers       passed, 1.43% and 1.37%
+IR stand-in against sign-off's own drop         within 10% on both rails
+Read-back two-cycle proof                       passed
+Lane 3 truncation-half proof                    passed
+Tag hold reset proof                            passed
+Views read back against the block               passed
+Models' insertion against sign-off's arrivals   passed
+Estimated against extracted delay               failed, pending: 27 and 4
+                                                paths over 5%
+Stage margins                                   failed, pending: placement
+                                                and ECO
+==============================================  ==========================
+
+CI (``make ci`` through ``.ci/run``, on a clean clone with an empty HOME)
+passed 28 of 28 steps on commit ``5e82c24``, the release layout with the
+testbench before its last change, in 64 min 10 s beside a release run.
+CI runs the sign-off command's bench but not its gate-level runs, which
+failed in run signoff_16 on that commit and pass on ``2994fdb``.
+
+1.5 Open and not checked
+------------------------
+
+* The static IR check stays open under its ``tool:`` row. Run again in
+  signoff_17, it read 8.97% on VDD and 8.20% on VSS at
+  ``u_proj_buffer1``.
+* The core-domain skew is 70.2, 63.2 and 62.9 ps at SS, TT and FF, over
+  the specification's 60 ps. Doubling the trim rounds of the gates'
+  buffers made it 73.1 ps (run layout_02b), and the cause was not traced.
+* Placement and the ECO miss their stage margins at sign-off's 112
+  critical ends, by 117.61 and 0.45 ps.
+* The correlation of estimated and extracted delay misses on 27 and 4
+  paths; no new attempt was made.
+* Setup at SS is +5.63 ps against release 1.5's 30 ps target, at
+  ``tpar_ready``.
+* The mean arrival of ``clk_core`` at SS is 342.5 ps against release
+  1.5's 300 ps target.
+* The input paths carry 198 hold cells, against 162 in release 1.4.
+* Six gates keep less enable slack at SS than the plan's 50 ps, the
+  least 10.03 ps at lane 2's truncation gate.
+* The testbench's ``status_window`` run finds the window open one core
+  edge earlier than the plan's edge counts give, and the difference was
+  not traced (design review).
+* The new runs were not run at ``LANES`` other than 4.
+* The other items of release 1.5's list (section 2.5) still stand, but
+  for the views' setup at SS, which now reads within 1 ps of sign-off's.
+
+
+2. Release 1.5
 ==============
 
 Release 1.5 is the hard block ``windlass_tc`` as built from commit
@@ -19,7 +206,7 @@ the strip (plan section 11) in place of the tree builder's trees, to cut
 the clock network's power, and mends hold and recovers thresholds in the
 ECO. The RTL, the testbench and the placement are those of release 1.4.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are listed below, each with its reason.
@@ -68,7 +255,7 @@ No change needs a metal-only ECO, so none was written. The spare list and
 the pin table are unchanged. The workload case that sign-off's power check
 simulates is unchanged, so the power figures compare with release 1.4's.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The main figures of release 1.4 (run signoff_09) and release 1.5 (run
@@ -106,15 +293,15 @@ Stage margins missed                           1             0
 The clock network fell by 2.89 mW, of which 2.18 mW is the tree above the
 gates and 0.71 mW the gates, now sized to their leaves. The logic power
 fell by 3.19 mW. Setup at SS fell by 21.8 ps, because the input
-``tpar_ready`` now limits it with its hold cells (section 1.5), and hold
+``tpar_ready`` now limits it with its hold cells (section 2.5), and hold
 at FF is held at the hand-off margin by the ECO's threshold swaps. The
 clock slew rose with the longer local nets of the planned tree, within
 sign-off's 60 ps.
 
-1.3 Contents
+2.3 Contents
 ------------
 
-The release holds the items of release 1.4 (section 2.3), with the Liberty
+The release holds the items of release 1.4 (section 3.3), with the Liberty
 views rebuilt from the release 1.5 layout. The LEF, the SDCs, the pin
 table and the spare list are unchanged. The GDS, netlist and SPEF stay
 build products of ``make views``, with the checksums of run signoff_15
@@ -131,7 +318,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``1474fd17ee85ad37d73aca37b559300c95e225039459a9edc4074b6f09e5020c``
 ========================  ==================================================================
 
-1.4 Checks
+2.4 Checks
 ----------
 
 The checks of run signoff_15 are listed below with their results. Its
@@ -172,9 +359,9 @@ Stage margins                                   passed
 CI (``make ci`` through ``.ci/run``, on a clean clone with an empty HOME)
 passed on commit ``808023d`` in 33 min 17 s. A CI run on ``9c457e7`` had
 failed the flow's route check on 2,374 supply pins of the clock tree's
-cells, which the ECO's supply join (section 1.1) mends.
+cells, which the ECO's supply join (section 2.1) mends.
 
-1.5 Open and not checked
+2.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. Run again in
@@ -207,12 +394,12 @@ cells, which the ECO's supply join (section 1.1) mends.
 * The level trim leaves the leaves within -23.1 to +43.7 ps of their mean
   at SS at the clock tree stage, and does not converge on every branch
   (design review, C9).
-* The other items of release 1.4's list (section 2.5) still stand, but
+* The other items of release 1.4's list (section 3.5) still stand, but
   for the clock tree stage's margin, now met, the logic power, now below
   release 1.3's, and the model session's hold gap of release 1.4, whose
   cause was found and removed (hand-off views, section 6.1).
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 Release 1.4 is the hard block ``windlass_tc`` as built from commit
@@ -223,7 +410,7 @@ closure work: it repairs hold with setup in view, fits the layer values on
 the current layouts, and makes spare reach a check. The RTL and the
 testbench are those of release 1.3.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are listed below, each with its reason.
@@ -263,7 +450,7 @@ rule gives 31 groups and 1,240 cells on this placement, against 32 and
 1,280 on release 1.3. The workload case that sign-off's power check
 simulates is unchanged, so the power figures compare with release 1.3's.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The main figures of release 1.3 (run signoff_08) and release 1.4 (run
@@ -299,14 +486,14 @@ extracted layout does not need are gone. The synthesized cell count moved
 by 201 because the layer values are an input to synthesis. The core-domain
 skew and the port register skew rose with the new clock tree, within their
 limits. The correlation misses rose because the 1,000 worst paths now
-hold other classes (section 2.5). Release 1.3 missed the margins of
+hold other classes (section 3.5). Release 1.3 missed the margins of
 global route and detailed route, and release 1.4 misses that of the clock
 tree stage.
 
-2.3 Contents
+3.3 Contents
 ------------
 
-The release holds the items of release 1.3 (section 3.3), with the views
+The release holds the items of release 1.3 (section 4.3), with the views
 rebuilt from the release 1.4 layout, the spare list among them. The pin
 table is unchanged. The GDS, netlist and SPEF stay build products of
 ``make views``, with the checksums of run signoff_09 given below.
@@ -320,7 +507,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``e12a760504c35fe09e8d0519ac6d7f3bd9aaa23440325b36c8275332bd3c16b2``
 ========================  ==================================================================
 
-2.4 Checks
+3.4 Checks
 ----------
 
 The checks of run signoff_09 are listed below with their results. Its
@@ -378,14 +565,14 @@ change records, documents and the routed picture, and add and take out
 the recovery with its views, so that the flow's files are those of
 ``8d8492f``.
 
-2.5 Open and not checked
+3.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. Run again in
   signoff_09 and signoff_10, it read 8.98% on VDD and 8.20% on VSS at
   ``u_proj_buffer1``, as on releases 1.2 and 1.3.
 * The logic power at the workload is 14.82 mW, 0.09 mW above release
-  1.3's, with 23.7% SLVT (section 2.4).
+  1.3's, with 23.7% SLVT (section 3.4).
 * The correlation of estimated and extracted delay misses on 45 and
   28 paths. With setup at +35.55 ps the 1,000 worst paths hold classes
   that were not among them before, led by the lane arbiter's projection
@@ -406,12 +593,12 @@ the recovery with its views, so that the flow's files are those of
   1.8 ps below sign-off's (5.29 against 7.05 ps) and setup at SS 4.4 ps
   above (39.91 against 35.55 ps), which was not looked into (hand-off
   views, section 6).
-* The other items of release 1.3's list (section 3.5) still stand, but for
+* The other items of release 1.3's list (section 4.5) still stand, but for
   the spare reach, now a check, the stage margins of global route and
   detailed route, now met, and the router's 2 ps at the macros' clock
   buffers, which was not found again.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 is the hard block ``windlass_tc`` as built from commit
@@ -422,7 +609,7 @@ the block ready for hand-off: it carries spare cells, keeps a hold margin
 for flat chip timing, and fixes the three findings of the clock gating
 review. It is not a speed, power or area change.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are listed below, each with its reason.
@@ -454,7 +641,7 @@ Reports of each gate's enable depth,     the review's findings had no report to
 clock lead and enable slack              measure them
 The gating check also runs the random    the drop count's new gates open only when a
 case                                     stub is dropped, which neither the workload
-                                         nor the tables case does (section 3.4)
+                                         nor the tables case does (section 4.4)
 A report of each register's distance     the spare check holds the spares to their
 to the nearest spare group               list, not to the plan's 30 um
 =======================================  ==============================================
@@ -463,7 +650,7 @@ No change needs a metal-only ECO, so none was written. The workload case
 that sign-off's power check simulates is unchanged, so the power figures
 compare with release 1.2's.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The main figures of release 1.2 (run signoff_07) and release 1.3 (run
@@ -495,10 +682,10 @@ stand on the macros' address inputs, whose setup the ECO's FF pass does
 not see (stage margins, section 4). Logic power fell by 0.5 mW, in the
 clock network.
 
-3.3 Contents
+4.3 Contents
 ------------
 
-The release holds the items of release 1.2 (section 4.3), with the views
+The release holds the items of release 1.2 (section 5.3), with the views
 rebuilt from the release 1.3 layout and the spare list
 ``views/windlass_tc_spares.csv``. The pin table is unchanged. The GDS,
 netlist and SPEF stay build products of ``make views``, with the checksums
@@ -519,7 +706,7 @@ its library and structure records: the GDS of the first release run that
 reached the project's checks (run record Sign-off 08) differed from this
 one only there.
 
-3.4 Checks
+4.4 Checks
 ----------
 
 The checks of run signoff_08 are listed below with their results. Its
@@ -577,7 +764,7 @@ check with its three failing copies, the spare check and the tag hold
 proof with theirs among them. The commits after ``c06f601`` change only
 records and documents.
 
-3.5 Open and not checked
+4.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. Run again in
@@ -606,10 +793,10 @@ records and documents.
   1.2 ps below sign-off's (6.55 against 7.77 ps) and setup at SS 4.1 ps
   below (5.40 against 9.51 ps), in the layout tool's delay calculation
   (hand-off views, section 6).
-* The other items of release 1.2's list (section 4.5) still stand, but for
+* The other items of release 1.2's list (section 5.5) still stand, but for
   the thin hold at FF and survivor 94.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 is the hard block ``windlass_tc`` as built from commit
@@ -618,7 +805,7 @@ Release 1.2 is the hard block ``windlass_tc`` as built from commit
 and its layout equalled gating run 4's byte for byte. The block is not
 signed off.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Sign-off's power check on release 1.1 read 34.5 mW of logic power at the
@@ -649,7 +836,7 @@ Both proofs model the clock gates        the gated registers' clocks were free i
 The testbench and its cases are locked and equal the release 1.1 copies,
 so the workload of both power figures is the same.
 
-4.2 Power
+5.2 Power
 ---------
 
 The figures below are sign-off's power check at the workload, in mW, for
@@ -686,10 +873,10 @@ above the gates drew 7.0 mW against 9.8 mW in release 1.1. The gates drew
 them up. The registers behind the gates came out as estimated:
 sequential cells drew 4.6 mW against about 4 mW in the estimate.
 
-4.3 Contents
+5.3 Contents
 ------------
 
-The release holds the items of release 1.1 (section 5.2), with the gated
+The release holds the items of release 1.1 (section 6.2), with the gated
 RTL, the views rebuilt from gating run 4 and the margins of the margin
 table. The pin table is unchanged. The GDS, netlist and SPEF stay build
 products of ``make views``, with the checksums of run signoff_07 given
@@ -705,7 +892,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``800dc4e9f023bd70a5221afe2a1abb9cc44bbe7109b6e224c9417e7d5fcde973``
 ========================  ==================================================================
 
-4.4 Checks
+5.4 Checks
 ----------
 
 The checks of run signoff_07 are listed below with their results. Its
@@ -749,7 +936,7 @@ passed 22 of 22 steps on commit ``08d94ae`` in 33 min 27 s, the gating check
 and its failing copies among them. The commits after it change only
 records and documents.
 
-4.5 Open and not checked
+5.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row, with the reason
@@ -763,7 +950,7 @@ records and documents.
   inside a block 4 to 6 ps worse than the block alone, so the chip should
   time the block flat. Release 1.3 keeps 6 ps in the block (section 2).
 * The plan's power estimate missed the run by 6.6 mW, in the tree
-  (section 4.2). The tree's power moved by 1.6 mW between gating runs 2
+  (section 5.2). The tree's power moved by 1.6 mW between gating runs 2
   and 4, which was not looked into.
 * Survivor 94 of sign-off's mutant draw, the reset value of the event
   sequencer's tag hold counters stuck at 1, is new with the gated RTL. It
@@ -772,9 +959,9 @@ records and documents.
 * The lane-cut proof does not cover the truncation registers' gates, which
   lie outside its cone, and neither proof covers scan mode. The bench's
   truncation run covers those registers in simulation.
-* The other items of release 1.1's list (section 5.4) still stand.
+* The other items of release 1.1's list (section 6.4) still stand.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is the hard block ``windlass_tc`` as built from commit
@@ -783,7 +970,7 @@ Release 1.1 is the hard block ``windlass_tc`` as built from commit
 and its layout equalled closure run 13's byte for byte. The block is not
 signed off.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes from release 1.0 are listed below, each with its reason.
@@ -807,10 +994,10 @@ compared by sign-off (``[[rebuilt]]``)   pin table, which must equal what the fl
                                          builds
 =======================================  ==============================================
 
-5.2 Contents
+6.2 Contents
 ------------
 
-The release holds the items of release 1.0 (section 6.1), with the layer
+The release holds the items of release 1.0 (section 7.1), with the layer
 values of RC fit 03 and the committed views. The views that chip
 integration reads are in ``views/``, each with a header that names its
 generator: the LEF abstract, Liberty for each mode at SS, TT and FF, the SDC
@@ -828,7 +1015,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``cd8369cdebb28ccb4b238633f27957b5dc301e136a023cbfc22bbfbae720ea7c``
 ========================  ==================================================================
 
-5.3 Checks
+6.3 Checks
 ----------
 
 The checks of run signoff_06 are listed below with their results. Its
@@ -865,7 +1052,7 @@ records and documents. On commit ``a64fc4b`` the floorplan check's failing
 copy had passed, because the flipped bin table 0 faced its readers either
 way on the new layout, and it now flips outer bin 0.
 
-5.4 Open and not checked
+6.4 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. It was run again
@@ -881,13 +1068,13 @@ way on the new layout, and it now flips outer bin 0.
   hold inside a block 4 to 6 ps worse than the block alone (the sign-off
   command's notes on closing, ASAP7 at 20,000 cells and more), so the chip
   should time the block flat.
-* The other items of release 1.0's list (section 6.3) still stand, but for
+* The other items of release 1.0's list (section 7.3) still stand, but for
   the lock check, which passed in run signoff_06.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
-6.1 Contents
+7.1 Contents
 ------------
 
 Release 1.0 is the hard block ``windlass_tc`` as built from commit
@@ -913,7 +1100,7 @@ Testbench, model and cases          ``tb/``, ``model/``, ``tests/``
 Proofs                              ``checks/proofs/``
 ==================================  ==============================================
 
-6.2 Checks
+7.2 Checks
 ----------
 
 The release run, signoff_05, is ``make signoff SIGNOFF_ARGS=--record`` from
@@ -948,7 +1135,7 @@ database, and the project's checks that need no whole sign-off run. On
 commit ``219c711``, whose later commits change only records and documents,
 it passed 18 of 18 steps in 31 min 39 s.
 
-6.3 Not checked
+7.3 Not checked
 ---------------
 
 * The macros have a single typical Liberty view, no GDS and a behavioural
