@@ -163,7 +163,9 @@ CI (``make ci`` through ``.ci/run``, on a clean clone with an empty HOME)
 passed 28 of 28 steps on commit ``5e82c24``, the release layout with the
 testbench before its last change, in 64 min 10 s beside a release run.
 CI runs the sign-off command's bench but not its gate-level runs, which
-failed in run signoff_16 on that commit and pass on ``2994fdb``.
+failed in run signoff_16 on that commit and pass on ``2994fdb``. On
+``66fd4ad``, which adds only documents to ``2994fdb``, CI passed 28 of 28
+steps in 70 min 7 s.
 
 1.5 Open and not checked
 ------------------------
