@@ -191,16 +191,21 @@ $(ROUTE_ODB): $(ROUTE_DIR)/inputs.sha256
 EXTRACT_COMMAND := openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl
 
 $(ECO_DIR)/inputs.sha256: $(ROUTE_ODB) FORCE
-	$(call stamp,$(SETUP_TCL) $(ROUTE_ODB) $(FUNC_SDC) $(LAYER_RC) $(MARGINS_TCL) $(LAYOUT_OPTIONS_TCL) flow/eco.tcl flow/port_hold.tcl flow/extract.tcl,$(LAYOUT_VERSION) $(shell openroad -version 2>/dev/null))
+	$(call stamp,$(SETUP_TCL) $(ROUTE_ODB) $(FUNC_SDC) $(LAYER_RC) $(MARGINS_TCL) $(LAYOUT_OPTIONS_TCL) flow/eco.tcl flow/port_hold.tcl flow/extract.tcl flow/clock_trim.tcl flow/skew.tcl,$(LAYOUT_VERSION) $(shell openroad -version 2>/dev/null))
 
-# One pass a corner, each on the last one's database. The TT and FF passes
+# The clock tree's threshold trim on the extracted wires comes first, so
+# that the repair passes see the clock arrivals that sign-off will. Then
+# one pass a corner, each on the last one's database. The TT and FF passes
 # load SS beside their own corner, so that their hold cells see setup at SS.
 # FF comes again last, because setup repair at SS can take back some of the
 # hold that FF needs.
 ECO_PASSES := 1_FF 2_TT 3_SS 4_FF
 
 $(ECO_ODB): $(ECO_DIR)/inputs.sha256
-	input=$(ROUTE_ODB); \
+	rm -rf $(@D)/0_clock; mkdir -p $(@D)/0_clock
+	OUT_DIR=$(@D)/0_clock INPUT_ODB=$(ROUTE_ODB) SKEW_TCL=flow/skew.tcl EXTRACT_COMMAND="$(EXTRACT_COMMAND)" \
+	    $(call run_layout,$(@D)/0_clock/clock_trim.log,flow/clock_trim.tcl)
+	input=$(@D)/0_clock/$(TOP).odb; \
 	for pass in $(ECO_PASSES); do \
 	    rm -rf $(@D)/$$pass; mkdir -p $(@D)/$$pass; \
 	    OUT_DIR=$(@D)/$$pass INPUT_ODB=$$input CORNER=$${pass#*_} PORT_HOLD_TCL=flow/port_hold.tcl \

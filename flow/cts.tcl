@@ -755,7 +755,9 @@ set_propagated_clock [all_clocks]
 source $env(LAYER_RC_TCL)
 set_wire_rc -clock -layer M5
 
-# The tree stays as built: no repair sizes, moves or buffers its cells.
+# No repair sizes, moves or buffers the tree's cells. The ECO's first step
+# alone changes some of their thresholds, on extracted wires
+# (flow/clock_trim.tcl).
 set tree_cells {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
