@@ -10,6 +10,20 @@ foreach file [concat $::liberty(SS) $::macro_liberty] {
 }
 read_db $env(STAGE_ODB)
 
+proc extracted {stage} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $::env(OUT_DIR)/$stage.spef
+    read_spef $::env(OUT_DIR)/$stage.spef
+}
+
+# The ECO reads the SDC after its extraction, as sign-off does, so that the
+# port budgets count from the register nearest the extracted clock's mean
+# arrival. The stages before it read the SDC first, and so does their
+# timing here.
+if {$stage eq "eco"} {
+    extracted $stage
+}
+
 # Clocks are ideal until the tree is built.
 if {$stage ne "place"} {
     set ::clock_tree_built 1
@@ -48,11 +62,10 @@ switch $stage {
     grt {
         estimate_parasitics -global_routing
     }
-    route -
+    route {
+        extracted $stage
+    }
     eco {
-        extract_parasitics -ext_model_file $::rcx_rules
-        write_spef $env(OUT_DIR)/$stage.spef
-        read_spef $env(OUT_DIR)/$stage.spef
     }
     default {
         error "stage_slack: unknown stage $stage"
