@@ -1106,8 +1106,9 @@ instead of taking the word behind it, which the ports show only through
 the drained port register's tag and index, and those stay the last
 tracklet's. The fifth adds four clock gates and keeps every register's own
 load condition. The last three change the behaviour at the ports as their
-reasons say. They add one register to each lane, none, and five registers. of each is proven equal to its RTL, and the
-outline stays as fixed.
+reasons say. They add one register to each lane, none, and five
+registers. The netlist of each is proven equal to its RTL, and the outline
+stays as fixed.
 
 15. Verification
 ================
