@@ -97,6 +97,7 @@ source $env(LAYOUT_OPTIONS_TCL)
 source $env(PORT_HOLD_TCL)
 set eco_hold_margin $::hold_margin(eco)
 
+add_gating_setup_allowance $::gating_setup_allowance(eco)
 if {$corner ne "SS"} {
     add_input_hold_allowance [dict get $scenes $corner]
 }

@@ -48,6 +48,12 @@ set ::clock_hold_uncertainty 8
 # The clocks' own setup uncertainty in the SDC
 set ::clock_setup_uncertainty 21
 
+# Every gate's enable must meet the gate's setup at SS with 50 ps to spare
+# (plan 11.6). The ECO repairs setup to detailed route's 5 ps margin, so it
+# times the gates' clock pins with the rest, 45 ps, added to the clock's
+# setup uncertainty.
+set ::gating_setup_allowance(eco) 45
+
 # The registers that the inputs reach lose more than others once the clock
 # tree and global route stages pad their inputs with hold cells, because
 # their clocks arrive up to 48 ps after the port budgets' reference register

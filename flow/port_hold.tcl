@@ -128,6 +128,21 @@ proc add_macro_setup_allowance {uncertainty} {
     puts "port_hold: [llength $clock_pins] macro clock pins take $uncertainty ps of setup uncertainty"
 }
 
+# The gates' enables are timed against the gates' clock pins. An
+# uncertainty set on a clock pin holds for the whole network behind it, so
+# the gates' outputs take the clock's own uncertainty back, and the
+# registers behind a gate keep it.
+proc add_gating_setup_allowance {allowance} {
+    set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+    set inputs  [get_pins -of_objects $gates -filter "lib_pin_name == CLK"]
+    set outputs [get_pins -of_objects $gates -filter "lib_pin_name == GCLK"]
+    set_clock_uncertainty -setup [expr {$::clock_setup_uncertainty + $allowance}] $inputs
+    set_clock_uncertainty -hold $::clock_hold_uncertainty $inputs
+    set_clock_uncertainty -setup $::clock_setup_uncertainty $outputs
+    set_clock_uncertainty -hold $::clock_hold_uncertainty $outputs
+    puts "port_hold: [llength $inputs] gates' clock pins take $allowance ps of setup uncertainty more than the clock"
+}
+
 # Delay cells are the kit's weakest drivers, and hold repair puts them at
 # the driver's end of a net, so one may drive the whole wire to several
 # loads. Its delay then rests on the wire's capacitance, which the
