@@ -110,8 +110,8 @@ The port budgets of section 4 count from the mean clock arrival at the
 block's flip-flops. The chip's tree should therefore treat each clock
 pin as a sink with that insertion delay, so that the chip's registers at
 the ports are clocked together with the block's. Any difference between
-the two counts against the budget. Sign-off's release run of release 1.6,
-signoff_17, gave the figures below, in ps, but for the spreads marked as
+the two counts against the budget. Sign-off's release run of release 1.7,
+signoff_19, gave the figures below, in ps, but for the spreads marked as
 the project's. The core-domain skew comes from the layout tool's timing
 of the same layout and SPEF, and the port registers' spread from the
 clock tree stage's report, which times the slow and fast corners only.
@@ -119,27 +119,28 @@ clock tree stage's report, which times the slow and fast corners only.
 ================================================  =======  =======  =======
 Figure                                            SS       TT       FF
 ================================================  =======  =======  =======
-Mean arrival, ``clk_core`` flip-flops             342.5    268.9    230.2
-Earliest and latest ``clk_core`` flip-flop        310.4,   241.8,   205.8,
-                                                  380.6    305.0    268.6
+Mean arrival, ``clk_core`` flip-flops             339.4    267.1    229.3
+Earliest and latest ``clk_core`` flip-flop        318.0,   246.5,   208.5,
+                                                  364.1    290.7    254.4
 Port registers' spread, ``clk_core``, project's   39.5     --       34.3
 Mean arrival, ``clk_fabric`` flip-flops           119.8    87.4     68.9
 Earliest and latest ``clk_fabric`` flip-flop      114.6,   83.4,    65.6,
                                                   124.9    90.9     71.5
-Core-domain skew, project's check                 70.2     63.2     62.9
+Core-domain skew, project's check                 46.1     44.2     45.9
 ================================================  =======  =======  =======
 
 Sign-off's port skew, the largest distance of a register on a port path
-from its clock's mean, is 29.9 ps. The core-domain skew covers every
+from its clock's mean, is 23.1 ps. The core-domain skew covers every
 flip-flop and macro clock pin of ``clk_core``, gated or not, against the
-specification's 60 ps, which release 1.6 misses at every corner
-(``signoff/pending``). The worst clock slew was 51.6 ps at TT. The mean
+specification's 60 ps, and is taken without the SDC's clock port driver,
+as the hand-off views see the pins; the earliest and latest flip-flops
+above include it. The worst clock slew was 51.6 ps at TT. The mean
 arrivals include the driver that the SDC places at each clock port, which
 the chip's own tree replaces: 16.4, 10.7 and 7.8 ps for ``clk_core`` at SS,
 TT and FF, timed on the release 1.5 layout over its flip-flops and macro
 clock pins (26.6, 15.7 and 10.0 ps with release 1.4's tree). The fabric
 clock's mean arrival rose from 76.8 ps at SS in release 1.4 to 113.4 ps in
-release 1.5 and 119.8 ps in release 1.6,
+release 1.5 and 119.8 ps in releases 1.6 and 1.7,
 and its registers now sit behind four cells: a root buffer at the port, a
 driver, a level-1 buffer and a leaf (plan section 11.2). The models' insertion delays start at the pin,
 and are compared with these figures in the hand-off views, section 7.
@@ -447,15 +448,25 @@ or the pending list of sign-off.
 * The block is not signed off. Sign-off's static IR drop check stays open
   as a fault of the check, and the project's stand-in takes its place
   (section 6.2).
-* The project's correlation check is not met on the release layout. Of the
-  1,000 worst paths at SS, estimated delay differs from extracted by more
-  than 5% on 45 at placement (worst -12.11%) and on 28 at global route
-  (worst +9.19%). The attempts are recorded in the run records Closure 01,
-  Correlation 02, Hand-off 01 and RC fit 04. The clock tree stage also
-  loses more than its stage margin at sign-off's critical ends, because the
-  stub writer's input paths take their hold cells at global route (stage
-  margins, section 4).
-* Hold at FF has +7.05 ps of slack at sign-off in both modes, which keeps
+* The project's correlation check is not met on the release layout: of
+  the 1,000 worst paths at SS, some differ between estimated and extracted
+  delay by more than 5%, at placement and at global route. The pending row
+  ``check-correlation/paths`` gives their counts, the worst paths and the
+  attempts.
+* Three targets of release 1.5 are missed on the release layout, each with
+  its figure and cause in a pending row: setup at SS against 30 ps
+  (``timing/setup``, limited by ``tpar_ready``), the mean arrival of
+  ``clk_core`` at SS against 300 ps (``clock/insertion``), and the hold
+  cells on input paths against 162 (``hold-cells/inputs``).
+* Three stages of the flow miss their stage margins at two of sign-off's
+  critical ends, in the calculator, whose clock the ECO's trim moved after
+  those stages had timed them (pending row
+  ``stage-margins/cts-grt-route``).
+* The views' netlist and SPEF read functional setup at TT further from
+  sign-off's than the views check allows, because the two timers take
+  different reference registers for the port budgets (pending row
+  ``check-views/slack``).
+* Hold at FF has +7.12 ps of slack at sign-off in both modes, which keeps
   the block's hand-off hold margin of 6 ps (stage margins, section 5), so
   flat timing of the chip can read hold inside the block up to 6 ps worse
   without a miss.
