@@ -23,7 +23,7 @@ Placement       Steiner estimate                 ideal         layout tool
 Clock tree      Steiner estimate                 propagated    layout tool
 Global route    estimate from the guides         propagated    layout tool
 Detailed route  layout tool's extraction         propagated    layout tool
-ECO             layout tool's extraction         propagated    layout tool
+ECO             OpenRCX extraction               propagated    layout tool
 Sign-off        OpenRCX extraction               propagated    OpenROAD
 ==============  ===============================  ============  =======================
 
@@ -100,6 +100,11 @@ Detailed route  5 ps    ``repair_timing -setup_margin`` in the ECO, which is thi
 ECO             5 ps    checked against sign-off
 ==============  ======  ==========================================================
 
+The ECO repairs the gates' enables to the same margin, with 45 ps added to
+the setup uncertainty of every gate's clock pin, so that each enable keeps
+the 50 ps that plan 11.6 asks. The ECO's own setup figure counts that
+allowance, and the retiming of its database by the margin check does not.
+
 Hold is repaired at global route and in the ECO to the hold margin of
 section 5. Every hold repair keeps setup at SS in view. At the clock tree
 stage and at global route a hold cell must leave its path at the stage's
@@ -115,29 +120,41 @@ extracted delay.
 4. Final layout
 ===============
 
-The losses of the release 1.6 layout are given below in ps, from the
-correlation check of its release run, signoff_17 (run layout_02a).
-Sign-off's setup slack there is +5.63 ps, and 112 of its endpoints lie
+The losses of the release 1.7 layout are given below in ps, from the
+correlation check of its release run, signoff_19 (run layout_03b).
+Sign-off's setup slack there is +6.88 ps, and 91 of its endpoints lie
 within 10 ps of it. The last columns give the loss at each of sign-off's
-1,000 worst endpoints, as median, 99th percentile and largest.
+1,000 worst endpoints, as median, 99th percentile and largest. The check
+retimes each stage's database as the stage read it: the ECO's with the
+SDC read after its extraction, as the ECO and sign-off read it, and the
+others with the SDC read before their parasitics. Read the other way, the
+ECO's database of release 1.6 gave the tracklet parameter buffer's inputs
+about 5 ps more than its own order, since the port budgets then counted
+from another reference register.
 
 ==============  ========  ======  =======  ======  ========  ======  ======  ======  ======  ======
 Stage           Reported  Loss    Retimed  Loss    Critical  Median  P99     Max     Margin  Result
 ==============  ========  ======  =======  ======  ========  ======  ======  ======  ======  ======
-Synthesis       1.79      -3.85   --       --      --        --      --      --      5       met
-Placement       37.82     32.19   37.82    32.19   262.61    62.29   140.45  305.81  145     missed
-Clock tree      3.56      -2.07   3.56     -2.08   23.88     10.31   72.36   84.26   80      met
-Global route    -12.63    -18.26  -17.21   -22.85  -8.27     -12.31  40.13   41.37   40      met
-Detailed route  -32.11    -37.74  -32.11   -37.74  -7.75     -7.40   22.13   71.39   5       met
-ECO             6.39      0.76    5.22     -0.41   5.45      -2.92   5.28    7.01    5       missed
+Synthesis       1.79      -5.09   --       --      --        --      --      --      5       met
+Placement       37.82     30.94   37.82    30.94   129.91    51.08   141.09  290.49  145     met
+Clock tree      3.56      -3.32   3.56     -3.32   82.70     12.28   72.62   82.70   80      missed
+Global route    -12.63    -19.51  -17.21   -24.09  40.56     -20.55  40.30   57.52   40      missed
+Detailed route  -32.11    -38.99  -32.11   -38.99  18.03     -11.71  25.22   60.04   5       missed
+ECO             7.38      0.50    -1.44    -8.32   -2.03     -3.32   -0.14   1.64    5       met
 ==============  ========  ======  =======  ======  ========  ======  ======  ======  ======  ======
 
-Placement and the ECO miss their margins at sign-off's critical ends, by
-117.61 ps and 0.45 ps. On release 1.5, whose worst slack was +13.76 ps
-with 17 critical ends at the tracklet parameter input's skid registers,
-every stage kept its margin, and the placement stage lost 64.95 ps there.
-Which of release 1.6's 112 critical ends carry the placement loss was not
-traced, and no margin was derived again (``signoff/pending``).
+The clock tree stage, global route and detailed route miss their margins
+at sign-off's critical ends, by 2.70, 0.56 and 13.03 ps, all at two ends
+of the calculator, ``dphi_1[14]`` and ``u_phi0_offset.product[12]``. The
+ECO's clock trim made the gate of the calculator's stage 1 and its three
+buffers faster, which clocks ``dphi_1`` 27.4 ps earlier at SS than when
+those stages timed it, and the ECO repairs setup only below its own
+margin, so the paths ended within 10 ps of the worst slack. Placement and
+the ECO keep theirs; on release 1.6 they missed at lane 2's truncation
+gate, whose enable the trim and the ECO's gating allowance now leave with
+over 50 ps, and at the tracklet parameter buffer's inputs through the
+retiming's order. No margin was derived again (``signoff/pending``, run
+record Skew 01).
 
 On release 1.4 (hold repair run 7), the clock tree stage lost 88.24 ps at
 its critical ends against its 80 ps. By the rule of section 2 it would
@@ -157,7 +174,7 @@ detailed route lost 39.47 ps there.
 The block is handed off with at least 6 ps of hold slack at FF in every
 mode, as sign-off times it. Flat timing of a chip can read hold inside a
 block 4 to 6 ps worse than the block timed alone (release description,
-section 4.5), so the block keeps the larger figure as its hand-off hold
+section 6.5), so the block keeps the larger figure as its hand-off hold
 margin, and the chip needs no margin of its own for it.
 
 The ECO times OpenRCX's extraction of its DEF, as sign-off does. The

@@ -760,7 +760,9 @@ Macro buffer           one macro clock pin, fed from the nearest driver  ``BUF``
 A group is halved at the median of its longer side until it meets its
 limits, and its cell stands at its centre. Each cell is sized to its load
 at 2.5 fF for each unit of drive, so that the cells of one level have
-about the same delay. The tree below the trunk is LVT.
+about the same delay. The clock tree stage builds the tree below the
+trunk in LVT, with the gates in RVT, and the ECO's trim swaps some of
+them (section 11.3).
 
 Each gate drives the leaves of its own registers. ICGx3 to ICGx5 load the
 clock no more than the wrapper's ICGx2, so every gate is sized to its
@@ -810,6 +812,23 @@ buffers and gates' buffers three, and the leaves and macro buffers four,
 and the whole is done twice, since the upper levels' loads change as the
 lower levels are sized. The leaves then take six rounds more.
 
+The balance works on estimated wires, with the clock nets priced as M5,
+and routed branches come out later or earlier than that. On release 1.6's
+layout the second branch point ``clock_branch_west_1``, which drives 16
+taps and far gates, was 9.8 ps slower at SS than estimated, lane 2's
+truncation registers below it through their gate and three buffers
+24 ps slower, and short local branches up to 6 ps faster, so the spread
+rose from 52.6 ps at the clock tree stage to 70.2 ps routed (run record
+Skew 01). The ECO therefore begins with a threshold trim on the routed
+block (``flow/clock_trim.tcl``). It times OpenRCX's extraction at SS, TT
+and FF, and a leaf whose nearest or farthest register lies more than 25 ps
+from the clock's mean arrival at any corner is brought back by swapping a
+tree cell above it one flavour faster (SLVT) or slower (RVT). The cell is
+the lowest of the leaf's chain that can move that way and all of whose
+leaves keep 10 ps inside the band on that side. A swap keeps the cell's
+footprint and its wires, and the ECO's repair passes follow on the trimmed
+clock. The trunk's inverters are not swapped.
+
 11.4 Input capture registers
 ----------------------------
 
@@ -822,7 +841,7 @@ reach take leaves of their own, which the balance sets 5 ps before the
 registers' mean at SS (about 3 ps at FF). This lead takes a part of that
 requirement off every input's path, whether its register is gated or not.
 
-On the release layout the lead was not reached. Timed on the routed
+On release 1.5's layout the lead was not reached. Timed on the routed
 layout and its SPEF, the port registers' mean arrival lies 1.8 ps after
 the flip-flops' at SS and 3.8 ps after it at FF. The balance sets the
 lead only through the leaves' sizes, and the leaves of the tracklet
@@ -832,7 +851,8 @@ late and the budgets' register early, up to 55 ps apart at FF on the
 tracklet parameter buffer's skid registers, and the inputs carry 276 hold
 cells against release 1.4's 162 (run record Clock 01, section 6). A lead
 large enough to remove them would take the core clock's spread past the
-60 ps limit, which it reaches to within 7.6 ps at FF.
+60 ps limit, which it reached to within 7.6 ps at FF. Release 1.7's
+inputs carry 186 hold cells (``signoff/pending``).
 
 11.5 Insertion delay, skew and power
 ------------------------------------
@@ -887,17 +907,19 @@ Margin                                     5 ps
 Total                                      60 ps
 =========================================  ==========  ================
 
-Routing and extraction added 8.4 ps to the spread of release 1.4's tree, and
-took 2.9 ps off that of run clock_01b (52.8 to 49.9 ps at SS).
+Routing and extraction added 8.4 ps to the spread of release 1.4's tree,
+took 2.9 ps off that of run clock_01b (52.8 to 49.9 ps at SS), and added
+17.6 ps to that of release 1.6 (52.6 to 70.2 ps), which the ECO's trim of
+release 1.7 takes back to 46.1 ps (section 11.3).
 The leaves drive 24 or 32 registers at most, and sign-off holds the slew at
 the clock pins to 60 ps at TT.
 
-Sign-off's release run of release 1.6, signoff_17, gave a mean arrival of
-342.5, 268.9 and 230.2 ps at SS, TT and FF, within 2.6% of the figures
-above, a spread of 70.2, 63.2 and 62.9 ps on the routed layout, over the
-60 ps limit (release 1.5 read 49.9, 50.6 and 52.4 ps), and a clock network
-of 5.14 mW at the workload against the 6.1 mW predicted below (run record
-Clock 01, section 5, and run record Faults 01). The 300 ps insertion
+Sign-off's release run of release 1.7, signoff_19, gave a mean arrival of
+339.4, 267.1 and 229.3 ps at SS, TT and FF, within 1.7% of the figures
+above, a spread of 46.1, 44.2 and 45.9 ps on the routed layout after the
+ECO's trim, within the 60 ps limit, and a clock network of 5.23 mW at the
+workload against the 6.1 mW predicted below (run record Clock 01, section
+5, and run record Skew 01). The 300 ps insertion
 target of release 1.5 is not met: the trunk reaches the first branch
 points at 131.6 ps at SS, and the local levels below the taps add about
 200 ps.
@@ -956,7 +978,14 @@ cycle now loads only when the word it takes is valid, since nothing reads
 it otherwise. A drained output port still shows the calculator's last
 tracklet, so the port register's gate also opens on the edge at which the
 calculator's last stage changes (``in_update``). The gates' setup and hold
-checks are part of sign-off's timing at SS and FF.
+checks are part of sign-off's timing at SS and FF. The ECO times every
+gate's clock pin with 45 ps more setup uncertainty than the clock's, and
+the gate's output with the clock's own, so that its repair to detailed
+route's 5 ps margin leaves each enable the 50 ps. Without it, no stage
+repaired towards that margin: on release 1.6 six enables kept 10.03 to
+47.95 ps, and with the ECO's clock trim alone five kept 25.34 to 47.32 ps,
+the least at lane 0's truncation gate, driven over a long wire by an
+``INVx1`` (run record Skew 01).
 
 The table below is the gating plan, from the synthesized netlist (registers
 behind each gate) and the gating check's workload run (share of core

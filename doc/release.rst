@@ -6,7 +6,195 @@
 windlass-tc releases
 ====================
 
-1. Release 1.6
+1. Release 1.7
+==============
+
+Release 1.7 is the hard block ``windlass_tc`` as built from commit
+``8451456``, the layout of run layout_03b (``runs/skew_01.rst``). The
+release run, signoff_19, is ``make signoff SIGNOFF_ARGS=--record`` from a
+clean clone of that commit. The block is not signed off. Release 1.7
+keeps release 1.6's RTL, placement and routing, and changes the ECO on
+the routed block: it trims the clock tree's thresholds on extracted wires
+and repairs the clock gates' enables to the plan's margin.
+
+1.1 Changes
+-----------
+
+The changes are listed below, each with its reason.
+
+=======================================  ==============================================
+Change                                   Reason
+=======================================  ==============================================
+The ECO begins with a threshold trim of  the clock tree stage balances on estimated
+the core clock tree on OpenRCX's         wires, and routed, release 1.6's spread was
+extraction at SS, TT and FF: a leaf      70.2 ps at SS against the stage's 52.6 ps; the
+more than 25 ps from the mean arrival    branch point that feeds the far gates came
+at any corner is brought back by         9.8 ps late and lane 2's truncation
+swapping a tree cell above it to SLVT    registers 24 ps late
+or RVT (plan 11.3)
+The ECO times every gate's clock pin     no stage repaired towards the 50 ps that plan
+with 45 ps more setup uncertainty, and   11.6 asks of each enable; with the trim
+the gate's output with the clock's own   alone five gates kept 25.34 to 47.32 ps
+The margin check retimes the ECO's       it read the SDC before the extraction and took
+database with the SDC read after its     another reference register for the port
+extraction, as the ECO and sign-off do   budgets, 5 ps off the ECO's own order at the
+                                         tracklet parameter buffer's inputs
+Plan 14's last paragraph gets back the   its second sentence had lost its start
+start of its second sentence
+The known weaknesses of the              they gave release 1.4's correlation and hold
+integration notes give the release       figures and left out the skew miss
+layout's figures or name their pending
+rows
+=======================================  ==============================================
+
+The placement, the clock tree and the routing before the ECO are release
+1.6's, and a clean build repeats them. The views, the spare list and the
+pictures follow the new ECO. The outline and the 463 pins are those of
+release 1.6. No change was made by a functional or metal-only ECO. A flow
+trial that was not kept (run layout_03c) is kept as a patch beside its
+record, outside the build and CI.
+
+1.2 Figures
+-----------
+
+The main figures of release 1.6 (run signoff_17) and release 1.7 (run
+signoff_19) are compared below. The run record Skew 01 gives the causes of
+the figures that moved.
+
+=============================================  ============  ============
+Figure                                         Release 1.6   Release 1.7
+=============================================  ============  ============
+Cycles an event, pair tests a lane, latency    512, 1,024,   512, 1,024,
+                                               16            16
+Setup at SS                                    +5.63 ps      +6.88 ps
+Hold at FF, func and shift                     +7.12 ps      +7.12 ps
+Shift setup and recovery at SS                 +182.2 ps     +181.9 ps
+Mean clock arrival of ``clk_core``, SS         342.5 ps      339.4 ps
+Core-domain skew at SS, TT and FF, own check   70.2, 63.2,   46.1, 44.2,
+                                               62.9 ps       45.9 ps
+Gates' least enable slack at SS                10.03 ps      52.94 ps
+Gates under 50 ps of enable slack              6             0
+Sign-off's port skew                           29.9 ps       23.1 ps
+Clock network power at the workload            5.14 mW       5.23 mW
+Logic power at the workload                    11.70 mW      11.79 mW
+Power at the workload                          143.73 mW     143.82 mW
+Hold cells, final                              2,582         2,396
+Hold cells on input paths                      198           186
+SLVT share of instances                        11.1%         11.4%
+Standard-cell area                             12,295 um2    12,279 um2
+Utilization                                    62.2%         62.1%
+Synthesized cells                              71,313        71,313
+Correlation misses, placement and global       27 and 4      45 and 2
+route
+Stage margins missed                           2             3
+Line and branch coverage                       100%, 97.2%   100%, 97.2%
+=============================================  ============  ============
+
+The skew is back within the specification's 60 ps at every corner, and
+every gate's enable keeps the plan's 50 ps. Placement and the ECO now keep
+their stage margins. The clock tree stage, global route and detailed
+route miss theirs at two ends of the calculator, whose gate and buffers
+the trim made faster after those stages had timed them. The correlation
+misses rose at placement because the ECO's new repairs changed which
+paths are the worst 1,000.
+
+1.3 Contents
+------------
+
+The release holds the items of release 1.6 (section 2.3), with the LEF and
+the Liberty views rebuilt from the release 1.7 layout. The LEF's outline
+and pins, the SDCs, the pin table and the spare list are unchanged. The
+GDS, netlist and SPEF stay build products of ``make views``, with the
+checksums of run signoff_19 given below. The GDS and the SPEF hold the
+time at which they were written, so only the netlist and the SPEF without
+its ``*DATE`` line repeat from build to build.
+
+========================  ==================================================================
+File                      SHA-256
+========================  ==================================================================
+``windlass_tc.gds``       ``f807a9300f3db23f8397a3ef489c2ee76dc46b3ec0b5a9876b58f8208844fa0f``
+``windlass_tc.v``         ``cb9c86c5686a0640fb548df627604ce05c218bd9f907155cb0f15941ee1f04bd``
+``windlass_tc.spef``      ``507b2a4c51ea6981f7b8a5a69b89233724217e579c88251ae8d67f939b4d4823``
+SPEF without ``*DATE``    ``a53cd81aaa59fe4b314aa1e3abe5efaff405e7fb3429540ac0266fabfeb2a3b5``
+========================  ==================================================================
+
+1.4 Checks
+----------
+
+The checks of run signoff_19 are listed below with their results. Its
+record is ``runs/skew_01.rst``.
+
+==============================================  ==========================
+Check                                           Result
+==============================================  ==========================
+Sign-off command, 34 checks                     OPEN: 28 passed, ir open
+                                                under a ``tool:`` row, 5
+                                                with nothing to judge
+Committed views against the built ones          passed, 11 of 11
+Equivalence of the routed netlist with the RTL  passed
+Floorplan targets                               10 of 10 passed
+Pins against the pin plan and committed table   463 of 463 passed
+Spare cells against the spare list              passed, 31 groups
+Spare reach, 30 um                              passed, 29.7 um at most
+Scan shift through every chain                  passed, 16 chains
+SLVT share                                      passed, 11.4%
+Core-domain skew at SS, TT and FF               passed, 46.1, 44.2 and
+                                                45.9 ps
+Clock tree cells, x4 and up                     passed, 1,201 cells and
+                                                480 gates
+Clock gates' duty and shift transparency        passed, 480 gates
+Four-state simulation after reset               passed
+IR stand-in at the specified macro powers       passed, 1.43% and 1.37%
+IR stand-in against sign-off's own drop         within 10% on both rails
+Read-back two-cycle proof                       passed
+Lane 3 truncation-half proof                    passed
+Tag hold reset proof                            passed
+Views read back against the block               failed, pending: netlist
+                                                and SPEF setup at TT 1.30
+                                                ps from sign-off's
+Models' insertion against sign-off's arrivals   passed
+Estimated against extracted delay               failed, pending: 45 and 2
+                                                paths over 5%
+Stage margins                                   failed, pending: clock
+                                                tree, global and detailed
+                                                route
+==============================================  ==========================
+
+The gates' enable slack comes from ``make gating-slack`` on the same
+layout, which is not part of the release run. CI (``make ci`` through
+``.ci/run``, on a clean clone with an empty HOME) ran on ``8451456``
+beside the release run: 27 of 28 steps passed, and its sign-off step
+failed at once because its output folder held files of an earlier CI
+start in the same clone that had been stopped. That step alone, run
+again in the same clone with its folder emptied, passed (lock, design,
+bench, coverage and mutants). @CI20@
+
+1.5 Open and not checked
+------------------------
+
+* The static IR check stays open under its ``tool:`` row. Run again in
+  signoff_19, it read 8.97% on VDD and 8.20% on VSS at
+  ``u_proj_buffer1``.
+* The clock tree stage, global route and detailed route miss their stage
+  margins at sign-off's 91 critical ends, by 2.70, 0.56 and 13.03 ps, at
+  ``u_tracklet_calc.dphi_1[14]`` and ``u_phi0_offset.product[12]``.
+* The views' netlist and SPEF read functional setup at TT 1.30 ps above
+  sign-off's, against the check's 1 ps, because each timer takes another
+  reference register for the port budgets.
+* The correlation of estimated and extracted delay misses on 45 and 2
+  paths; no new attempt was made.
+* Setup at SS is +6.88 ps against release 1.5's 30 ps target, at
+  ``tpar_ready``.
+* The mean arrival of ``clk_core`` at SS is 339.4 ps against release
+  1.5's 300 ps target.
+* The input paths carry 186 hold cells, against 162 in release 1.4.
+* The trim's band and rule were tried on one routed database.
+* The other items of release 1.6's list (section 2.5) still stand, but
+  for the skew, the placement and ECO margins and the gates' enable slack,
+  which are met.
+
+
+2. Release 1.6
 ==============
 
 Release 1.6 is the hard block ``windlass_tc`` as built from commit
@@ -16,7 +204,7 @@ clean clone of that commit. The block is not signed off. Release 1.6
 mends three faults of the RTL that were found from the ports, and lays
 the block out again from synthesis with the flow of release 1.5.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are listed below, each with its reason.
@@ -57,7 +245,7 @@ are those of release 1.5. No change was made by a functional or
 metal-only ECO, so no such script or patch exists, and the flow's own ECO
 stage is the one of release 1.5.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The main figures of release 1.5 (run signoff_15) and release 1.6 (run
@@ -100,10 +288,10 @@ lanes' gated banks arrive up to 37 ps later than on release 1.5, which
 sets the skew, and the cause in the new placement was not traced
 (``signoff/pending``).
 
-1.3 Contents
+2.3 Contents
 ------------
 
-The release holds the items of release 1.5 (section 2.3), with the LEF,
+The release holds the items of release 1.5 (section 3.3), with the LEF,
 the Liberty views and the spare list rebuilt from the release 1.6 layout.
 The LEF's outline and pins and the SDCs are unchanged. The GDS, netlist
 and SPEF stay build products of ``make views``, with the checksums of run
@@ -120,7 +308,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``fbf715e84ba1ac8d2f20abc77d2ab48745dff95c3ace4eda1350401174b2f335``
 ========================  ==================================================================
 
-1.4 Checks
+2.4 Checks
 ----------
 
 The checks of run signoff_17 are listed below with their results. Its
@@ -167,7 +355,7 @@ failed in run signoff_16 on that commit and pass on ``2994fdb``. On
 ``66fd4ad``, which adds only documents to ``2994fdb``, CI passed 28 of 28
 steps in 70 min 7 s.
 
-1.5 Open and not checked
+2.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. Run again in
@@ -191,11 +379,11 @@ steps in 70 min 7 s.
   edge earlier than the plan's edge counts give, and the difference was
   not traced (design review).
 * The new runs were not run at ``LANES`` other than 4.
-* The other items of release 1.5's list (section 2.5) still stand, but
+* The other items of release 1.5's list (section 3.5) still stand, but
   for the views' setup at SS, which now reads within 1 ps of sign-off's.
 
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
 Release 1.5 is the hard block ``windlass_tc`` as built from commit
@@ -208,7 +396,7 @@ the strip (plan section 11) in place of the tree builder's trees, to cut
 the clock network's power, and mends hold and recovers thresholds in the
 ECO. The RTL, the testbench and the placement are those of release 1.4.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are listed below, each with its reason.
@@ -257,7 +445,7 @@ No change needs a metal-only ECO, so none was written. The spare list and
 the pin table are unchanged. The workload case that sign-off's power check
 simulates is unchanged, so the power figures compare with release 1.4's.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The main figures of release 1.4 (run signoff_09) and release 1.5 (run
@@ -295,15 +483,15 @@ Stage margins missed                           1             0
 The clock network fell by 2.89 mW, of which 2.18 mW is the tree above the
 gates and 0.71 mW the gates, now sized to their leaves. The logic power
 fell by 3.19 mW. Setup at SS fell by 21.8 ps, because the input
-``tpar_ready`` now limits it with its hold cells (section 2.5), and hold
+``tpar_ready`` now limits it with its hold cells (section 3.5), and hold
 at FF is held at the hand-off margin by the ECO's threshold swaps. The
 clock slew rose with the longer local nets of the planned tree, within
 sign-off's 60 ps.
 
-2.3 Contents
+3.3 Contents
 ------------
 
-The release holds the items of release 1.4 (section 3.3), with the Liberty
+The release holds the items of release 1.4 (section 4.3), with the Liberty
 views rebuilt from the release 1.5 layout. The LEF, the SDCs, the pin
 table and the spare list are unchanged. The GDS, netlist and SPEF stay
 build products of ``make views``, with the checksums of run signoff_15
@@ -320,7 +508,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``1474fd17ee85ad37d73aca37b559300c95e225039459a9edc4074b6f09e5020c``
 ========================  ==================================================================
 
-2.4 Checks
+3.4 Checks
 ----------
 
 The checks of run signoff_15 are listed below with their results. Its
@@ -361,9 +549,9 @@ Stage margins                                   passed
 CI (``make ci`` through ``.ci/run``, on a clean clone with an empty HOME)
 passed on commit ``808023d`` in 33 min 17 s. A CI run on ``9c457e7`` had
 failed the flow's route check on 2,374 supply pins of the clock tree's
-cells, which the ECO's supply join (section 2.1) mends.
+cells, which the ECO's supply join (section 3.1) mends.
 
-2.5 Open and not checked
+3.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. Run again in
@@ -396,12 +584,12 @@ cells, which the ECO's supply join (section 2.1) mends.
 * The level trim leaves the leaves within -23.1 to +43.7 ps of their mean
   at SS at the clock tree stage, and does not converge on every branch
   (design review, C9).
-* The other items of release 1.4's list (section 3.5) still stand, but
+* The other items of release 1.4's list (section 4.5) still stand, but
   for the clock tree stage's margin, now met, the logic power, now below
   release 1.3's, and the model session's hold gap of release 1.4, whose
   cause was found and removed (hand-off views, section 6.1).
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
 Release 1.4 is the hard block ``windlass_tc`` as built from commit
@@ -412,7 +600,7 @@ closure work: it repairs hold with setup in view, fits the layer values on
 the current layouts, and makes spare reach a check. The RTL and the
 testbench are those of release 1.3.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are listed below, each with its reason.
@@ -452,7 +640,7 @@ rule gives 31 groups and 1,240 cells on this placement, against 32 and
 1,280 on release 1.3. The workload case that sign-off's power check
 simulates is unchanged, so the power figures compare with release 1.3's.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The main figures of release 1.3 (run signoff_08) and release 1.4 (run
@@ -488,14 +676,14 @@ extracted layout does not need are gone. The synthesized cell count moved
 by 201 because the layer values are an input to synthesis. The core-domain
 skew and the port register skew rose with the new clock tree, within their
 limits. The correlation misses rose because the 1,000 worst paths now
-hold other classes (section 3.5). Release 1.3 missed the margins of
+hold other classes (section 4.5). Release 1.3 missed the margins of
 global route and detailed route, and release 1.4 misses that of the clock
 tree stage.
 
-3.3 Contents
+4.3 Contents
 ------------
 
-The release holds the items of release 1.3 (section 4.3), with the views
+The release holds the items of release 1.3 (section 5.3), with the views
 rebuilt from the release 1.4 layout, the spare list among them. The pin
 table is unchanged. The GDS, netlist and SPEF stay build products of
 ``make views``, with the checksums of run signoff_09 given below.
@@ -509,7 +697,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``e12a760504c35fe09e8d0519ac6d7f3bd9aaa23440325b36c8275332bd3c16b2``
 ========================  ==================================================================
 
-3.4 Checks
+4.4 Checks
 ----------
 
 The checks of run signoff_09 are listed below with their results. Its
@@ -567,14 +755,14 @@ change records, documents and the routed picture, and add and take out
 the recovery with its views, so that the flow's files are those of
 ``8d8492f``.
 
-3.5 Open and not checked
+4.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. Run again in
   signoff_09 and signoff_10, it read 8.98% on VDD and 8.20% on VSS at
   ``u_proj_buffer1``, as on releases 1.2 and 1.3.
 * The logic power at the workload is 14.82 mW, 0.09 mW above release
-  1.3's, with 23.7% SLVT (section 3.4).
+  1.3's, with 23.7% SLVT (section 4.4).
 * The correlation of estimated and extracted delay misses on 45 and
   28 paths. With setup at +35.55 ps the 1,000 worst paths hold classes
   that were not among them before, led by the lane arbiter's projection
@@ -595,12 +783,12 @@ the recovery with its views, so that the flow's files are those of
   1.8 ps below sign-off's (5.29 against 7.05 ps) and setup at SS 4.4 ps
   above (39.91 against 35.55 ps), which was not looked into (hand-off
   views, section 6).
-* The other items of release 1.3's list (section 4.5) still stand, but for
+* The other items of release 1.3's list (section 5.5) still stand, but for
   the spare reach, now a check, the stage margins of global route and
   detailed route, now met, and the router's 2 ps at the macros' clock
   buffers, which was not found again.
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 Release 1.3 is the hard block ``windlass_tc`` as built from commit
@@ -611,7 +799,7 @@ the block ready for hand-off: it carries spare cells, keeps a hold margin
 for flat chip timing, and fixes the three findings of the clock gating
 review. It is not a speed, power or area change.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes are listed below, each with its reason.
@@ -643,7 +831,7 @@ Reports of each gate's enable depth,     the review's findings had no report to
 clock lead and enable slack              measure them
 The gating check also runs the random    the drop count's new gates open only when a
 case                                     stub is dropped, which neither the workload
-                                         nor the tables case does (section 4.4)
+                                         nor the tables case does (section 5.4)
 A report of each register's distance     the spare check holds the spares to their
 to the nearest spare group               list, not to the plan's 30 um
 =======================================  ==============================================
@@ -652,7 +840,7 @@ No change needs a metal-only ECO, so none was written. The workload case
 that sign-off's power check simulates is unchanged, so the power figures
 compare with release 1.2's.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The main figures of release 1.2 (run signoff_07) and release 1.3 (run
@@ -684,10 +872,10 @@ stand on the macros' address inputs, whose setup the ECO's FF pass does
 not see (stage margins, section 4). Logic power fell by 0.5 mW, in the
 clock network.
 
-4.3 Contents
+5.3 Contents
 ------------
 
-The release holds the items of release 1.2 (section 5.3), with the views
+The release holds the items of release 1.2 (section 6.3), with the views
 rebuilt from the release 1.3 layout and the spare list
 ``views/windlass_tc_spares.csv``. The pin table is unchanged. The GDS,
 netlist and SPEF stay build products of ``make views``, with the checksums
@@ -708,7 +896,7 @@ its library and structure records: the GDS of the first release run that
 reached the project's checks (run record Sign-off 08) differed from this
 one only there.
 
-4.4 Checks
+5.4 Checks
 ----------
 
 The checks of run signoff_08 are listed below with their results. Its
@@ -766,7 +954,7 @@ check with its three failing copies, the spare check and the tag hold
 proof with theirs among them. The commits after ``c06f601`` change only
 records and documents.
 
-4.5 Open and not checked
+5.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. Run again in
@@ -795,10 +983,10 @@ records and documents.
   1.2 ps below sign-off's (6.55 against 7.77 ps) and setup at SS 4.1 ps
   below (5.40 against 9.51 ps), in the layout tool's delay calculation
   (hand-off views, section 6).
-* The other items of release 1.2's list (section 5.5) still stand, but for
+* The other items of release 1.2's list (section 6.5) still stand, but for
   the thin hold at FF and survivor 94.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 is the hard block ``windlass_tc`` as built from commit
@@ -807,7 +995,7 @@ Release 1.2 is the hard block ``windlass_tc`` as built from commit
 and its layout equalled gating run 4's byte for byte. The block is not
 signed off.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Sign-off's power check on release 1.1 read 34.5 mW of logic power at the
@@ -838,7 +1026,7 @@ Both proofs model the clock gates        the gated registers' clocks were free i
 The testbench and its cases are locked and equal the release 1.1 copies,
 so the workload of both power figures is the same.
 
-5.2 Power
+6.2 Power
 ---------
 
 The figures below are sign-off's power check at the workload, in mW, for
@@ -875,10 +1063,10 @@ above the gates drew 7.0 mW against 9.8 mW in release 1.1. The gates drew
 them up. The registers behind the gates came out as estimated:
 sequential cells drew 4.6 mW against about 4 mW in the estimate.
 
-5.3 Contents
+6.3 Contents
 ------------
 
-The release holds the items of release 1.1 (section 6.2), with the gated
+The release holds the items of release 1.1 (section 7.2), with the gated
 RTL, the views rebuilt from gating run 4 and the margins of the margin
 table. The pin table is unchanged. The GDS, netlist and SPEF stay build
 products of ``make views``, with the checksums of run signoff_07 given
@@ -894,7 +1082,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``800dc4e9f023bd70a5221afe2a1abb9cc44bbe7109b6e224c9417e7d5fcde973``
 ========================  ==================================================================
 
-5.4 Checks
+6.4 Checks
 ----------
 
 The checks of run signoff_07 are listed below with their results. Its
@@ -938,7 +1126,7 @@ passed 22 of 22 steps on commit ``08d94ae`` in 33 min 27 s, the gating check
 and its failing copies among them. The commits after it change only
 records and documents.
 
-5.5 Open and not checked
+6.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row, with the reason
@@ -950,9 +1138,9 @@ records and documents.
 * Hold at FF rests on 2.97 ps of slack, at the read address of the
   tracklet parameter buffer's macro. Flat timing of a chip can read hold
   inside a block 4 to 6 ps worse than the block alone, so the chip should
-  time the block flat. Release 1.3 keeps 6 ps in the block (section 2).
+  time the block flat. Release 1.3 keeps 6 ps in the block (section 5).
 * The plan's power estimate missed the run by 6.6 mW, in the tree
-  (section 5.2). The tree's power moved by 1.6 mW between gating runs 2
+  (section 6.2). The tree's power moved by 1.6 mW between gating runs 2
   and 4, which was not looked into.
 * Survivor 94 of sign-off's mutant draw, the reset value of the event
   sequencer's tag hold counters stuck at 1, is new with the gated RTL. It
@@ -961,9 +1149,9 @@ records and documents.
 * The lane-cut proof does not cover the truncation registers' gates, which
   lie outside its cone, and neither proof covers scan mode. The bench's
   truncation run covers those registers in simulation.
-* The other items of release 1.1's list (section 6.4) still stand.
+* The other items of release 1.1's list (section 7.4) still stand.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 is the hard block ``windlass_tc`` as built from commit
@@ -972,7 +1160,7 @@ Release 1.1 is the hard block ``windlass_tc`` as built from commit
 and its layout equalled closure run 13's byte for byte. The block is not
 signed off.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes from release 1.0 are listed below, each with its reason.
@@ -996,10 +1184,10 @@ compared by sign-off (``[[rebuilt]]``)   pin table, which must equal what the fl
                                          builds
 =======================================  ==============================================
 
-6.2 Contents
+7.2 Contents
 ------------
 
-The release holds the items of release 1.0 (section 7.1), with the layer
+The release holds the items of release 1.0 (section 8.1), with the layer
 values of RC fit 03 and the committed views. The views that chip
 integration reads are in ``views/``, each with a header that names its
 generator: the LEF abstract, Liberty for each mode at SS, TT and FF, the SDC
@@ -1017,7 +1205,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``cd8369cdebb28ccb4b238633f27957b5dc301e136a023cbfc22bbfbae720ea7c``
 ========================  ==================================================================
 
-6.3 Checks
+7.3 Checks
 ----------
 
 The checks of run signoff_06 are listed below with their results. Its
@@ -1054,7 +1242,7 @@ records and documents. On commit ``a64fc4b`` the floorplan check's failing
 copy had passed, because the flipped bin table 0 faced its readers either
 way on the new layout, and it now flips outer bin 0.
 
-6.4 Open and not checked
+7.4 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. It was run again
@@ -1070,13 +1258,13 @@ way on the new layout, and it now flips outer bin 0.
   hold inside a block 4 to 6 ps worse than the block alone (the sign-off
   command's notes on closing, ASAP7 at 20,000 cells and more), so the chip
   should time the block flat.
-* The other items of release 1.0's list (section 7.3) still stand, but for
+* The other items of release 1.0's list (section 8.3) still stand, but for
   the lock check, which passed in run signoff_06.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
-7.1 Contents
+8.1 Contents
 ------------
 
 Release 1.0 is the hard block ``windlass_tc`` as built from commit
@@ -1102,7 +1290,7 @@ Testbench, model and cases          ``tb/``, ``model/``, ``tests/``
 Proofs                              ``checks/proofs/``
 ==================================  ==============================================
 
-7.2 Checks
+8.2 Checks
 ----------
 
 The release run, signoff_05, is ``make signoff SIGNOFF_ARGS=--record`` from
@@ -1137,7 +1325,7 @@ database, and the project's checks that need no whole sign-off run. On
 commit ``219c711``, whose later commits change only records and documents,
 it passed 18 of 18 steps in 31 min 39 s.
 
-7.3 Not checked
+8.3 Not checked
 ---------------
 
 * The macros have a single typical Liberty view, no GDS and a behavioural

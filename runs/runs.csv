@@ -78,3 +78,11 @@ layout_02a,9cd3064,final,5.6,0,7.1,,0,12295,62.2,new layout of the three RTL men
 layout_02b,9cd3064 with six trim rounds for the gates' buffers,final,17.6,,3.0,,,,,skew 73.1 ps at SS and hold short; not kept (faults_01.rst)
 signoff_16,5e82c24,signoff,5.6,0,7.1,,0,12295,62.2,SIGNOFF FAIL: gatesim from random states met the testbench's reset monitor in the power-on reset's fourth edge; skew 70.2 ps (faults_01.rst)
 signoff_17,2994fdb,signoff,5.6,0,7.1,,0,12295,62.2,release 1.6 run on layout_02a: SIGNOFF OPEN with ir open; skew 70.2 ps at SS over 60; correlation 27 and 4; placement and ECO stage margins missed (faults_01.rst)
+trim_a,9cd3064 with a threshold trim on layout_02a's routed database,route,,,,,,,,trim trial; an upper cell swapped only if its leaves all lie 5 ps on one side: 137 cells; spread 50.0/44.6/52.0 ps at SS/TT/FF before the ECO; stalled (skew_01.rst)
+trim_b,9cd3064 with a threshold trim on layout_02a's routed database,route,,,,,,,,trim trial; leaves below an upper cell keep 10 ps inside the 25 ps band: 165 cells; 46.6/42.4/44.8 ps; taken (skew_01.rst)
+trim_c,9cd3064 with a threshold trim on layout_02a's routed database,route,,,,,,,,trim trial as trim_b with a 22 ps band: 239 cells; 42.8/38.2/46.9 ps; 10 leaves still outside; not kept (skew_01.rst)
+layout_03a,b9fd3a9,final,5.8,0,7.1,,0,,,layout_02a's routed database; clock trim (179 cells) and ECO: views' spread 46.1/44.2/45.9 ps; five gates under 50 ps of enable slack (skew_01.rst)
+layout_03b,dfafcb5,final,6.9,0,7.1,,0,12279,62.1,as layout_03a with the gates' 45 ps setup allowance in the ECO: every enable 52.94 ps or more at SS; the release 1.7 layout (skew_01.rst)
+signoff_18,843ac59,signoff,,,,,,,,release run on layout_03a; stopped during its gate-level runs when layout_03b was taken (lock and rebuilt had passed); no verdict (skew_01.rst)
+signoff_19,8451456,signoff,6.9,0,7.1,,0,12279,62.1,release 1.7 run on layout_03b: SIGNOFF OPEN with ir open; skew 46.1/44.2/45.9 ps; clock tree; global and detailed route stage margins missed at two calculator ends that the trim clocked earlier; views slack at TT 1.30 ps off; correlation 45 and 2 (skew_01.rst)
+layout_03c,8451456 with runs/skew_01_trim_allowance.patch,final,5.0,,5.9,,,,,the registers that the trim clocks earlier timed with 15 ps more setup uncertainty in the ECO: hold at FF +5.90 ps under the 6 ps hand-off margin; not kept (skew_01.rst)
