@@ -120,7 +120,7 @@ Sign-off's timing of run layout_03a (``--only slack,electrical``) read
 setup at SS +5.76 ps and hold at FF +7.12 ps. Lane 2's truncation gate
 kept 28.22 ps of enable slack at SS (``make gating-slack``), now limited
 by the core reset synchronizer, but five gates stayed under the plan's
-50 ps, as on release 1.6 less lane 2's and lane 1's truncation gates.
+50 ps: release 1.6's six less lane 1's truncation gate.
 
 ==========================================================  ==========  ==========
 Gate (enable slack at SS, ps)                               layout_02a  layout_03a
@@ -138,8 +138,7 @@ stands at x = 145 um, and its enable comes from lane 0's walk registers
 through an ``INVx1`` and an ``INVx2`` that drive 14.4 and 14.6 fF of long
 wire with slews of 117 and 107 ps, three ``AND5`` gates, and an ``INVx1``
 that drives 10.5 fF into the gate's enable, whose setup at that slew is
-64.2 ps. The ECO repaired setup only
-below its 5 ps margin.
+64.2 ps. The ECO repaired setup only below its 5 ps margin.
 
 4. Layout run layout_03b
 ========================
@@ -185,8 +184,9 @@ signoff_18 on ``843ac59`` (run layout_03a), was stopped during its
 gate-level runs when layout_03b was taken. Sign-off gave ``SIGNOFF
 OPEN``, 28 passed and ir open under its ``tool:`` row, with setup at SS
 +6.88 ps, hold at FF +7.12 ps, the core-domain skew 46.1, 44.2 and 45.9
-ps at SS, TT and FF, and every gate's enable 52.94 ps or more. Three of
-the project's checks failed.
+ps at SS, TT and FF, and every gate's enable 52.94 ps or more. Two of
+the project's checks failed, the views check and the correlation check,
+the latter on its path counts and on three stage margins.
 
 .. code-block:: text
 
@@ -268,3 +268,6 @@ or of CI.
   layout_03c was not traced.
 * The views check's and sign-off's choice of reference register was not
   made to agree.
+* A trim that keeps a swap only where every register below it keeps its
+  setup slack at SS, or 25 ps, was not tried; it would bound the loss of
+  the stages before the trim at the ends that it moves.
