@@ -167,7 +167,9 @@ beside the release run: 27 of 28 steps passed, and its sign-off step
 failed at once because its output folder held files of an earlier CI
 start in the same clone that had been stopped. That step alone, run
 again in the same clone with its folder emptied, passed (lock, design,
-bench, coverage and mutants). @CI20@
+bench, coverage and mutants). On ``81070ba``, which adds only the tools
+table's row for the trim to ``8451456``, CI passed 28 of 28 steps in
+53 min 21 s on a clean clone.
 
 1.5 Open and not checked
 ------------------------
