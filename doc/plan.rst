@@ -861,8 +861,8 @@ late and the budgets' register early, up to 55 ps apart at FF on the
 tracklet parameter buffer's skid registers, and the inputs carry 276 hold
 cells against release 1.4's 162 (run record Clock 01, section 6). A lead
 large enough to remove them would take the core clock's spread past the
-60 ps limit, which it reached to within 7.6 ps at FF. Release 1.7's
-inputs carry 186 hold cells (``signoff/pending``).
+60 ps limit, which it reached to within 7.6 ps at FF. The release
+layout's count is in ``signoff/pending`` (``hold-cells/inputs``).
 
 11.5 Insertion delay, skew and power
 ------------------------------------
