@@ -439,9 +439,8 @@ SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
 # A timing model may ask up to 2 ps less and 20 ps more than the block's
 # own timing. It comes from the layout tool's timer, which takes the
 # conditional arcs of the AO and OA cells more pessimistically than
-# OpenSTA. The netlist with its SPEF must give sign-off's slack within
-# 1 ps, because on a path from a port the register that the port budgets
-# count from can differ from sign-off's by a fraction of a ps.
+# OpenSTA. The netlist with its SPEF, with the port budgets counted from
+# sign-off's reference registers, must give sign-off's slack within 1 ps.
 MODEL_OPTIMISM_PS  ?= 2
 MODEL_PESSIMISM_PS ?= 20
 SLACK_TOLERANCE_PS ?= 1
@@ -460,10 +459,10 @@ $(VIEW_CHECK_DIR)/block.tsv: checks/view_block.tcl FORCE
 
 # The netlist and SPEF timed alone, one mode and corner a session: the port
 # timing with the view SDC, and the slack with the mode's own SDC.
-# view_timing PART,SDC
+# view_timing PART,SDC[,SETTINGS]
 define view_timing
 	@mkdir -p $(@D)
-	SETUP_TCL=$(SETUP_TCL) TOP=$(TOP) CORNER=$(word 2,$(subst _, ,$*)) NETLIST=$(VIEWS_DIR)/$(TOP).v \
+	$(3) SETUP_TCL=$(SETUP_TCL) TOP=$(TOP) CORNER=$(word 2,$(subst _, ,$*)) NETLIST=$(VIEWS_DIR)/$(TOP).v \
 	    SPEF_FILE=$(VIEW_SPEF) SDC_FILE=$(2) PART=$(1) OUT_FILE=$@ \
 	    sta -no_splash -exit checks/view_timing.tcl > $(@:.tsv=.log) 2>&1
 endef
@@ -471,8 +470,14 @@ endef
 $(VIEW_CHECK_DIR)/ports_%.tsv: $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEF) $(VIEW_SDCS) checks/view_timing.tcl
 	$(call view_timing,ports,$(VIEWS_DIR)/$(TOP)_$(word 1,$(subst _, ,$*)).sdc)
 
-$(VIEW_CHECK_DIR)/slack_%.tsv: $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEF) $(VIEW_MODES:%=constraints/%.sdc) checks/view_timing.tcl
-	$(call view_timing,slack,constraints/$(word 1,$(subst _, ,$*)).sdc)
+# The slack's port budgets count from sign-off's own reference registers,
+# so the slack is timed again at every check, from sign-off's folder as it
+# stands.
+SIGNOFF_TIMING = $(dir $(SIGNOFF_REPORT))timing/$(word 1,$(subst _, ,$(1)))/$(word 2,$(subst _, ,$(1)))/sta.tsv
+
+$(VIEW_CHECK_DIR)/slack_%.tsv: $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEF) $(VIEW_MODES:%=constraints/%.sdc) checks/view_timing.tcl FORCE
+	test -f $(call SIGNOFF_TIMING,$*)
+	$(call view_timing,slack,constraints/$(word 1,$(subst _, ,$*)).sdc,REFERENCE_FILE=$(call SIGNOFF_TIMING,$*))
 
 VIEW_CHECK = python3 checks/view_check.py --top $(TOP) --layout-def $(FINAL_DIR)/$(TOP).def \
     --lyt $(KLAYOUT_LYT) --limits signoff/$(TOP).limits.toml --signoff $(SIGNOFF_REPORT) \

@@ -32,7 +32,51 @@ link_design $env(TOP)
 # the clock arrival that it finds, and are read again after its loads.
 read_spef $env(SPEF_FILE)
 set ::clock_tree_built 1
-source $env(SDC_FILE)
+
+# For the slack, the port budgets count from the register that sign-off
+# chose (its sta.tsv). Registers within a tenth of a ps of the mean arrival
+# differ by over 1 ps in early and late arrival, and this timer may rank
+# them otherwise. The SDC is sourced from a copy in which sign-off's pick
+# follows its helper.
+set sdc_file $env(SDC_FILE)
+if {[info exists env(REFERENCE_FILE)]} {
+    set references {}
+    set in [open $env(REFERENCE_FILE)]
+    while {[gets $in line] >= 0} {
+        set fields [split $line \t]
+        if {[lindex $fields 0] eq "reference"} {
+            dict set references [lindex $fields 1] [lindex $fields 2]
+        }
+    }
+    close $in
+    foreach clock {clk_core clk_fabric} {
+        if {![dict exists $references $clock]} {
+            error "view_timing: $env(REFERENCE_FILE) names no reference register of $clock"
+        }
+    }
+    set in [open $sdc_file]
+    set text [read $in]
+    close $in
+    set helper {source /opt/signoff/sdc.tcl}
+    if {[string first $helper $text] < 0} {
+        error "view_timing: $sdc_file does not source the port budget helper"
+    }
+    proc pinned_reference {clock} {
+        set name [dict get $::references $clock]
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            error "view_timing: the netlist has no pin $name"
+        }
+        list -clock $clock -reference_pin $pin
+    }
+    set pinned {proc at_mean_arrival {clock} {pinned_reference $clock}}
+    set sdc_file $env(OUT_FILE).sdc
+    set out [open $sdc_file w]
+    puts $out [string map [list $helper "$helper\n$pinned"] $text]
+    close $out
+    puts "view_timing: port budgets count from [join [dict values $references] {, }]"
+}
+source $sdc_file
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
