@@ -236,10 +236,10 @@ faults, which are listed below with their fixes.
        removal of common-path pessimism enter every setup and hold check
        at sign-off, which is where the derates act on the data. The
        spread with OCV is reported beside it.
-     - Release run signoff_20: sign-off's setup at SS +6.71 ps and hold
-       at FF +7.12 ps, with OCV and common-path pessimism removal. The
+     - Release run signoff_21: sign-off's setup at SS +15.57 ps and hold
+       at FF +7.07 ps, with OCV and common-path pessimism removal. The
        spread with OCV was not written beside the midway spread (open,
-       release description section 3.5)
+       release description section 4.5)
    * - C2
      - The rule for moving a gate to its leaves assumed a lead of 100 ps,
        but a gate with a buffer of its own hangs from a tap and leads its
@@ -250,10 +250,10 @@ faults, which are listed below with their fixes.
      - A gate that needs a buffer moves only with 160 ps of lead in its
        allowance, what lane 3's truncation gate lost less its move, and
        gates that hang from a branch point never move.
-     - ``make gating-slack`` on the release 1.8 layout: every enable keeps
-       53.06 ps or more at SS, the least at the window gate, since the ECO
-       repairs the enables with 45 ps of added setup uncertainty on the
-       gates' clock pins (plan 11.6). On release 1.6 six gates kept 10.03
+     - ``make gating-slack`` on the release 1.9 layout: every enable keeps
+       62.10 ps or more at SS, the least at lane 1's truncation gate,
+       since the ECO repairs the enables with 45 ps of added setup
+       uncertainty on the gates' clock pins (plan 11.6). On release 1.6 six gates kept 10.03
        to 47.95 ps
    * - C3
      - The 10 ps routing allowance comes from release 1.4's tree, whose
@@ -269,8 +269,9 @@ faults, which are listed below with their fixes.
        took it from 52.6 to 70.2 ps, with a branch point 9.8 ps and lane
        2's truncation registers 24 ps slower than estimated, and the ECO's
        threshold trim on extracted wires (plan 11.3) gives 46.1 ps on
-       release 1.7 and, with its setup rule, 55.1 ps on release 1.8 (run
-       record Skew 01)
+       release 1.7, with its setup rule 55.1 ps on release 1.8 (run record
+       Skew 01), and 46.2 ps on release 1.9 with SLVT upper levels (run
+       record Clock 02)
    * - C4
      - The balance worked at SS only. Insertion scales by 0.67 from SS to
        FF, which predicts 32.5 ps of spread at FF, not 48.5 ps: wire-heavy
@@ -279,10 +280,11 @@ faults, which are listed below with their fixes.
      - The balance takes the mean of each cell's offsets at SS and at FF,
        the latter scaled to SS, and the plan gives the spread at each
        corner.
-     - ``make check-skew`` in run signoff_20: 55.1, 53.4 and 56.0 ps at
+     - ``make check-skew`` in run signoff_21: 46.2, 50.4 and 53.9 ps at
        SS, TT and FF, against the plan's 52.8, 53.9 and 56.5 ps and the
        60 ps limit, after the ECO's trim, which times SS, TT and FF.
-       Release 1.7 read 46.1, 44.2 and 45.9 ps, release 1.6 70.2, 63.2 and
+       Release 1.8 read 55.1, 53.4 and 56.0 ps, release 1.7 46.1, 44.2
+       and 45.9 ps, release 1.6 70.2, 63.2 and
        62.9 ps, and release 1.5 49.9, 50.6 and 52.4 ps
    * - C5
      - The port registers stand at the centre, on both sides of the
@@ -292,10 +294,10 @@ faults, which are listed below with their fixes.
      - medium
      - The window is stated once, and the clock level report gives the
        port registers' spread at each corner.
-     - The clock tree stage's level report on the release 1.6 to 1.8
-       layouts gives the port registers' spread as 39.5 ps at SS and
-       34.3 ps at FF, and sign-off's ``port_skew_ns`` is 32.2 ps, within
-       its 35.7 ps, on release 1.8 (run signoff_20; 23.1 ps on release 1.7)
+     - The clock tree stage's level report on the release 1.9 layout
+       gives the port registers' spread as 51.8 ps at SS and 34.7 ps at
+       FF, and sign-off's ``port_skew_ns`` is 20.8 ps, within its
+       35.7 ps (run signoff_21; 32.2 ps on release 1.8)
    * - C6
      - An input's hold counts from the budgets' reference register's early
        arrival and its capture register's late one, so 5% OCV adds about
@@ -306,9 +308,10 @@ faults, which are listed below with their fixes.
      - Plan 11.4 gives the hold requirement with OCV and no longer claims
        to remove the inputs' hold cells. The inputs' hold cells are
        counted at each stage.
-     - ``make hold-cells`` on the release 1.8 layout: 176 hold cells on
+     - ``make hold-cells`` on the release 1.9 layout: 254 hold cells on
        input paths, against 162 in release 1.4, 276 in release 1.5, 198
-       in release 1.6 and 186 in release 1.7 (open in ``signoff/pending``)
+       in release 1.6, 186 in release 1.7 and 176 in release 1.8 (open in
+       ``signoff/pending``)
    * - C7
      - A macro buffer fed from a driver must take 73 ps to meet the
        registers' mean, twice a leaf stage, so it is undersized and its
@@ -316,9 +319,9 @@ faults, which are listed below with their fixes.
      - medium
      - The macro buffers keep their feed from the drivers. Their slew at
        TT is measured at the clock tree stage and at sign-off.
-     - Run signoff_20: the macro clock pins spread over 21.9, 23.2 and
-       31.7 ps at SS, TT and FF (``make check-skew``), and sign-off's
-       worst clock slew is 51.5 ps at TT, within its 60 ps
+     - Run signoff_21: the macro clock pins spread over 22.5, 22.2 and
+       29.5 ps at SS, TT and FF (``make check-skew``), and sign-off's
+       worst clock slew is 51.1 ps at TT, within its 60 ps
    * - C8
      - The crossbar's paths from the outer bins to the lane registers pay
        OCV on unshared clock: 23.5 ps between the centre's east half and
@@ -327,7 +330,7 @@ faults, which are listed below with their fixes.
      - medium
      - No change. The crossbar paths are timed with OCV and common-path
        pessimism removal at sign-off, and their worst slack is reported.
-     - Run signoff_20: sign-off's worst setup paths at SS run from
+     - Run signoff_21: sign-off's worst setup paths at SS run from
        ``tpar_ready`` into the tracklet parameter buffer. On release 1.5's
        layout and SPEF at SS the worst path through the crossbar kept
        97.97 ps (into lane 0's ``room``) and the worst from an outer bin
@@ -348,8 +351,9 @@ faults, which are listed below with their fixes.
        the trim does not converge on every branch. The spread stayed
        within 60 ps on release 1.5 but not on release 1.6, and on release
        1.7 the ECO's threshold trim brings every leaf within 25 ps of the
-       mean at each corner on extracted wires; on release 1.8 it keeps the
-       setup below each swap, and 36 leaves stay outside (C4)
+       mean at each corner on extracted wires; since release 1.8 it keeps
+       the setup below each swap, and on release 1.9 15 leaves stay
+       outside (C4)
    * - C10
      - The power prediction scales the default activity by release 1.4's
        ratio, which depends on how much of the tree stands behind gates.
@@ -357,7 +361,7 @@ faults, which are listed below with their fixes.
      - The prediction stands as an estimate. Sign-off's power check gives
        the clock network's power at the workload's activity on the
        release layout.
-     - Run signoff_20: the clock network draws 5.19 mW at the
+     - Run signoff_21: the clock network draws 5.38 mW at the
        workload, against the plan's 6.1 mW
    * - C11
      - The plan's sink count did not add up: 14,674 is the flip-flops
@@ -425,7 +429,7 @@ pending list.
   the case would put ``ready`` on the macro's write enable or add a second
   skid register.
 * Three mutants of the sign-off draw survive its mutants check on the
-  release RTL (29 of 30 and 18 of 20 caught in run signoff_20). The
+  release RTL (29 of 30 and 18 of 20 caught in run signoff_21). The
   crossbar's reset mask (14) lets lane 1, 2 or 3 win an outer bin's first
   contention after a core reset ahead of lane 0, an order that the
   specification leaves free. A lane's window mode (90) was proven
@@ -460,14 +464,15 @@ pending list.
   cell took more setup than the paths had, and the ECO now swaps cells on
   such paths to a slower threshold: +6.68 ps in run signoff_15 and
   +7.12 ps on releases 1.6 to 1.8 in runs signoff_17, signoff_19 and
-  signoff_20.
-* Estimated and extracted delay differ by more than 5% on 45 of the
-  1,000 worst paths at placement and 1 at global route on the release
-  1.8 layout (run signoff_20 and the pending list), against 45 and 2 on
-  release 1.7's, 27 and 4 on release 1.6's, 8 and 6 on release 1.5's, 45 and 28 on release 1.4's, 5
-  and 5 on release 1.3's, 32 and 14 on release 1.2's and 17 and 4 on
-  release 1.1's. Every stage keeps its margin at sign-off's critical ends
-  on releases 1.5 and 1.8 (stage margins, section 4).
+  signoff_20, and +7.07 ps on release 1.9 in run signoff_21.
+* Estimated and extracted delay differ by more than 5% on 67 of the
+  1,000 worst paths at placement and 3 at global route on the release
+  1.9 layout (run signoff_21 and the pending list), against 45 and 1 on
+  release 1.8's, 45 and 2 on release 1.7's, 27 and 4 on release 1.6's,
+  8 and 6 on release 1.5's, 45 and 28 on release 1.4's, 5 and 5 on
+  release 1.3's, 32 and 14 on release 1.2's and 17 and 4 on release
+  1.1's. Every stage keeps its margin at sign-off's critical ends on
+  releases 1.5, 1.8 and 1.9 (stage margins, section 4).
 * The testbench's ``status_window`` run finds the window open one core
   edge earlier than the edge counts of plan 5.1, 5.2 and 8.1 give for
   its read. The run accepts either value at the edges where the counts
@@ -477,7 +482,7 @@ pending list.
   from the fifth edge of its power-on reset.
 * The plan's estimate of the gated logic power, 8.7 mW, missed the run by
   6.6 mW, because the clock tree's upper levels and leaf buffers still
-  span the strip to reach the gates (release description, section 7.2).
+  span the strip to reach the gates (release description, section 8.2).
 * The lane-cut proof does not reach the truncation registers' clock gates,
   and neither proof covers scan mode. The gated registers are covered by
   the bench and the gate-level runs, and the gates' duty and shift
@@ -488,18 +493,18 @@ pending list.
   old feed, and the skew check would then have to catch it.
 * The planned clock's port registers do not lead the flip-flops' mean as
   plan 11.4 sets them: on release 1.5's routed layout they clocked 1.8 ps
-  after it at SS and 3.8 ps at FF, and the input paths of release 1.8
-  carry 176 hold cells against release 1.4's 162. The 60 ps skew limit
+  after it at SS and 3.8 ps at FF, and the input paths of release 1.9
+  carry 254 hold cells against release 1.4's 162. The 60 ps skew limit
   bounds the lead that would remove them (plan 11.4).
-* The core clock's mean arrival at SS, 340.8 ps, misses release 1.5's
+* The core clock's mean arrival at SS, 322.8 ps, misses release 1.5's
   300 ps target, which the trunk from the west-edge port and four local
-  levels set (run record Clock 01, section 6).
+  levels set (run record Clock 01, section 6, and run record Clock 02).
 * The level trim does not converge on every branch: after its last round
   the leaves lie within -23.1 to +43.7 ps of their mean at SS at the clock
   tree stage (C9), and it works on estimated wires. The ECO's threshold
   trim on extracted wires brings the leaves within 25 ps of the mean at
-  each corner where the registers below keep their setup at SS, leaves 36
-  outside on the release 1.8 layout, reads hold only through the ECO's
+  each corner where the registers below keep their setup at SS, leaves 15
+  outside on the release 1.9 layout, reads hold only through the ECO's
   repair, and was tried on one routed database only (run record Skew 01).
 * The clock's spread with OCV is not reported beside the midway spread,
   which the fix of C1 said it would be.
@@ -507,11 +512,12 @@ pending list.
   gates faster than OpenSTA, by 2.4 ps on one path of run clock_01b, so the
   ECO and the model session can read hold below sign-off on such paths
   (hand-off views, section 6.2).
-* The views check and sign-off each pick the port budgets' reference
-  register anew, and registers near the mean differ in early and late
-  arrival by more than the check's 1 ps: on release 1.7 the views' slack
-  at TT was 1.30 ps from sign-off's for that cause. On release 1.8 it
-  agrees within the tolerance (hand-off views, section 6).
+* The port budgets count from a reference register near each clock's
+  mean, and registers there differ in early and late arrival by more
+  than 1 ps. The views check takes sign-off's reference registers, but
+  the views' own model session, like a chip's timer, picks its own, and
+  read setup at SS 1.08 ps above sign-off's on the release 1.9 layout
+  (hand-off views, sections 5 and 6).
 * The testbench holds the bridge to the edge counts of plan 8.1 and the
   drained outputs to the rule of the interface description (section 1.2).
   Both were taken from the RTL when the survivors were answered, and were

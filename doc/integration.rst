@@ -110,8 +110,8 @@ The port budgets of section 4 count from the mean clock arrival at the
 block's flip-flops. The chip's tree should therefore treat each clock
 pin as a sink with that insertion delay, so that the chip's registers at
 the ports are clocked together with the block's. Any difference between
-the two counts against the budget. Sign-off's release run of release 1.8,
-signoff_20, gave the figures below, in ps, but for the spreads marked as
+the two counts against the budget. Sign-off's release run of release 1.9,
+signoff_21, gave the figures below, in ps, but for the spreads marked as
 the project's. The core-domain skew comes from the layout tool's timing
 of the same layout and SPEF, and the port registers' spread from the
 clock tree stage's report, which times the slow and fast corners only.
@@ -119,29 +119,30 @@ clock tree stage's report, which times the slow and fast corners only.
 ================================================  =======  =======  =======
 Figure                                            SS       TT       FF
 ================================================  =======  =======  =======
-Mean arrival, ``clk_core`` flip-flops             340.8    267.9    229.7
-Earliest and latest ``clk_core`` flip-flop        317.9,   246.5,   208.4,
-                                                  373.0    299.9    264.4
-Port registers' spread, ``clk_core``, project's   39.5     --       34.3
-Mean arrival, ``clk_fabric`` flip-flops           119.8    87.4     68.9
-Earliest and latest ``clk_fabric`` flip-flop      114.6,   83.4,    65.6,
-                                                  124.9    90.9     71.5
-Core-domain skew, project's check                 55.1     53.4     56.0
+Mean arrival, ``clk_core`` flip-flops             322.8    256.6    222.5
+Earliest and latest ``clk_core`` flip-flop        300.8,   236.6,   202.3,
+                                                  346.8    286.9    256.2
+Port registers' spread, ``clk_core``, project's   51.8     --       34.7
+Mean arrival, ``clk_fabric`` flip-flops           116.5    85.7     68.2
+Earliest and latest ``clk_fabric`` flip-flop      111.0,   81.6,    64.8,
+                                                  121.7    89.3     70.9
+Core-domain skew, project's check                 46.2     50.4     53.9
 ================================================  =======  =======  =======
 
 Sign-off's port skew, the largest distance of a register on a port path
-from its clock's mean, is 32.2 ps, within its 35.7 ps. The core-domain skew covers every
+from its clock's mean, is 20.8 ps, within its 35.7 ps. The core-domain
+skew covers every
 flip-flop and macro clock pin of ``clk_core``, gated or not, against the
 specification's 60 ps, and is taken without the SDC's clock port driver,
 as the hand-off views see the pins; the earliest and latest flip-flops
-above include it. The worst clock slew was 51.5 ps at TT. The mean
+above include it. The worst clock slew was 51.1 ps at TT. The mean
 arrivals include the driver that the SDC places at each clock port, which
 the chip's own tree replaces: 16.4, 10.7 and 7.8 ps for ``clk_core`` at SS,
 TT and FF, timed on the release 1.5 layout over its flip-flops and macro
 clock pins (26.6, 15.7 and 10.0 ps with release 1.4's tree). The fabric
 clock's mean arrival rose from 76.8 ps at SS in release 1.4 to 113.4 ps in
-release 1.5 and 119.8 ps in releases 1.6 to 1.8,
-and its registers now sit behind four cells: a root buffer at the port, a
+release 1.5 and 119.8 ps in releases 1.6 to 1.8, and is 116.5 ps in
+release 1.9, and its registers now sit behind four cells: a root buffer at the port, a
 driver, a level-1 buffer and a leaf (plan section 11.2). The models' insertion delays start at the pin,
 and are compared with these figures in the hand-off views, section 7.
 
@@ -462,8 +463,8 @@ or the pending list of sign-off.
   which each timer picks anew. Registers near the mean differ in early
   and late arrival by more than 1 ps, so a chip timer that picks another
   can read the block's port paths that much apart from sign-off
-  (hand-off views, section 6).
-* Hold at FF has +7.12 ps of slack at sign-off in both modes, which keeps
+  (hand-off views, section 5).
+* Hold at FF has +7.07 ps of slack at sign-off in both modes, which keeps
   the block's hand-off hold margin of 6 ps (stage margins, section 5), so
   flat timing of the chip can read hold inside the block up to 6 ps worse
   without a miss.

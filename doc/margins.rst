@@ -95,8 +95,8 @@ Synthesis       5 ps    added to the clocks' setup uncertainty while it builds
 Placement       145 ps  ``repair_timing -setup_margin`` in the placement script
 Clock tree      80 ps   ``repair_timing -setup_margin`` in the clock tree script
 Global route    40 ps   ``repair_timing -setup_margin`` in the global route script
-Detailed route  5 ps    ``repair_timing -setup_margin`` in the ECO, which is this
-                        stage's repair on the routed database
+Detailed route  5 ps    the ECO, this stage's repair on the routed database,
+                        which repairs setup at SS to 16 ps, above the margin
 ECO             5 ps    checked against sign-off
 ==============  ======  ==========================================================
 
@@ -120,9 +120,9 @@ extracted delay.
 4. Final layout
 ===============
 
-The losses of the release 1.8 layout are given below in ps, from the
-correlation check of its release run, signoff_20 (run layout_03e).
-Sign-off's setup slack there is +6.71 ps, and 98 of its endpoints lie
+The losses of the release 1.9 layout are given below in ps, from the
+correlation check of its release run, signoff_21 (run layout_04d).
+Sign-off's setup slack there is +15.57 ps, and 51 of its endpoints lie
 within 10 ps of it. The last columns give the loss at each of sign-off's
 1,000 worst endpoints, as median, 99th percentile and largest. The check
 retimes each stage's database as the stage read it: the ECO's with the
@@ -135,24 +135,19 @@ from another reference register.
 ==============  ========  ======  =======  ======  ========  ======  ======  ======  ======  ======
 Stage           Reported  Loss    Retimed  Loss    Critical  Median  P99     Max     Margin  Result
 ==============  ========  ======  =======  ======  ========  ======  ======  ======  ======  ======
-Synthesis       1.79      -4.93   --       --      --        --      --      --      5       met
-Placement       37.82     31.11   37.82    31.11   49.24     50.92   140.62  290.38  145     met
-Clock tree      3.56      -3.15   3.56     -3.16   7.81      6.82    72.76   80.03   80      met
-Global route    -12.63    -19.34  -17.21   -23.93  -10.13    -19.05  40.53   41.77   40      met
-Detailed route  -32.11    -38.82  -32.11   -38.82  -19.04    -11.09  20.77   33.57   5       met
-ECO             7.35      0.64    6.24     -0.47   -0.09     -3.30   -0.26   1.45    5       met
+Synthesis       1.79      -13.79  --       --      --        --      --      --      5       met
+Placement       37.82     22.25   37.82    22.25   40.38     39.96   108.38  275.90  145     met
+Clock tree      16.99     1.42    9.13     -6.44   43.09     15.64   78.16   82.50   80      met
+Global route    -8.40     -23.97  -8.40    -23.98  -16.74    -18.86  49.20   72.27   40      met
+Detailed route  4.39      -11.18  4.39     -11.18  -8.23     -6.95   49.92   83.04   5       met
+ECO             16.82     1.25    15.40    -0.18   0.11      -3.96   0.67    1.80    5       met
 ==============  ========  ======  =======  ======  ========  ======  ======  ======  ======  ======
 
 Every stage keeps its margin at sign-off's critical ends, which are the
-tracklet parameter buffer's input paths from ``tpar_ready``. On release
-1.7 the clock tree stage, global route and detailed route missed theirs,
-by 2.70, 0.56 and 13.03 ps, at two ends of the calculator that the ECO's
-clock trim clocked 27.4 ps earlier after those stages had timed them. The
-trim now keeps a swap only where the registers below it keep their setup
-slack at SS, or 25 ps where they had more, and the ECO's setup repair
-makes no cell smaller, since a smaller register took one trial's paths
-from +70.69 to +9.11 ps (run record Skew 01, sections 9 and 10). No
-margin was derived again.
+tracklet parameter buffer's input paths from ``tpar_ready``. The ECO's
+clock trim keeps a swap only where the registers below it keep their
+setup slack at SS, or 25 ps where they had more, and the ECO's setup
+repair makes no cell smaller (plan 11.3). No margin was derived again.
 
 On release 1.4 (hold repair run 7), the clock tree stage lost 88.24 ps at
 its critical ends against its 80 ps. By the rule of section 2 it would
@@ -172,7 +167,7 @@ detailed route lost 39.47 ps there.
 The block is handed off with at least 6 ps of hold slack at FF in every
 mode, as sign-off times it. Flat timing of a chip can read hold inside a
 block 4 to 6 ps worse than the block timed alone (release description,
-section 6.5), so the block keeps the larger figure as its hand-off hold
+section 7.5), so the block keeps the larger figure as its hand-off hold
 margin, and the chip needs no margin of its own for it.
 
 The ECO times OpenRCX's extraction of its DEF, as sign-off does. The

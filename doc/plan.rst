@@ -760,9 +760,12 @@ Macro buffer           one macro clock pin, fed from the nearest driver  ``BUF``
 A group is halved at the median of its longer side until it meets its
 limits, and its cell stands at its centre. Each cell is sized to its load
 at 2.5 fF for each unit of drive, so that the cells of one level have
-about the same delay. The clock tree stage builds the tree below the
-trunk in LVT, with the gates in RVT, and the ECO's trim swaps some of
-them (section 11.3).
+about the same delay. The clock tree stage builds the taps, the drivers
+and the gates' own buffers in SLVT, the level-1 buffers, leaves and macro
+buffers in LVT, and the gates stay RVT. The SLVT upper levels bring the
+mean arrival about 18 ps earlier at SS than an LVT tree, and the LVT
+leaves leave the ECO's trim a faster flavour for a late leaf (section
+11.3).
 
 Each gate drives the leaves of its own registers. ICGx3 to ICGx5 load the
 clock no more than the wrapper's ICGx2, so every gate is sized to its
@@ -832,12 +835,13 @@ register below it keeps its setup slack at SS: the data inputs of the
 registers and macros below a faster swap, and their outputs below a slower
 one, keep what they had before the trim, or 25 ps where they had more, so
 that the slacks that the stages before the ECO timed still hold at
-sign-off's critical ends. On the release 1.8 layout 21 of the 184 swaps
-tried went back, among them the gates of the calculator's stages 1, 5 and
-7 and lane 1's taps and drivers, and 36 leaves stay outside the band
-(run record Skew 01, section 9). The ECO's setup repair makes no cell
-smaller, since a smaller register or gate takes setup from the paths
-through it that meet the margin.
+sign-off's critical ends. On the release 1.9 layout the trim swapped 100
+cells, 2 of the swaps tried went back for setup and 15 leaves stay
+outside the band (run record Skew 01 gives the rule's trials). The ECO
+then repairs setup at SS to 16 ps, so that sign-off, which reads up to
+1.5 ps less than the ECO's own timing, keeps 13.76 ps or more. Its setup
+repair makes no cell smaller, since a smaller register or gate takes
+setup from the paths through it that meet the margin.
 
 11.4 Input capture registers
 ----------------------------
@@ -874,7 +878,10 @@ path's pessimism removed, and not on this figure.
 
 The delay of each level follows from the kit's Liberty views and the
 flow's layer values. The timer computes it on the placed design with the
-tree built as planned, at the clock tree stage of run clock_01b. The
+tree built as planned, at the clock tree stage of run clock_01b, with
+every cell below the trunk in LVT. The SLVT upper levels of release 1.9
+take about 18 ps off the figures from the taps down (run record Clock
+02). The
 figures below are mean arrivals of the core clock's rising edge in ps,
 midway between early and late, at the output of each level.
 
@@ -921,19 +928,17 @@ Routing and extraction added 8.4 ps to the spread of release 1.4's tree,
 took 2.9 ps off that of run clock_01b (52.8 to 49.9 ps at SS), and added
 17.6 ps to that of release 1.6 (52.6 to 70.2 ps), which the ECO's trim
 takes back to 46.1 ps on release 1.7 and, with its setup rule, to 55.1 ps
-on release 1.8 (section 11.3).
-The leaves drive 24 or 32 registers at most, and sign-off holds the slew at
+on release 1.8 (section 11.3), and release 1.9's SLVT upper levels leave
+46.2 ps at SS. The leaves drive 24 or 32 registers at most, and sign-off holds the slew at
 the clock pins to 60 ps at TT.
 
-Sign-off's release run of release 1.8, signoff_20, gave a mean arrival of
-340.8, 267.9 and 229.7 ps at SS, TT and FF, within 2.1% of the figures
-above, a spread of 55.1, 53.4 and 56.0 ps on the routed layout after the
-ECO's trim, within the 60 ps limit, and a clock network of 5.19 mW at the
-workload against the 6.1 mW predicted below (run record Clock 01, section
-5, and run record Skew 01). The 300 ps insertion
-target of release 1.5 is not met: the trunk reaches the first branch
-points at 131.6 ps at SS, and the local levels below the taps add about
-200 ps.
+Sign-off's release run of release 1.9, signoff_21, gave a mean arrival of
+322.8, 256.6 and 222.5 ps at SS, TT and FF, a spread of 46.2, 50.4 and
+53.9 ps on the routed layout after the ECO's trim, within the 60 ps
+limit, and a clock network of 5.38 mW at the workload against the 6.1 mW
+predicted below (run record Clock 02). The 300 ps insertion target of
+release 1.5 is not met: the trunk reaches the first branch points at
+131.3 ps at SS, and the levels below them add about 190 ps.
 
 The clock network's power is predicted from the placed design at TT with
 the timer's default activity for both release 1.4's tree and the planned

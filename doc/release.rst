@@ -6,7 +6,174 @@
 windlass-tc releases
 ====================
 
-1. Release 1.8
+1. Release 1.9
+==============
+
+Release 1.9 is the hard block ``windlass_tc`` as built from commit
+``c24075e``, the layout of run layout_04d (``runs/clock_02.rst``). The
+release run, signoff_21, is ``make signoff SIGNOFF_ARGS=--record`` from a
+clean clone of that commit. The block is not signed off. Release 1.9
+keeps release 1.6's RTL, builds the clock tree's upper levels in SLVT,
+and has the ECO repair setup at SS beyond detailed route's margin.
+
+1.1 Changes
+-----------
+
+The changes are listed below, each with its reason.
+
+=======================================  ==============================================
+Change                                   Reason
+=======================================  ==============================================
+The clock tree stage builds the taps,    the local levels below the SLVT trunk added
+the drivers and the gates' own buffers   about 200 ps at SS, and the mean arrival of
+in SLVT (plan 11.2)                      ``clk_core`` was 340.8 ps against release
+                                         1.5's 335.9 ps
+The ECO repairs setup at SS to 16 ps     it repaired only below the 5 ps margin, and
+(plan 11.3)                              the 132 registers that ``tpar_ready`` reaches
+                                         kept +6.71 ps at SS, against release 1.5's
+                                         +13.76 ps
+The views check counts the port budgets  its own session picked another register near
+from sign-off's reference registers,     the mean, 1.05 ps later at SS, and read setup
+which sign-off's timing report names     16.60 ps against sign-off's 15.57 ps on run
+(``checks/view_timing.tcl``)             layout_04d
+=======================================  ==============================================
+
+The placement is release 1.6's, and a clean build repeats it. The clock
+tree, the routing, the views, the spare list and the routed picture follow
+the new flavours and the ECO. The outline and the 463 pins are those of
+release 1.6. No change was made by a functional or metal-only ECO.
+
+1.2 Figures
+-----------
+
+The main figures of release 1.8 (run signoff_20) and release 1.9 (run
+signoff_21) are compared below. The run record Clock 02 gives the causes
+of the figures that moved. The gates' enable slack and the hold cells come
+from ``make gating-slack`` and ``make hold-cells`` on the release run's
+build.
+
+=============================================  ============  ============
+Figure                                         Release 1.8   Release 1.9
+=============================================  ============  ============
+Cycles an event, pair tests a lane, latency    512, 1,024,   512, 1,024,
+                                               16            16
+Setup at SS                                    +6.71 ps      +15.57 ps
+Hold at FF, func and shift                     +7.12 ps      +7.07 ps
+Shift setup and recovery at SS                 +182.4 ps     +181.1 ps
+Mean clock arrival of ``clk_core``, SS         340.8 ps      322.8 ps
+Core-domain skew at SS, TT and FF, own check   55.1, 53.4,   46.2, 50.4,
+                                               56.0 ps       53.9 ps
+Gates' least enable slack at SS                53.06 ps      62.10 ps
+Sign-off's port skew                           32.2 ps       20.8 ps
+Clock network power at the workload            5.19 mW       5.38 mW
+Logic power at the workload                    11.75 mW      11.94 mW
+Power at the workload                          143.79 mW     143.97 mW
+Hold cells, final                              2,478         2,389
+Hold cells on input paths                      176           254
+SLVT share of instances                        11.4%         11.9%
+Standard-cell area                             12,287 um2    12,283 um2
+Utilization                                    62.1%         62.1%
+Correlation misses, placement and global       45 and 1      67 and 3
+route
+Stage margins missed                           0             0
+Views' slack outside the check's tolerance     0             0
+Line and branch coverage                       100%, 97.2%   100%, 97.2%
+=============================================  ============  ============
+
+Setup at SS and the mean arrival now meet release 1.5's listed figures of
++13.76 ps and 335.9 ps, and the spread narrowed at every corner. The correlation check reads more paths
+over at placement than on release 1.8: 35 of them run from
+``u_reg_file.run`` to the calculator's table entry gates, through long
+coupled nets that now fall among the 1,000 worst (run record Clock 02,
+section 3). The input paths carry 254 hold cells against release 1.8's
+176, within release 1.5's 276; the run records do not trace the rise.
+
+1.3 Contents
+------------
+
+The release holds the items of release 1.8 (section 2.3), with the LEF and
+the Liberty views rebuilt from the release 1.9 layout. The LEF's outline
+and pins, the SDCs, the pin table and the spare list are unchanged. The
+GDS, netlist and SPEF stay build products of ``make views``, with the
+checksums of run signoff_21 given below. The GDS and the SPEF hold the
+time at which they were written, so only the netlist and the SPEF without
+its ``*DATE`` line repeat from build to build.
+
+========================  ==================================================================
+File                      SHA-256
+========================  ==================================================================
+``windlass_tc.gds``       ``5ec76ff9b7071eabee966b817b9dec59a4d5d46dc65d006dd3e18e8a3a3fc44b``
+``windlass_tc.v``         ``a1e2b6b3a9967dc68a88d5b643eb6b028ec4f4625a3f91e02d41cd91f9edea0c``
+``windlass_tc.spef``      ``f41d6c2f69c1a8b84e5551d2847c5e9b5e43642b9c7b6f1c6978e92a204ea3d4``
+SPEF without ``*DATE``    ``05196b4be9b7dcf9d7418619c7e31dff772531537eaf5f15f2b1349b1ee99793``
+========================  ==================================================================
+
+1.4 Checks
+----------
+
+The checks of run signoff_21 are listed below with their results. Its
+record is ``runs/clock_02.rst``.
+
+==============================================  ==========================
+Check                                           Result
+==============================================  ==========================
+Sign-off command, 34 checks                     OPEN: 28 passed, ir open
+                                                under a ``tool:`` row, 5
+                                                with nothing to judge
+Committed views against the built ones          passed, 11 of 11
+Equivalence of the routed netlist with the RTL  passed
+Floorplan targets                               10 of 10 passed
+Pins against the pin plan and committed table   passed
+Spare cells against the spare list              passed, 31 groups
+Spare reach, 30 um                              passed, 29.7 um at most
+Scan shift through every chain                  passed
+SLVT share                                      passed, 11.9%
+Core-domain skew at SS, TT and FF               passed, 46.2, 50.4 and
+                                                53.9 ps
+Clock tree cells, x4 and up                     passed, 1,201 cells and
+                                                480 gates
+Clock gates' duty and shift transparency        passed
+Four-state simulation after reset               passed
+IR stand-in at the specified macro powers       passed, 1.44% and 1.36%
+IR stand-in against sign-off's own drop         within 10% on both rails
+Read-back two-cycle proof                       passed
+Lane 3 truncation-half proof                    passed
+Tag hold reset proof                            passed
+Views read back against the block               passed
+Models' insertion against sign-off's arrivals   passed
+Estimated against extracted delay               failed, pending: 67 and 3
+                                                paths over 5%
+Stage margins                                   passed, every stage
+==============================================  ==========================
+
+The release run took 40 min 1 s on 8 threads with an empty HOME, beside
+a CI run. CI (``make ci`` through ``.ci/run``, on a clean clone of
+``c24075e`` with an empty HOME) passed 28 of 28 steps in 38 min 52 s.
+
+1.5 Open and not checked
+------------------------
+
+* The static IR check stays open under its ``tool:`` row. Run again in
+  signoff_21, it read 8.98% on VDD and 8.20% on VSS at ``u_proj_buffer1``,
+  0.02 and 0.01 points above release 1.5's 8.96% and 8.19%. The stand-in
+  reads 1.44% and 1.36%, against 1.72% and 1.43% on release 1.5.
+* The correlation of estimated and extracted delay misses on 67 and 3
+  paths, against release 1.5's 8 and 6. A refit of the layer values on
+  this layout was tried and not kept (run layout_04e).
+* Setup at SS is +15.57 ps against release 1.5's 30 ps target, at
+  ``tpar_ready``.
+* The mean arrival of ``clk_core`` at SS is 322.8 ps against release
+  1.5's 300 ps target.
+* The input paths carry 254 hold cells, against 162 in release 1.4 and
+  276 in release 1.5.
+* The views check takes sign-off's reference registers; a chip's own
+  timer picks its own, which may lie about 1 ps away at SS.
+* The other items of release 1.8's list (section 2.5) still stand, but
+  for the views check's pick of reference registers, which now follows
+  sign-off's.
+
+
+2. Release 1.8
 ==============
 
 Release 1.8 is the hard block ``windlass_tc`` as built from commit
@@ -17,7 +184,7 @@ keeps release 1.6's RTL, placement and routing, and changes the ECO on
 the routed block so that every stage keeps its margin at sign-off's
 critical ends.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are listed below, each with its reason.
@@ -43,7 +210,7 @@ The placement, the clock tree and the routing before the ECO are release
 routed picture follow the new ECO. The outline and the 463 pins are those
 of release 1.6. No change was made by a functional or metal-only ECO.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The main figures of release 1.7 (run signoff_19) and release 1.8 (run
@@ -87,10 +254,10 @@ the trim's swaps that would have taken setup went back and left the
 calculator's late stages and lane 1's late leaves where the clock tree
 stage put them.
 
-1.3 Contents
+2.3 Contents
 ------------
 
-The release holds the items of release 1.7 (section 2.3), with the LEF and
+The release holds the items of release 1.7 (section 3.3), with the LEF and
 the Liberty views rebuilt from the release 1.8 layout. The LEF's outline
 and pins, the SDCs, the pin table and the spare list are unchanged. The
 GDS, netlist and SPEF stay build products of ``make views``, with the
@@ -107,7 +274,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``9efdcbe461a7b04b47cc90bf4dbbab4e204f5d3501c04f001a510cc513629f51``
 ========================  ==================================================================
 
-1.4 Checks
+2.4 Checks
 ----------
 
 The checks of run signoff_20 are listed below with their results. Its
@@ -149,7 +316,7 @@ The release run took 81 min 11 s on 8 threads with an empty HOME, beside
 a CI run. CI (``make ci`` through ``.ci/run``, on a clean clone of
 ``9b1f892`` with an empty HOME) passed 28 of 28 steps in 73 min 26 s.
 
-1.5 Open and not checked
+2.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. Run again in
@@ -168,11 +335,11 @@ a CI run. CI (``make ci`` through ``.ci/run``, on a clean clone of
 * The views check and sign-off still pick the port budgets' reference
   registers anew in each session; they agree within the tolerance on this
   layout, and on release 1.7 they did not.
-* The other items of release 1.7's list (section 2.5) still stand, but for
+* The other items of release 1.7's list (section 3.5) still stand, but for
   the stage margins and the views' slack, which are met.
 
 
-2. Release 1.7
+3. Release 1.7
 ==============
 
 Release 1.7 is the hard block ``windlass_tc`` as built from commit
@@ -183,7 +350,7 @@ keeps release 1.6's RTL, placement and routing, and changes the ECO on
 the routed block: it trims the clock tree's thresholds on extracted wires
 and repairs the clock gates' enables to the plan's margin.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are listed below, each with its reason.
@@ -220,7 +387,7 @@ release 1.6. No change was made by a functional or metal-only ECO. A flow
 trial that was not kept (run layout_03c) is kept as a patch beside its
 record, outside the build and CI.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The main figures of release 1.6 (run signoff_17) and release 1.7 (run
@@ -264,10 +431,10 @@ the trim made faster after those stages had timed them. The correlation
 misses rose at placement because the ECO's new repairs changed which
 paths are the worst 1,000.
 
-2.3 Contents
+3.3 Contents
 ------------
 
-The release holds the items of release 1.6 (section 3.3), with the LEF and
+The release holds the items of release 1.6 (section 4.3), with the LEF and
 the Liberty views rebuilt from the release 1.7 layout. The LEF's outline
 and pins, the SDCs, the pin table and the spare list are unchanged. The
 GDS, netlist and SPEF stay build products of ``make views``, with the
@@ -284,7 +451,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``a53cd81aaa59fe4b314aa1e3abe5efaff405e7fb3429540ac0266fabfeb2a3b5``
 ========================  ==================================================================
 
-2.4 Checks
+3.4 Checks
 ----------
 
 The checks of run signoff_19 are listed below with their results. Its
@@ -337,7 +504,7 @@ bench, coverage and mutants). On ``81070ba``, which adds only the tools
 table's row for the trim to ``8451456``, CI passed 28 of 28 steps in
 53 min 21 s on a clean clone.
 
-2.5 Open and not checked
+3.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. Run again in
@@ -357,12 +524,12 @@ table's row for the trim to ``8451456``, CI passed 28 of 28 steps in
   1.5's 300 ps target.
 * The input paths carry 186 hold cells, against 162 in release 1.4.
 * The trim's band and rule were tried on one routed database.
-* The other items of release 1.6's list (section 3.5) still stand, but
+* The other items of release 1.6's list (section 4.5) still stand, but
   for the skew, the placement and ECO margins and the gates' enable slack,
   which are met.
 
 
-3. Release 1.6
+4. Release 1.6
 ==============
 
 Release 1.6 is the hard block ``windlass_tc`` as built from commit
@@ -372,7 +539,7 @@ clean clone of that commit. The block is not signed off. Release 1.6
 mends three faults of the RTL that were found from the ports, and lays
 the block out again from synthesis with the flow of release 1.5.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are listed below, each with its reason.
@@ -413,7 +580,7 @@ are those of release 1.5. No change was made by a functional or
 metal-only ECO, so no such script or patch exists, and the flow's own ECO
 stage is the one of release 1.5.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The main figures of release 1.5 (run signoff_15) and release 1.6 (run
@@ -456,10 +623,10 @@ lanes' gated banks arrive up to 37 ps later than on release 1.5, which
 sets the skew, and the cause in the new placement was not traced
 (``signoff/pending``).
 
-3.3 Contents
+4.3 Contents
 ------------
 
-The release holds the items of release 1.5 (section 4.3), with the LEF,
+The release holds the items of release 1.5 (section 5.3), with the LEF,
 the Liberty views and the spare list rebuilt from the release 1.6 layout.
 The LEF's outline and pins and the SDCs are unchanged. The GDS, netlist
 and SPEF stay build products of ``make views``, with the checksums of run
@@ -476,7 +643,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``fbf715e84ba1ac8d2f20abc77d2ab48745dff95c3ace4eda1350401174b2f335``
 ========================  ==================================================================
 
-3.4 Checks
+4.4 Checks
 ----------
 
 The checks of run signoff_17 are listed below with their results. Its
@@ -523,7 +690,7 @@ failed in run signoff_16 on that commit and pass on ``2994fdb``. On
 ``66fd4ad``, which adds only documents to ``2994fdb``, CI passed 28 of 28
 steps in 70 min 7 s.
 
-3.5 Open and not checked
+4.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. Run again in
@@ -547,11 +714,11 @@ steps in 70 min 7 s.
   edge earlier than the plan's edge counts give, and the difference was
   not traced (design review).
 * The new runs were not run at ``LANES`` other than 4.
-* The other items of release 1.5's list (section 4.5) still stand, but
+* The other items of release 1.5's list (section 5.5) still stand, but
   for the views' setup at SS, which now reads within 1 ps of sign-off's.
 
 
-4. Release 1.5
+5. Release 1.5
 ==============
 
 Release 1.5 is the hard block ``windlass_tc`` as built from commit
@@ -564,7 +731,7 @@ the strip (plan section 11) in place of the tree builder's trees, to cut
 the clock network's power, and mends hold and recovers thresholds in the
 ECO. The RTL, the testbench and the placement are those of release 1.4.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes are listed below, each with its reason.
@@ -613,7 +780,7 @@ No change needs a metal-only ECO, so none was written. The spare list and
 the pin table are unchanged. The workload case that sign-off's power check
 simulates is unchanged, so the power figures compare with release 1.4's.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The main figures of release 1.4 (run signoff_09) and release 1.5 (run
@@ -651,15 +818,15 @@ Stage margins missed                           1             0
 The clock network fell by 2.89 mW, of which 2.18 mW is the tree above the
 gates and 0.71 mW the gates, now sized to their leaves. The logic power
 fell by 3.19 mW. Setup at SS fell by 21.8 ps, because the input
-``tpar_ready`` now limits it with its hold cells (section 4.5), and hold
+``tpar_ready`` now limits it with its hold cells (section 5.5), and hold
 at FF is held at the hand-off margin by the ECO's threshold swaps. The
 clock slew rose with the longer local nets of the planned tree, within
 sign-off's 60 ps.
 
-4.3 Contents
+5.3 Contents
 ------------
 
-The release holds the items of release 1.4 (section 5.3), with the Liberty
+The release holds the items of release 1.4 (section 6.3), with the Liberty
 views rebuilt from the release 1.5 layout. The LEF, the SDCs, the pin
 table and the spare list are unchanged. The GDS, netlist and SPEF stay
 build products of ``make views``, with the checksums of run signoff_15
@@ -676,7 +843,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``1474fd17ee85ad37d73aca37b559300c95e225039459a9edc4074b6f09e5020c``
 ========================  ==================================================================
 
-4.4 Checks
+5.4 Checks
 ----------
 
 The checks of run signoff_15 are listed below with their results. Its
@@ -717,9 +884,9 @@ Stage margins                                   passed
 CI (``make ci`` through ``.ci/run``, on a clean clone with an empty HOME)
 passed on commit ``808023d`` in 33 min 17 s. A CI run on ``9c457e7`` had
 failed the flow's route check on 2,374 supply pins of the clock tree's
-cells, which the ECO's supply join (section 4.1) mends.
+cells, which the ECO's supply join (section 5.1) mends.
 
-4.5 Open and not checked
+5.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. Run again in
@@ -752,12 +919,12 @@ cells, which the ECO's supply join (section 4.1) mends.
 * The level trim leaves the leaves within -23.1 to +43.7 ps of their mean
   at SS at the clock tree stage, and does not converge on every branch
   (design review, C9).
-* The other items of release 1.4's list (section 5.5) still stand, but
+* The other items of release 1.4's list (section 6.5) still stand, but
   for the clock tree stage's margin, now met, the logic power, now below
   release 1.3's, and the model session's hold gap of release 1.4, whose
   cause was found and removed (hand-off views, section 6.1).
 
-5. Release 1.4
+6. Release 1.4
 ==============
 
 Release 1.4 is the hard block ``windlass_tc`` as built from commit
@@ -768,7 +935,7 @@ closure work: it repairs hold with setup in view, fits the layer values on
 the current layouts, and makes spare reach a check. The RTL and the
 testbench are those of release 1.3.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes are listed below, each with its reason.
@@ -808,7 +975,7 @@ rule gives 31 groups and 1,240 cells on this placement, against 32 and
 1,280 on release 1.3. The workload case that sign-off's power check
 simulates is unchanged, so the power figures compare with release 1.3's.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The main figures of release 1.3 (run signoff_08) and release 1.4 (run
@@ -844,14 +1011,14 @@ extracted layout does not need are gone. The synthesized cell count moved
 by 201 because the layer values are an input to synthesis. The core-domain
 skew and the port register skew rose with the new clock tree, within their
 limits. The correlation misses rose because the 1,000 worst paths now
-hold other classes (section 5.5). Release 1.3 missed the margins of
+hold other classes (section 6.5). Release 1.3 missed the margins of
 global route and detailed route, and release 1.4 misses that of the clock
 tree stage.
 
-5.3 Contents
+6.3 Contents
 ------------
 
-The release holds the items of release 1.3 (section 6.3), with the views
+The release holds the items of release 1.3 (section 7.3), with the views
 rebuilt from the release 1.4 layout, the spare list among them. The pin
 table is unchanged. The GDS, netlist and SPEF stay build products of
 ``make views``, with the checksums of run signoff_09 given below.
@@ -865,7 +1032,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``e12a760504c35fe09e8d0519ac6d7f3bd9aaa23440325b36c8275332bd3c16b2``
 ========================  ==================================================================
 
-5.4 Checks
+6.4 Checks
 ----------
 
 The checks of run signoff_09 are listed below with their results. Its
@@ -923,14 +1090,14 @@ change records, documents and the routed picture, and add and take out
 the recovery with its views, so that the flow's files are those of
 ``8d8492f``.
 
-5.5 Open and not checked
+6.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. Run again in
   signoff_09 and signoff_10, it read 8.98% on VDD and 8.20% on VSS at
   ``u_proj_buffer1``, as on releases 1.2 and 1.3.
 * The logic power at the workload is 14.82 mW, 0.09 mW above release
-  1.3's, with 23.7% SLVT (section 5.4).
+  1.3's, with 23.7% SLVT (section 6.4).
 * The correlation of estimated and extracted delay misses on 45 and
   28 paths. With setup at +35.55 ps the 1,000 worst paths hold classes
   that were not among them before, led by the lane arbiter's projection
@@ -951,12 +1118,12 @@ the recovery with its views, so that the flow's files are those of
   1.8 ps below sign-off's (5.29 against 7.05 ps) and setup at SS 4.4 ps
   above (39.91 against 35.55 ps), which was not looked into (hand-off
   views, section 6).
-* The other items of release 1.3's list (section 6.5) still stand, but for
+* The other items of release 1.3's list (section 7.5) still stand, but for
   the spare reach, now a check, the stage margins of global route and
   detailed route, now met, and the router's 2 ps at the macros' clock
   buffers, which was not found again.
 
-6. Release 1.3
+7. Release 1.3
 ==============
 
 Release 1.3 is the hard block ``windlass_tc`` as built from commit
@@ -967,7 +1134,7 @@ the block ready for hand-off: it carries spare cells, keeps a hold margin
 for flat chip timing, and fixes the three findings of the clock gating
 review. It is not a speed, power or area change.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes are listed below, each with its reason.
@@ -999,7 +1166,7 @@ Reports of each gate's enable depth,     the review's findings had no report to
 clock lead and enable slack              measure them
 The gating check also runs the random    the drop count's new gates open only when a
 case                                     stub is dropped, which neither the workload
-                                         nor the tables case does (section 6.4)
+                                         nor the tables case does (section 7.4)
 A report of each register's distance     the spare check holds the spares to their
 to the nearest spare group               list, not to the plan's 30 um
 =======================================  ==============================================
@@ -1008,7 +1175,7 @@ No change needs a metal-only ECO, so none was written. The workload case
 that sign-off's power check simulates is unchanged, so the power figures
 compare with release 1.2's.
 
-6.2 Figures
+7.2 Figures
 -----------
 
 The main figures of release 1.2 (run signoff_07) and release 1.3 (run
@@ -1040,10 +1207,10 @@ stand on the macros' address inputs, whose setup the ECO's FF pass does
 not see (stage margins, section 4). Logic power fell by 0.5 mW, in the
 clock network.
 
-6.3 Contents
+7.3 Contents
 ------------
 
-The release holds the items of release 1.2 (section 7.3), with the views
+The release holds the items of release 1.2 (section 8.3), with the views
 rebuilt from the release 1.3 layout and the spare list
 ``views/windlass_tc_spares.csv``. The pin table is unchanged. The GDS,
 netlist and SPEF stay build products of ``make views``, with the checksums
@@ -1064,7 +1231,7 @@ its library and structure records: the GDS of the first release run that
 reached the project's checks (run record Sign-off 08) differed from this
 one only there.
 
-6.4 Checks
+7.4 Checks
 ----------
 
 The checks of run signoff_08 are listed below with their results. Its
@@ -1122,7 +1289,7 @@ check with its three failing copies, the spare check and the tag hold
 proof with theirs among them. The commits after ``c06f601`` change only
 records and documents.
 
-6.5 Open and not checked
+7.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. Run again in
@@ -1151,10 +1318,10 @@ records and documents.
   1.2 ps below sign-off's (6.55 against 7.77 ps) and setup at SS 4.1 ps
   below (5.40 against 9.51 ps), in the layout tool's delay calculation
   (hand-off views, section 6).
-* The other items of release 1.2's list (section 7.5) still stand, but for
+* The other items of release 1.2's list (section 8.5) still stand, but for
   the thin hold at FF and survivor 94.
 
-7. Release 1.2
+8. Release 1.2
 ==============
 
 Release 1.2 is the hard block ``windlass_tc`` as built from commit
@@ -1163,7 +1330,7 @@ Release 1.2 is the hard block ``windlass_tc`` as built from commit
 and its layout equalled gating run 4's byte for byte. The block is not
 signed off.
 
-7.1 Changes
+8.1 Changes
 -----------
 
 Sign-off's power check on release 1.1 read 34.5 mW of logic power at the
@@ -1194,7 +1361,7 @@ Both proofs model the clock gates        the gated registers' clocks were free i
 The testbench and its cases are locked and equal the release 1.1 copies,
 so the workload of both power figures is the same.
 
-7.2 Power
+8.2 Power
 ---------
 
 The figures below are sign-off's power check at the workload, in mW, for
@@ -1231,10 +1398,10 @@ above the gates drew 7.0 mW against 9.8 mW in release 1.1. The gates drew
 them up. The registers behind the gates came out as estimated:
 sequential cells drew 4.6 mW against about 4 mW in the estimate.
 
-7.3 Contents
+8.3 Contents
 ------------
 
-The release holds the items of release 1.1 (section 8.2), with the gated
+The release holds the items of release 1.1 (section 9.2), with the gated
 RTL, the views rebuilt from gating run 4 and the margins of the margin
 table. The pin table is unchanged. The GDS, netlist and SPEF stay build
 products of ``make views``, with the checksums of run signoff_07 given
@@ -1250,7 +1417,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``800dc4e9f023bd70a5221afe2a1abb9cc44bbe7109b6e224c9417e7d5fcde973``
 ========================  ==================================================================
 
-7.4 Checks
+8.4 Checks
 ----------
 
 The checks of run signoff_07 are listed below with their results. Its
@@ -1294,7 +1461,7 @@ passed 22 of 22 steps on commit ``08d94ae`` in 33 min 27 s, the gating check
 and its failing copies among them. The commits after it change only
 records and documents.
 
-7.5 Open and not checked
+8.5 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row, with the reason
@@ -1308,7 +1475,7 @@ records and documents.
   inside a block 4 to 6 ps worse than the block alone, so the chip should
   time the block flat. Release 1.3 keeps 6 ps in the block (section 5).
 * The plan's power estimate missed the run by 6.6 mW, in the tree
-  (section 7.2). The tree's power moved by 1.6 mW between gating runs 2
+  (section 8.2). The tree's power moved by 1.6 mW between gating runs 2
   and 4, which was not looked into.
 * Survivor 94 of sign-off's mutant draw, the reset value of the event
   sequencer's tag hold counters stuck at 1, is new with the gated RTL. It
@@ -1317,9 +1484,9 @@ records and documents.
 * The lane-cut proof does not cover the truncation registers' gates, which
   lie outside its cone, and neither proof covers scan mode. The bench's
   truncation run covers those registers in simulation.
-* The other items of release 1.1's list (section 8.4) still stand.
+* The other items of release 1.1's list (section 9.4) still stand.
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
 Release 1.1 is the hard block ``windlass_tc`` as built from commit
@@ -1328,7 +1495,7 @@ Release 1.1 is the hard block ``windlass_tc`` as built from commit
 and its layout equalled closure run 13's byte for byte. The block is not
 signed off.
 
-8.1 Changes
+9.1 Changes
 -----------
 
 The changes from release 1.0 are listed below, each with its reason.
@@ -1352,10 +1519,10 @@ compared by sign-off (``[[rebuilt]]``)   pin table, which must equal what the fl
                                          builds
 =======================================  ==============================================
 
-8.2 Contents
+9.2 Contents
 ------------
 
-The release holds the items of release 1.0 (section 9.1), with the layer
+The release holds the items of release 1.0 (section 10.1), with the layer
 values of RC fit 03 and the committed views. The views that chip
 integration reads are in ``views/``, each with a header that names its
 generator: the LEF abstract, Liberty for each mode at SS, TT and FF, the SDC
@@ -1373,7 +1540,7 @@ File                      SHA-256
 SPEF without ``*DATE``    ``cd8369cdebb28ccb4b238633f27957b5dc301e136a023cbfc22bbfbae720ea7c``
 ========================  ==================================================================
 
-8.3 Checks
+9.3 Checks
 ----------
 
 The checks of run signoff_06 are listed below with their results. Its
@@ -1410,7 +1577,7 @@ records and documents. On commit ``a64fc4b`` the floorplan check's failing
 copy had passed, because the flipped bin table 0 faced its readers either
 way on the new layout, and it now flips outer bin 0.
 
-8.4 Open and not checked
+9.4 Open and not checked
 ------------------------
 
 * The static IR check stays open under its ``tool:`` row. It was run again
@@ -1426,14 +1593,14 @@ way on the new layout, and it now flips outer bin 0.
   hold inside a block 4 to 6 ps worse than the block alone (the sign-off
   command's notes on closing, ASAP7 at 20,000 cells and more), so the chip
   should time the block flat.
-* The other items of release 1.0's list (section 9.3) still stand, but for
+* The other items of release 1.0's list (section 10.3) still stand, but for
   the lock check, which passed in run signoff_06.
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
-9.1 Contents
-------------
+10.1 Contents
+-------------
 
 Release 1.0 is the hard block ``windlass_tc`` as built from commit
 ``dec338f``, the layout of closure run 8. Every view is built from the
@@ -1458,8 +1625,8 @@ Testbench, model and cases          ``tb/``, ``model/``, ``tests/``
 Proofs                              ``checks/proofs/``
 ==================================  ==============================================
 
-9.2 Checks
-----------
+10.2 Checks
+-----------
 
 The release run, signoff_05, is ``make signoff SIGNOFF_ARGS=--record`` from
 a clean checkout of ``dec338f``, with the views built and read back. Its
@@ -1493,8 +1660,8 @@ database, and the project's checks that need no whole sign-off run. On
 commit ``219c711``, whose later commits change only records and documents,
 it passed 18 of 18 steps in 31 min 39 s.
 
-9.3 Not checked
----------------
+10.3 Not checked
+----------------
 
 * The macros have a single typical Liberty view, no GDS and a behavioural
   model, so timing through them is an estimate and their layout is empty.

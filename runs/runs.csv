@@ -89,3 +89,9 @@ layout_03c,8451456 with runs/skew_01_trim_allowance.patch,final,5.0,,5.9,,,,,the
 layout_03d,1e811ce,final,8.8,0,7.1,,0,12288,62.1,setup-aware trim on layout_02a's routed database: 152 cells and 21 swaps returned; spread 55.2/53.5/56.1 ps; the ECO's size-down of a stub writer register cost global and detailed route their stage margins; not kept (skew_01.rst)
 layout_03e,fb145d8,final,6.7,0,7.0,,0,12287,62.1,as layout_03d with the ECO's setup repair making no cell smaller: every stage margin kept at sign-off's 98 critical ends; spread 55.1/53.4/56.0 ps; the release 1.8 layout (skew_01.rst)
 signoff_20,9b1f892,signoff,6.7,0,7.0,,0,12287,62.1,release 1.8 run on layout_03e: SIGNOFF OPEN with ir open; every stage margin kept; skew 55.1/53.4/56.0 ps; views' slack within tolerance; correlation 45 and 1 (skew_01.rst)
+layout_04a,f81f71c with the clock tree flavours of d3a0b41,final,12.7,0,6.8,,0,,,taps; drivers and gate buffers in SLVT: mean clk_core arrival at SS 322.8 ps; spread 46.2/50.4/53.9 ps; correlation 55 and 4 (clock_02.rst)
+layout_04b,f81f71c with a port lead of 15 ps,final,8.7,0,7.1,,0,,,input registers' lead 15 ps in place of 5: they moved about 1 ps; correlation 43 and 9; not kept (clock_02.rst)
+layout_04c,f81f71c with the ECO of d3a0b41,final,17.6,0,6.8,,0,,,release 1.8's routed database with the ECO repairing setup at SS to 16 ps: every stage margin kept; correlation 41 and 2 (clock_02.rst)
+layout_04d,d3a0b41,final,15.6,0,7.1,,0,12283,62.1,layout_04a and layout_04c together: setup at SS +15.57 ps; mean 322.8 ps; spread 46.2/50.4/53.9 ps; correlation 67 and 3; the release 1.9 layout (clock_02.rst)
+layout_04e,d3a0b41 with layer values refitted on layout_04d,final,8.3,0,7.1,,0,,,flow from synthesis with the refitted values: correlation 13 and 18; spread 70.1 ps at SS over 60; setup +8.29 ps; not kept (clock_02.rst)
+signoff_21,c24075e,signoff,15.6,0,7.1,,0,12283,62.1,release 1.9 run on layout_04d: SIGNOFF OPEN with ir open; every stage margin kept; setup +15.57 ps; mean clk_core arrival 322.8 ps; skew 46.2/50.4/53.9 ps; views' slack equal to sign-off's; correlation 67 and 3 (clock_02.rst)
