@@ -130,9 +130,32 @@ the calculator's table entry gates' enables (``corr_entry[*]``), read 5
 to 7% fast. The path crosses the strip through five inverters about 55 um
 apart on M6, whose nets carry 50% to 77% of coupling: extraction gives
 one of them 14.1 fF where the placement estimate gives 11.2 fF. The
-same paths lay outside the 1,000 worst on release 1.8's layout, whose
-1,000th path had 69.5 ps of slack against 79.3 ps here. The global
-route estimate keeps within 5% on all but 3.
+same paths, with 72 to 80 ps of slack, lay outside the 1,000 worst on
+release 1.8's layout, whose 1,000th path had 69.5 ps of slack against
+81.9 ps in the release run. The global route estimate keeps within 5% on
+all but 3.
+
+The placement estimate of each net was then set beside its extraction on
+the release run's layout (``flow/write_estimates.tcl`` with the committed
+layer values, against the correlation check's SPEF), by the estimate's
+wire capacitance. The ratio is extracted over estimated capacitance, as
+the sum over the nets of each band and as the 5th, 50th and 95th
+percentiles of the nets.
+
+==========================  =======  =========  =====  ======  =====
+Estimated capacitance       Nets     Sum ratio  P5     Median  P95
+==========================  =======  =========  =====  ======  =====
+below 2 fF                  73,209   0.973      0.57   0.92    1.29
+2 to 10 fF                  9,054    0.991      0.70   0.98    1.30
+10 to 20 fF                 2,008    1.025      0.71   1.02    1.32
+20 fF and more              355      1.020      0.76   1.01    1.32
+==========================  =======  =========  =====  ======  =====
+
+The estimate carries no bias with length beyond 3%: long nets scatter by
+about 30% either way, as short ones do, so a correction of the estimate
+by length would not take the families' nets back within 5%. Their error
+comes from each net's neighbours, which the placement estimate cannot
+see.
 
 4. Views check
 ==============
@@ -169,5 +192,6 @@ hold-cells`` and ``make gating-slack`` on the release run's build).
 
 * The refit was tried on one layout only.
 * The mean arrival of run layout_04e was not read.
-* No attempt was made on the placement estimate of the long coupled nets
-  themselves.
+* No change to the routing of the long coupled nets, such as wider
+  spacing, was tried; with the estimate fitted to the present coupling it
+  would move those nets' error the other way.
